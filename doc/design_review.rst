@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who worked from the
+requirements and the plan alone. Each finding below is a concrete case that the plan got wrong. The plan
+was fixed for each, and each has the bench run (``+test=NAME`` of ``tb/barreleye_rc_tb.sv``) or the flow
+run that covers it. A second review of the plan later added R8 to R10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An add of 64 destinations, one on every port with slot equal to the port modulo 4, hashes all 64
+       into egress-map bank 0. Its 64 busy checks cannot end by cycle 60, its 64 map writes run into the
+       next add's slot, and a drop right after it could free links after the next add has read them.
+     - high
+     - Busy checks start with the first destination beat and queue behind earlier map writes in each bank.
+       An add starts only when every bank's queue empties by its cycle 60, and a request's first
+       availability read waits for the previous request's last availability write. The 66-cycle cadence
+       holds for at most 64 accesses a bank across two adds, and ``STALL_CYCLES`` counts the excess.
+     - Bench run ``onebank``: 64 destinations in one bank from idle, back-to-back 32 + 32 (cadence 66),
+       64 + 64 (start waits by the excess), the drop of that add and an add that reuses its links, all
+       against the model. RTL assertion on the 65-cycle write bound.
+   * - R2
+     - A drop listing {A, A} for a connection to {A, B} passes a count check, frees the link that B still
+       uses and orphans B's entry. An add listing A twice is taken with a count of 2 and no drop can remove
+       it.
+     - high
+     - Destinations must be strictly ascending, else ``FORMAT_ERROR``. A drop must list exactly the
+       connection's destinations.
+     - Bench run ``formats``: add and drop with a repeated and with an unordered destination are rejected
+       with no change, then the legal drop is done and its links are reused.
+   * - R3
+     - ``presetn`` at its minimum length while a debug read waits on a busy bank clears the APB side. A new
+       write raises the request, the core then finishes the old read and acknowledges, and the write ends
+       with the old read's data and is never done.
+     - high
+     - Four-phase rules: the request rises only with the acknowledge seen low, the core drops a pending
+       access if the request falls, and after either reset the reset side waits until its synchronizers
+       have refilled. The debug wait is bounded.
+     - Bench run ``resets``: each reset at 80 ns in every cycle of a debug read that waits on the engine,
+       then at once a write and a read-back.
+   * - R4
+     - The protection-reserve ECO needs header bit 61 held through the engine, but the base ignores it and
+       synthesis leaves no flop. A threshold register behind a lane's clock gate loses a write made while
+       idle.
+     - medium
+     - The result header echoes request bits [61:57], so the flag has a flop in the base. The threshold
+       register goes on an ungated leaf near the engine, and room is kept beside the engine, the register
+       block and the lanes.
+     - Every bench run checks the echoed flags. The ECO run counts cells added and moved on the routed
+       database, and its bench writes the threshold while idle.
+   * - R5
+     - At 4 lanes an add takes 114 cycles and a frame holds about 150 adds, against goals of 66 and 256,
+       and the sustained trace of the first RTL release would change.
+     - medium
+     - ``LANES`` is set from the trial synthesis before the first RTL release. The goals are those of 8
+       lanes.
+     - Run ``runs/trial_synthesis.rst``: cell count at 8 lanes, recorded before the first RTL release.
+   * - R6
+     - Two lanes need about 51,000 to 55,000 um2 with their scan flops, population counts and a delay cell
+       on each of the 137 SRAM inputs. A 110 um channel gives 86,300 um2, 64 to 70% after keep-outs, before
+       clock buffers, repair and ECO room.
+     - medium
+     - Lane channels of 150 to 160 um at about 50% local density. About 1,600 SRAM hold cells are in the
+       budget, and the SRAM clock may be planned early.
+     - Placement run: density map of the lane channels. Clock-tree run: hold repair count.
+   * - R7
+     - At 46% the core is about 1,400 um wide. Two rows of two ingress and two egress maps take 1,307 um
+       and leave under 115 um of gaps for about 200 north-bound map wires under the SRAMs' Metal1 to Metal4
+       blockage.
+     - medium
+     - Egress maps in one row on the south edge, ingress maps in the north band in two rows of two to one
+       side, with an opening of at least 400 um.
+     - Global route of the first floorplan, with no overflow at the map openings.
+   * - R8
+     - The result FIFO holds two changes. With ``res_ready`` held low for 250 cycles outside a frame
+       boundary, adds starting at 0, 66 and 132 form results at about 60, 126 and 192, and the third has no
+       room. Its links and maps are written while its result is lost, so the block records a connection
+       that the fabric never sets up.
+     - high
+     - Every request starts only when the result FIFO has room for its largest result, counting results of
+       requests that have started.
+     - Bench run ``frames``: ``res_ready`` low for several hundred cycles while adds wait, then released,
+       with every result present and in order.
+   * - R9
+     - A reset of one side clears the bridge's held address, data or read data while the other side still
+       sees the request or acknowledge high, so a read returns zero without an error, or a write lands at
+       address 0.
+     - high
+     - The held address, write data and read data have no functional reset and are not loaded while their
+       side is in reset.
+     - Bench run ``resets``: each reset in every cycle of an APB-to-core transfer, with the read or
+       write checked.
+   * - R10
+     - An add's busy check looks only at the valid bit. An upset that clears the valid bit of a used
+       egress entry lets an add take the destination, overwrite the entry with good parity, and leave the
+       first connection impossible to drop, with the parity counter at zero.
+     - medium
+     - Every map entry that a request reads is checked for parity. A bad one rejects the request with
+       ``PARITY_ERROR``, writes nothing and counts a parity error.
+     - Bench run ``apb``: with the engine halted, the valid bit of a used entry is flipped by a debug
+       write, and an add to that destination is then rejected with ``PARITY_ERROR``.
+
+Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
+passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,
+the three-pass greedy cover (at least 83 usable middles and at most 15 blocked per egress switch leave 64,
+11, 1 and 0 uncovered), the frame budget, the SRAM read path, the selector, the corridor tracks, the pin
+counts per edge and the idle-power estimate. The lane's AND and population count, about 6.5 of 7.0 ns,
+is tight and is watched at placement.

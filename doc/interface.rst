@@ -1,0 +1,554 @@
+barreleye-rc interface
+======================
+
+barreleye-rc takes connection changes from the connection manager on its west port, computes a route for
+each add through the Clos core of the grooming switch, and sends the fabric settings east. The core has 64
+ingress edge switches of 16 inputs, 128 middle switches and 64 egress edge switches of 16 outputs. A
+tributary ``d`` is numbered ``port * 16 + slot`` (10 bits), so it sits on edge switch ``d[9:4]``.
+
+Every port except the APB port and ``irq`` is synchronous to ``clk`` (138.24 MHz). The APB port and
+``irq`` are synchronous to ``pclk`` (50 MHz), which is asynchronous to ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 138.24 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode. 1 opens every clock gate and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``clk``, ``pclk``
+     - Scan chains 0 to 6 in ``clk``, chain 7 in ``pclk``
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Request handshake. A beat transfers in a cycle where both are high
+   * - ``req_last``
+     - in
+     - 1
+     - ``clk``
+     - Marks the last beat of a request
+   * - ``req_data``
+     - in
+     - 64
+     - ``clk``
+     - Request beat
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Result handshake
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - Marks the last beat of a result
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - Result beat
+   * - ``frame_req``
+     - in
+     - 1
+     - ``clk``
+     - Frame boundary request from the fabric, a level
+   * - ``frame_ack``
+     - out
+     - 1
+     - ``clk``
+     - Frame boundary acknowledge, a level
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address, bits [1:0] ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - ``pclk``
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - ``pclk``
+     - APB transfer end and error
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - Interrupt, a level
+
+Both handshakes on the west and east ports follow the usual valid and ready rules. Once ``res_valid`` is
+high it stays high, with ``res_data`` and ``res_last`` unchanged, until the beat transfers. The block
+never waits for ``res_ready`` before it raises ``res_valid``. Your connection manager may raise and lower
+``req_valid`` freely between beats.
+
+Requests
+--------
+
+A request is a header beat followed by ``ceil(n/6)`` destination beats, where ``n`` is the destination
+count. ``req_last`` is high on the final beat and low on every other one.
+
+.. list-table:: Request header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [63:62]
+     - opcode
+     - ``01`` add, ``10`` drop. ``00`` and ``11`` are format errors
+   * - [61:57]
+     - flags
+     - Reserved. Ignored by the route computation and echoed in the result header
+   * - [56:50]
+     - count
+     - Destination count ``n``, 1 to 64
+   * - [49:40]
+     - source
+     - Source tributary
+   * - [39:16]
+     - reserved
+     - Ignored
+   * - [15:0]
+     - tag
+     - Change tag, echoed in the result header
+
+A destination beat holds six destination tributaries, the first in bits [9:0], the second in [19:10] and
+so on to the sixth in [59:50]. Bits [63:60] are ignored. In the last destination beat the fields after
+destination ``n`` are ignored. Destinations must be in strictly ascending order across the whole request.
+
+A request is a format error, and changes nothing, when any of these holds:
+
+- the opcode is ``00`` or ``11``;
+- the count is 0 or more than 64;
+- the number of beats up to and including the one with ``req_last`` is not ``1 + ceil(n/6)``;
+- a destination is not greater than the one before it, so a repeated destination is a format error.
+
+The block always takes every beat up to ``req_last``, so a format error never leaves a stray beat behind.
+
+An add asks for a connection from the source to every destination. The block finds at most three middle
+switches whose free links reach every egress switch that a destination sits on, and reserves the links. A
+source can hold one connection at a time and a destination can receive one.
+
+A drop removes the connection of its source. It must list exactly the connection's destinations, in
+ascending order, with the same count.
+
+Results
+-------
+
+Each request, whatever its outcome, gives exactly one result. A result is a header beat followed by ``k``
+bitmap beats, where ``k`` is the number of middles in the header. ``res_last`` is high on the final beat.
+Results leave in the order in which the requests arrived.
+
+.. list-table:: Result header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [63:60]
+     - status
+     - See the status table
+   * - [59:58]
+     - k
+     - Number of middles, 0 to 3
+   * - [57:53]
+     - flags
+     - Request header bits [61:57]
+   * - [52:50]
+     - zero
+     -
+   * - [49:40]
+     - source
+     - Source tributary of the request
+   * - [39:37]
+     - zero
+     -
+   * - [36:30]
+     - middle 2
+     - Third middle, zero when ``k`` < 3
+   * - [29:23]
+     - middle 1
+     - Second middle, zero when ``k`` < 2
+   * - [22:16]
+     - middle 0
+     - First middle, zero when ``k`` = 0
+   * - [15:0]
+     - tag
+     - Change tag of the request
+
+Bitmap beat ``i`` is the 64-bit set of egress switches that middle ``i`` feeds for this connection: bit
+``e`` is set when middle ``i`` carries the connection to egress switch ``e``. The bitmaps of one result are
+disjoint and their union is the set of egress switches of the destinations. Your fabric settings block
+pairs a result with its destination list by the tag.
+
+.. list-table:: Result status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - k
+     - Meaning
+   * - 0
+     - ``ADD_DONE``
+     - 1 to 3
+     - The add is routed. Middles and bitmaps in pass order
+   * - 1
+     - ``DROP_DONE``
+     - 1 to 3
+     - The drop is done. The middles and bitmaps that the connection used, as the add reported them
+   * - 2
+     - ``ADD_REFUSED``
+     - 0
+     - No cover in three passes. Counted, and can raise ``irq``. Never seen for a legal request sequence
+   * - 3
+     - ``FORMAT_ERROR``
+     - 0
+     - See the format rules above
+   * - 4
+     - ``SOURCE_BUSY``
+     - 0
+     - Add whose source already holds a connection
+   * - 5
+     - ``DESTINATION_BUSY``
+     - 0
+     - Add with a destination that already receives a connection
+   * - 6
+     - ``NOT_CONNECTED``
+     - 0
+     - Drop whose source holds no connection
+   * - 7
+     - ``DROP_MISMATCH``
+     - 0
+     - Drop whose destinations are not exactly those of the connection
+   * - 8
+     - ``PARITY_ERROR``
+     - 0
+     - A map entry that the request read has bad parity. Counted, and can raise ``irq``
+
+When several of these apply, the first in this order is reported: ``FORMAT_ERROR``, ``PARITY_ERROR``,
+``SOURCE_BUSY`` or ``NOT_CONNECTED``, ``DESTINATION_BUSY`` or ``DROP_MISMATCH``, ``ADD_REFUSED``. Every
+status other than ``ADD_DONE`` and ``DROP_DONE`` leaves the maps and the availability unchanged.
+
+Route computation
+-----------------
+
+The availability holds, for each middle ``m`` and egress switch ``e``, whether link ``m`` to ``e`` is
+free, and for each ingress switch ``i`` and middle ``m``, whether link ``i`` to ``m`` is free. After reset
+every link is free.
+
+An add builds the uncovered set ``U``, the 64-bit set of egress switches of its destinations, and runs
+three greedy passes. In each pass, for every middle ``m`` whose link from the source's ingress switch
+``source[9:4]`` is free, the count is the number of egress switches in ``U`` whose link from ``m`` is
+free. A middle whose ingress link is taken counts zero. The pass picks the middle with the highest count,
+the lowest index on a tie. When ``U`` is not empty and the best count is zero, the add is refused.
+Otherwise the picked middle covers ``C = free(m) & U``, and ``U`` loses those bits. A pass that starts with
+``U`` empty picks nothing. If ``U`` is not empty after the third pass, the add is refused. All passes of
+one add read the availability as it was before the add.
+
+A done add reserves, for each picked middle ``m``, the link from ``source[9:4]`` to ``m`` and the links
+from ``m`` to every egress switch in its ``C``. A done drop frees exactly those links. Two destinations on
+one egress switch share one link.
+
+With 128 middles, 16 inputs an edge switch and at most three middles a connection, every legal sequence
+of adds and drops is routed, so ``ADDS_REFUSED`` stays at zero.
+
+Throughput and timing
+---------------------
+
+Cycle 0 of a request is the cycle in which its last beat transfers, or a later cycle if the request
+waits. An add, once started, runs a fixed schedule: its availability writes end at most 65 cycles after it
+starts, and the next add starts 66 cycles after it, provided these start conditions hold:
+
+- the previous request's last availability write is done;
+- in each egress-map bank, the previous add's map writes plus this add's map reads number at most 64,
+  else the start waits by the excess and ``STALL_CYCLES`` counts each waiting cycle;
+- the result FIFO has room for this request's largest result (four beats), counting results of requests
+  that have started and not yet left;
+- no frame realignment is pending, and ``CONTROL.halt`` is clear.
+
+The result FIFO holds two results of four beats. A request starts only when its result is sure of a place,
+so the fabric may hold ``res_ready`` low for any time without losing a result. The block then stops taking
+requests once its intake buffer is full.
+
+A destination ``d`` lives in egress-map bank ``d[1:0] ^ d[5:4]``. One slot on every port spreads evenly
+over the four banks, so only a contrived destination list reaches the 64-access bound. A source lives in
+ingress-map bank ``source[1:0] ^ source[5:4]``.
+
+A drop reads the source's ingress entry and the egress entry of every destination, checks them all, and
+then writes. Its length follows from the largest number of destinations in one egress-map bank. Requests
+are processed in order, and in every map bank the accesses of one request come before those of the next,
+so a request always sees every earlier request's effect.
+
+With ``res_ready`` high and back-to-back legal adds waiting, the sustained rate is one add every 66
+cycles, and at least 256 adds start between two frame boundaries.
+
+Frame boundary
+--------------
+
+The fabric raises ``frame_req`` at its frame boundary, every 17,280 cycles. The block finishes the request
+in progress and starts no new one. It then copies the next page of the availability into the live page,
+unless nothing changed since the previous copy, waits until every earlier result has left the east port,
+and raises ``frame_ack``. It starts requests again in the cycle after ``frame_ack`` rises. You lower
+``frame_req`` after you see ``frame_ack``, and the block lowers ``frame_ack`` after it sees ``frame_req``
+low. Raise ``frame_req`` again only after ``frame_ack`` is low. You must keep accepting results while
+``frame_req`` is high. ``FRAMES`` counts each ``frame_ack`` rise.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two adds from one source
+     - The first that arrives is done. The second is ``SOURCE_BUSY`` until a drop of the first is done
+   * - Two adds to one destination
+     - The first is done. The second is ``DESTINATION_BUSY``
+   * - A drop right behind its add, while the add's map writes are still queued
+     - The drop sees the add's writes and is done
+   * - An add that reuses links that a drop just freed
+     - The add sees them free
+   * - A request at a frame boundary
+     - A request that has started finishes before the copy and its result leaves before ``frame_ack``.
+       One that has not started waits until ``frame_ack`` rises
+   * - A debug read of a word that a request is writing
+     - The order is free. The read returns the word either before or after the write, never a mixture
+   * - A debug write
+     - Refused with ``apb_pslverr`` unless the engine is halted (``STATUS.halted``)
+   * - A refused or rejected add
+     - Writes nothing and gives its result in order. Later requests are unaffected
+
+Registers
+---------
+
+The registers are 32 bits wide, in the ``clk`` domain, reached from APB through a bridge. Every APB access
+therefore takes several ``pclk`` cycles. Unmapped addresses read zero and end with ``apb_pslverr``, and
+writes to them change nothing. Address 0x040 is reserved, reads zero and ends without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x42520100
+     - Block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] halt. The engine finishes the request in progress and starts no new one
+   * - 0x008
+     - ``STATUS``
+     - RO
+     -
+     - [0] init done, [1] halted (halt set and engine idle), [2] busy (a request in progress)
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] an add was refused, [1] a parity error was seen. Write 1 to clear
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] refused add, [1] parity error. ``irq`` is high while any enabled status bit is set
+   * - 0x020
+     - ``ADDS_DONE``
+     - RO
+     - 0
+     - ``ADD_DONE`` results
+   * - 0x024
+     - ``ADDS_REFUSED``
+     - RO
+     - 0
+     - ``ADD_REFUSED`` results
+   * - 0x028
+     - ``ADDS_REJECTED``
+     - RO
+     - 0
+     - Results of requests with an opcode other than ``10`` and a status other than ``ADD_DONE`` and
+       ``ADD_REFUSED``
+   * - 0x02C
+     - ``DROPS_DONE``
+     - RO
+     - 0
+     - ``DROP_DONE`` results
+   * - 0x030
+     - ``DROPS_REJECTED``
+     - RO
+     - 0
+     - Results of drops with a status other than ``DROP_DONE``
+   * - 0x034
+     - ``FRAMES``
+     - RO
+     - 0
+     - Frame handshakes
+   * - 0x038
+     - ``PARITY_ERRORS``
+     - RO
+     - 0
+     - ``PARITY_ERROR`` results
+   * - 0x03C
+     - ``STALL_CYCLES``
+     - RO
+     - 0
+     - Cycles in which an add start waited on the egress-map bound
+   * - 0x040
+     - reserved
+     -
+     - 0
+     - Reads zero
+   * - 0x080
+     - ``DEBUG_ADDRESS``
+     - RW
+     - 0
+     - [17:16] memory (0 availability, 1 ingress map, 2 egress map), [10:8] bank, [7:0] word
+   * - 0x084
+     - ``DEBUG_COMMAND``
+     - WO
+     -
+     - Write [0] = 1 to read the word into ``DEBUG_DATA``, [1] = 1 to write ``DEBUG_DATA`` to the word.
+       Reads zero
+   * - 0x088
+     - ``DEBUG_DATA_LOW``
+     - RW
+     - 0
+     - Word bits [31:0]
+   * - 0x08C
+     - ``DEBUG_DATA_HIGH``
+     - RW
+     - 0
+     - Word bits [63:32]
+
+Counters are 32 bits, wrap, and clear only on a core reset.
+
+Debug window
+~~~~~~~~~~~~
+
+A write to ``DEBUG_COMMAND`` starts one SRAM access and its APB transfer ends when the access is done. A
+read uses only SRAM cycles that the engine leaves free, so it never moves a request's schedule, and it
+waits at most one request's map traffic. A write is accepted only while ``STATUS.halted`` is set, else the
+transfer ends with ``apb_pslverr`` and nothing is written. A memory code of 3, a bank above 7 for the
+availability or above 3 for a map, or a word above 63 for the availability also end with ``apb_pslverr``.
+A read fills both data registers, with zeros above the word's width.
+
+.. list-table:: SRAM words
+   :header-rows: 1
+
+   * - Memory
+     - Word address
+     - Bits
+   * - Availability bank ``b``, free-egress word of middle ``m = 8 * slot + b``
+     - ``{page, 0, slot}``
+     - bit ``e`` set while link ``m`` to egress switch ``e`` is free
+   * - Availability bank ``b``, free-input word ``w``
+     - ``{page, 1, w}``
+     - bit ``16 q + s`` set while the link from ingress switch ``4 w + q`` to middle ``8 s + b`` is free
+   * - Ingress map, source ``s`` in bank ``s[1:0] ^ s[5:4]``
+     - ``s[9:2]``
+     - [31] valid, [30:29] k, [28:22] middle 0, [21:15] middle 1, [14:8] middle 2, [7] zero,
+       [6:0] destination count
+   * - Egress map, destination ``d`` in bank ``d[1:0] ^ d[5:4]``
+     - ``d[9:2]``
+     - [15] valid, [14:8] middle, [7:2] source edge switch, [1] zero, [0] parity, so that bits [15:0]
+       hold an even number of ones
+
+``page`` is 0 for the next page, which holds every change accepted so far, and 1 for the live page, which
+holds what the fabric has in force since the last frame boundary. After reset every availability bit is
+set and every map word is zero.
+
+A drop checks each destination's egress entry for valid, parity, the source's edge switch and a middle of
+the connection, and the destination count against the ingress entry. Because a link from one ingress
+switch to one middle carries one connection, these checks together identify the connection.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, computed in ``clk`` and synchronized into ``pclk``. It
+follows a change of the status or enable two to three ``pclk`` cycles later.
+
+Resets and initialization
+-------------------------
+
+Both resets are asserted asynchronously and released through a two-stage synchronizer in their own clock.
+Each must be held low for at least 80 ns, four cycles of ``pclk``, the slower clock. That covers the
+two-stage synchronizers on the other side and one phase of the APB bridge handshake in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What happens
+   * - ``rst_n`` low
+     - Every core register clears. ``req_ready``, ``res_valid`` and ``frame_ack`` are low. Requests,
+       results and connections in the maps are lost. An APB access in progress ends with ``apb_pslverr``,
+       and every APB access ends so until initialization is done
+   * - ``rst_n`` released
+     - The block writes every SRAM word in 256 cycles (availability all free, maps invalid), then sets
+       ``STATUS.init_done`` and raises ``req_ready``
+   * - ``presetn`` low
+     - The APB side clears. ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` are low. An access
+       in progress is abandoned, and the core drops it without acknowledging if it has not yet done it. The
+       core, its registers and its maps are unchanged
+   * - ``presetn`` released
+     - The APB side waits until its synchronizers have refilled from the core side and takes no access
+       before then. A late acknowledge of an abandoned access never completes a new one
+
+No port accepts a transfer while the logic behind it is in reset or initializing. The held address and
+data of the APB bridge have no functional reset and are not loaded while their side is in reset, so a
+reset of one side never changes a value that the other side is still reading.
+
+An access in the first cycle after a reset ends waits (``apb_pready`` low) until the bridge is ready, or
+ends with ``apb_pslverr`` while the core initializes.
