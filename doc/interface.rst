@@ -482,7 +482,10 @@ read uses only SRAM cycles that the engine leaves free, so it never moves a requ
 waits at most one request's map traffic. A write is accepted only while ``STATUS.halted`` is set, else the
 transfer ends with ``apb_pslverr`` and nothing is written. A memory code of 3, a bank above 7 for the
 availability or above 3 for a map, or a word above 63 for the availability also end with ``apb_pslverr``.
-A read fills both data registers, with zeros above the word's width.
+A read fills both data registers, with zeros above the word's width. A write to ``DEBUG_COMMAND`` with
+both bits set ends with ``apb_pslverr`` and does nothing, and one with neither bit set ends without error
+and does nothing. A debug read abandoned by an APB reset does not load the data registers. A debug write
+that has reached the core is done even if an APB reset follows.
 
 .. list-table:: SRAM words
    :header-rows: 1

@@ -1,0 +1,586 @@
+// Add and drop sequencer
+
+module rc_engine
+  import rc_pkg::*;
+#(
+    parameter int LANES = 8
+) (
+    input  logic                                  clk,
+    input  logic                                  rst_n,
+    input  logic                                  init_done,
+    input  logic                                  halt_request,
+    input  logic                                  frame_pending,
+    input  logic                                  result_room,
+
+    // Request slots
+    input  logic                                  arriving,
+    input  logic                                  fill_slot,
+    input  logic [1:0]                            slot_allocated,
+    input  logic [1:0]                            slot_finished,
+    input  logic [1:0]                            slot_received,
+    input  logic [1:0][1:0]                       slot_kind,
+    input  logic [1:0]                            slot_drop_opcode,
+    input  logic [1:0]                            slot_format_error,
+    input  logic [1:0][9:0]                       slot_source,
+    input  logic [1:0][15:0]                      slot_tag,
+    input  logic [1:0][4:0]                       slot_flags,
+    output logic                                  run_slot,
+    output logic [1:0]                            slot_started,
+    output logic [1:0]                            engine_finish,
+
+    // Map manager
+    input  logic                                  add_start_ok,
+    input  logic                                  check_source_busy,
+    input  logic                                  check_entry_conflict,
+    input  logic                                  check_parity_error,
+    input  logic                                  run_reads_checked,
+    input  logic                                  drop_ready,
+    input  logic                                  drop_connected,
+    input  logic                                  drop_count_differs,
+    input  logic [1:0]                            drop_k,
+    input  logic [2:0][6:0]                       drop_middle,
+    input  logic                                  map_idle,
+    input  logic                                  realign_active,
+    input  logic                                  array_command_valid,
+    input  logic                                  array_command_write,
+    input  logic [5:0]                            array_command_address,
+    input  logic [1:0]                            array_command_data_select,
+    output logic                                  engine_free,
+    output logic                                  decision,
+    output logic                                  decision_write,
+    output logic                                  drop_go,
+    output logic                                  context_load,
+    output logic                                  availability_changed,
+
+    // Selector
+    input  logic [63:0]                           uncovered,
+    input  logic                                  uncovered_nonzero,
+    input  logic [2:0]                            pass_valid,
+    input  logic [2:0][6:0]                       pass_middle,
+    input  logic [2:0][63:0]                      pass_cover,
+    output logic                                  group_load,
+    output logic [1:0]                            group_pass,
+    output logic [$clog2(128/LANES)-1:0]          group_slot,
+    output logic                                  group_last,
+    output logic                                  add_clear,
+    output logic                                  uncovered_load,
+    output logic                                  drop_clear,
+    output logic [1:0]                            cover_select,
+
+    // Availability banks
+    output logic [7:0]                            bank_command_valid,
+    output logic [7:0]                            bank_command_write,
+    output logic [7:0][5:0]                       bank_command_address,
+    output logic [7:0][1:0]                       bank_command_data_select,
+    output logic [7:0][1:0]                       bank_command_mask_select,
+    output logic                                  command_pass_read,
+    output logic                                  command_pass_first,
+    output logic                                  command_free_input,
+    output logic [$clog2(128/LANES)-1:0]          command_slot,
+    output logic [2:0]                            pick_valid,
+    output logic [2:0][6:0]                       pick_middle,
+    output logic [1:0]                            source_quarter,
+    input  logic [7:0][63:0]                      bank_read_data,
+
+    // Result FIFO
+    output logic                                  result_reserve,
+    output logic                                  result_release,
+    output logic                                  result_push,
+    output logic [63:0]                           result_data,
+    output logic                                  result_last,
+
+    // Registers
+    output logic                                  count_add_done,
+    output logic                                  count_add_refused,
+    output logic                                  count_add_rejected,
+    output logic                                  count_drop_done,
+    output logic                                  count_drop_rejected,
+    output logic                                  count_parity_error,
+    output logic                                  count_stall,
+    output logic                                  engine_idle,
+    output logic                                  engine_halted,
+
+    // Debug window
+    input  logic                                  debug_valid,
+    input  logic                                  debug_write,
+    input  logic [1:0]                            debug_memory,
+    input  logic [2:0]                            debug_bank,
+    input  logic [7:0]                            debug_address,
+    output logic                                  debug_done,
+    output logic                                  debug_error,
+    output logic [63:0]                           debug_rdata,
+    output logic                                  debug_availability_waiting,
+    output logic                                  map_debug_request,
+    output logic                                  map_debug_write,
+    output logic                                  map_debug_egress,
+    output logic [1:0]                            map_debug_bank,
+    output logic [7:0]                            map_debug_address,
+    input  logic                                  map_debug_done,
+    input  logic [31:0]                           map_debug_rdata
+);
+
+  localparam int MIDDLES_PER_LANE = 128 / LANES;
+  localparam int BANKS_PER_LANE   = 8 / LANES;
+  localparam int SLOT_BITS        = $clog2(MIDDLES_PER_LANE);
+  localparam int PASS_SPACING     = MIDDLES_PER_LANE + 3;
+
+  // Add schedule, in cycles after the start
+  localparam int DECISION_CYCLE  = 3 * MIDDLES_PER_LANE + 12;
+  localparam int LAST_WRITE      = DECISION_CYCLE + 5;
+
+  // Engine states
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_ADD  = 2'd1;
+  localparam logic [1:0] STATE_DROP = 2'd2;
+  localparam logic [1:0] STATE_POST = 2'd3;
+
+  // Debug states
+  localparam logic [2:0] DEBUG_IDLE    = 3'd0;
+  localparam logic [2:0] DEBUG_WAIT    = 3'd1;
+  localparam logic [2:0] DEBUG_READ    = 3'd2;
+  localparam logic [2:0] DEBUG_MAP     = 3'd3;
+  localparam logic [2:0] DEBUG_RELEASE = 3'd4;
+
+  logic [1:0]           state;
+  logic [6:0]           timer;
+  logic [2:0]           post_step;
+  logic                 run_ready;
+  logic                 start_allowed;
+  logic                 run_is_add;
+  logic                 start;
+  logic                 start_add;
+  logic                 start_drop;
+  logic                 start_short;
+  logic                 add_decision;
+  logic                 drop_decision;
+  logic [3:0]           add_status;
+  logic [3:0]           drop_status;
+  logic [3:0]           decision_status;
+  logic [3:0]           status;
+  logic                 write_outcome;
+  logic                 run_is_drop;
+  logic [1:0]           result_k;
+  logic [1:0]           decision_k;
+  logic [9:0]           source;
+  logic [2:0][6:0]      header_middle;
+  logic [1:0]           bitmap_pick;
+
+  logic                 pass_read;
+  logic [SLOT_BITS-1:0] pass_slot;
+  logic                 group_active;
+
+  logic [7:0]           engine_command_valid;
+  logic [7:0]           engine_command_write;
+  logic [7:0][5:0]      engine_command_address;
+  logic [1:0]           engine_data_select;
+  logic [1:0]           engine_mask_select;
+  logic [1:0]           write_pick;
+  logic [6:0]           write_middle;
+  logic [2:0][2:0]      pick_bank;
+  logic                 egress_write;
+
+  logic [2:0]           debug_state;
+  logic [1:0]           debug_delay;
+  logic                 debug_refused;
+  logic                 debug_grant;
+
+  assign source         = slot_source[run_slot];
+  assign source_quarter = source[5:4];
+  assign run_is_drop    = slot_kind[run_slot] == KIND_DROP;
+
+  // Start the next request in order when its result has room
+  // A request may start in the cycle its last beat arrives.
+  assign run_ready     = slot_allocated[run_slot] & !slot_finished[run_slot]
+                       & (slot_received[run_slot] | (arriving & (fill_slot == run_slot)));
+  assign start_allowed = (state == STATE_IDLE) & init_done & !halt_request & !frame_pending & result_room;
+  assign run_is_add    = slot_kind[run_slot] == KIND_ADD;
+  assign start         = start_allowed & run_ready & (!run_is_add | add_start_ok);
+  assign start_add     = start & run_is_add;
+  assign start_drop    = start & run_is_drop;
+  assign start_short   = start & (slot_kind[run_slot] == KIND_HEADER_ERROR);
+
+  // Count cycles that a complete add waits on the egress-map bound
+  assign count_stall = start_allowed & slot_allocated[run_slot] & !slot_finished[run_slot]
+                     & slot_received[run_slot] & run_is_add & !add_start_ok;
+
+  assign result_reserve = start;
+  assign add_clear      = start_add;
+  assign drop_clear     = start_drop;
+  assign engine_free    = state == STATE_IDLE;
+
+  // Decide an add after its final selection
+  always_comb begin
+    if (slot_format_error[run_slot]) begin
+      add_status = STATUS_FORMAT_ERROR;
+    end else if (check_parity_error) begin
+      add_status = STATUS_PARITY_ERROR;
+    end else if (check_source_busy) begin
+      add_status = STATUS_SOURCE_BUSY;
+    end else if (check_entry_conflict) begin
+      add_status = STATUS_DESTINATION_BUSY;
+    end else if (|uncovered) begin
+      add_status = STATUS_ADD_REFUSED;
+    end else begin
+      add_status = STATUS_ADD_DONE;
+    end
+  end
+
+  // Decide a drop once every map read is checked
+  always_comb begin
+    if (slot_format_error[run_slot]) begin
+      drop_status = STATUS_FORMAT_ERROR;
+    end else if (check_parity_error) begin
+      drop_status = STATUS_PARITY_ERROR;
+    end else if (!drop_connected) begin
+      drop_status = STATUS_NOT_CONNECTED;
+    end else if (check_entry_conflict | drop_count_differs) begin
+      drop_status = STATUS_DROP_MISMATCH;
+    end else begin
+      drop_status = STATUS_DROP_DONE;
+    end
+  end
+
+  assign add_decision    = (state == STATE_ADD) & (timer == 7'(DECISION_CYCLE));
+  assign drop_decision   = (state == STATE_DROP) & (timer >= 7'd5) & drop_ready;
+  assign decision        = add_decision | drop_decision;
+  assign decision_status = add_decision ? add_status : (drop_decision ? drop_status : STATUS_FORMAT_ERROR);
+  assign decision_write  = (add_decision & (add_status == STATUS_ADD_DONE))
+                         | (drop_decision & (drop_status == STATUS_DROP_DONE));
+  assign drop_go         = (state == STATE_DROP) & (timer >= 7'd2);
+  assign context_load    = (state == STATE_ADD) & (timer == 7'(DECISION_CYCLE - 2));
+
+  // Present the picks of an add or of the connection a drop removes
+  always_comb begin
+    for (int pick = 0; pick < 3; pick++) begin
+      if (run_is_drop) begin
+        pick_valid[pick]  = 2'(pick) < drop_k;
+        pick_middle[pick] = drop_middle[pick];
+      end else begin
+        pick_valid[pick]  = pass_valid[pick];
+        pick_middle[pick] = pass_middle[pick];
+      end
+    end
+  end
+
+  always_comb begin
+    if (decision_status == STATUS_ADD_DONE) begin
+      decision_k = 2'(pass_valid[0]) + 2'(pass_valid[1]) + 2'(pass_valid[2]);
+    end else if (decision_status == STATUS_DROP_DONE) begin
+      decision_k = drop_k;
+    end else begin
+      decision_k = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= STATE_IDLE;
+      timer         <= 7'd0;
+      post_step     <= 3'd0;
+      run_slot      <= 1'b0;
+      slot_started  <= 2'b00;
+      status        <= STATUS_ADD_DONE;
+      write_outcome <= 1'b0;
+      result_k      <= 2'd0;
+    end else begin
+      if (timer != 7'd127) begin
+        timer <= timer + 7'd1;
+      end
+      case (state)
+        STATE_IDLE: begin
+          timer <= 7'd1;
+          if (start) begin
+            slot_started[run_slot] <= 1'b1;
+          end
+          if (start_add) begin
+            state <= STATE_ADD;
+          end else if (start_drop) begin
+            state <= STATE_DROP;
+          end else if (start_short) begin
+            state         <= STATE_POST;
+            post_step     <= 3'd1;
+            status        <= STATUS_FORMAT_ERROR;
+            write_outcome <= 1'b0;
+            result_k      <= 2'd0;
+          end
+        end
+        STATE_ADD, STATE_DROP: begin
+          if (decision) begin
+            state         <= STATE_POST;
+            post_step     <= 3'd1;
+            status        <= decision_status;
+            write_outcome <= decision_write;
+            result_k      <= decision_k;
+          end
+        end
+        default: begin
+          post_step <= post_step + 3'd1;
+          if (post_step == 3'd5) begin
+            state                  <= STATE_IDLE;
+            slot_started[run_slot] <= 1'b0;
+            run_slot               <= !run_slot;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Finish the request after its last result beat
+  assign result_release = (state == STATE_POST) & (post_step == 3'd5);
+
+  always_comb begin
+    engine_finish           = 2'b00;
+    engine_finish[run_slot] = result_release;
+  end
+
+  // Issue one slot of reads a cycle in each pass
+  // Reads of a pass whose uncovered set turns out empty are issued only
+  // until the set is known, which is three slots into the pass.
+  always_comb begin
+    pass_read   = 1'b0;
+    pass_slot   = '0;
+    group_load   = 1'b0;
+    group_active = 1'b0;
+    group_pass   = 2'd0;
+    group_slot  = '0;
+    group_last  = 1'b0;
+    for (int pass = 0; pass < 3; pass++) begin
+      if ((timer >= 7'(1 + pass * PASS_SPACING)) & (timer < 7'(1 + pass * PASS_SPACING + MIDDLES_PER_LANE))) begin
+        pass_slot   = SLOT_BITS'(timer - 7'(1 + pass * PASS_SPACING));
+        pass_read   = (state == STATE_ADD) & ((pass == 0) | (pass_slot < SLOT_BITS'(3)) | uncovered_nonzero);
+      end
+      if ((timer >= 7'(5 + pass * PASS_SPACING)) & (timer < 7'(5 + pass * PASS_SPACING + MIDDLES_PER_LANE))) begin
+        group_pass   = 2'(pass);
+        group_slot   = SLOT_BITS'(timer - 7'(5 + pass * PASS_SPACING));
+        group_last   = group_slot == SLOT_BITS'(MIDDLES_PER_LANE - 1);
+        group_active = (pass == 0) | (group_slot < SLOT_BITS'(3)) | uncovered_nonzero;
+        group_load   = (state == STATE_ADD) & group_active;
+      end
+    end
+  end
+
+  assign command_pass_read  = pass_read;
+  assign command_pass_first = pass_slot == '0;
+  assign command_slot       = pass_slot;
+  assign command_free_input = start_add;
+  assign uncovered_load     = (state == STATE_ADD) & (timer == 7'd2);
+
+  // Reserve or release the picked links after a done decision
+  // The free-input words go first, one in every bank with a pick, then the
+  // free-egress word of each pick in pass order.
+  assign write_pick   = 2'(post_step - 3'd1);
+  assign egress_write = (state == STATE_POST) & write_outcome & (post_step >= 3'd1) & (post_step <= 3'd3)
+                      & pick_valid[write_pick];
+  assign cover_select = write_pick;
+  assign write_middle = pick_middle[write_pick];
+
+  for (genvar pick = 0; pick < 3; pick++) begin : g_pick_bank
+    assign pick_bank[pick] = pick_middle[pick][2:0];
+  end
+
+  always_comb begin
+    engine_command_valid   = 8'd0;
+    engine_command_write   = 8'd0;
+    engine_command_address = '0;
+    engine_data_select     = run_is_drop ? DATA_ONES : DATA_ZEROS;
+    engine_mask_select     = MASK_FREE_INPUT;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (start_add) begin
+        engine_command_valid[bank]   = 1'b1;
+        engine_command_address[bank] = {2'b01, source[9:6]};
+      end
+      if (pass_read & (((BANKS_PER_LANE == 1) | (pass_slot[0] == 1'((bank / LANES) % 2))))) begin
+        engine_command_valid[bank]   = 1'b1;
+        engine_command_address[bank] = {2'b00, 4'(pass_slot >> (BANKS_PER_LANE - 1))};
+      end
+      if (decision_write) begin
+        for (int pick = 0; pick < 3; pick++) begin
+          if (pick_valid[pick] & (pick_bank[pick] == 3'(bank))) begin
+            engine_command_valid[bank]   = 1'b1;
+            engine_command_write[bank]   = 1'b1;
+            engine_command_address[bank] = {2'b01, source[9:6]};
+          end
+        end
+      end
+      if (egress_write & (write_middle[2:0] == 3'(bank))) begin
+        engine_command_valid[bank]   = 1'b1;
+        engine_command_write[bank]   = 1'b1;
+        engine_command_address[bank] = {2'b00, write_middle[6:3]};
+      end
+    end
+    if (state == STATE_POST) begin
+      engine_mask_select = MASK_COVER;
+    end
+  end
+
+  assign availability_changed = decision_write | (debug_grant & debug_write);
+
+  // Merge initialization, realignment, engine and debug accesses
+  // The engine never shares a cycle with initialization or realignment,
+  // and debug accesses take only cycles left free.
+  always_comb begin
+    debug_grant = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_command_valid[bank]       = engine_command_valid[bank];
+      bank_command_write[bank]       = engine_command_write[bank];
+      bank_command_address[bank]     = engine_command_address[bank];
+      bank_command_data_select[bank] = engine_data_select;
+      bank_command_mask_select[bank] = engine_mask_select;
+      if (array_command_valid) begin
+        bank_command_valid[bank]       = 1'b1;
+        bank_command_write[bank]       = array_command_write;
+        bank_command_address[bank]     = array_command_address;
+        bank_command_data_select[bank] = array_command_data_select;
+        bank_command_mask_select[bank] = MASK_ALL;
+      end else if (!engine_command_valid[bank] & (debug_state == DEBUG_WAIT) & (debug_bank == 3'(bank))) begin
+        debug_grant                    = 1'b1;
+        bank_command_valid[bank]       = 1'b1;
+        bank_command_write[bank]       = debug_write;
+        bank_command_address[bank]     = debug_address[5:0];
+        bank_command_data_select[bank] = DATA_DEBUG;
+        bank_command_mask_select[bank] = MASK_ALL;
+      end
+    end
+  end
+
+  // Push the header, then one bitmap for each middle
+  always_comb begin
+    for (int pick = 0; pick < 3; pick++) begin
+      header_middle[pick] = (2'(pick) < result_k) ? pick_middle[pick] : 7'd0;
+    end
+    bitmap_pick = (post_step >= 3'd2) ? 2'(post_step - 3'd2) : 2'd0;
+    result_push = 1'b0;
+    result_data = pass_cover[bitmap_pick];
+    result_last = 1'b0;
+    if (state == STATE_POST) begin
+      if (post_step == 3'd1) begin
+        result_push = 1'b1;
+        result_last = result_k == 2'd0;
+        result_data = {status, result_k, slot_flags[run_slot], 3'd0, source, 3'd0, header_middle[2], header_middle[1],
+                       header_middle[0], slot_tag[run_slot]};
+      end else if ((post_step >= 3'd2) & (post_step <= 3'd4)) begin
+        result_push = bitmap_pick < result_k;
+        result_last = 2'(post_step - 3'd1) == result_k;
+      end
+    end
+  end
+
+  // Count results as they are pushed
+  always_comb begin
+    count_add_done      = 1'b0;
+    count_add_refused   = 1'b0;
+    count_add_rejected  = 1'b0;
+    count_drop_done     = 1'b0;
+    count_drop_rejected = 1'b0;
+    count_parity_error  = 1'b0;
+    if ((state == STATE_POST) & (post_step == 3'd1)) begin
+      count_add_done     = status == STATUS_ADD_DONE;
+      count_add_refused  = status == STATUS_ADD_REFUSED;
+      count_drop_done    = status == STATUS_DROP_DONE;
+      count_parity_error = status == STATUS_PARITY_ERROR;
+      if (slot_drop_opcode[run_slot]) begin
+        count_drop_rejected = status != STATUS_DROP_DONE;
+      end else begin
+        count_add_rejected = (status != STATUS_ADD_DONE) & (status != STATUS_ADD_REFUSED);
+      end
+    end
+  end
+
+  // Report idle when no request, map write or realignment is under way
+  assign engine_idle   = (state == STATE_IDLE) & map_idle & !realign_active;
+  assign engine_halted = halt_request & engine_idle;
+
+  // Refuse a write unless the engine is halted
+  assign debug_refused = debug_write & !engine_halted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      debug_state <= DEBUG_IDLE;
+      debug_delay <= 2'd0;
+    end else begin
+      case (debug_state)
+        DEBUG_IDLE: begin
+          if (debug_valid) begin
+            if (debug_refused) begin
+              debug_state <= DEBUG_RELEASE;
+            end else if (debug_memory == MEMORY_AVAILABILITY) begin
+              debug_state <= DEBUG_WAIT;
+            end else begin
+              debug_state <= DEBUG_MAP;
+            end
+          end
+        end
+        DEBUG_WAIT: begin
+          if (debug_grant) begin
+            debug_state <= debug_write ? DEBUG_RELEASE : DEBUG_READ;
+            debug_delay <= 2'd0;
+          end
+        end
+        DEBUG_READ: begin
+          debug_delay <= debug_delay + 2'd1;
+          if (debug_delay == 2'd2) begin
+            debug_state <= DEBUG_RELEASE;
+          end
+        end
+        DEBUG_MAP: begin
+          if (map_debug_done) begin
+            debug_state <= DEBUG_RELEASE;
+          end
+        end
+        default: begin
+          if (!debug_valid) begin
+            debug_state <= DEBUG_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Answer when the access is done
+  // A read's data sits in the bank's read register three cycles after the
+  // grant and is passed on in that cycle.
+  always_comb begin
+    debug_done  = 1'b0;
+    debug_error = 1'b0;
+    debug_rdata = bank_read_data[debug_bank];
+    case (debug_state)
+      DEBUG_IDLE: begin
+        debug_done  = debug_valid & debug_refused;
+        debug_error = debug_valid & debug_refused;
+      end
+      DEBUG_WAIT: begin
+        debug_done = debug_grant & debug_write;
+      end
+      DEBUG_READ: begin
+        debug_done = debug_delay == 2'd2;
+      end
+      DEBUG_MAP: begin
+        debug_done  = map_debug_done;
+        debug_rdata = {32'd0, map_debug_rdata};
+      end
+      default: begin
+        debug_done = 1'b0;
+      end
+    endcase
+  end
+
+  assign debug_availability_waiting = debug_state == DEBUG_WAIT;
+  assign map_debug_request          = debug_state == DEBUG_MAP;
+  assign map_debug_write            = debug_write;
+  assign map_debug_egress           = debug_memory == MEMORY_EGRESS;
+  assign map_debug_bank             = debug_bank[1:0];
+  assign map_debug_address          = debug_address;
+
+  // Check that an add's last availability write lands by cycle 3M + 17
+  // A command in cycle t reaches the macro at edge t + 2.
+  add_write_bound : assert property (@(posedge clk)
+      !(|(engine_command_valid & engine_command_write) & run_is_add) | (timer <= 7'(LAST_WRITE - 2)));
+
+  // Check that an add's busy checks are all back by its decision
+  add_reads_in_time : assert property (@(posedge clk) !add_decision | run_reads_checked);
+
+  // Check that a request starts only after the previous one's last write
+  start_after_writes : assert property (@(posedge clk)
+      !start | !(|(engine_command_valid & engine_command_write)));
+
+endmodule

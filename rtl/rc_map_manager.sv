@@ -1,0 +1,1033 @@
+// Map manager, initialization and frame handshake
+
+module rc_map_manager
+  import rc_pkg::*;
+#(
+    parameter int LANES = 8
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  test_mode,
+    input  logic                  scan_en,
+
+    // Initialization and frame boundary
+    output logic                  init_done,
+    input  logic                  frame_req,
+    output logic                  frame_ack,
+    output logic                  frame_pending,
+    output logic                  count_frame,
+    input  logic                  engine_free,
+    input  logic                  result_empty,
+    input  logic                  availability_changed,
+    input  logic                  debug_availability_waiting,
+    output logic                  array_command_valid,
+    output logic                  array_command_write,
+    output logic [5:0]            array_command_address,
+    output logic [1:0]            array_command_data_select,
+    output logic                  realign_active,
+
+    // Request slots
+    input  logic [1:0]            slot_allocate,
+    input  logic [1:0]            slot_allocated,
+    input  logic [1:0]            slot_stored,
+    input  logic [1:0][1:0]       slot_kind,
+    input  logic [1:0][9:0]       slot_source,
+    input  logic [1:0][6:0]       slot_count,
+    input  logic [1:0][6:0]       slot_stored_count,
+    input  logic [1:0][3:0][6:0]  slot_bank_total,
+    input  logic [1:0][63:0][9:0] slot_destinations,
+    output logic [1:0]            maps_done,
+
+    // Engine
+    input  logic                  run_slot,
+    input  logic [1:0]            slot_started,
+    input  logic                  halt_request,
+    input  logic                  decision,
+    input  logic                  decision_write,
+    input  logic                  drop_go,
+    input  logic                  context_load,
+    input  logic [2:0]            pass_valid,
+    input  logic [2:0][6:0]       pass_middle,
+    input  logic [1:0][63:0]      pass_cover,
+    output logic                  add_start_ok,
+    output logic                  check_source_busy,
+    output logic                  check_entry_conflict,
+    output logic                  check_parity_error,
+    output logic                  run_reads_checked,
+    output logic                  drop_ready,
+    output logic                  drop_connected,
+    output logic                  drop_count_differs,
+    output logic [1:0]            drop_k,
+    output logic [2:0][6:0]       drop_middle,
+    output logic                  drop_accumulate,
+    output logic [2:0][63:0]      drop_cover_set,
+    output logic                  map_idle,
+
+    // Debug window
+    input  logic                  map_debug_request,
+    input  logic                  map_debug_write,
+    input  logic                  map_debug_egress,
+    input  logic [1:0]            map_debug_bank,
+    input  logic [7:0]            map_debug_address,
+    input  logic [31:0]           map_debug_data,
+    output logic                  map_debug_done,
+    output logic [31:0]           map_debug_rdata
+);
+
+  localparam int MIDDLES_PER_LANE = 128 / LANES;
+
+  // Last cycle in which a started add's busy-check reads may be issued
+  localparam int READ_DEADLINE = 3 * MIDDLES_PER_LANE + 10;
+
+  // Walker phases
+  localparam logic [1:0] PHASE_READ  = 2'd0;
+  localparam logic [1:0] PHASE_WAIT  = 2'd1;
+  localparam logic [1:0] PHASE_WRITE = 2'd2;
+
+  // Response kinds
+  localparam logic [1:0] TAG_ADD   = 2'd0;
+  localparam logic [1:0] TAG_DROP  = 2'd1;
+  localparam logic [1:0] TAG_DEBUG = 2'd2;
+
+  // Frame states
+  localparam logic [1:0] FRAME_IDLE  = 2'd0;
+  localparam logic [1:0] FRAME_COPY  = 2'd1;
+  localparam logic [1:0] FRAME_DRAIN = 2'd2;
+  localparam logic [1:0] FRAME_ACK   = 2'd3;
+
+  logic                  map_clk;
+  logic                  port_active;
+  logic                  context_clk;
+  logic                  write_context_clk;
+  logic                  map_clock_enable;
+  logic                  context_clock_enable;
+
+  logic [8:0]            init_count;
+  logic                  init_active;
+
+  logic                  frame_req_seen;
+  logic [1:0]            frame_state;
+  logic                  dirty;
+  logic                  copy_start;
+  logic [3:0]            copy_group;
+  logic [2:0]            copy_step;
+  logic [2:0]            copy_offset;
+  logic [4:0]            copy_word;
+  logic                  copy_hold;
+  logic                  copy_last;
+
+  logic [3:0][1:0][63:0] bank_hit;
+  logic [1:0][63:0]      entry_present;
+  logic [1:0][63:0][7:0] entry_address;
+
+  logic                  debug_issued;
+  logic                  recheck;
+
+  // Egress walkers
+  logic [3:0]            walk_slot;
+  logic [3:0][1:0]       walk_phase;
+  logic [3:0][6:0]       walk_pointer;
+  logic [3:0][6:0]       walk_found;
+  logic [3:0]            entry_valid;
+  logic [3:0]            entry_armed;
+  logic [3:0]            entry_write;
+  logic [3:0]            entry_drop;
+  logic [3:0]            entry_slot;
+  logic [3:0][7:0]       entry_value;
+  logic [3:0]            walk_issue;
+  logic [3:0]            walk_debug_grant;
+  logic [3:0][15:0]      egress_word;
+  logic [3:0]            egress_command_valid;
+  logic [3:0]            egress_command_write;
+  logic [3:0][7:0]       egress_command_address;
+  logic [3:0][15:0]      egress_command_data;
+  logic [3:0][15:0]      egress_read_data;
+  logic [3:0]            tag_a_valid;
+  logic [3:0][1:0]       tag_a_kind;
+  logic [3:0]            tag_a_slot;
+  logic [3:0][5:0]       tag_a_switch;
+  logic [3:0]            tag_m_valid;
+  logic [3:0][1:0]       tag_m_kind;
+  logic [3:0]            tag_m_slot;
+  logic [3:0][5:0]       tag_m_switch;
+  logic [3:0]            tag_b_valid;
+  logic [3:0][1:0]       tag_b_kind;
+  logic [3:0]            tag_b_slot;
+  logic [3:0][5:0]       tag_b_switch;
+  logic [3:0]            response_parity;
+  logic [3:0]            response_busy;
+  logic [3:0]            response_mismatch;
+  logic [3:0][1:0]       response_pass;
+  logic [3:0]            bank_checked;
+  logic [3:0]            drop_bit;
+  logic [3:0][63:0]      drop_switch;
+  logic                  ingress_checked;
+  logic [3:0][7:0]       walk_pending;
+  logic [3:0]            walk_start_ok;
+  logic [1:0][3:0]       passed;
+  logic [1:0]            ingress_passed;
+  logic                  ingress_open;
+  logic [9:0]            ingress_source;
+  logic [5:0]            run_edge;
+
+  // Ingress sequencer
+  logic                  ingress_slot;
+  logic                  ingress_phase;
+  logic                  ingress_read;
+  logic                  ingress_write;
+  logic [1:0]            ingress_bank;
+  logic [3:0]            ingress_command_valid;
+  logic [3:0]            ingress_command_write;
+  logic [7:0]            ingress_command_address;
+  logic [3:0][7:0]       ingress_debug_address;
+  logic [3:0][31:0]      ingress_debug_data;
+  logic [3:0][31:0]      ingress_read_data;
+  logic [3:0]            ingress_debug_grant;
+  logic                  ingress_tag_a_valid;
+  logic [1:0]            ingress_tag_a_kind;
+  logic                  ingress_tag_a_slot;
+  logic [1:0]            ingress_tag_a_bank;
+  logic                  ingress_tag_m_valid;
+  logic [1:0]            ingress_tag_m_kind;
+  logic                  ingress_tag_m_slot;
+  logic [1:0]            ingress_tag_m_bank;
+  logic                  ingress_tag_b_valid;
+  logic [1:0]            ingress_tag_b_kind;
+  logic                  ingress_tag_b_slot;
+  logic [1:0]            ingress_tag_b_bank;
+  logic [31:0]           ingress_response;
+  logic [31:0]           ingress_write_word;
+
+  // Check results
+  logic [1:0]            source_busy;
+  logic [1:0]            destination_busy;
+  logic [1:0]            parity_error;
+  logic                  drop_context_valid;
+  logic [6:0]            drop_count;
+  logic                  response_source_busy;
+
+  // Write context of the last done add
+  logic [63:0]           context_cover_0;
+  logic [63:0]           context_cover_1;
+  logic [6:0]            context_middle_0;
+  logic [6:0]            context_middle_1;
+  logic [6:0]            context_middle_2;
+  logic [5:0]            context_edge;
+  logic [6:0]            write_middle_2;
+
+  // Gate the map ports, walkers and checks while no request is held
+  // The gate stays open one cycle after any command, so the port controls
+  // always return to idle.
+  assign map_clock_enable = (|slot_allocated) | init_active | map_debug_request | debug_issued
+                          | (|tag_a_valid) | (|tag_m_valid) | (|tag_b_valid) | ingress_tag_a_valid
+                          | ingress_tag_m_valid | ingress_tag_b_valid | (|slot_allocate) | (|entry_valid)
+                          | port_active | (|egress_command_valid) | (|ingress_command_valid);
+
+  rc_clock_gate u_map_gate (
+      .clk      (clk),
+      .enable   (map_clock_enable),
+      .test_mode(test_mode),
+      .gated_clk(map_clk)
+  );
+
+  // Gate the write and drop contexts to their loads
+  assign context_clock_enable = decision | ingress_tag_b_valid;
+
+  rc_clock_gate u_context_gate (
+      .clk      (clk),
+      .enable   (context_clock_enable),
+      .test_mode(test_mode),
+      .gated_clk(context_clk)
+  );
+
+  // Mirror the port enables of the map banks
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_active <= 1'b0;
+    end else begin
+      port_active <= (|egress_command_valid) | (|ingress_command_valid);
+    end
+  end
+
+  // Write every SRAM word once after reset
+  assign init_active = !init_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_count <= 9'd0;
+      init_done  <= 1'b0;
+    end else if (init_active) begin
+      init_count <= init_count + 9'd1;
+      if (init_count == 9'd255) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // Register the frame request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_req_seen <= 1'b0;
+    end else begin
+      frame_req_seen <= frame_req;
+    end
+  end
+
+  assign frame_pending = ((frame_state == FRAME_IDLE) & frame_req_seen & !frame_ack & init_done)
+                       | (frame_state == FRAME_COPY) | (frame_state == FRAME_DRAIN);
+  assign copy_start    = (frame_state == FRAME_IDLE) & frame_req_seen & !frame_ack & init_done & engine_free
+                       & dirty;
+  assign count_frame   = (frame_state == FRAME_DRAIN) & result_empty;
+
+  // Step the frame states
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_state <= FRAME_IDLE;
+      frame_ack   <= 1'b0;
+      dirty       <= 1'b0;
+    end else begin
+      dirty <= (dirty & !copy_start) | availability_changed;
+      case (frame_state)
+        FRAME_IDLE: begin
+          if (frame_req_seen & !frame_ack & init_done & engine_free) begin
+            frame_state <= dirty ? FRAME_COPY : FRAME_DRAIN;
+          end
+        end
+        FRAME_COPY: begin
+          if (copy_last) begin
+            frame_state <= FRAME_DRAIN;
+          end
+        end
+        FRAME_DRAIN: begin
+          if (result_empty) begin
+            frame_state <= FRAME_ACK;
+            frame_ack   <= 1'b1;
+          end
+        end
+        default: begin
+          if (!frame_req_seen) begin
+            frame_state <= FRAME_IDLE;
+            frame_ack   <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Copy the next page to the live page in groups of three words
+  // Each group reads three words and writes them back three cycles later,
+  // when each read word has passed the read register into the write data
+  // register. A debug access waiting on the availability gets the cycle
+  // before a group.
+  assign realign_active = frame_state == FRAME_COPY;
+  assign copy_hold      = (copy_step == 3'd0) & debug_availability_waiting;
+  assign copy_last      = (copy_group == 4'd10) & (copy_step == 3'd5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_group <= 4'd0;
+      copy_step  <= 3'd0;
+    end else if (!realign_active) begin
+      copy_group <= 4'd0;
+      copy_step  <= 3'd0;
+    end else if (!copy_hold) begin
+      if (copy_step == 3'd5) begin
+        copy_step  <= 3'd0;
+        copy_group <= copy_group + 4'd1;
+      end else begin
+        copy_step <= copy_step + 3'd1;
+      end
+    end
+  end
+
+  // Drive the command to every availability bank
+  always_comb begin
+    copy_offset               = (copy_step >= 3'd3) ? copy_step - 3'd3 : copy_step;
+    copy_word                 = 5'(copy_group * 4'd3) + 5'(copy_offset);
+    array_command_valid       = 1'b0;
+    array_command_write       = 1'b0;
+    array_command_address     = 6'd0;
+    array_command_data_select = DATA_ONES;
+    if (init_active) begin
+      array_command_valid   = init_count < 9'd64;
+      array_command_write   = 1'b1;
+      array_command_address = init_count[5:0];
+    end else if (realign_active & !copy_hold) begin
+      array_command_valid       = !((copy_group == 4'd10) & ((copy_step == 3'd2) | (copy_step == 3'd5)));
+      array_command_write       = copy_step >= 3'd3;
+      array_command_address     = {copy_step >= 3'd3, copy_word};
+      array_command_data_select = DATA_COPY;
+    end
+  end
+
+  // Mark each stored destination's word and egress-map bank
+  for (genvar slot = 0; slot < 2; slot++) begin : g_list
+    logic [6:0] stored_count;
+
+    assign stored_count        = slot_stored_count[slot];
+    assign entry_present[slot] = stored_count[6] ? {64{1'b1}} : ~({64{1'b1}} << stored_count[5:0]);
+
+    for (genvar entry = 0; entry < 64; entry++) begin : g_entry
+      logic [9:0] value;
+
+      assign value                      = slot_destinations[slot][entry];
+      assign entry_address[slot][entry] = value[9:2];
+
+      for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+        assign bank_hit[bank][slot][entry] = entry_present[slot][entry] & ((value[1:0] ^ value[5:4]) == 2'(bank));
+      end
+    end
+  end
+
+  // Recheck a waiting add after a debug write to a map
+  assign recheck = debug_issued & map_debug_write;
+
+  // Pick the egress-map entry for a done add's destination
+  // Passes 1 and 2 are final when the context loads, and the third middle
+  // comes straight from the selector in the decision cycle.
+  assign write_middle_2 = decision ? pass_middle[2] : context_middle_2;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_egress
+    logic [6:0]  total;
+    logic [6:0]  run_total;
+    logic [63:0] walk_hits;
+    logic [5:0]  tag_edge;
+    logic [63:0] below_pointer;
+    logic [63:0] candidates;
+    logic [63:0] below_candidate;
+    logic [63:0] first_candidate;
+    logic        candidate_found;
+    logic [5:0]  candidate_index;
+    logic [7:0]  candidate_value;
+    logic        walk_slot_started;
+    logic        read_allowed;
+    logic        kind_skip;
+    logic        slot_open;
+    logic        deciding;
+    logic        write_go;
+    logic        finding;
+    logic        entry_free;
+    logic        phase_done;
+    logic [6:0]  found_next;
+    logic [5:0]  entry_switch;
+    logic [6:0]  entry_middle;
+    logic        entry_parity;
+    logic [7:0]  unfound;
+    logic        response_kind_drop;
+    logic [6:0]  response_middle;
+    logic       walk_slot_q;
+    logic [1:0] walk_phase_q;
+    logic [6:0] walk_pointer_q;
+    logic [6:0] walk_found_q;
+    logic       entry_valid_q;
+    logic       entry_armed_q;
+    logic       entry_write_q;
+    logic       entry_drop_q;
+    logic       entry_slot_q;
+    logic [7:0] entry_value_q;
+    logic       tag_a_valid_q;
+    logic [1:0] tag_a_kind_q;
+    logic       tag_a_slot_q;
+    logic [5:0] tag_a_switch_q;
+    logic       tag_m_valid_q;
+    logic [1:0] tag_m_kind_q;
+    logic       tag_m_slot_q;
+    logic [5:0] tag_m_switch_q;
+    logic       tag_b_valid_q;
+    logic [1:0] tag_b_kind_q;
+    logic       tag_b_slot_q;
+    logic [5:0] tag_b_switch_q;
+    logic [1:0]  passed_q;
+
+    // Export the walker state
+    assign walk_slot[bank] = walk_slot_q;
+    assign walk_phase[bank] = walk_phase_q;
+    assign walk_pointer[bank] = walk_pointer_q;
+    assign walk_found[bank] = walk_found_q;
+    assign entry_valid[bank] = entry_valid_q;
+    assign entry_armed[bank] = entry_armed_q;
+    assign entry_write[bank] = entry_write_q;
+    assign entry_drop[bank] = entry_drop_q;
+    assign entry_slot[bank] = entry_slot_q;
+    assign entry_value[bank] = entry_value_q;
+    assign tag_a_valid[bank] = tag_a_valid_q;
+    assign tag_a_kind[bank] = tag_a_kind_q;
+    assign tag_a_slot[bank] = tag_a_slot_q;
+    assign tag_a_switch[bank] = tag_a_switch_q;
+    assign tag_m_valid[bank] = tag_m_valid_q;
+    assign tag_m_kind[bank] = tag_m_kind_q;
+    assign tag_m_slot[bank] = tag_m_slot_q;
+    assign tag_m_switch[bank] = tag_m_switch_q;
+    assign tag_b_valid[bank] = tag_b_valid_q;
+    assign tag_b_kind[bank] = tag_b_kind_q;
+    assign tag_b_slot[bank] = tag_b_slot_q;
+    assign tag_b_switch[bank] = tag_b_switch_q;
+    assign passed[0][bank] = passed_q[0];
+    assign passed[1][bank] = passed_q[1];
+
+    assign total             = walk_slot[bank] ? slot_bank_total[1][bank] : slot_bank_total[0][bank];
+    assign walk_hits         = walk_slot[bank] ? bank_hit[bank][1] : bank_hit[bank][0];
+    assign tag_edge          = tag_b_slot[bank] ? slot_source[1][9:4] : slot_source[0][9:4];
+    assign run_total         = run_slot ? slot_bank_total[1][bank] : slot_bank_total[0][bank];
+    assign walk_slot_started = slot_started[walk_slot[bank]];
+
+    // Find the next stored destination of this bank
+    // The lowest candidate is isolated with a prefix OR, so the search is
+    // a six-level tree rather than a chain of 64.
+    always_comb begin
+      below_pointer = walk_pointer[bank][6] ? {64{1'b1}} : ~({64{1'b1}} << walk_pointer[bank][5:0]);
+      for (int entry = 0; entry < 64; entry++) begin
+        candidates[entry] = walk_hits[entry] & !below_pointer[entry];
+      end
+      below_candidate = {candidates[62:0], 1'b0};
+      for (int step = 1; step < 64; step = step * 2) begin
+        below_candidate = below_candidate | (below_candidate << step);
+      end
+      first_candidate = candidates & ~below_candidate;
+      candidate_found = |candidates;
+      candidate_index = 6'd0;
+      for (int entry = 0; entry < 64; entry++) begin
+        if (first_candidate[entry]) begin
+          candidate_index = candidate_index | 6'(entry);
+        end
+      end
+      candidate_value = walk_slot[bank] ? entry_address[1][candidate_index] : entry_address[0][candidate_index];
+    end
+
+    // Decide what the walker may do this cycle
+    assign slot_open    = slot_allocated[walk_slot[bank]] & !passed_q[walk_slot[bank]];
+    assign kind_skip    = slot_open
+                        & (slot_kind[walk_slot[bank]] == KIND_HEADER_ERROR);
+    assign read_allowed = slot_open
+                        & (((slot_kind[walk_slot[bank]] == KIND_ADD) & (walk_slot_started | !halt_request))
+                          | ((slot_kind[walk_slot[bank]] == KIND_DROP) & walk_slot_started & drop_go));
+    assign deciding     = decision & (walk_phase[bank] == PHASE_WAIT) & (walk_slot[bank] == run_slot);
+    assign write_go     = deciding & decision_write;
+    assign entry_free   = !entry_valid[bank] | walk_issue[bank];
+    assign found_next   = walk_found[bank] + 7'(finding);
+    assign phase_done   = found_next == total;
+
+    always_comb begin
+      finding = 1'b0;
+      case (walk_phase[bank])
+        PHASE_READ:  finding = read_allowed & candidate_found & entry_free;
+        PHASE_WAIT: begin
+          if (write_go) begin
+            finding = candidate_found & entry_free;
+          end else if (!deciding & !recheck) begin
+            finding = candidate_found & (!entry_valid[bank] | (walk_issue[bank] & !entry_write[bank]));
+          end
+        end
+        PHASE_WRITE: finding = candidate_found & entry_free;
+        default:     finding = 1'b0;
+      endcase
+    end
+
+    // Issue the held entry
+    // A write found before the decision waits unarmed and goes out in the
+    // decision cycle itself, so a done add writes from cycle X + 1 on.
+    assign walk_issue[bank] = entry_valid[bank] & (entry_armed[bank] | (write_go & entry_write[bank]));
+
+    // Step the walker
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        walk_slot_q    <= 1'b0;
+        walk_phase_q   <= PHASE_READ;
+        walk_pointer_q <= 7'd0;
+        walk_found_q   <= 7'd0;
+        entry_valid_q  <= 1'b0;
+        entry_armed_q  <= 1'b0;
+        entry_write_q  <= 1'b0;
+        entry_drop_q   <= 1'b0;
+        entry_slot_q   <= 1'b0;
+        entry_value_q  <= 8'd0;
+        passed_q[0]    <= 1'b0;
+        passed_q[1]    <= 1'b0;
+      end else begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (slot_allocate[slot]) begin
+            passed_q[slot] <= 1'b0;
+          end
+        end
+        if (finding) begin
+          entry_valid_q <= 1'b1;
+          entry_armed_q <= (walk_phase[bank] != PHASE_WAIT) | write_go;
+          entry_write_q <= walk_phase[bank] != PHASE_READ;
+          entry_drop_q  <= slot_kind[walk_slot[bank]] == KIND_DROP;
+          entry_slot_q  <= walk_slot[bank];
+          entry_value_q <= candidate_value;
+        end else if (walk_issue[bank] | (deciding & !decision_write) | (recheck & (walk_phase[bank] == PHASE_WAIT))) begin
+          entry_valid_q <= 1'b0;
+          entry_armed_q <= 1'b0;
+        end else if (write_go & entry_valid[bank]) begin
+          entry_armed_q <= 1'b1;
+        end
+        if (finding) begin
+          walk_pointer_q <= 7'(candidate_index) + 7'd1;
+          walk_found_q   <= found_next;
+        end
+        case (walk_phase[bank])
+          PHASE_READ: begin
+            if (kind_skip) begin
+              passed_q[walk_slot_q] <= 1'b1;
+              walk_slot_q <= !walk_slot[bank];
+            end else if (read_allowed & slot_stored[walk_slot[bank]] & phase_done) begin
+              walk_phase_q   <= PHASE_WAIT;
+              walk_pointer_q <= 7'd0;
+              walk_found_q   <= 7'd0;
+            end
+          end
+          PHASE_WAIT: begin
+            if (recheck & !walk_slot_started) begin
+              walk_phase_q   <= PHASE_READ;
+              walk_pointer_q <= 7'd0;
+              walk_found_q   <= 7'd0;
+            end else if (deciding) begin
+              if (decision_write & !phase_done) begin
+                walk_phase_q <= PHASE_WRITE;
+              end else begin
+                passed_q[walk_slot_q] <= 1'b1;
+                walk_slot_q    <= !walk_slot[bank];
+                walk_phase_q   <= PHASE_READ;
+                walk_pointer_q <= 7'd0;
+                walk_found_q   <= 7'd0;
+              end
+            end
+          end
+          default: begin
+            if (phase_done) begin
+              passed_q[walk_slot_q] <= 1'b1;
+              walk_slot_q    <= !walk_slot[bank];
+              walk_phase_q   <= PHASE_READ;
+              walk_pointer_q <= 7'd0;
+              walk_found_q   <= 7'd0;
+            end
+          end
+        endcase
+        if (recheck & (walk_phase[bank] == PHASE_READ) & !walk_slot_started) begin
+          walk_pointer_q <= 7'd0;
+          walk_found_q   <= 7'd0;
+        end
+      end
+    end
+
+    // Form the egress entry of a done add
+    assign entry_switch = entry_value[bank][7:2];
+
+    always_comb begin
+      if (context_cover_0[entry_switch]) begin
+        entry_middle = context_middle_0;
+      end else if (context_cover_1[entry_switch]) begin
+        entry_middle = context_middle_1;
+      end else begin
+        entry_middle = write_middle_2;
+      end
+      entry_parity      = !(^{entry_middle, context_edge});
+      egress_word[bank] = entry_drop[bank] ? 16'd0 : {1'b1, entry_middle, context_edge, 1'b0, entry_parity};
+    end
+
+    // Serve the debug window in idle cycles
+    assign walk_debug_grant[bank] = map_debug_request & !debug_issued & map_debug_egress
+                                  & (map_debug_bank == 2'(bank)) & !walk_issue[bank] & !init_active;
+
+    // Drive the bank
+    always_comb begin
+      egress_command_valid[bank]   = walk_issue[bank] | walk_debug_grant[bank] | init_active;
+      egress_command_write[bank]   = init_active | (walk_issue[bank] ? entry_write[bank] : map_debug_write);
+      egress_command_address[bank] = walk_issue[bank] ? entry_value[bank] : map_debug_address;
+      egress_command_data[bank]    = walk_issue[bank] ? egress_word[bank] : map_debug_data[15:0];
+      if (init_active) begin
+        egress_command_address[bank] = init_count[7:0];
+        egress_command_data[bank]    = 16'd0;
+      end
+    end
+
+    rc_sram_egress u_egress (
+        .clk            (clk),
+        .gated_clk      (map_clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .command_valid  (egress_command_valid[bank]),
+        .command_write  (egress_command_write[bank]),
+        .command_address(egress_command_address[bank]),
+        .command_data   (egress_command_data[bank]),
+        .read_data      (egress_read_data[bank])
+    );
+
+    // Follow each read to its data
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_a_valid_q <= 1'b0;
+        tag_m_valid_q <= 1'b0;
+        tag_b_valid_q <= 1'b0;
+      end else begin
+        tag_a_valid_q <= (walk_issue[bank] & !entry_write[bank]) | (walk_debug_grant[bank] & !map_debug_write);
+        tag_m_valid_q <= tag_a_valid[bank];
+        tag_b_valid_q <= tag_m_valid[bank];
+      end
+    end
+
+    always_ff @(posedge map_clk) begin
+      if (walk_issue[bank]) begin
+        tag_a_kind_q <= entry_drop[bank] ? TAG_DROP : TAG_ADD;
+      end else begin
+        tag_a_kind_q <= TAG_DEBUG;
+      end
+      tag_a_slot_q   <= entry_slot[bank];
+      tag_a_switch_q <= entry_value[bank][7:2];
+      tag_m_kind_q   <= tag_a_kind[bank];
+      tag_m_slot_q   <= tag_a_slot[bank];
+      tag_m_switch_q <= tag_a_switch[bank];
+      tag_b_kind_q   <= tag_m_kind[bank];
+      tag_b_slot_q   <= tag_m_slot[bank];
+      tag_b_switch_q <= tag_m_switch[bank];
+    end
+
+    // Check the entry that a busy check or a drop read
+    assign response_middle    = egress_read_data[bank][14:8];
+    assign response_kind_drop = tag_b_kind[bank] == TAG_DROP;
+
+    always_comb begin
+      response_parity[bank] = tag_b_valid[bank] & (tag_b_kind[bank] != TAG_DEBUG) & (^egress_read_data[bank]);
+      response_busy[bank]   = tag_b_valid[bank] & (tag_b_kind[bank] == TAG_ADD) & egress_read_data[bank][15];
+      response_pass[bank]   = 2'd3;
+      for (int pass = 2; pass >= 0; pass--) begin
+        if ((2'(pass) < drop_k) & (response_middle == drop_middle[pass])) begin
+          response_pass[bank] = 2'(pass);
+        end
+      end
+      response_mismatch[bank] = tag_b_valid[bank] & response_kind_drop
+                              & (!egress_read_data[bank][15] | (egress_read_data[bank][7:2] != tag_edge)
+                                | (response_pass[bank] == 2'd3));
+    end
+
+    // Tell the engine when every read of the run slot in this bank is checked
+    // A read in the last register stage is checked in the same cycle.
+    assign bank_checked[bank] = (walk_slot[bank] == run_slot) & (walk_phase[bank] == PHASE_WAIT)
+                              & !(entry_valid[bank] & !entry_write[bank])
+                              & !(tag_a_valid[bank] & (tag_a_kind[bank] != TAG_DEBUG))
+                              & !(tag_m_valid[bank] & (tag_m_kind[bank] != TAG_DEBUG));
+
+    // Count the accesses this bank still owes before the run slot's reads end
+    // An empty entry register costs a cycle before the first access.
+    always_comb begin
+      unfound = 8'(total) - 8'(walk_found[bank]);
+      if ((walk_phase[bank] == PHASE_WAIT) & (walk_slot[bank] == run_slot)) begin
+        unfound = 8'd0;
+      end
+      if (walk_slot[bank] != run_slot) begin
+        unfound = unfound + 8'(run_total);
+      end
+      walk_pending[bank] = unfound + 8'(entry_armed[bank] | (unfound != 8'd0));
+      walk_start_ok[bank] = (walk_slot[bank] == run_slot) | (walk_phase[bank] == PHASE_WRITE);
+    end
+  end
+
+  // Read the source's entry once per request and write it after the decision
+  always_comb begin
+    ingress_read  = 1'b0;
+    ingress_write = 1'b0;
+    if (!ingress_phase & ingress_open) begin
+      if (slot_kind[ingress_slot] == KIND_ADD) begin
+        ingress_read = slot_started[ingress_slot] | !halt_request;
+      end else if (slot_kind[ingress_slot] == KIND_DROP) begin
+        ingress_read = slot_started[ingress_slot];
+      end
+    end
+    if (ingress_phase & decision & (ingress_slot == run_slot)) begin
+      ingress_write = decision_write;
+    end
+  end
+
+  // Take a slot only once between its allocations
+  assign ingress_open            = slot_allocated[ingress_slot] & !ingress_passed[ingress_slot];
+  assign ingress_source          = slot_source[ingress_slot];
+  assign ingress_bank            = ingress_source[1:0] ^ ingress_source[5:4];
+  assign ingress_command_address = ingress_source[9:2];
+
+  // Form the ingress entry of a done add
+  assign ingress_write_word = (slot_kind[ingress_slot] == KIND_ADD)
+                            ? {1'b1, 2'(pass_valid[0]) + 2'(pass_valid[1]) + 2'(pass_valid[2]),
+                               pass_valid[0] ? pass_middle[0] : 7'd0,
+                               pass_valid[1] ? pass_middle[1] : 7'd0,
+                               pass_valid[2] ? pass_middle[2] : 7'd0,
+                               1'b0, slot_count[ingress_slot]}
+                            : 32'd0;
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_slot  <= 1'b0;
+      ingress_phase <= 1'b0;
+      ingress_passed <= 2'b00;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (slot_allocate[slot]) begin
+          ingress_passed[slot] <= 1'b0;
+        end
+      end
+      if (!ingress_phase) begin
+        if (ingress_open & (slot_kind[ingress_slot] == KIND_HEADER_ERROR)) begin
+          ingress_passed[ingress_slot] <= 1'b1;
+          ingress_slot <= !ingress_slot;
+        end else if (ingress_read) begin
+          ingress_phase <= 1'b1;
+        end
+      end else if (recheck & !slot_started[ingress_slot]) begin
+        ingress_phase <= 1'b0;
+      end else if (decision & (ingress_slot == run_slot)) begin
+        ingress_passed[ingress_slot] <= 1'b1;
+        ingress_slot  <= !ingress_slot;
+        ingress_phase <= 1'b0;
+      end
+    end
+  end
+
+  // Drive the four banks
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      ingress_debug_grant[bank]   = map_debug_request & !debug_issued & !map_debug_egress
+                                  & (map_debug_bank == 2'(bank)) & !ingress_read & !ingress_write & !init_active;
+      ingress_command_valid[bank] = init_active | ingress_debug_grant[bank]
+                                  | ((ingress_read | ingress_write) & (ingress_bank == 2'(bank)));
+      ingress_command_write[bank] = init_active | (ingress_debug_grant[bank] ? map_debug_write : ingress_write);
+      ingress_debug_address[bank] = ingress_debug_grant[bank] ? map_debug_address : ingress_command_address;
+      ingress_debug_data[bank]    = ingress_debug_grant[bank] ? map_debug_data : ingress_write_word;
+      if (init_active) begin
+        ingress_debug_address[bank] = init_count[7:0];
+        ingress_debug_data[bank]    = 32'd0;
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_ingress
+    rc_sram_ingress u_ingress (
+        .clk            (clk),
+        .gated_clk      (map_clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .command_valid  (ingress_command_valid[bank]),
+        .command_write  (ingress_command_write[bank]),
+        .command_address(ingress_debug_address[bank]),
+        .command_data   (ingress_debug_data[bank]),
+        .read_data      (ingress_read_data[bank])
+    );
+  end
+
+  // Follow the ingress read to its data
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_tag_a_valid <= 1'b0;
+      ingress_tag_m_valid <= 1'b0;
+      ingress_tag_b_valid <= 1'b0;
+    end else begin
+      ingress_tag_a_valid <= ingress_read | (|ingress_debug_grant & !map_debug_write);
+      ingress_tag_m_valid <= ingress_tag_a_valid;
+      ingress_tag_b_valid <= ingress_tag_m_valid;
+    end
+  end
+
+  always_ff @(posedge map_clk) begin
+    if (ingress_read) begin
+      ingress_tag_a_kind <= (slot_kind[ingress_slot] == KIND_DROP) ? TAG_DROP : TAG_ADD;
+      ingress_tag_a_bank <= ingress_bank;
+    end else begin
+      ingress_tag_a_kind <= TAG_DEBUG;
+      ingress_tag_a_bank <= map_debug_bank;
+    end
+    ingress_tag_a_slot <= ingress_slot;
+    ingress_tag_m_kind <= ingress_tag_a_kind;
+    ingress_tag_m_slot <= ingress_tag_a_slot;
+    ingress_tag_m_bank <= ingress_tag_a_bank;
+    ingress_tag_b_kind <= ingress_tag_m_kind;
+    ingress_tag_b_slot <= ingress_tag_m_slot;
+    ingress_tag_b_bank <= ingress_tag_m_bank;
+  end
+
+  assign ingress_response     = ingress_read_data[ingress_tag_b_bank];
+  assign response_source_busy = ingress_tag_b_valid & (ingress_tag_b_kind == TAG_ADD) & ingress_response[31]
+                              & (ingress_tag_b_slot == run_slot);
+
+  // Collect busy, mismatch and parity findings per slot
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_busy      <= 2'b00;
+      destination_busy <= 2'b00;
+      parity_error     <= 2'b00;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (slot_allocate[slot] | (recheck & !slot_started[slot])) begin
+          source_busy[slot]      <= 1'b0;
+          destination_busy[slot] <= 1'b0;
+          parity_error[slot]     <= 1'b0;
+        end else begin
+          if (ingress_tag_b_valid & (ingress_tag_b_kind == TAG_ADD) & (ingress_tag_b_slot == 1'(slot))
+              & ingress_response[31]) begin
+            source_busy[slot] <= 1'b1;
+          end
+          for (int bank = 0; bank < 4; bank++) begin
+            if (tag_b_slot[bank] == 1'(slot)) begin
+              if (response_busy[bank] | response_mismatch[bank]) begin
+                destination_busy[slot] <= 1'b1;
+              end
+              if (response_parity[bank]) begin
+                parity_error[slot] <= 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Report the run slot's findings, including reads landing this cycle
+  always_comb begin
+    check_source_busy      = source_busy[run_slot] | response_source_busy;
+    check_entry_conflict = destination_busy[run_slot];
+    check_parity_error     = parity_error[run_slot];
+    for (int bank = 0; bank < 4; bank++) begin
+      if (tag_b_slot[bank] == run_slot) begin
+        check_entry_conflict = check_entry_conflict | response_busy[bank] | response_mismatch[bank];
+        check_parity_error     = check_parity_error | response_parity[bank];
+      end
+    end
+  end
+
+  // Capture the connection that a drop removes
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_context_valid <= 1'b0;
+      drop_connected     <= 1'b0;
+      drop_k             <= 2'd0;
+    end else if (decision) begin
+      drop_context_valid <= 1'b0;
+    end else if (ingress_tag_b_valid & (ingress_tag_b_kind == TAG_DROP)) begin
+      drop_context_valid <= 1'b1;
+      drop_connected     <= ingress_response[31];
+      drop_k             <= ingress_response[31] ? ingress_response[30:29] : 2'd0;
+    end
+  end
+
+  always_ff @(posedge context_clk) begin
+    if (ingress_tag_b_valid & (ingress_tag_b_kind == TAG_DROP)) begin
+      drop_middle[0] <= ingress_response[28:22];
+      drop_middle[1] <= ingress_response[21:15];
+      drop_middle[2] <= ingress_response[14:8];
+      drop_count     <= ingress_response[6:0];
+    end
+  end
+
+  // Rebuild the drop's bitmaps from its egress entries
+  for (genvar bank = 0; bank < 4; bank++) begin : g_rebuild
+    assign drop_bit[bank]    = tag_b_valid[bank] & (tag_b_kind[bank] == TAG_DROP) & !response_mismatch[bank];
+    assign drop_switch[bank] = 64'd1 << tag_b_switch[bank];
+  end
+
+  for (genvar pass = 0; pass < 3; pass++) begin : g_drop_pass
+    logic [63:0] set;
+
+    always_comb begin
+      set = 64'd0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (drop_bit[bank] & (response_pass[bank] == 2'(pass))) begin
+          set = set | drop_switch[bank];
+        end
+      end
+    end
+
+    assign drop_cover_set[pass] = set;
+  end
+
+  assign drop_accumulate = |drop_bit;
+
+  // Let the drop decide once every read is checked
+  assign ingress_checked    = (ingress_slot == run_slot) & ingress_phase
+                            & !(ingress_tag_a_valid & (ingress_tag_a_kind != TAG_DEBUG))
+                            & !(ingress_tag_m_valid & (ingress_tag_m_kind != TAG_DEBUG));
+  assign run_reads_checked  = (&bank_checked) & ingress_checked;
+  assign drop_ready         = drop_context_valid & (&bank_checked);
+  assign drop_count_differs = drop_count != slot_count[run_slot];
+
+  assign run_edge = run_slot ? slot_source[1][9:4] : slot_source[0][9:4];
+
+  // Hold a done add's picks while its egress entries are written
+  rc_clock_gate u_write_context_gate (
+      .clk      (clk),
+      .enable   (context_load),
+      .test_mode(test_mode),
+      .gated_clk(write_context_clk)
+  );
+
+  always_ff @(posedge write_context_clk) begin
+    context_cover_0  <= pass_cover[0];
+    context_cover_1  <= pass_cover[1];
+    context_middle_0 <= pass_middle[0];
+    context_middle_1 <= pass_middle[1];
+    context_edge     <= run_edge;
+  end
+
+  always_ff @(posedge context_clk) begin
+    if (decision & decision_write) begin
+      context_middle_2 <= pass_middle[2];
+    end
+  end
+
+  // Let an add start only when each bank finishes its reads in time
+  // Destinations of beats not yet stored count against every bank.
+  always_comb begin
+    add_start_ok = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!walk_start_ok[bank]) begin
+        add_start_ok = 1'b0;
+      end
+      if (walk_pending[bank] + (slot_stored[run_slot] ? 8'd0 : 8'(slot_count[run_slot] - slot_stored_count[run_slot]))
+          > 8'(READ_DEADLINE)) begin
+        add_start_ok = 1'b0;
+      end
+    end
+  end
+
+  // Release a slot when every walker has passed it
+  assign maps_done[0] = (&passed[0]) & ingress_passed[0];
+  assign maps_done[1] = (&passed[1]) & ingress_passed[1];
+
+  // Report idle when no map access is owed or in flight
+  always_comb begin
+    map_idle = !(|tag_a_valid) & !(|tag_m_valid) & !(|tag_b_valid) & !ingress_tag_a_valid & !ingress_tag_m_valid
+             & !ingress_tag_b_valid & !(|entry_armed) & !init_active;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (walk_phase[bank] == PHASE_WRITE) begin
+        map_idle = 1'b0;
+      end
+    end
+  end
+
+  // Answer a debug access
+  // A write ends when it is issued, a read when its data is registered.
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      debug_issued <= 1'b0;
+    end else if (map_debug_done) begin
+      debug_issued <= 1'b0;
+    end else if ((|walk_debug_grant) | (|ingress_debug_grant)) begin
+      debug_issued <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    map_debug_done  = debug_issued & map_debug_write;
+    map_debug_rdata = 32'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (tag_b_valid[bank] & (tag_b_kind[bank] == TAG_DEBUG)) begin
+        map_debug_done  = 1'b1;
+        map_debug_rdata = {16'd0, egress_read_data[bank]};
+      end
+    end
+    if (ingress_tag_b_valid & (ingress_tag_b_kind == TAG_DEBUG)) begin
+      map_debug_done  = 1'b1;
+      map_debug_rdata = ingress_response;
+    end
+  end
+
+endmodule

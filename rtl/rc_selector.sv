@@ -1,0 +1,224 @@
+// Cover selector
+
+module rc_selector #(
+    parameter int LANES = 8
+) (
+    input  logic                                clk,
+    input  logic                                rst_n,
+    input  logic                                test_mode,
+    input  logic [LANES-1:0][6:0]               lane_count,
+    input  logic [LANES-1:0][63:0]              lane_cover,
+    input  logic                                group_load,
+    input  logic [1:0]                          group_pass,
+    input  logic [$clog2(128/LANES)-1:0]        group_slot,
+    input  logic                                group_last,
+    input  logic                                add_clear,
+    input  logic                                uncovered_load,
+    input  logic [63:0]                         uncovered_in,
+    input  logic                                drop_clear,
+    input  logic                                drop_accumulate,
+    input  logic [2:0][63:0]                    drop_cover_set,
+    input  logic [1:0]                          cover_select,
+    output logic [63:0]                         uncovered,
+    output logic                                uncovered_nonzero,
+    output logic [2:0]                          pass_valid,
+    output logic [2:0][6:0]                     pass_middle,
+    output logic [2:0][63:0]                    pass_cover,
+    output logic [63:0]                         cover_bus
+);
+
+  localparam int SLOT_BITS = $clog2(128 / LANES);
+  localparam int LANE_BITS = $clog2(LANES);
+
+  logic                         gated_clk;
+  logic                         input_clk;
+  logic                         uncovered_clk;
+  logic [2:0]                   pass_clk;
+  logic [2:0]                   pass_load;
+  logic                         clock_enable;
+  logic                         group_valid;
+  logic [1:0]                   pass;
+  logic [SLOT_BITS-1:0]         slot;
+  logic                         last;
+  logic [LANES-1:0][6:0]        held_count;
+  logic [LANES-1:0][63:0]       held_cover;
+  logic [6:0]                   best_count;
+  logic                         uncovered_changed;
+  logic [LANES-1:0]             beats_best;
+  logic [LANES-1:0]             winner;
+  logic                         found;
+  logic                         compare;
+  logic [63:0]                  winner_cover;
+  logic [6:0]                   winner_count;
+  logic [LANE_BITS-1:0]         winner_lane;
+  logic [63:0]                  pass_best_cover;
+  logic [63:0]                  final_cover;
+
+  // Open the clock for groups, loads and drop accumulation
+  assign clock_enable = group_load | group_valid | add_clear | uncovered_load | drop_clear | drop_accumulate
+                      | uncovered_changed;
+
+  rc_clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (clock_enable),
+      .test_mode(test_mode),
+      .gated_clk(gated_clk)
+  );
+
+  // Register one group of lane results
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= group_load;
+    end
+  end
+
+  rc_clock_gate u_input_gate (
+      .clk      (clk),
+      .enable   (group_load),
+      .test_mode(test_mode),
+      .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    held_count <= lane_count;
+    held_cover <= lane_cover;
+    pass       <= group_pass;
+    slot       <= group_slot;
+    last       <= group_last;
+  end
+
+  // Compare every lane with the running best and with every other lane
+  // A lane wins when it beats the best and every lower lane, and no higher
+  // lane beats it, so ties go to the lowest middle.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
+    logic [LANES-1:0] beats_other;
+
+    assign beats_best[lane] = held_count[lane] > best_count;
+
+    // Compare with the lower lanes strictly and with the higher ones loosely
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      if (other < lane) begin : g_lower
+        assign beats_other[other] = held_count[lane] > held_count[other];
+      end else if (other > lane) begin : g_higher
+        assign beats_other[other] = held_count[lane] >= held_count[other];
+      end else begin : g_self
+        assign beats_other[other] = 1'b1;
+      end
+    end
+
+    assign winner[lane] = beats_best[lane] & (&beats_other);
+  end
+
+  // Skip groups of a pass that starts with nothing uncovered
+  assign compare = group_valid & uncovered_nonzero;
+  assign found   = compare & (|winner);
+
+  // Select the winner's cover, count and lane
+  always_comb begin
+    winner_cover = 64'd0;
+    winner_count = 7'd0;
+    winner_lane  = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (winner[lane]) begin
+        winner_cover = winner_cover | held_cover[lane];
+        winner_count = winner_count | held_count[lane];
+        winner_lane  = winner_lane | LANE_BITS'(lane);
+      end
+    end
+  end
+
+  // Close the pass with the best cover so far
+  assign pass_best_cover = pass_valid[pass] ? pass_cover[pass] : 64'd0;
+  assign final_cover     = found ? winner_cover : pass_best_cover;
+
+  // Update the running best and the picks
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_count <= 7'd0;
+      pass_valid <= 3'd0;
+    end else if (add_clear) begin
+      best_count <= 7'd0;
+      pass_valid <= 3'd0;
+    end else if (compare) begin
+      if (last) begin
+        best_count <= 7'd0;
+      end else if (found) begin
+        best_count <= winner_count;
+      end
+      if (found) begin
+        pass_valid[pass] <= 1'b1;
+      end
+    end
+  end
+
+  // Load each pass's bitmap behind its own gate
+  for (genvar index = 0; index < 3; index++) begin : g_pass
+    logic [63:0] cover_held;
+
+    assign pass_load[index] = (found & (pass == 2'(index))) | drop_clear | drop_accumulate;
+
+    rc_clock_gate u_pass_gate (
+        .clk      (clk),
+        .enable   (pass_load[index]),
+        .test_mode(test_mode),
+        .gated_clk(pass_clk[index])
+    );
+
+    always_ff @(posedge pass_clk[index]) begin
+      if (found & (pass == 2'(index))) begin
+        cover_held <= winner_cover;
+      end else if (drop_clear) begin
+        cover_held <= 64'd0;
+      end else begin
+        cover_held <= cover_held | drop_cover_set[index];
+      end
+    end
+
+    assign pass_cover[index] = cover_held;
+
+    logic [6:0] middle_held;
+
+    always_ff @(posedge gated_clk) begin
+      if (found & (pass == 2'(index))) begin
+        middle_held <= {slot, winner_lane};
+      end
+    end
+
+    assign pass_middle[index] = middle_held;
+  end
+
+  // Remove the pass's cover from the uncovered set
+  rc_clock_gate u_uncovered_gate (
+      .clk      (clk),
+      .enable   (uncovered_load | (compare & last)),
+      .test_mode(test_mode),
+      .gated_clk(uncovered_clk)
+  );
+
+  always_ff @(posedge uncovered_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uncovered <= 64'd0;
+    end else if (uncovered_load) begin
+      uncovered <= uncovered_in;
+    end else begin
+      uncovered <= uncovered & ~final_cover;
+    end
+  end
+
+  // Flag an empty uncovered set one cycle later
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uncovered_changed <= 1'b0;
+      uncovered_nonzero <= 1'b0;
+    end else begin
+      uncovered_changed <= uncovered_load | (compare & last);
+      uncovered_nonzero <= |uncovered;
+    end
+  end
+
+  // Drive the write mask bus
+  assign cover_bus = pass_cover[cover_select];
+
+endmodule
