@@ -297,6 +297,10 @@ one egress switch share one link.
 With 128 middles, 16 inputs an edge switch and at most three middles a connection, every legal sequence
 of adds and drops is routed, so ``ADDS_REFUSED`` stays at zero.
 
+Because the lowest index wins a tie, connections pack onto the low middles, and a middle that is still
+free covers a whole request. Adds of two or three middles therefore appear only in a crowded map, where
+most middles that the source can reach are blocked toward some of its egress switches.
+
 Throughput and timing
 ---------------------
 
@@ -305,15 +309,17 @@ waits. An add, once started, runs a fixed schedule: its availability writes end 
 starts, and the next add starts 66 cycles after it, provided these start conditions hold:
 
 - the previous request's last availability write is done;
-- in each egress-map bank, the previous add's map writes plus this add's map reads number at most 64,
-  else the start waits by the excess and ``STALL_CYCLES`` counts each waiting cycle;
-- the result FIFO has room for this request's largest result (four beats), counting results of requests
-  that have started and not yet left;
+- in each egress-map bank, the previous request's map writes plus this add's map reads number at most 64,
+  else the start waits by the excess and ``STALL_CYCLES`` counts each waiting cycle. The previous request
+  may be an add or a drop;
+- the result FIFO has room for this request's largest result: the beats waiting in the FIFO plus four
+  for a request that has started and not yet given its result number at most four;
 - no frame realignment is pending, and ``CONTROL.halt`` is clear.
 
-The result FIFO holds two results of four beats. A request starts only when its result is sure of a place,
-so the fabric may hold ``res_ready`` low for any time without losing a result. The block then stops taking
-requests once its intake buffer is full.
+The result FIFO holds eight beats, and the intake holds two complete requests. A request starts only
+when its result is sure of a place, so the fabric may hold ``res_ready`` low for any time without losing a
+result. The block then stops taking requests once its intake buffer is full. How many requests it takes
+while ``res_ready`` stays low depends on the lengths of their results.
 
 A destination ``d`` lives in egress-map bank ``d[1:0] ^ d[5:4]``. One slot on every port spreads evenly
 over the four banks, so only a contrived destination list reaches the 64-access bound. A source lives in
@@ -327,13 +333,32 @@ so a request always sees every earlier request's effect.
 With ``res_ready`` high and back-to-back legal adds waiting, the sustained rate is one add every 66
 cycles, and at least 256 adds start between two frame boundaries.
 
+The result of an add leaves on a fixed schedule when the result FIFO is empty and ``res_ready`` is high:
+the header in cycle 62 and the bitmaps in cycles 63 to 65. A request whose header is a format error (bad
+opcode or count) gives its result in cycle 2 and the next request can start in cycle 6. Any other format
+error of an add is reported in cycle 62, and nothing is written. A drop from idle decides in cycle
+``D = 5 + b``, where ``b`` is the largest number of its destinations in one egress-map bank, gives its
+header in cycle ``D + 2``, and the next request can start in cycle ``D + 6``. A request of one beat, with
+``req_last`` on its header, is decoded in the cycle after its header transfers, so each of its cycles is
+one later (3 for a bad header, 63 for an add cut short at its header).
+
+An add that puts 59 or more destinations into one egress-map bank can also delay the request two places
+behind it by a few cycles, because the intake holds only two requests. Legal traffic within the 64-access
+bound is unaffected.
+
 Frame boundary
 --------------
 
 The fabric raises ``frame_req`` at its frame boundary, every 17,280 cycles. The block finishes the request
 in progress and starts no new one. It then copies the next page of the availability into the live page,
 unless nothing changed since the previous copy, waits until every earlier result has left the east port,
-and raises ``frame_ack``. It starts requests again in the cycle after ``frame_ack`` rises. You lower
+and raises ``frame_ack``. It starts requests again in the first cycle in which ``frame_ack`` is high. A
+request that can start in the cycle in which ``frame_req`` rises may start before the boundary, so the
+order of that request and the boundary is free.
+From an idle engine and an empty result port, ``frame_ack`` rises 69 cycles after ``frame_req`` when the
+page is copied and 3 cycles after it when the copy is skipped. The copy also runs while the engine is
+halted, and ``STATUS.halted`` is low during it. A debug write to either availability page counts as a
+change, so the next boundary copies. You lower
 ``frame_req`` after you see ``frame_ack``, and the block lowers ``frame_ack`` after it sees ``frame_req``
 low. Raise ``frame_req`` again only after ``frame_ack`` is low. You must keep accepting results while
 ``frame_req`` is high. ``FRAMES`` counts each ``frame_ack`` rise.
@@ -472,20 +497,25 @@ writes to them change nothing. Address 0x040 is reserved, reads zero and ends wi
      - 0
      - Word bits [63:32]
 
-Counters are 32 bits, wrap, and clear only on a core reset.
+Counters are 32 bits, wrap, and clear only on a core reset. Reserved bits read zero and ignore writes.
+``STATUS.busy`` stays set until a request's map writes are done, which can be after its result has left.
 
 Debug window
 ~~~~~~~~~~~~
 
 A write to ``DEBUG_COMMAND`` starts one SRAM access and its APB transfer ends when the access is done. A
-read uses only SRAM cycles that the engine leaves free, so it never moves a request's schedule, and it
-waits at most one request's map traffic. A write is accepted only while ``STATUS.halted`` is set, else the
+read uses only SRAM cycles that the engine leaves free, so it never moves a request's schedule. An
+availability access is issued within 17 ``clk`` cycles and its data returns 3 cycles later. A map access
+waits for an idle cycle in its bank, at most 128 ``clk`` cycles, which is one request's map writes and the
+next request's map reads. A debug write to a map makes a waiting add read its entries again. A write is accepted only while ``STATUS.halted`` is set, else the
 transfer ends with ``apb_pslverr`` and nothing is written. A memory code of 3, a bank above 7 for the
-availability or above 3 for a map, or a word above 63 for the availability also end with ``apb_pslverr``.
+availability or above 3 for a map, or a word above 63 for the availability make the ``DEBUG_COMMAND``
+write end with ``apb_pslverr``. Writing such a value to ``DEBUG_ADDRESS`` itself is not an error.
 A read fills both data registers, with zeros above the word's width. A write to ``DEBUG_COMMAND`` with
 both bits set ends with ``apb_pslverr`` and does nothing, and one with neither bit set ends without error
-and does nothing. A debug read abandoned by an APB reset does not load the data registers. A debug write
-that has reached the core is done even if an APB reset follows.
+and does nothing. A debug read that the core has not yet done when an APB reset falls is dropped and does not load the data
+registers. One that the core has already done loads them. A debug write that has reached the core is done
+even if an APB reset follows.
 
 .. list-table:: SRAM words
    :header-rows: 1
@@ -510,7 +540,8 @@ that has reached the core is done even if an APB reset follows.
 
 ``page`` is 0 for the next page, which holds every change accepted so far, and 1 for the live page, which
 holds what the fabric has in force since the last frame boundary. After reset every availability bit is
-set and every map word is zero.
+set and every map word is zero. A done drop writes zero to the ingress entry and to every egress entry that it
+removes.
 
 A drop checks each destination's egress entry for valid, parity, the source's edge switch and a middle of
 the connection, and the destination count against the ingress entry. Because a link from one ingress
@@ -536,11 +567,13 @@ two-stage synchronizers on the other side and one phase of the APB bridge handsh
      - What happens
    * - ``rst_n`` low
      - Every core register clears. ``req_ready``, ``res_valid`` and ``frame_ack`` are low. Requests,
-       results and connections in the maps are lost. An APB access in progress ends with ``apb_pslverr``,
-       and every APB access ends so until initialization is done
+       results and connections in the maps are lost. An APB access in progress that the core has not yet
+       acknowledged ends with ``apb_pslverr``, one already acknowledged ends normally, and every later
+       APB access ends with ``apb_pslverr`` until initialization is done
    * - ``rst_n`` released
      - The block writes every SRAM word in 256 cycles (availability all free, maps invalid), then sets
-       ``STATUS.init_done`` and raises ``req_ready``
+       ``STATUS.init_done`` and raises ``req_ready``, 259 cycles after the first ``clk`` edge that sees
+       ``rst_n`` high
    * - ``presetn`` low
      - The APB side clears. ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` are low. An access
        in progress is abandoned, and the core drops it without acknowledging if it has not yet done it. The

@@ -50,6 +50,7 @@ OP_PRESET_IN_DEBUG_READ = 0x1E
 OP_MEASURE_APB_WRITE = 0x1F
 OP_RESET_IN_TRANSFER = 0x20
 OP_CHECK_INIT = 0x21
+OP_CHECK_LATENCY = 0x22
 
 # result port modes
 READY_HIGH = 0
@@ -88,9 +89,13 @@ class Case:
         self.invalidated = set()
 
     # command encoding
+    @staticmethod
+    def encode(opcode, a=0, b=0, c=0, d=0):
+        return (opcode << 120) | ((a & 0xFFFFFF) << 96) | ((b & 0xFFFFFFFF) << 64) \
+            | ((c & 0xFFFFFFFF) << 32) | (d & 0xFFFFFFFF)
+
     def command(self, opcode, a=0, b=0, c=0, d=0):
-        self.commands.append((opcode << 120) | ((a & 0xFFFFFF) << 96) | ((b & 0xFFFFFFFF) << 64)
-                             | ((c & 0xFFFFFFFF) << 32) | (d & 0xFFFFFFFF))
+        self.commands.append(self.encode(opcode, a, b, c, d))
 
     def print(self, text):
         text = text[:15].ljust(15, "\0")
@@ -109,7 +114,7 @@ class Case:
         self.statuses.append(status)
         self.request_beats += len(beats)
         self.result_beats += len(result)
-        opcode, _, _, source, _, destinations, format_ok = rc.Model.decode(beats)
+        _, _, _, source, _, destinations, _ = rc.Model.decode(beats)
         if status == rc.ADD_DONE:
             self.connections[source] = destinations
             self.invalidated.discard((rc.MEMORY_INGRESS, rc.ingress_bank(source), rc.map_address(source)))
@@ -206,6 +211,26 @@ class Case:
         self.apb_read(rc.REG_DEBUG_DATA_HIGH, value >> 32, mask >> 32)
         return value
 
+    def debug_read_during_traffic(self, memory, bank, word):
+        """Read a word while requests run; the value depends on the order, so only the access is checked"""
+        self.model.debug_address = debug_address(memory, bank, word)
+        self.apb_write(rc.REG_DEBUG_ADDRESS, debug_address(memory, bank, word))
+        self.apb_write(rc.REG_DEBUG_COMMAND, 1)
+        self.apb_read(rc.REG_DEBUG_DATA_LOW, 0, 0)
+
+    def check_add_writes(self, source, destinations, result):
+        """Read back what a done add wrote: links, maps"""
+        ingress = source >> 4
+        k = (result[0] >> 58) & 3
+        middles = [(result[0] >> (16 + 7 * index)) & 0x7F for index in range(k)]
+        for middle, cover in zip(middles, result[1:]):
+            self.debug_read(rc.MEMORY_AVAILABILITY, middle % 8, rc.availability_address(0, 1, ingress // 4))
+            self.debug_read(rc.MEMORY_AVAILABILITY, middle % 8, rc.availability_address(0, 0, middle // 8))
+            covered = [d for d in destinations if (cover >> (d >> 4)) & 1]
+            for destination in (covered[0], covered[-1]):
+                self.debug_read(rc.MEMORY_EGRESS, rc.egress_bank(destination), rc.map_address(destination))
+        self.debug_read(rc.MEMORY_INGRESS, rc.ingress_bank(source), rc.map_address(source))
+
     def debug_write(self, memory, bank, word, value, refused=False):
         """Write one SRAM word through the debug window"""
         if not refused:
@@ -230,14 +255,15 @@ class Case:
 
     # frames
     def frame(self, copy_expected=None, results_at_ack=None, ready_high=False, copy_known=True):
-        """Run one frame handshake and check what the block did"""
+        """Run one frame handshake from an idle engine and check what the block did"""
         copied = self.model.frame()
         if copy_expected is not None:
             assert copied == copy_expected, (self.name, "frame copy")
+        self.wait_cycles(100)
         self.command(OP_FRAME, 0, 1 if ready_high else 0)
         self.command(OP_FRAME_WAIT)
         at_ack = len(self.requests) if results_at_ack is None else results_at_ack
-        self.command(OP_CHECK_FRAME, at_ack, (1 if copied else 0) if copy_known else 2)
+        self.command(OP_CHECK_FRAME, at_ack, (1 if copied else 0) if copy_known else 2, 0, 2 if copy_known else 0)
 
     def next_page(self):
         return [bank[:32] for bank in self.model.availability]
@@ -445,6 +471,12 @@ def make_random(name, seed, ready_mode, count):
     for status in case.statuses:
         assert status != rc.ADD_REFUSED
     case.send()
+    for _ in range(40):
+        memory = case.rng.choice([rc.MEMORY_AVAILABILITY, rc.MEMORY_INGRESS, rc.MEMORY_EGRESS])
+        if memory == rc.MEMORY_AVAILABILITY:
+            case.debug_read_during_traffic(memory, case.rng.randrange(8), case.rng.randrange(64))
+        else:
+            case.debug_read_during_traffic(memory, case.rng.randrange(4), case.rng.randrange(256))
     case.wait_results()
     case.command(OP_FRAME_PERIODIC, 0)
     case.command(OP_FRAME_WAIT)
@@ -503,7 +535,7 @@ def make_cover():
     case.print("passes")
     found = {1: 0, 2: 0, 3: 0}
     tries = 0
-    while (found[2] < 6 or found[3] < 6) and tries < 4000:
+    while (found[2] < 10 or found[3] < 10) and tries < 6000:
         tries += 1
         free = case.free_destinations()
         by_switch = {}
@@ -515,13 +547,17 @@ def make_cover():
         trial = copy.deepcopy(case.model)
         result, status = trial.process(rc.request_beats(rc.OP_ADD, source, destinations, 0))
         k = len(result) - 1
-        if status != rc.ADD_DONE or k == 1 or found[k] >= 6:
+        if status != rc.ADD_DONE or k == 1 or found[k] >= 10:
             continue
-        case.add(source, destinations, expect=rc.ADD_DONE)
+        _, _, added = case.add(source, destinations, expect=rc.ADD_DONE)
+        case.send_and_wait()
+        case.check_add_writes(source, destinations, added)
         case.drop(source, destinations, expect=rc.DROP_DONE)
+        case.send_and_wait()
+        if found[k] < 2:
+            case.debug_read(rc.MEMORY_AVAILABILITY, added[0] >> 16 & 7, rc.availability_address(0, 1, ingress // 4))
         found[k] += 1
-    assert found[2] >= 4 and found[3] >= 4, found
-    case.send_and_wait()
+    assert found[2] >= 8 and found[3] >= 8, found
 
     # a cover that three passes cannot finish is refused and writes nothing
     case.print("refused")
@@ -584,6 +620,16 @@ def make_fullmap():
     case.apb_read(rc.REG_ADDS_REFUSED, 0)
     case.apb_read(rc.REG_ADDS_DONE, 1024)
 
+    # read back the availability of the full map, after one more boundary
+    case.print("read back")
+    case.model.changed = True
+    case.frame(copy_known=False)
+    for bank in range(8):
+        for word in (bank, 8 + bank):
+            case.debug_read(rc.MEMORY_AVAILABILITY, bank, rc.availability_address(0, 1, word))
+        case.debug_read(rc.MEMORY_AVAILABILITY, bank, rc.availability_address(0, 0, bank // 2))
+        case.debug_read(rc.MEMORY_AVAILABILITY, bank, rc.availability_address(1, 0, bank // 2))
+
     # every further add is busy
     case.add(5, [destinations[900]], expect=rc.SOURCE_BUSY)
     case.send_and_wait()
@@ -629,6 +675,22 @@ def make_format():
     case.send_and_wait()
     case.debug_read(rc.MEMORY_INGRESS, rc.ingress_bank(source), rc.map_address(source), mask=1 << 31)
 
+    # a drop naming a destination of another connection is a mismatch: same middle from
+    # another ingress, another middle from the same ingress, and an idle destination
+    case.print("foreign drops")
+    _, _, own = case.add(0x050, [0x0A3], expect=rc.ADD_DONE)
+    _, _, other_ingress = case.add(0x060, [0x0B4], expect=rc.ADD_DONE)
+    _, _, same_ingress = case.add(0x051, [0x0C5], expect=rc.ADD_DONE)
+    assert (own[0] >> 16) & 0x7F == (other_ingress[0] >> 16) & 0x7F
+    assert (own[0] >> 16) & 0x7F != (same_ingress[0] >> 16) & 0x7F
+    case.drop(0x050, [0x0B4], expect=rc.DROP_MISMATCH)
+    case.drop(0x050, [0x0C5], expect=rc.DROP_MISMATCH)
+    case.drop(0x050, [0x0D6], expect=rc.DROP_MISMATCH)
+    case.drop(0x050, [0x0A3], expect=rc.DROP_DONE)
+    case.drop(0x060, [0x0B4], expect=rc.DROP_DONE)
+    case.drop(0x051, [0x0C5], expect=rc.DROP_DONE)
+    case.send_and_wait()
+
     # wrong count, wrong beat count, bad opcodes
     case.print("counts")
     destinations = [0x010, 0x021, 0x032, 0x043, 0x054, 0x065, 0x076]
@@ -657,6 +719,47 @@ def make_format():
     case.request(rc.request_beats(rc.OP_DROP, 0x300, destinations, case.tag(), flags=0x0A))
     assert case.statuses[-1] == rc.DROP_DONE
     case.send_and_wait()
+
+    # result cycles from idle, and when the next request may start
+    case.print("result cycles")
+    case.command(OP_VALID_MODE, VALID_CONTINUOUS)
+    case.wait_cycles(100)
+
+    def alone(beats, cycle):
+        index, status, _ = case.request(beats)
+        case.send_and_wait()
+        case.command(OP_CHECK_LATENCY, index, index, cycle)
+        case.wait_cycles(100)
+        return status
+
+    destinations = [0x010, 0x021, 0x032]
+    assert alone(rc.request_beats(0, 0x310, destinations, case.tag()), 2) == rc.FORMAT_ERROR
+    # a request of one beat is decoded in the cycle after its header, so its cycles are one later
+    assert alone(rc.request_beats(rc.OP_ADD, 0x310, destinations, case.tag(), count=0)[:1], 3) == rc.FORMAT_ERROR
+    assert alone(rc.request_beats(rc.OP_DROP, 0x310, destinations, case.tag(), count=70), 2) == rc.FORMAT_ERROR
+    assert alone(rc.request_beats(rc.OP_ADD, 0x310, [0x032, 0x021], case.tag()), 62) == rc.FORMAT_ERROR
+    assert alone(rc.request_beats(rc.OP_ADD, 0x310, destinations, case.tag())[:1], 63) == rc.FORMAT_ERROR
+    assert alone(rc.request_beats(rc.OP_ADD, 0x310, destinations, case.tag()), 62) == rc.ADD_DONE
+    widest = max(rc.Model.bank_counts(destinations))
+    assert alone(rc.request_beats(rc.OP_DROP, 0x310, destinations, case.tag()), 5 + widest + 2) == rc.DROP_DONE
+
+    # the next request starts in cycle 6 behind a header format error, D + 6 behind a drop
+    bad, _, _ = case.request(rc.request_beats(3, 0x311, destinations, case.tag()))
+    after_bad, _, _ = case.add(0x311, [0x044], expect=rc.ADD_DONE)
+    case.send_and_wait()
+    case.command(OP_CHECK_LATENCY, after_bad, bad, 6 + 62)
+    case.wait_cycles(100)
+    spread = [0x145, 0x156, 0x161, 0x1A5, 0x1E5]
+    widest = max(rc.Model.bank_counts(spread))
+    case.add(0x312, spread, expect=rc.ADD_DONE)
+    case.send_and_wait()
+    case.wait_cycles(100)
+    dropped, _, _ = case.drop(0x312, spread, expect=rc.DROP_DONE)
+    after_drop, _, _ = case.add(0x313, [0x046], expect=rc.ADD_DONE)
+    case.send_and_wait()
+    case.command(OP_CHECK_LATENCY, dropped, dropped, 5 + widest + 2)
+    case.command(OP_CHECK_LATENCY, after_drop, dropped, 5 + widest + 6 + 62)
+    case.command(OP_VALID_MODE, VALID_RANDOM_GAPS, 20)
 
     # a full-length request of 64 destinations in one beat stream
     wide = sorted(case.rng.sample(range(1024), 64))
@@ -698,7 +801,10 @@ def make_bank():
     second, _, _ = case.add(source_on(3, 0), one_bank_destinations(1, all_ports[32:]), expect=rc.ADD_DONE)
     assert rc.Model.stall_excess(one_bank_destinations(1, all_ports[:32]),
                                  one_bank_destinations(1, all_ports[32:])) == 0
-    case.send_and_wait()
+    case.send()
+    for middle in range(0, 128, 37):
+        case.debug_read_during_traffic(rc.MEMORY_AVAILABILITY, middle % 8, rc.availability_address(0, 0, middle // 8))
+    case.wait_results()
     case.command(OP_CHECK_OFFSET, first)
     case.command(OP_CHECK_INTERVAL, first, second, 66)
     case.apb_read(rc.REG_STALL_CYCLES, 0)
@@ -711,7 +817,7 @@ def make_bank():
     block_three = one_bank_destinations(2, all_ports, 1)
     excess = rc.Model.stall_excess(block_one, block_two)
     assert excess == 64
-    first, _, first_result = case.add(source_on(4, 0), block_one, expect=rc.ADD_DONE)
+    first, _, _ = case.add(source_on(4, 0), block_one, expect=rc.ADD_DONE)
     second, _, second_result = case.add(source_on(5, 0), block_two, expect=rc.ADD_DONE)
     case.send_and_wait()
     case.command(OP_CHECK_OFFSET, first)
@@ -975,8 +1081,63 @@ def make_apb():
     case.debug_write(rc.MEMORY_EGRESS, 3, 3, 0x1234, refused=False)
     case.debug_write(rc.MEMORY_EGRESS, 3, 3, 0)
 
+    # both command bits is an error and does nothing, neither bit does nothing
+    case.print("command bits")
+    case.halt()
+    target = rc.availability_address(0, 0, 9)
+    case.apb_write(rc.REG_DEBUG_ADDRESS, debug_address(rc.MEMORY_AVAILABILITY, 2, target))
+    case.apb_write(rc.REG_DEBUG_DATA_LOW, 0x13572468)
+    case.apb_write(rc.REG_DEBUG_DATA_HIGH, 0x0)
+    case.apb_write(rc.REG_DEBUG_COMMAND, 3, EXPECT_ERROR)
+    case.apb_write(rc.REG_DEBUG_COMMAND, 0)
+    case.apb_read(rc.REG_DEBUG_DATA_LOW, 0x13572468)
+    case.debug_read(rc.MEMORY_AVAILABILITY, 2, target)
+
+    # the copy runs while halted, and halted is low during it
+    case.print("copy halted")
+    case.debug_write(rc.MEMORY_AVAILABILITY, 2, target, case.model.availability[2][target] & ~(1 << 40))
+    case.model.frame()
+    case.wait_cycles(100)
+    case.command(OP_FRAME)
+    case.apb_read(rc.REG_STATUS, 0x1, 0x3)
+    case.command(OP_FRAME_WAIT)
+    case.command(OP_CHECK_FRAME, len(case.requests), 1, 0, 2)
+    case.apb_read(rc.REG_STATUS, 0x3)
+    case.debug_read(rc.MEMORY_AVAILABILITY, 2, rc.availability_address(1, 0, 9))
+    case.debug_write(rc.MEMORY_AVAILABILITY, 2, target, rc.MASK64)
+    case.resume()
+
+    # a debug write to a map makes a waiting add read its entries again
+    case.print("stale checks")
+    for kind in (rc.MEMORY_EGRESS, rc.MEMORY_INGRESS):
+        source = case.free_sources()[11]
+        destination = case.free_destinations()[13]
+        case.halt()
+        position = len(case.commands)
+        if kind == rc.MEMORY_EGRESS:
+            bank, word = rc.egress_bank(destination), rc.map_address(destination)
+            value = rc.with_parity((1 << 15) | (3 << 8) | (9 << 2))
+            expect = rc.DESTINATION_BUSY
+        else:
+            bank, word = rc.ingress_bank(source), rc.map_address(source)
+            value = (1 << 31) | (1 << 29) | (3 << 22) | 1
+            expect = rc.SOURCE_BUSY
+        case.debug_write(kind, bank, word, value)
+
+        # the model takes the write first, the block gets the add ahead of it
+        waiting, _, _ = case.add(source, [destination], expect=expect)
+        case.commands[position:position] = [case.encode(OP_SEND, waiting + 1),
+                                             case.encode(OP_WAIT_ACCEPTED, waiting + 1),
+                                             case.encode(OP_WAIT_CYCLES, 30)]
+        case.resume()
+        case.wait_results()
+        case.halt()
+        case.debug_write(kind, bank, word, 0)
+        case.resume()
+
     # halt holds a request until resume
     case.print("halt")
+    case.halt()
     held, _, _ = case.add(case.free_sources()[5], [case.free_destinations()[7]], expect=rc.ADD_DONE)
     case.send()
     case.wait_cycles(400)
@@ -984,6 +1145,20 @@ def make_apb():
     case.apb_read(rc.REG_STATUS, 0x3)
     case.resume()
     case.wait_results()
+
+    # halt during a request: halted only once the engine is idle
+    wide_first = [min(d for d in case.free_destinations() if d >> 4 == port) for port in range(64)]
+    running, _, _ = case.add(case.free_sources()[7], wide_first, expect=rc.ADD_DONE)
+    case.send()
+    case.wait_accepted(running + 1)
+    case.apb_write(rc.REG_CONTROL, 1)
+    case.apb_read(rc.REG_STATUS, 0x5)
+    case.poll(rc.REG_STATUS, 0x3, 0x7)
+    case.resume()
+    case.wait_results()
+    case.drop(case.requests[running][0] >> 40 & 0x3FF, wide_first, expect=rc.DROP_DONE)
+    case.send_and_wait()
+    case.wait_cycles(200)
 
     # busy while a request runs
     free = set(case.free_destinations())
@@ -1181,12 +1356,14 @@ def make_bridge():
     case.drop(source, destinations, expect=rc.DROP_DONE)
     case.send_and_wait()
     case.wait_cycles(150)
-    for offset in range(48):
+    for offset in range(64):
+        marker = 0xA5000000 | offset
+        case.apb_write(rc.REG_DEBUG_DATA_HIGH, marker)
         case.add(source, destinations, expect=rc.ADD_DONE)
         case.send()
         case.wait_accepted(len(case.requests))
         pattern = 0x5A000000 | (offset << 8) | offset
-        case.command(OP_PRESET_IN_DEBUG_READ, offset, pattern)
+        case.command(OP_PRESET_IN_DEBUG_READ, offset, pattern, marker)
         case.model.debug_data = pattern
         case.wait_results()
         case.drop(source, destinations, expect=rc.DROP_DONE)

@@ -191,6 +191,7 @@ class Model:
     def debug_write(self, memory, bank, word, value):
         if memory == MEMORY_AVAILABILITY:
             self.availability[bank][word] = value & MASK64
+            self.changed = True
         elif memory == MEMORY_INGRESS:
             self.ingress_map[bank][word] = value & 0xFFFFFFFF
         else:

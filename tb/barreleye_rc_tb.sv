@@ -38,13 +38,17 @@ module barreleye_rc_tb;
   localparam logic [7:0] OP_MEASURE_APB_WRITE = 8'h1F;
   localparam logic [7:0] OP_RESET_IN_TRANSFER = 8'h20;
   localparam logic [7:0] OP_CHECK_INIT = 8'h21;
+  localparam logic [7:0] OP_CHECK_LATENCY = 8'h22;
 
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_FRAMES = 64;
   localparam int FRAME_CYCLES = 17280;
   localparam int ADD_INTERVAL_LIMIT = 66;
   localparam int ADDS_PER_FRAME_MINIMUM = 256;
-  localparam int INIT_CYCLES_MINIMUM = 256;
+  localparam int INIT_CYCLES = 259;
+  localparam int RESULT_OFFSET = 62;
+  localparam int COPY_LATENCY = 69;
+  localparam int SKIP_LATENCY = 3;
   localparam int WAIT_LIMIT_CYCLES = 150000;
   localparam real RESET_NS = 80.0;
   localparam real PCLK_HALF_NS = 10.0;
@@ -54,6 +58,7 @@ module barreleye_rc_tb;
   localparam logic [11:0] REG_DEBUG_COMMAND = 12'h084;
   localparam logic [11:0] REG_DEBUG_DATA_LOW = 12'h088;
   localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_DEBUG_DATA_HIGH = 12'h08C;
 
   // clocks, resets and ports
   logic clk = 1'b0;
@@ -432,7 +437,7 @@ module barreleye_rc_tb;
   logic [255:0] preset_landed = '0;
   int apb_write_cycles = 0;
 
-  task automatic preset_in_debug_read(input int offset, input logic [31:0] pattern);
+  task automatic preset_in_debug_read(input int offset, input logic [31:0] pattern, input logic [31:0] marker);
     logic [31:0] read_data;
     logic error;
     int cycles;
@@ -460,6 +465,11 @@ module barreleye_rc_tb;
     // write and read back at once
     apb_access(1'b1, REG_DEBUG_DATA_LOW, pattern, 0, 0, 0, read_data, error);
     apb_access(1'b0, REG_DEBUG_DATA_LOW, 0, pattern, 32'hFFFFFFFF, 0, read_data, error);
+
+    // a read the core dropped loads nothing, one it did loads the word's zero upper half
+    apb_access(1'b0, REG_DEBUG_DATA_HIGH, 0, 0, 0, 0, read_data, error);
+    if (read_data !== 32'h0 && !(aborted && read_data === marker))
+      fail($sformatf("debug data %h after the APB reset, expected %h or zero", read_data, marker));
     if (!landed) outcome = "after the read";
     else if (aborted) outcome = "abandoned";
     else outcome = "completed";
@@ -738,6 +748,12 @@ module barreleye_rc_tb;
                            c == 0 ? a : int'(c)));
           if (b == 1 && frame_latency < copy_latency_minimum) copy_latency_minimum = frame_latency;
           if (b == 0 && frame_latency > skip_latency_maximum) skip_latency_maximum = frame_latency;
+
+          // from an idle engine the latency is fixed; the block first sees frame_req a cycle after it rises
+          if (d[1] && b == 1 && frame_latency - 1 != COPY_LATENCY)
+            fail($sformatf("frame_ack %0d cycles after frame_req with a copy, expected %0d", frame_latency - 1, COPY_LATENCY));
+          if (d[1] && b == 0 && frame_latency - 1 != SKIP_LATENCY)
+            fail($sformatf("frame_ack %0d cycles after frame_req with no copy, expected %0d", frame_latency - 1, SKIP_LATENCY));
           if (d[0] && frame_results_at_ack < release_count) begin
             wait_header(frame_results_at_ack);
             cycles = int'(results.header_cycle[frame_results_at_ack] - frame_ack_cycle);
@@ -757,6 +773,8 @@ module barreleye_rc_tb;
           wait_header(a);
           result_offset = int'(results.header_cycle[a] - requests.accepted_cycle[a]);
           $display("[%0t] result header %0d cycles after the last request beat", $realtime, result_offset);
+          if (result_offset != RESULT_OFFSET) fail($sformatf("add result header in cycle %0d, expected %0d",
+                                                             result_offset, RESULT_OFFSET));
         end
 
         OP_CHECK_OFFSET: begin
@@ -801,9 +819,16 @@ module barreleye_rc_tb;
           wait_header(a);
           cycles = int'(results.header_cycle[a] - frame_ack_cycle);
           $display("[%0t] waiting add started %0d cycles after frame_ack was seen", $realtime, cycles - result_offset);
-          if (cycles != result_offset + 1 && cycles != result_offset)
-            fail($sformatf("waiting add's header %0d cycles after frame_ack, expected %0d or %0d", cycles,
-                           result_offset, result_offset + 1));
+          if (cycles != result_offset)
+            fail($sformatf("waiting add's header %0d cycles after frame_ack, expected %0d", cycles, result_offset));
+        end
+
+        // header of result a, counted from the last beat of request b
+        OP_CHECK_LATENCY: begin
+          wait_header(a);
+          cycles = int'(results.header_cycle[a] - requests.accepted_cycle[b]);
+          if (cycles != int'(c))
+            fail($sformatf("result %0d header in cycle %0d of request %0d, expected %0d", a, cycles, b, c));
         end
 
         OP_READ_FRAMES: begin
@@ -826,7 +851,7 @@ module barreleye_rc_tb;
             fail("the debug read did not wait on the engine");
         end
 
-        OP_PRESET_IN_DEBUG_READ: preset_in_debug_read(a, b);
+        OP_PRESET_IN_DEBUG_READ: preset_in_debug_read(a, b, c);
 
         OP_MEASURE_APB_WRITE: begin
           apb.access(1'b1, a[11:0], b, read_data, error, cycles, aborted, timed_out);
@@ -844,7 +869,8 @@ module barreleye_rc_tb;
             waited++;
           end
           $display("[%0t] req_ready rose %0d cycles after rst_n", $realtime, init_cycles);
-          if (init_cycles < INIT_CYCLES_MINIMUM) fail("req_ready rose before initialization could end");
+          if (init_cycles != INIT_CYCLES) fail($sformatf("req_ready rose %0d cycles after rst_n, expected %0d",
+                                                         init_cycles, INIT_CYCLES));
         end
 
         default: fail($sformatf("unknown command %h", opcode));
