@@ -54,14 +54,16 @@ module barreleye_rc #(
   logic [1:0][15:0]       slot_tag;
   logic [1:0][4:0]        slot_flags;
   logic [1:0][63:0]       slot_uncovered;
-  logic [1:0][6:0]        slot_stored_count;
+  logic [1:0][63:0][3:0]  slot_bank_hits;
+  logic [1:0][6:0]        slot_owed;
   logic [1:0][3:0][6:0]   slot_bank_total;
-  logic [1:0][63:0][9:0]  slot_destinations;
+  logic [1:0][63:0][7:0]  slot_addresses;
   logic [1:0]             engine_finish;
   logic [1:0]             maps_done;
 
   // Engine and map manager
   logic                   run_slot;
+  logic                   started_slot;
   logic [1:0]             slot_started;
   logic                   add_start_ok;
   logic                   check_source_busy;
@@ -206,9 +208,10 @@ module barreleye_rc #(
       .slot_tag         (slot_tag),
       .slot_flags       (slot_flags),
       .slot_uncovered   (slot_uncovered),
-      .slot_stored_count(slot_stored_count),
+      .slot_bank_hits   (slot_bank_hits),
+      .slot_owed        (slot_owed),
       .slot_bank_total  (slot_bank_total),
-      .slot_destinations(slot_destinations)
+      .slot_addresses   (slot_addresses)
   );
 
   rc_engine #(
@@ -232,6 +235,7 @@ module barreleye_rc #(
       .slot_tag                  (slot_tag),
       .slot_flags                (slot_flags),
       .run_slot                  (run_slot),
+      .started_slot              (started_slot),
       .slot_started              (slot_started),
       .engine_finish             (engine_finish),
       .add_start_ok              (add_start_ok),
@@ -376,7 +380,7 @@ module barreleye_rc #(
       .group_last       (group_last),
       .add_clear        (add_clear),
       .uncovered_load   (uncovered_load),
-      .uncovered_in     (slot_uncovered[run_slot]),
+      .uncovered_in     (slot_uncovered[started_slot]),
       .drop_clear       (drop_clear),
       .drop_accumulate  (drop_accumulate),
       .drop_cover_set   (drop_cover_set),
@@ -416,9 +420,10 @@ module barreleye_rc #(
       .slot_kind                 (slot_kind),
       .slot_source               (slot_source),
       .slot_count                (slot_count),
-      .slot_stored_count         (slot_stored_count),
+      .slot_bank_hits            (slot_bank_hits),
+      .slot_owed                 (slot_owed),
       .slot_bank_total           (slot_bank_total),
-      .slot_destinations         (slot_destinations),
+      .slot_addresses            (slot_addresses),
       .maps_done                 (maps_done),
       .run_slot                  (run_slot),
       .slot_started              (slot_started),

@@ -25,6 +25,7 @@ module rc_engine
     input  logic [1:0][15:0]                      slot_tag,
     input  logic [1:0][4:0]                       slot_flags,
     output logic                                  run_slot,
+    output logic                                  started_slot,
     output logic [1:0]                            slot_started,
     output logic [1:0]                            engine_finish,
 
@@ -144,7 +145,8 @@ module rc_engine
   logic [1:0]           state;
   logic [6:0]           timer;
   logic [2:0]           post_step;
-  logic                 run_ready;
+  logic                 run_waiting;
+  logic                 run_arriving;
   logic                 start_allowed;
   logic                 run_is_add;
   logic                 start;
@@ -183,18 +185,21 @@ module rc_engine
   logic [1:0]           debug_delay;
   logic                 debug_refused;
   logic                 debug_grant;
+  logic                 debug_write_grant;
 
   assign source         = slot_source[run_slot];
   assign source_quarter = source[5:4];
   assign run_is_drop    = slot_kind[run_slot] == KIND_DROP;
 
   // Start the next request in order when its result has room
-  // A request may start in the cycle its last beat arrives.
-  assign run_ready     = slot_allocated[run_slot] & !slot_finished[run_slot]
-                       & (slot_received[run_slot] | (arriving & (fill_slot == run_slot)));
+  // A request may start in the cycle its last beat arrives. The port's
+  // handshake joins the start last, after every registered condition.
   assign start_allowed = (state == STATE_IDLE) & init_done & !halt_request & !frame_pending & result_room;
   assign run_is_add    = slot_kind[run_slot] == KIND_ADD;
-  assign start         = start_allowed & run_ready & (!run_is_add | add_start_ok);
+  assign run_waiting   = start_allowed & slot_allocated[run_slot] & !slot_finished[run_slot]
+                       & (!run_is_add | add_start_ok);
+  assign run_arriving  = !slot_received[run_slot] & (fill_slot == run_slot);
+  assign start         = run_waiting & (slot_received[run_slot] | (run_arriving & arriving));
   assign start_add     = start & run_is_add;
   assign start_drop    = start & run_is_drop;
   assign start_short   = start & (slot_kind[run_slot] == KIND_HEADER_ERROR);
@@ -325,6 +330,17 @@ module rc_engine
     end
   end
 
+  // Hold the started request's slot for its late loads
+  // It equals run_slot from the start to the end of the request and
+  // spares run_slot the uncovered-set and result-header selects.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_slot <= 1'b0;
+    end else if (start) begin
+      started_slot <= run_slot;
+    end
+  end
+
   // Finish the request after its last result beat
   assign result_release = (state == STATE_POST) & (post_step == 3'd5);
 
@@ -385,8 +401,8 @@ module rc_engine
     engine_data_select     = run_is_drop ? DATA_ONES : DATA_ZEROS;
     engine_mask_select     = MASK_FREE_INPUT;
     for (int bank = 0; bank < 8; bank++) begin
-      if (start_add) begin
-        engine_command_valid[bank]   = 1'b1;
+      if (state == STATE_IDLE) begin
+        engine_command_valid[bank]   = start_add;
         engine_command_address[bank] = {2'b01, source[9:6]};
       end
       if (pass_read & (((BANKS_PER_LANE == 1) | (pass_slot[0] == 1'((bank / LANES) % 2))))) begin
@@ -413,7 +429,13 @@ module rc_engine
     end
   end
 
-  assign availability_changed = decision_write | (debug_grant & debug_write);
+  // Grant a waiting debug write in any cycle without realignment
+  // A write is accepted only while the engine is halted, and the halt
+  // can't be cleared while the access waits, so the engine issues no
+  // command then. The grant therefore leaves out the engine's late start
+  // and decision terms.
+  assign debug_write_grant    = (debug_state == DEBUG_WAIT) & debug_write & !array_command_valid;
+  assign availability_changed = decision_write | debug_write_grant;
 
   // Merge initialization, realignment, engine and debug accesses
   // The engine never shares a cycle with initialization or realignment,
@@ -432,13 +454,21 @@ module rc_engine
         bank_command_address[bank]     = array_command_address;
         bank_command_data_select[bank] = array_command_data_select;
         bank_command_mask_select[bank] = MASK_ALL;
-      end else if (!engine_command_valid[bank] & (debug_state == DEBUG_WAIT) & (debug_bank == 3'(bank))) begin
-        debug_grant                    = 1'b1;
-        bank_command_valid[bank]       = 1'b1;
-        bank_command_write[bank]       = debug_write;
-        bank_command_address[bank]     = debug_address[5:0];
-        bank_command_data_select[bank] = DATA_DEBUG;
-        bank_command_mask_select[bank] = MASK_ALL;
+      end else begin
+        if ((debug_write | !engine_command_valid[bank]) & (debug_state == DEBUG_WAIT) & (debug_bank == 3'(bank))) begin
+          debug_grant                = 1'b1;
+          bank_command_valid[bank]   = 1'b1;
+          bank_command_address[bank] = debug_address[5:0];
+        end
+
+        // Select the debug write's data without the engine's late terms
+        // A debug read leaves the engine's selects in place, as a read
+        // uses neither.
+        if (debug_write_grant & (debug_bank == 3'(bank))) begin
+          bank_command_write[bank]       = 1'b1;
+          bank_command_data_select[bank] = DATA_DEBUG;
+          bank_command_mask_select[bank] = MASK_ALL;
+        end
       end
     end
   end
@@ -456,8 +486,8 @@ module rc_engine
       if (post_step == 3'd1) begin
         result_push = 1'b1;
         result_last = result_k == 2'd0;
-        result_data = {status, result_k, slot_flags[run_slot], 3'd0, source, 3'd0, header_middle[2], header_middle[1],
-                       header_middle[0], slot_tag[run_slot]};
+        result_data = {status, result_k, slot_flags[started_slot], 3'd0, source, 3'd0, header_middle[2],
+                       header_middle[1], header_middle[0], slot_tag[started_slot]};
       end else if ((post_step >= 3'd2) & (post_step <= 3'd4)) begin
         result_push = bitmap_pick < result_k;
         result_last = 2'(post_step - 3'd1) == result_k;
@@ -478,7 +508,7 @@ module rc_engine
       count_add_refused  = status == STATUS_ADD_REFUSED;
       count_drop_done    = status == STATUS_DROP_DONE;
       count_parity_error = status == STATUS_PARITY_ERROR;
-      if (slot_drop_opcode[run_slot]) begin
+      if (slot_drop_opcode[started_slot]) begin
         count_drop_rejected = status != STATUS_DROP_DONE;
       end else begin
         count_add_rejected = (status != STATUS_ADD_DONE) & (status != STATUS_ADD_REFUSED);
@@ -511,8 +541,10 @@ module rc_engine
           end
         end
         DEBUG_WAIT: begin
-          if (debug_grant) begin
-            debug_state <= debug_write ? DEBUG_RELEASE : DEBUG_READ;
+          if (debug_write_grant) begin
+            debug_state <= DEBUG_RELEASE;
+          end else if (debug_grant) begin
+            debug_state <= DEBUG_READ;
             debug_delay <= 2'd0;
           end
         end
@@ -549,7 +581,7 @@ module rc_engine
         debug_error = debug_valid & debug_refused;
       end
       DEBUG_WAIT: begin
-        debug_done = debug_grant & debug_write;
+        debug_done = debug_write_grant;
       end
       DEBUG_READ: begin
         debug_done = debug_delay == 2'd2;
@@ -578,6 +610,10 @@ module rc_engine
 
   // Check that an add's busy checks are all back by its decision
   add_reads_in_time : assert property (@(posedge clk) !add_decision | run_reads_checked);
+
+  // Check that a debug write never waits beside an engine command
+  debug_write_alone : assert property (@(posedge clk)
+      !((debug_state == DEBUG_WAIT) & debug_write) | !(|engine_command_valid));
 
   // Check that a request starts only after the previous one's last write
   start_after_writes : assert property (@(posedge clk)

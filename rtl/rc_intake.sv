@@ -28,9 +28,10 @@ module rc_intake
     output logic [1:0][15:0]      slot_tag,
     output logic [1:0][4:0]       slot_flags,
     output logic [1:0][63:0]      slot_uncovered,
-    output logic [1:0][6:0]       slot_stored_count,
+    output logic [1:0][63:0][3:0] slot_bank_hits,
+    output logic [1:0][6:0]       slot_owed,
     output logic [1:0][3:0][6:0]  slot_bank_total,
-    output logic [1:0][63:0][9:0] slot_destinations
+    output logic [1:0][63:0][7:0] slot_addresses
 );
 
   logic                  gated_clk;
@@ -46,18 +47,20 @@ module rc_intake
   logic                  beat_slot;
   logic [3:0]            beat_index;
   logic [59:0]           beat_data;
+  logic [6:0]            fill_remaining;
+  logic [6:0]            fill_taken;
+  logic [5:0][3:0]       fill_bank_hit;
+  logic [5:0][3:0]       beat_bank_hit;
 
   logic [1:0]            opcode;
   logic [6:0]            count;
   logic                  count_legal;
   logic [1:0]            kind;
-  logic [1:0][6:0]       remaining;
-  logic [1:0][9:0]       last_destination;
-  logic [1:0]            have_previous;
+  logic [9:0]            last_destination;
+  logic                  have_previous;
   logic [5:0][9:0]       destination;
   logic [5:0]            position_valid;
   logic [5:0]            ascending;
-  logic [5:0][1:0]       destination_bank;
   logic [5:0][5:0]       destination_switch;
   logic [9:0]            previous_destination;
   logic [6:0]            beat_remaining;
@@ -97,10 +100,42 @@ module rc_intake
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_last  <= req_last;
-    beat_slot  <= fill_slot;
-    beat_index <= beat_count;
-    beat_data  <= req_data[59:0];
+    beat_last      <= req_last;
+    beat_slot      <= fill_slot;
+    beat_index     <= beat_count;
+    beat_data      <= req_data[59:0];
+    beat_remaining <= fill_remaining;
+    beat_bank_hit  <= fill_bank_hit;
+  end
+
+  // Mark each position's egress-map bank at the port
+  // The bank totals then add one-hot bits in the beat cycle.
+  for (genvar position = 0; position < 6; position++) begin : g_fill_bank
+    logic [9:0] value;
+
+    assign value = req_data[10 * position +: 10];
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      assign fill_bank_hit[position][bank] = (7'(position) < fill_remaining)
+                                           & ((value[1:0] ^ value[5:4]) == 2'(bank));
+    end
+  end
+
+  // Count the destinations still owed by the request being received
+  // This runs at the port, so the beat register gets the count of its own
+  // request without a slot select.
+  assign fill_taken = (fill_remaining > 7'd6) ? 7'd6 : fill_remaining;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_remaining <= 7'd0;
+    end else if (handshake) begin
+      if (!receiving) begin
+        fill_remaining <= (kind == KIND_HEADER_ERROR) ? 7'd0 : count;
+      end else begin
+        fill_remaining <= fill_remaining - fill_taken;
+      end
+    end
   end
 
   // Follow the request boundaries
@@ -194,11 +229,30 @@ module rc_intake
   // Positions past the request's count are ignored. A beat after the
   // count is used up, or a last beat that leaves destinations missing,
   // is a format error.
-  assign beat_remaining = remaining[beat_slot];
   assign taken          = (beat_remaining > 7'd6) ? 7'd6 : beat_remaining;
   assign remaining_next = beat_remaining - taken;
 
-  assign previous_destination = last_destination[beat_slot];
+  // Hold the last destination of the request being received
+  // Beats of one request arrive in a row, so one register serves both
+  // slots. A header clears it even when the previous request's last beat
+  // is stored in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      have_previous <= 1'b0;
+    end else if (handshake & !receiving) begin
+      have_previous <= 1'b0;
+    end else if (beat_valid) begin
+      have_previous <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_valid) begin
+      last_destination <= beat_last_destination;
+    end
+  end
+
+  assign previous_destination = last_destination;
 
   for (genvar position = 0; position < 6; position++) begin : g_position
     logic [9:0] value;
@@ -206,11 +260,10 @@ module rc_intake
     assign value                       = beat_data[10 * position +: 10];
     assign destination[position]       = value;
     assign destination_switch[position] = value[9:4];
-    assign destination_bank[position]  = value[1:0] ^ value[5:4];
     assign position_valid[position]    = 7'(position) < beat_remaining;
 
     if (position == 0) begin : g_first
-      assign ascending[position] = !have_previous[beat_slot] | (value > previous_destination);
+      assign ascending[position] = !have_previous | (value > previous_destination);
     end else begin : g_later
       assign ascending[position] = value > beat_data[10 * (position - 1) +: 10];
     end
@@ -219,12 +272,16 @@ module rc_intake
   // Collect the beat's egress switches, bank counts and last destination
   always_comb begin
     beat_uncovered        = 64'd0;
-    beat_bank_count       = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      beat_bank_count[bank] = 3'd0;
+      for (int position = 0; position < 6; position++) begin
+        beat_bank_count[bank] = beat_bank_count[bank] + 3'(beat_bank_hit[position][bank]);
+      end
+    end
     beat_last_destination = previous_destination;
     for (int position = 0; position < 6; position++) begin
       if (position_valid[position]) begin
         beat_uncovered = beat_uncovered | (64'd1 << destination_switch[position]);
-        beat_bank_count[destination_bank[position]] = beat_bank_count[destination_bank[position]] + 3'd1;
         beat_last_destination = destination[position];
       end
     end
@@ -249,12 +306,11 @@ module rc_intake
     logic                  stored_held;
     logic                  format_error_held;
     logic [63:0]           uncovered_held;
-    logic [6:0]            stored_count_held;
+    logic [10:0]           group_valid_held;
+    logic [6:0]            owed_held;
     logic [3:0][6:0]       bank_total_held;
-    logic [6:0]            remaining_held;
-    logic [9:0]            last_destination_held;
-    logic                  have_previous_held;
-    logic [63:0][9:0]      destinations_held;
+    logic [63:0][7:0]      addresses_held;
+    logic [63:0][3:0]      bank_hits_held;
 
     assign beat_here = beat_valid & (beat_slot == 1'(slot));
 
@@ -299,28 +355,33 @@ module rc_intake
       if (slot_allocate[slot]) begin
         format_error_held  <= (kind == KIND_HEADER_ERROR) | req_last;
         uncovered_held     <= 64'd0;
-        stored_count_held  <= 7'd0;
         bank_total_held    <= '0;
-        remaining_held     <= (kind == KIND_HEADER_ERROR) ? 7'd0 : count;
-        have_previous_held <= 1'b0;
+        group_valid_held   <= 11'd0;
+        owed_held          <= req_last ? 7'd0 : count;
       end else begin
         format_error_held     <= format_error_held | beat_error;
         uncovered_held        <= uncovered_held | beat_uncovered;
-        stored_count_held     <= stored_count_held + taken;
-        remaining_held        <= remaining_next;
-        last_destination_held <= beat_last_destination;
-        have_previous_held    <= 1'b1;
+        owed_held             <= beat_last ? 7'd0 : owed_held - taken;
         for (int bank = 0; bank < 4; bank++) begin
           bank_total_held[bank] <= bank_total_held[bank] + 7'(beat_bank_count[bank]);
+        end
+        for (int group = 0; group < 11; group++) begin
+          if (beat_index == 4'(group + 1)) begin
+            group_valid_held[group] <= 1'b1;
+          end
         end
       end
     end
 
     // Store six destinations per beat
+    // Each keeps its word address and a one-hot mark of its egress-map
+    // bank, zero past the request's count, so the walkers find their
+    // entries without decoding. A group not yet stored counts as empty.
     for (genvar beat = 0; beat < 11; beat++) begin : g_beat
       localparam int WIDTH = (beat == 10) ? 4 : 6;
 
-      logic [WIDTH-1:0][9:0] group_held;
+      logic [WIDTH-1:0][7:0] group_held;
+      logic [WIDTH-1:0][3:0] group_bank_held;
 
       rc_clock_gate u_group_gate (
           .clk      (clk),
@@ -330,10 +391,16 @@ module rc_intake
       );
 
       always_ff @(posedge group_clk[beat]) begin
-        group_held <= destination[WIDTH-1:0];
+        for (int position = 0; position < WIDTH; position++) begin
+          group_held[position]      <= destination[position][9:2];
+          group_bank_held[position] <= beat_bank_hit[position];
+        end
       end
 
-      assign destinations_held[beat * 6 +: WIDTH] = group_held;
+      for (genvar position = 0; position < WIDTH; position++) begin : g_position
+        assign addresses_held[beat * 6 + position] = group_held[position];
+        assign bank_hits_held[beat * 6 + position] = group_valid_held[beat] ? group_bank_held[position] : 4'd0;
+      end
     end
 
     assign slot_kind[slot]         = kind_held;
@@ -345,12 +412,10 @@ module rc_intake
     assign slot_stored[slot]       = stored_held;
     assign slot_format_error[slot] = format_error_held;
     assign slot_uncovered[slot]    = uncovered_held;
-    assign slot_stored_count[slot] = stored_count_held;
+    assign slot_owed[slot]         = owed_held;
     assign slot_bank_total[slot]   = bank_total_held;
-    assign slot_destinations[slot] = destinations_held;
-    assign remaining[slot]         = remaining_held;
-    assign last_destination[slot]  = last_destination_held;
-    assign have_previous[slot]     = have_previous_held;
+    assign slot_addresses[slot]    = addresses_held;
+    assign slot_bank_hits[slot]    = bank_hits_held;
   end
 
 endmodule

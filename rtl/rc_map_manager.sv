@@ -33,9 +33,10 @@ module rc_map_manager
     input  logic [1:0][1:0]       slot_kind,
     input  logic [1:0][9:0]       slot_source,
     input  logic [1:0][6:0]       slot_count,
-    input  logic [1:0][6:0]       slot_stored_count,
+    input  logic [1:0][63:0][3:0] slot_bank_hits,
+    input  logic [1:0][6:0]       slot_owed,
     input  logic [1:0][3:0][6:0]  slot_bank_total,
-    input  logic [1:0][63:0][9:0] slot_destinations,
+    input  logic [1:0][63:0][7:0] slot_addresses,
     output logic [1:0]            maps_done,
 
     // Engine
@@ -117,7 +118,6 @@ module rc_map_manager
   logic                  copy_last;
 
   logic [3:0][1:0][63:0] bank_hit;
-  logic [1:0][63:0]      entry_present;
   logic [1:0][63:0][7:0] entry_address;
 
   logic                  debug_issued;
@@ -126,7 +126,6 @@ module rc_map_manager
   // Egress walkers
   logic [3:0]            walk_slot;
   logic [3:0][1:0]       walk_phase;
-  logic [3:0][6:0]       walk_pointer;
   logic [3:0][6:0]       walk_found;
   logic [3:0]            entry_valid;
   logic [3:0]            entry_armed;
@@ -162,8 +161,9 @@ module rc_map_manager
   logic [3:0]            drop_bit;
   logic [3:0][63:0]      drop_switch;
   logic                  ingress_checked;
-  logic [3:0][7:0]       walk_pending;
+  logic [3:0]            walk_over;
   logic [3:0]            walk_start_ok;
+  logic [6:0]            run_owed;
   logic [1:0][3:0]       passed;
   logic [1:0]            ingress_passed;
   logic                  ingress_open;
@@ -360,21 +360,13 @@ module rc_map_manager
     end
   end
 
-  // Mark each stored destination's word and egress-map bank
+  // Split each stored destination into its word and bank marks
   for (genvar slot = 0; slot < 2; slot++) begin : g_list
-    logic [6:0] stored_count;
-
-    assign stored_count        = slot_stored_count[slot];
-    assign entry_present[slot] = stored_count[6] ? {64{1'b1}} : ~({64{1'b1}} << stored_count[5:0]);
-
     for (genvar entry = 0; entry < 64; entry++) begin : g_entry
-      logic [9:0] value;
-
-      assign value                      = slot_destinations[slot][entry];
-      assign entry_address[slot][entry] = value[9:2];
+      assign entry_address[slot][entry] = slot_addresses[slot][entry];
 
       for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-        assign bank_hit[bank][slot][entry] = entry_present[slot][entry] & ((value[1:0] ^ value[5:4]) == 2'(bank));
+        assign bank_hit[bank][slot][entry] = slot_bank_hits[slot][entry][bank];
       end
     end
   end
@@ -390,14 +382,20 @@ module rc_map_manager
   for (genvar bank = 0; bank < 4; bank++) begin : g_egress
     logic [6:0]  total;
     logic [6:0]  run_total;
-    logic [63:0] walk_hits;
+    logic [1:0][63:0] slot_candidates;
+    logic [1:0][7:0]  slot_group_any;
+    logic [1:0][7:0]  slot_group_bits;
     logic [5:0]  tag_edge;
-    logic [63:0] below_pointer;
-    logic [63:0] candidates;
-    logic [63:0] below_candidate;
-    logic [63:0] first_candidate;
+    logic [63:0] passed_next;
+    logic [7:0]  group_any;
+    logic [7:0]  group_below;
+    logic [7:0]  group_first;
+    logic [7:0]  group_bits;
+    logic [7:0]  within_below;
+    logic [7:0]  within_first;
+    logic [1:0][7:0][7:0] group_address;
+    logic [1:0][7:0] slot_value;
     logic        candidate_found;
-    logic [5:0]  candidate_index;
     logic [7:0]  candidate_value;
     logic        walk_slot_started;
     logic        read_allowed;
@@ -409,15 +407,22 @@ module rc_map_manager
     logic        entry_free;
     logic        phase_done;
     logic [6:0]  found_next;
+    logic        done_if_found;
+    logic        done_if_idle;
     logic [5:0]  entry_switch;
     logic [6:0]  entry_middle;
     logic        entry_parity;
-    logic [7:0]  unfound;
+    logic        walk_on_run;
+    logic [6:0]  other_total;
+    logic [8:0]  owed_sum;
+    logic        unfound_nonzero;
+    logic        owed_extra;
     logic        response_kind_drop;
     logic [6:0]  response_middle;
+    logic [2:0]  response_match;
     logic       walk_slot_q;
     logic [1:0] walk_phase_q;
-    logic [6:0] walk_pointer_q;
+    logic [63:0] walk_passed_q;
     logic [6:0] walk_found_q;
     logic       entry_valid_q;
     logic       entry_armed_q;
@@ -437,12 +442,12 @@ module rc_map_manager
     logic [1:0] tag_b_kind_q;
     logic       tag_b_slot_q;
     logic [5:0] tag_b_switch_q;
+    logic [5:0] tag_b_edge_q;
     logic [1:0]  passed_q;
 
     // Export the walker state
     assign walk_slot[bank] = walk_slot_q;
     assign walk_phase[bank] = walk_phase_q;
-    assign walk_pointer[bank] = walk_pointer_q;
     assign walk_found[bank] = walk_found_q;
     assign entry_valid[bank] = entry_valid_q;
     assign entry_armed[bank] = entry_armed_q;
@@ -466,32 +471,77 @@ module rc_map_manager
     assign passed[1][bank] = passed_q[1];
 
     assign total             = walk_slot[bank] ? slot_bank_total[1][bank] : slot_bank_total[0][bank];
-    assign walk_hits         = walk_slot[bank] ? bank_hit[bank][1] : bank_hit[bank][0];
-    assign tag_edge          = tag_b_slot[bank] ? slot_source[1][9:4] : slot_source[0][9:4];
+    assign tag_edge          = tag_b_edge_q;
     assign run_total         = run_slot ? slot_bank_total[1][bank] : slot_bank_total[0][bank];
     assign walk_slot_started = slot_started[walk_slot[bank]];
 
     // Find the next stored destination of this bank
-    // The lowest candidate is isolated with a prefix OR, so the search is
-    // a six-level tree rather than a chain of 64.
+    // The search runs in two levels of eight, first the lowest group with a
+    // candidate and then the lowest candidate in it, each a one-hot select.
+    // A flat prefix OR of 64 is mapped as a chain and misses the clock.
+    // The walked entries are held as a mask, so no index is encoded.
     always_comb begin
-      below_pointer = walk_pointer[bank][6] ? {64{1'b1}} : ~({64{1'b1}} << walk_pointer[bank][5:0]);
-      for (int entry = 0; entry < 64; entry++) begin
-        candidates[entry] = walk_hits[entry] & !below_pointer[entry];
-      end
-      below_candidate = {candidates[62:0], 1'b0};
-      for (int step = 1; step < 64; step = step * 2) begin
-        below_candidate = below_candidate | (below_candidate << step);
-      end
-      first_candidate = candidates & ~below_candidate;
-      candidate_found = |candidates;
-      candidate_index = 6'd0;
-      for (int entry = 0; entry < 64; entry++) begin
-        if (first_candidate[entry]) begin
-          candidate_index = candidate_index | 6'(entry);
+      // Search both slots' entries and let walk_slot pick group summaries
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_candidates[slot] = bank_hit[bank][slot] & ~walk_passed_q;
+        for (int group = 0; group < 8; group++) begin
+          slot_group_any[slot][group] = |slot_candidates[slot][8 * group +: 8];
         end
       end
-      candidate_value = walk_slot[bank] ? entry_address[1][candidate_index] : entry_address[0][candidate_index];
+      group_any       = walk_slot[bank] ? slot_group_any[1] : slot_group_any[0];
+      candidate_found = |group_any;
+
+      // Pick the lowest group with a candidate
+      for (int group = 0; group < 8; group++) begin
+        group_below[group] = 1'b0;
+        for (int lower = 0; lower < group; lower++) begin
+          group_below[group] = group_below[group] | group_any[lower];
+        end
+        group_first[group] = group_any[group] & !group_below[group];
+      end
+
+      // Select that group's candidates and the words of both slots
+      // The walked slot picks between the two words only at the end, so
+      // walk_slot drives a few loads rather than every stored word.
+      slot_group_bits = '0;
+      group_address   = '0;
+      for (int group = 0; group < 8; group++) begin
+        if (group_first[group]) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            slot_group_bits[slot] = slot_group_bits[slot] | slot_candidates[slot][8 * group +: 8];
+            for (int index = 0; index < 8; index++) begin
+              group_address[slot][index] = group_address[slot][index] | entry_address[slot][8 * group + index];
+            end
+          end
+        end
+      end
+      group_bits = walk_slot[bank] ? slot_group_bits[1] : slot_group_bits[0];
+
+      // Pick the lowest candidate in the group
+      for (int index = 0; index < 8; index++) begin
+        within_below[index] = 1'b0;
+        for (int lower = 0; lower < index; lower++) begin
+          within_below[index] = within_below[index] | group_bits[lower];
+        end
+        within_first[index] = group_bits[index] & !within_below[index];
+      end
+
+      slot_value = '0;
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int index = 0; index < 8; index++) begin
+          if (within_first[index]) begin
+            slot_value[slot] = slot_value[slot] | group_address[slot][index];
+          end
+        end
+      end
+      candidate_value = walk_slot[bank] ? slot_value[1] : slot_value[0];
+
+      // Mark every entry up to the found one as walked
+      for (int group = 0; group < 8; group++) begin
+        for (int index = 0; index < 8; index++) begin
+          passed_next[8 * group + index] = !group_below[group] & (!group_first[group] | !within_below[index]);
+        end
+      end
     end
 
     // Decide what the walker may do this cycle
@@ -505,7 +555,11 @@ module rc_map_manager
     assign write_go     = deciding & decision_write;
     assign entry_free   = !entry_valid[bank] | walk_issue[bank];
     assign found_next   = walk_found[bank] + 7'(finding);
-    assign phase_done   = found_next == total;
+
+    // Compare both possible counts before finding is known
+    assign done_if_found = (walk_found[bank] + 7'd1) == total;
+    assign done_if_idle  = walk_found[bank] == total;
+    assign phase_done    = finding ? done_if_found : done_if_idle;
 
     always_comb begin
       finding = 1'b0;
@@ -533,7 +587,7 @@ module rc_map_manager
       if (!rst_n) begin
         walk_slot_q    <= 1'b0;
         walk_phase_q   <= PHASE_READ;
-        walk_pointer_q <= 7'd0;
+        walk_passed_q  <= 64'd0;
         walk_found_q   <= 7'd0;
         entry_valid_q  <= 1'b0;
         entry_armed_q  <= 1'b0;
@@ -563,7 +617,7 @@ module rc_map_manager
           entry_armed_q <= 1'b1;
         end
         if (finding) begin
-          walk_pointer_q <= 7'(candidate_index) + 7'd1;
+          walk_passed_q  <= passed_next;
           walk_found_q   <= found_next;
         end
         case (walk_phase[bank])
@@ -573,14 +627,14 @@ module rc_map_manager
               walk_slot_q <= !walk_slot[bank];
             end else if (read_allowed & slot_stored[walk_slot[bank]] & phase_done) begin
               walk_phase_q   <= PHASE_WAIT;
-              walk_pointer_q <= 7'd0;
+              walk_passed_q  <= 64'd0;
               walk_found_q   <= 7'd0;
             end
           end
           PHASE_WAIT: begin
             if (recheck & !walk_slot_started) begin
               walk_phase_q   <= PHASE_READ;
-              walk_pointer_q <= 7'd0;
+              walk_passed_q  <= 64'd0;
               walk_found_q   <= 7'd0;
             end else if (deciding) begin
               if (decision_write & !phase_done) begin
@@ -589,7 +643,7 @@ module rc_map_manager
                 passed_q[walk_slot_q] <= 1'b1;
                 walk_slot_q    <= !walk_slot[bank];
                 walk_phase_q   <= PHASE_READ;
-                walk_pointer_q <= 7'd0;
+                walk_passed_q  <= 64'd0;
                 walk_found_q   <= 7'd0;
               end
             end
@@ -599,13 +653,13 @@ module rc_map_manager
               passed_q[walk_slot_q] <= 1'b1;
               walk_slot_q    <= !walk_slot[bank];
               walk_phase_q   <= PHASE_READ;
-              walk_pointer_q <= 7'd0;
+              walk_passed_q  <= 64'd0;
               walk_found_q   <= 7'd0;
             end
           end
         endcase
         if (recheck & (walk_phase[bank] == PHASE_READ) & !walk_slot_started) begin
-          walk_pointer_q <= 7'd0;
+          walk_passed_q  <= 64'd0;
           walk_found_q   <= 7'd0;
         end
       end
@@ -682,6 +736,7 @@ module rc_map_manager
       tag_b_kind_q   <= tag_m_kind[bank];
       tag_b_slot_q   <= tag_m_slot[bank];
       tag_b_switch_q <= tag_m_switch[bank];
+      tag_b_edge_q   <= tag_m_slot[bank] ? slot_source[1][9:4] : slot_source[0][9:4];
     end
 
     // Check the entry that a busy check or a drop read
@@ -691,15 +746,20 @@ module rc_map_manager
     always_comb begin
       response_parity[bank] = tag_b_valid[bank] & (tag_b_kind[bank] != TAG_DEBUG) & (^egress_read_data[bank]);
       response_busy[bank]   = tag_b_valid[bank] & (tag_b_kind[bank] == TAG_ADD) & egress_read_data[bank][15];
-      response_pass[bank]   = 2'd3;
+      for (int pass = 0; pass < 3; pass++) begin
+        response_match[pass] = (2'(pass) < drop_k) & (response_middle == drop_middle[pass]);
+      end
+      response_pass[bank] = 2'd3;
       for (int pass = 2; pass >= 0; pass--) begin
-        if ((2'(pass) < drop_k) & (response_middle == drop_middle[pass])) begin
+        if (response_match[pass]) begin
           response_pass[bank] = 2'(pass);
         end
       end
+
+      // Flag a mismatch from the flat match bits, not the encoded pass
       response_mismatch[bank] = tag_b_valid[bank] & response_kind_drop
                               & (!egress_read_data[bank][15] | (egress_read_data[bank][7:2] != tag_edge)
-                                | (response_pass[bank] == 2'd3));
+                                | !(|response_match));
     end
 
     // Tell the engine when every read of the run slot in this bank is checked
@@ -710,17 +770,25 @@ module rc_map_manager
                               & !(tag_m_valid[bank] & (tag_m_kind[bank] != TAG_DEBUG));
 
     // Count the accesses this bank still owes before the run slot's reads end
-    // An empty entry register costs a cycle before the first access.
+    // The accesses not yet found, the run slot's own when the walker is
+    // still on the other slot, and the destinations not yet stored are
+    // summed in one step and compared with the deadline. An empty entry
+    // register costs a cycle before the first access.
+    assign walk_on_run     = walk_slot[bank] == run_slot;
+    assign other_total     = walk_on_run ? 7'd0 : run_total;
+    assign owed_sum        = 9'(total) + 9'(other_total) + 9'(run_owed) - 9'(walk_found[bank]);
+    assign unfound_nonzero = (total != walk_found[bank]) | (other_total != 7'd0);
+    assign owed_extra      = entry_armed[bank] | unfound_nonzero;
+
     always_comb begin
-      unfound = 8'(total) - 8'(walk_found[bank]);
-      if ((walk_phase[bank] == PHASE_WAIT) & (walk_slot[bank] == run_slot)) begin
-        unfound = 8'd0;
+      if (walk_on_run & (walk_phase[bank] == PHASE_WAIT)) begin
+        walk_over[bank] = 8'(run_owed) + 8'(entry_armed[bank]) > 8'(READ_DEADLINE);
+      end else if (owed_extra) begin
+        walk_over[bank] = owed_sum >= 9'(READ_DEADLINE);
+      end else begin
+        walk_over[bank] = owed_sum > 9'(READ_DEADLINE);
       end
-      if (walk_slot[bank] != run_slot) begin
-        unfound = unfound + 8'(run_total);
-      end
-      walk_pending[bank] = unfound + 8'(entry_armed[bank] | (unfound != 8'd0));
-      walk_start_ok[bank] = (walk_slot[bank] == run_slot) | (walk_phase[bank] == PHASE_WRITE);
+      walk_start_ok[bank] = walk_on_run | (walk_phase[bank] == PHASE_WRITE);
     end
   end
 
@@ -975,18 +1043,8 @@ module rc_map_manager
 
   // Let an add start only when each bank finishes its reads in time
   // Destinations of beats not yet stored count against every bank.
-  always_comb begin
-    add_start_ok = 1'b1;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (!walk_start_ok[bank]) begin
-        add_start_ok = 1'b0;
-      end
-      if (walk_pending[bank] + (slot_stored[run_slot] ? 8'd0 : 8'(slot_count[run_slot] - slot_stored_count[run_slot]))
-          > 8'(READ_DEADLINE)) begin
-        add_start_ok = 1'b0;
-      end
-    end
-  end
+  assign run_owed     = slot_owed[run_slot];
+  assign add_start_ok = (&walk_start_ok) & !(|walk_over);
 
   // Release a slot when every walker has passed it
   assign maps_done[0] = (&passed[0]) & ingress_passed[0];

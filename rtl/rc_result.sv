@@ -35,6 +35,8 @@ module rc_result (
   logic [3:0]           committed;
   logic [DEPTH-1:0][64:0] store;
   logic [64:0]          head_entry;
+  logic [64:0]          next_beat;
+  logic                 output_enable;
 
   assign pop        = res_valid & res_ready;
   assign from_store = pop & (stored != 3'd0);
@@ -42,7 +44,9 @@ module rc_result (
   assign to_store   = push & !to_output;
 
   // Open the clock for pushes, pops and reservations
-  assign clock_enable = push | pop | reserve | release_reservation;
+  // The enables use res_valid in place of a pop, so res_ready reaches no
+  // clock gate.
+  assign clock_enable = push | res_valid | reserve | release_reservation;
 
   rc_clock_gate u_clock_gate (
       .clk      (clk),
@@ -64,9 +68,15 @@ module rc_result (
     end
   end
 
+  // Pick the next output beat ahead of res_ready
+  // A push goes straight out only when nothing is stored, so the store
+  // count alone selects the source and res_ready only enables the load.
+  assign next_beat     = (stored == 3'd0) ? {push_last, push_data} : head_entry;
+  assign output_enable = (push & (stored == 3'd0)) | (stored != 3'd0);
+
   rc_clock_gate u_output_gate (
       .clk      (clk),
-      .enable   (to_output | from_store),
+      .enable   (output_enable),
       .test_mode(test_mode),
       .gated_clk(output_clk)
   );
@@ -75,12 +85,9 @@ module rc_result (
     if (!rst_n) begin
       res_last <= 1'b0;
       res_data <= 64'd0;
-    end else if (to_output) begin
-      res_last <= push_last;
-      res_data <= push_data;
-    end else begin
-      res_last <= head_entry[64];
-      res_data <= head_entry[63:0];
+    end else if (to_output | from_store) begin
+      res_last <= next_beat[64];
+      res_data <= next_beat[63:0];
     end
   end
 
