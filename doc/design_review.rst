@@ -24,7 +24,7 @@ run that covers it. A second review of the plan later added R8 to R10.
        An add starts only when every bank's queue empties by its cycle 60, and a request's first
        availability read waits for the previous request's last availability write. The 66-cycle cadence
        holds for at most 64 accesses a bank across two adds, and ``STALL_CYCLES`` counts the excess.
-     - Bench run ``onebank``: 64 destinations in one bank from idle, back-to-back 32 + 32 (cadence 66),
+     - Bench run ``bank``: 64 destinations in one bank from idle, back-to-back 32 + 32 (cadence 66),
        64 + 64 (start waits by the excess), the drop of that add and an add that reuses its links, all
        against the model. RTL assertion on the 65-cycle write bound.
    * - R2
@@ -34,7 +34,7 @@ run that covers it. A second review of the plan later added R8 to R10.
      - high
      - Destinations must be strictly ascending, else ``FORMAT_ERROR``. A drop must list exactly the
        connection's destinations.
-     - Bench run ``formats``: add and drop with a repeated and with an unordered destination are rejected
+     - Bench run ``format``: add and drop with a repeated and with an unordered destination are rejected
        with no change, then the legal drop is done and its links are reused.
    * - R3
      - ``presetn`` at its minimum length while a debug read waits on a busy bank clears the APB side. A new
@@ -44,8 +44,8 @@ run that covers it. A second review of the plan later added R8 to R10.
      - Four-phase rules: the request rises only with the acknowledge seen low, the core drops a pending
        access if the request falls, and after either reset the reset side waits until its synchronizers
        have refilled. The debug wait is bounded.
-     - Bench run ``resets``: each reset at 80 ns in every cycle of a debug read that waits on the engine,
-       then at once a write and a read-back.
+     - Bench run ``bridge``: ``presetn`` at 80 ns in every cycle of a debug read that waits on the
+       engine, then at once a write and a read-back.
    * - R4
      - The protection-reserve ECO needs header bit 61 held through the engine, but the base ignores it and
        synthesis leaves no flop. A threshold register behind a lane's clock gate loses a write made while
@@ -87,7 +87,7 @@ run that covers it. A second review of the plan later added R8 to R10.
      - high
      - Every request starts only when the result FIFO has room for its largest result, counting results of
        requests that have started.
-     - Bench run ``frames``: ``res_ready`` low for several hundred cycles while adds wait, then released,
+     - Bench run ``frame``: ``res_ready`` low for several hundred cycles while adds wait, then released,
        with every result present and in order.
    * - R9
      - A reset of one side clears the bridge's held address, data or read data while the other side still
@@ -96,8 +96,9 @@ run that covers it. A second review of the plan later added R8 to R10.
      - high
      - The held address, write data and read data have no functional reset and are not loaded while their
        side is in reset.
-     - Bench run ``resets``: each reset in every cycle of an APB-to-core transfer, with the read or
-       write checked.
+     - Bench run ``resets``: ``rst_n`` in every cycle of an APB write and of an APB read to the core.
+       Bench run ``bridge``: ``presetn`` in every cycle of a waiting debug command. Each transfer is
+       checked by a read-back.
    * - R10
      - An add's busy check looks only at the valid bit. An upset that clears the valid bit of a used
        egress entry lets an add take the destination, overwrite the entry with good parity, and leave the

@@ -1,0 +1,48 @@
+# barreleye_rc layout pictures
+
+source flow/barreleye_rc/setup.tcl
+source flow/lib/kit.tcl
+set stage $::env(IMAGE_STAGE)
+set image_dir $build_dir/images
+file mkdir $image_dir
+
+# Open the stage
+read_db $build_dir/$stage.odb
+set_routing_layers -signal [join $signal_layers -]
+
+# Frame the die, 800 pixels high
+# Without a window the picture needs its area given, or it comes out empty.
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set resolution [expr {[ord::dbu_to_microns [$die dy]] / 800.0}]
+
+# Show cells, macros, pins and blockages
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Save the layout with its power grid
+save_image -area $area -resolution $resolution $image_dir/${stage}_layout.png
+
+# Save the cells alone
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -resolution $resolution $image_dir/${stage}_cells.png
+
+# Save placement density and RUDY congestion
+if {$stage ne "2_floorplan"} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement ShowLegend 1
+    save_image -area $area -resolution $resolution $image_dir/${stage}_density.png
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    gui::set_heatmap RUDY ShowLegend 1
+    save_image -area $area -resolution $resolution $image_dir/${stage}_rudy.png
+}
+exit
