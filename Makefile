@@ -16,7 +16,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place check images cts route gds clean FORCE
+.PHONY: all synth floorplan place check images cts route gds ci clean FORCE
 
 all: place
 
@@ -91,6 +91,10 @@ images: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 cts route gds:
 	@echo "$@: not part of the flow yet"
 	@exit 1
+
+# Checks of every landing
+ci:
+	@scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

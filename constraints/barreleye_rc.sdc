@@ -108,21 +108,35 @@ set_input_delay {*}$apb_arrival -min 0.0 $apb_inputs
 set_output_delay {*}$apb_arrival -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_arrival -min 0.0 $apb_outputs
 
-# Scan chains 0 to 6 in clk
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_arrival -max $core_scan_budget $core_scan_inputs
-set_input_delay {*}$core_arrival -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_arrival -max $core_scan_budget $core_scan_outputs
-set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
+# Scan chains, shift and free modes
+# In func the chains do not shift, and the specification gives their ports no budget.
+if {$mode ne "func"} {
+    # Scan chains 0 to 6 in clk
+    set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}$core_arrival -max $core_scan_budget $core_scan_inputs
+    set_input_delay {*}$core_arrival -min 0.0 $core_scan_inputs
+    set_output_delay {*}$core_arrival -max $core_scan_budget $core_scan_outputs
+    set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
 
-# Scan chain 7 in pclk
-set apb_scan_inputs [get_ports {scan_in[7]}]
-set apb_scan_outputs [get_ports {scan_out[7]}]
-set_input_delay {*}$apb_arrival -max $apb_scan_budget $apb_scan_inputs
-set_input_delay {*}$apb_arrival -min 0.0 $apb_scan_inputs
-set_output_delay {*}$apb_arrival -max $apb_scan_budget $apb_scan_outputs
-set_output_delay {*}$apb_arrival -min 0.0 $apb_scan_outputs
+    # Scan chain 7 in pclk
+    set apb_scan_inputs [get_ports {scan_in[7]}]
+    set apb_scan_outputs [get_ports {scan_out[7]}]
+    set_input_delay {*}$apb_arrival -max $apb_scan_budget $apb_scan_inputs
+    set_input_delay {*}$apb_arrival -min 0.0 $apb_scan_inputs
+    set_output_delay {*}$apb_arrival -max $apb_scan_budget $apb_scan_outputs
+    set_output_delay {*}$apb_arrival -min 0.0 $apb_scan_outputs
+}
+
+# Scan outputs in func
+if {$mode eq "func"} {
+    # scan_out follows the last flop of its chain and carries data only in shift, so one period bounds it
+    set_max_delay 7.0 -to [get_ports {scan_out[*]}]
+    # scan_in reaches only the scan inputs of the chain heads, which take it only in shift, so one period bounds it
+    set_max_delay 7.0 -from [get_ports {scan_in[*]}]
+    # A held scan input has no hold requirement in func
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+}
 
 # Crossings between the clocks
 # clk and pclk are asynchronous. Every crossing goes through a synchronizer or carries data held by a synchronized

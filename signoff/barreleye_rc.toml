@@ -6,6 +6,16 @@ synth = "build/barreleye_rc/1_synth.v"
 odb = "build/barreleye_rc/6_final.odb"
 gds = "build/barreleye_rc/6_final.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/barreleye_rc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/barreleye_rc.sdc"]
+
+# Memories
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
@@ -14,3 +24,50 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by placement after global placement"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the bridge starts a transfer on apb_psel in the setup phase and registers are word aligned"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through rc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request*", "u_registers.bridge_ack*", "u_map_manager.init_done*", "u_registers.irq_core*"]
+reason = "request, acknowledge, core-ready and interrupt levels of the APB bridge, each through rc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.bridge_address*", "u_apb_bridge.bridge_write*", "u_apb_bridge.bridge_wdata*"]
+reason = "held address and write data, loaded into the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.bridge_rdata*", "u_registers.bridge_error*"]
+reason = "held read data and error, loaded into the APB side only after the synchronized acknowledge"
+
+# Power windows of the workload run
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

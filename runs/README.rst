@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are slow-corner setup in mode ``func``, hold is the
+worst hold slack over the slow, typical and fast corners, and area is standard-cell area without macros.
+Placement figures use estimated wire parasitics and ideal clocks. Overflow and DRC count need a global and
+a detailed route, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`trial_synthesis`
+     - c5272b2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 679,789
+   * - :doc:`place` 1
+     - c5272b2
+     - placement, no setup repair
+     - -19.77
+     - -21,458
+     - -0.71
+     - not run
+     - not run
+     - 921,245
+   * - :doc:`place` 2
+     - 2922eb0
+     - placement, timing-driven, setup repair
+     - -1.08
+     - -314
+     - -0.72
+     - not run
+     - not run
+     - 981,656

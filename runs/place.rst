@@ -1,0 +1,82 @@
+Placement runs
+==============
+
+Each run is ``make place``: synthesis, the floorplan with scan flops and the grid, global placement, scan
+stitching by placement, port buffering, ``repair_design``, ``repair_timing`` and legalization. Timing is
+read at the slow corner (1.08 V, 125 C) in mode ``func``, with 5% derates, 0.22 ns of setup uncertainty,
+estimated wire parasitics and ideal clocks. The floorplan is the planned one, shown in the README: a
+portrait core of 1,423 x 2,136 um sized at 46% utilization, the availability column in four pairs with
+their lane channels, the egress maps on the south edge and the ingress maps in two rows of two in the north
+band, with a 580 um opening by the APB pins.
+
+Run 1: the first RTL release
+----------------------------
+
+The first placement of the released RTL missed the clock by almost three periods. Global placement was
+not timing-driven and the flow had no setup repair, so high-fanout nets were buffered by chains of
+``sg13g2_buf_1``. The worst path ran from the egress-map walker's slot select through the selection of the
+next destination address::
+
+    Startpoint: u_map_manager.g_egress[3].walk_slot_q$_DFFE_PN0P_
+    Endpoint: u_map_manager.g_egress[3].entry_value_q[7]$_DFFE_PN0P_
+       0.70    1.72 v fanout13673/X (sg13g2_buf_1)
+       ...
+      26.44   data arrival time
+     -19.77   slack (VIOLATED)
+    report: slow  setup WNS  -19.765 ns  TNS -21458.368 ns  hold WNS   -0.707 ns
+
+An estimate of the same netlist with ideal wires put the worst logic at -1.91 ns, so about 18 ns came
+from wires and buffering of a few signals with hundreds of loads: the walker's slot select (about 1,200
+loads), the engine's intake slot select (256) and the reset of the lanes.
+
+The RTL was changed at the cause. The walker keeps a mask of walked entries and searches it in two one-hot
+levels of eight, the intake marks the egress-map bank of each destination as it arrives, and the engine
+keeps a registered copy of the started slot for the selector and the result header. The flow turned on
+timing-driven global placement and ``repair_timing``. Every bench run and the first release's port trace
+still pass.
+
+Run 2
+-----
+
+::
+
+    report: slow  setup WNS   -1.079 ns  TNS   -314.465 ns  hold WNS   -0.719 ns
+    report: typ   setup WNS    0.812 ns  TNS      0.000 ns  hold WNS   -0.447 ns
+    report: fast  setup WNS    1.706 ns  TNS      0.000 ns  hold WNS   -0.298 ns
+    report: 59606 cells, cell area 981656 um2, macro area 714375 um2, utilization 55.8%
+
+991 endpoints fail, against a target of -0.36 ns. The worst groups, by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ns)
+     - Endpoints
+     - From
+     - To
+   * - -1.08
+     - 8
+     - egress walker slot select
+     - walker entry register
+   * - -0.90
+     - 192
+     - engine slot select (``run_slot``)
+     - lane write masks
+   * - -0.79
+     - 192
+     - drop middles
+     - walker state
+   * - -0.77
+     - 48
+     - ``init_done``
+     - debug write data
+   * - -0.74
+     - 72
+     - ingress tag bank
+     - ingress-map write data
+   * - -0.43
+     - 52
+     - ``req_valid``
+     - selector cover registers
+
+Hold is not repaired at placement. The SRAM inputs' hold of up to 1.06 ns is met at the clock-tree stage.

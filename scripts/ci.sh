@@ -1,0 +1,61 @@
+#!/bin/bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines:"
+        tail -25 "$out/$name.log"
+    fi
+}
+
+# Judge a sign-off run by its verdict line
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    if [ $status -ne 0 ] || ! tail -1 "$log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"; then
+        return 1
+    fi
+    ! grep -Eq "^FAIL " "$log"
+}
+
+# Lock, design, bench and mutants
+step signoff_function signoff_step "$out/signoff_function.txt" signoff/barreleye_rc.toml \
+    --only lock,design,bench,mutants --out "$out/signoff_function"
+
+# Port trace against the first RTL release
+step trace scripts/trace/run_trace.sh
+
+# Flow through placement, then its own checks
+step place make place
+step flow_checks make check
+
+# Constraints and taps on the placed database
+step signoff_early signoff_step "$out/signoff_early.txt" signoff/barreleye_rc.toml \
+    --early build/barreleye_rc/3_place.odb
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
