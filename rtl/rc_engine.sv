@@ -150,6 +150,8 @@ module rc_engine
   logic                 start_allowed;
   logic                 run_is_add;
   logic                 start;
+  logic                 start_now;
+  logic                 start_arrive;
   logic                 start_add;
   logic                 start_drop;
   logic                 start_short;
@@ -164,6 +166,9 @@ module rc_engine
   logic [1:0]           result_k;
   logic [1:0]           decision_k;
   logic [9:0]           source;
+  logic [9:0]           run_source;
+  logic                 run_drop;
+  logic                 run_format_error;
   logic [2:0][6:0]      header_middle;
   logic [1:0]           bitmap_pick;
 
@@ -185,10 +190,13 @@ module rc_engine
   logic [1:0]           debug_delay;
   logic                 debug_refused;
   logic                 debug_grant;
+  logic [7:0]           debug_bank_grant;
+  logic [7:0]           engine_bank_busy;
+  logic                 debug_start_lost;
   logic                 debug_write_grant;
 
   assign source         = slot_source[run_slot];
-  assign source_quarter = source[5:4];
+  assign source_quarter = run_source[5:4];
   assign run_is_drop    = slot_kind[run_slot] == KIND_DROP;
 
   // Start the next request in order when its result has room
@@ -199,9 +207,13 @@ module rc_engine
   assign run_waiting   = start_allowed & slot_allocated[run_slot] & !slot_finished[run_slot]
                        & (!run_is_add | add_start_ok);
   assign run_arriving  = !slot_received[run_slot] & (fill_slot == run_slot);
-  assign start         = run_waiting & (slot_received[run_slot] | (run_arriving & arriving));
-  assign start_add     = start & run_is_add;
-  assign start_drop    = start & run_is_drop;
+  assign start_now     = run_waiting & slot_received[run_slot];
+  assign start_arrive  = run_waiting & run_arriving;
+  assign start         = start_now | (start_arrive & arriving);
+
+  // Join the port's handshake at the last gate of each start
+  assign start_add     = (start_now & run_is_add) | (start_arrive & run_is_add & arriving);
+  assign start_drop    = (start_now & run_is_drop) | (start_arrive & run_is_drop & arriving);
   assign start_short   = start & (slot_kind[run_slot] == KIND_HEADER_ERROR);
 
   // Count cycles that a complete add waits on the egress-map bound
@@ -209,13 +221,17 @@ module rc_engine
                      & slot_received[run_slot] & run_is_add & !add_start_ok;
 
   assign result_reserve = start;
-  assign add_clear      = start_add;
-  assign drop_clear     = start_drop;
   assign engine_free    = state == STATE_IDLE;
+
+  // Clear the selector in the first cycle after the start
+  // Its first group arrives five cycles later, so the clear can wait for
+  // the state flops and keep the port handshake off 200 flop enables.
+  assign add_clear  = (state == STATE_ADD) & (timer == 7'd1);
+  assign drop_clear = (state == STATE_DROP) & (timer == 7'd1);
 
   // Decide an add after its final selection
   always_comb begin
-    if (slot_format_error[run_slot]) begin
+    if (run_format_error) begin
       add_status = STATUS_FORMAT_ERROR;
     end else if (check_parity_error) begin
       add_status = STATUS_PARITY_ERROR;
@@ -232,7 +248,7 @@ module rc_engine
 
   // Decide a drop once every map read is checked
   always_comb begin
-    if (slot_format_error[run_slot]) begin
+    if (run_format_error) begin
       drop_status = STATUS_FORMAT_ERROR;
     end else if (check_parity_error) begin
       drop_status = STATUS_PARITY_ERROR;
@@ -257,7 +273,7 @@ module rc_engine
   // Present the picks of an add or of the connection a drop removes
   always_comb begin
     for (int pick = 0; pick < 3; pick++) begin
-      if (run_is_drop) begin
+      if (run_drop) begin
         pick_valid[pick]  = 2'(pick) < drop_k;
         pick_middle[pick] = drop_middle[pick];
       end else begin
@@ -297,16 +313,20 @@ module rc_engine
           if (start) begin
             slot_started[run_slot] <= 1'b1;
           end
+
+          // Preset the short outcome while idle
+          // An add or a drop loads its own outcome at its decision, so these
+          // flops load without the start and the port handshake.
+          post_step     <= 3'd1;
+          status        <= STATUS_FORMAT_ERROR;
+          write_outcome <= 1'b0;
+          result_k      <= 2'd0;
           if (start_add) begin
             state <= STATE_ADD;
           end else if (start_drop) begin
             state <= STATE_DROP;
           end else if (start_short) begin
-            state         <= STATE_POST;
-            post_step     <= 3'd1;
-            status        <= STATUS_FORMAT_ERROR;
-            write_outcome <= 1'b0;
-            result_k      <= 2'd0;
+            state <= STATE_POST;
           end
         end
         STATE_ADD, STATE_DROP: begin
@@ -338,6 +358,30 @@ module rc_engine
       started_slot <= 1'b0;
     end else if (start) begin
       started_slot <= run_slot;
+    end
+  end
+
+  // Hold the started request's source and kind
+  // The run_slot selects stay only on the start itself, so the writes,
+  // the picks and the result header load from these copies.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_source <= 10'd0;
+      run_drop   <= 1'b0;
+    end else if (start) begin
+      run_source <= source;
+      run_drop   <= run_is_drop;
+    end
+  end
+
+  // Follow the running slot's format error a cycle late
+  // A request decides five or more cycles after its start, so the copy
+  // has caught up with the last beat's check by then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_format_error <= 1'b0;
+    end else begin
+      run_format_error <= slot_format_error[run_slot];
     end
   end
 
@@ -398,27 +442,35 @@ module rc_engine
     engine_command_valid   = 8'd0;
     engine_command_write   = 8'd0;
     engine_command_address = '0;
-    engine_data_select     = run_is_drop ? DATA_ONES : DATA_ZEROS;
+    engine_data_select     = run_drop ? DATA_ONES : DATA_ZEROS;
     engine_mask_select     = MASK_FREE_INPUT;
+    engine_bank_busy       = 8'd0;
     for (int bank = 0; bank < 8; bank++) begin
       if (state == STATE_IDLE) begin
         engine_command_valid[bank]   = start_add;
         engine_command_address[bank] = {2'b01, source[9:6]};
       end
       if (pass_read & (((BANKS_PER_LANE == 1) | (pass_slot[0] == 1'((bank / LANES) % 2))))) begin
+        engine_bank_busy[bank]       = 1'b1;
         engine_command_valid[bank]   = 1'b1;
         engine_command_address[bank] = {2'b00, 4'(pass_slot >> (BANKS_PER_LANE - 1))};
+      end
+      for (int pick = 0; pick < 3; pick++) begin
+        if (decision & pick_valid[pick] & (pick_bank[pick] == 3'(bank))) begin
+          engine_bank_busy[bank] = 1'b1;
+        end
       end
       if (decision_write) begin
         for (int pick = 0; pick < 3; pick++) begin
           if (pick_valid[pick] & (pick_bank[pick] == 3'(bank))) begin
             engine_command_valid[bank]   = 1'b1;
             engine_command_write[bank]   = 1'b1;
-            engine_command_address[bank] = {2'b01, source[9:6]};
+            engine_command_address[bank] = {2'b01, run_source[9:6]};
           end
         end
       end
       if (egress_write & (write_middle[2:0] == 3'(bank))) begin
+        engine_bank_busy[bank]       = 1'b1;
         engine_command_valid[bank]   = 1'b1;
         engine_command_write[bank]   = 1'b1;
         engine_command_address[bank] = {2'b00, write_middle[6:3]};
@@ -437,11 +489,24 @@ module rc_engine
   assign debug_write_grant    = (debug_state == DEBUG_WAIT) & debug_write & !array_command_valid;
   assign availability_changed = decision_write | debug_write_grant;
 
+  // Grant a debug read ahead of the engine's late terms
+  // The grant leaves out the start, which depends on the request port, and
+  // blocks a bank with a pick for the whole decision cycle. A read granted
+  // in the cycle an add starts loses the bank and waits again.
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      debug_bank_grant[bank] = (debug_state == DEBUG_WAIT) & (debug_bank == 3'(bank)) & !array_command_valid
+                             & (debug_write | !engine_bank_busy[bank]);
+    end
+  end
+
+  assign debug_grant      = |debug_bank_grant;
+  assign debug_start_lost = (state == STATE_ADD) & (timer == 7'd1) & (debug_delay == 2'd0);
+
   // Merge initialization, realignment, engine and debug accesses
   // The engine never shares a cycle with initialization or realignment,
   // and debug accesses take only cycles left free.
   always_comb begin
-    debug_grant = 1'b0;
     for (int bank = 0; bank < 8; bank++) begin
       bank_command_valid[bank]       = engine_command_valid[bank];
       bank_command_write[bank]       = engine_command_write[bank];
@@ -455,9 +520,14 @@ module rc_engine
         bank_command_data_select[bank] = array_command_data_select;
         bank_command_mask_select[bank] = MASK_ALL;
       end else begin
-        if ((debug_write | !engine_command_valid[bank]) & (debug_state == DEBUG_WAIT) & (debug_bank == 3'(bank))) begin
-          debug_grant                = 1'b1;
-          bank_command_valid[bank]   = 1'b1;
+        // Let an add's start take the bank at the last select
+        // A granted bank is busy otherwise only when an add starts, as the
+        // grant already leaves out every later engine command and a debug
+        // write waits only while the engine is halted.
+        if (debug_bank_grant[bank]) begin
+          bank_command_valid[bank] = 1'b1;
+        end
+        if (debug_bank_grant[bank] & !start_add) begin
           bank_command_address[bank] = debug_address[5:0];
         end
 
@@ -486,7 +556,7 @@ module rc_engine
       if (post_step == 3'd1) begin
         result_push = 1'b1;
         result_last = result_k == 2'd0;
-        result_data = {status, result_k, slot_flags[started_slot], 3'd0, source, 3'd0, header_middle[2],
+        result_data = {status, result_k, slot_flags[started_slot], 3'd0, run_source, 3'd0, header_middle[2],
                        header_middle[1], header_middle[0], slot_tag[started_slot]};
       end else if ((post_step >= 3'd2) & (post_step <= 3'd4)) begin
         result_push = bitmap_pick < result_k;
@@ -550,7 +620,9 @@ module rc_engine
         end
         DEBUG_READ: begin
           debug_delay <= debug_delay + 2'd1;
-          if (debug_delay == 2'd2) begin
+          if (debug_start_lost) begin
+            debug_state <= DEBUG_WAIT;
+          end else if (debug_delay == 2'd2) begin
             debug_state <= DEBUG_RELEASE;
           end
         end

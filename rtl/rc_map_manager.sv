@@ -161,6 +161,7 @@ module rc_map_manager
   logic [3:0]            drop_bit;
   logic [3:0][63:0]      drop_switch;
   logic                  ingress_checked;
+  logic                  ingress_deciding;
   logic [3:0]            walk_over;
   logic [3:0]            walk_start_ok;
   logic [6:0]            run_owed;
@@ -387,12 +388,17 @@ module rc_map_manager
     logic [1:0][7:0]  slot_group_bits;
     logic [5:0]  tag_edge;
     logic [63:0] passed_next;
-    logic [7:0]  group_any;
-    logic [7:0]  group_below;
-    logic [7:0]  group_first;
-    logic [7:0]  group_bits;
-    logic [7:0]  within_below;
-    logic [7:0]  within_first;
+    logic [1:0]  slot_found;
+    logic [1:0]  slot_opens;
+    logic [1:0]  slot_skips;
+    logic [1:0]  slot_reads;
+    logic [1:0]  slot_if_found;
+    logic [1:0]  slot_if_idle;
+    logic [1:0][7:0]  slot_group_below;
+    logic [1:0][7:0]  slot_group_first;
+    logic [1:0][7:0]  slot_within_below;
+    logic [1:0][7:0]  slot_within_first;
+    logic [1:0][63:0] slot_passed_next;
     logic [1:0][7:0][7:0] group_address;
     logic [1:0][7:0] slot_value;
     logic        candidate_found;
@@ -400,13 +406,19 @@ module rc_map_manager
     logic        walk_slot_started;
     logic        read_allowed;
     logic        kind_skip;
-    logic        slot_open;
     logic        deciding;
     logic        write_go;
-    logic        finding;
-    logic        entry_free;
-    logic        phase_done;
-    logic [6:0]  found_next;
+    logic [1:0]  next_slot;
+    logic [1:0][1:0]  next_phase;
+    logic [1:0][63:0] next_walked;
+    logic [1:0][6:0]  next_count;
+    logic [1:0]  next_valid;
+    logic [1:0]  next_armed;
+    logic [1:0]  next_write;
+    logic [1:0]  next_drop;
+    logic [1:0]  next_entry_slot;
+    logic [1:0][7:0]  next_value;
+    logic [1:0][1:0]  next_passed_slots;
     logic        done_if_found;
     logic        done_if_idle;
     logic [5:0]  entry_switch;
@@ -480,107 +492,229 @@ module rc_map_manager
     // candidate and then the lowest candidate in it, each a one-hot select.
     // A flat prefix OR of 64 is mapped as a chain and misses the clock.
     // The walked entries are held as a mask, so no index is encoded.
+    // Both slots are searched in full and walk_slot picks only the results,
+    // so the walker's slot flop stays off the deep part of the search.
     always_comb begin
-      // Search both slots' entries and let walk_slot pick group summaries
       for (int slot = 0; slot < 2; slot++) begin
+        // Find the groups with a candidate
         slot_candidates[slot] = bank_hit[bank][slot] & ~walk_passed_q;
         for (int group = 0; group < 8; group++) begin
           slot_group_any[slot][group] = |slot_candidates[slot][8 * group +: 8];
         end
-      end
-      group_any       = walk_slot[bank] ? slot_group_any[1] : slot_group_any[0];
-      candidate_found = |group_any;
+        slot_found[slot] = |slot_group_any[slot];
 
-      // Pick the lowest group with a candidate
-      for (int group = 0; group < 8; group++) begin
-        group_below[group] = 1'b0;
-        for (int lower = 0; lower < group; lower++) begin
-          group_below[group] = group_below[group] | group_any[lower];
+        // Pick the lowest group with a candidate
+        // Reduce each lower set on its own so no OR chain forms
+        for (int group = 0; group < 8; group++) begin
+          slot_group_below[slot][group] = |(slot_group_any[slot] & ((8'd1 << group) - 8'd1));
+          slot_group_first[slot][group] = slot_group_any[slot][group] & !slot_group_below[slot][group];
         end
-        group_first[group] = group_any[group] & !group_below[group];
-      end
 
-      // Select that group's candidates and the words of both slots
-      // The walked slot picks between the two words only at the end, so
-      // walk_slot drives a few loads rather than every stored word.
-      slot_group_bits = '0;
-      group_address   = '0;
-      for (int group = 0; group < 8; group++) begin
-        if (group_first[group]) begin
-          for (int slot = 0; slot < 2; slot++) begin
+        // Select that group's candidates and words
+        slot_group_bits[slot] = '0;
+        group_address[slot]   = '0;
+        for (int group = 0; group < 8; group++) begin
+          if (slot_group_first[slot][group]) begin
             slot_group_bits[slot] = slot_group_bits[slot] | slot_candidates[slot][8 * group +: 8];
             for (int index = 0; index < 8; index++) begin
               group_address[slot][index] = group_address[slot][index] | entry_address[slot][8 * group + index];
             end
           end
         end
-      end
-      group_bits = walk_slot[bank] ? slot_group_bits[1] : slot_group_bits[0];
 
-      // Pick the lowest candidate in the group
-      for (int index = 0; index < 8; index++) begin
-        within_below[index] = 1'b0;
-        for (int lower = 0; lower < index; lower++) begin
-          within_below[index] = within_below[index] | group_bits[lower];
-        end
-        within_first[index] = group_bits[index] & !within_below[index];
-      end
-
-      slot_value = '0;
-      for (int slot = 0; slot < 2; slot++) begin
+        // Pick the lowest candidate in the group
         for (int index = 0; index < 8; index++) begin
-          if (within_first[index]) begin
+          slot_within_below[slot][index] = |(slot_group_bits[slot] & ((8'd1 << index) - 8'd1));
+          slot_within_first[slot][index] = slot_group_bits[slot][index] & !slot_within_below[slot][index];
+        end
+
+        slot_value[slot] = '0;
+        for (int index = 0; index < 8; index++) begin
+          if (slot_within_first[slot][index]) begin
             slot_value[slot] = slot_value[slot] | group_address[slot][index];
           end
         end
-      end
-      candidate_value = walk_slot[bank] ? slot_value[1] : slot_value[0];
 
-      // Mark every entry up to the found one as walked
-      for (int group = 0; group < 8; group++) begin
-        for (int index = 0; index < 8; index++) begin
-          passed_next[8 * group + index] = !group_below[group] & (!group_first[group] | !within_below[index]);
+        // Mark every entry up to the found one as walked
+        for (int group = 0; group < 8; group++) begin
+          for (int index = 0; index < 8; index++) begin
+            slot_passed_next[slot][8 * group + index] = !slot_group_below[slot][group]
+                                                      & (!slot_group_first[slot][group] | !slot_within_below[slot][index]);
+          end
         end
       end
+
+      // Take the walked slot's results
+      candidate_found = walk_slot[bank] ? slot_found[1] : slot_found[0];
+      candidate_value = walk_slot[bank] ? slot_value[1] : slot_value[0];
+      passed_next     = walk_slot[bank] ? slot_passed_next[1] : slot_passed_next[0];
     end
 
     // Decide what the walker may do this cycle
-    assign slot_open    = slot_allocated[walk_slot[bank]] & !passed_q[walk_slot[bank]];
-    assign kind_skip    = slot_open
-                        & (slot_kind[walk_slot[bank]] == KIND_HEADER_ERROR);
-    assign read_allowed = slot_open
-                        & (((slot_kind[walk_slot[bank]] == KIND_ADD) & (walk_slot_started | !halt_request))
-                          | ((slot_kind[walk_slot[bank]] == KIND_DROP) & walk_slot_started & drop_go));
+    // Decide both slots first and let walk_slot pick the answers
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot_decide
+      assign slot_opens[slot]   = slot_allocated[slot] & !passed_q[slot];
+      assign slot_skips[slot]   = slot_opens[slot] & (slot_kind[slot] == KIND_HEADER_ERROR);
+      assign slot_reads[slot]   = slot_opens[slot]
+                                & (((slot_kind[slot] == KIND_ADD) & (slot_started[slot] | !halt_request))
+                                  | ((slot_kind[slot] == KIND_DROP) & slot_started[slot] & drop_go));
+      assign slot_if_found[slot] = (walk_found_q + 7'd1) == slot_bank_total[slot][bank];
+      assign slot_if_idle[slot]  = walk_found_q == slot_bank_total[slot][bank];
+    end
+
+    assign kind_skip    = walk_slot_q ? slot_skips[1] : slot_skips[0];
+    assign read_allowed = walk_slot_q ? slot_reads[1] : slot_reads[0];
     assign deciding     = decision & (walk_phase[bank] == PHASE_WAIT) & (walk_slot[bank] == run_slot);
     assign write_go     = deciding & decision_write;
-    assign entry_free   = !entry_valid[bank] | walk_issue[bank];
-    assign found_next   = walk_found[bank] + 7'(finding);
 
     // Compare both possible counts before finding is known
-    assign done_if_found = (walk_found[bank] + 7'd1) == total;
-    assign done_if_idle  = walk_found[bank] == total;
-    assign phase_done    = finding ? done_if_found : done_if_idle;
-
-    always_comb begin
-      finding = 1'b0;
-      case (walk_phase[bank])
-        PHASE_READ:  finding = read_allowed & candidate_found & entry_free;
-        PHASE_WAIT: begin
-          if (write_go) begin
-            finding = candidate_found & entry_free;
-          end else if (!deciding & !recheck) begin
-            finding = candidate_found & (!entry_valid[bank] | (walk_issue[bank] & !entry_write[bank]));
-          end
-        end
-        PHASE_WRITE: finding = candidate_found & entry_free;
-        default:     finding = 1'b0;
-      endcase
-    end
+    assign done_if_found = walk_slot_q ? slot_if_found[1] : slot_if_found[0];
+    assign done_if_idle  = walk_slot_q ? slot_if_idle[1] : slot_if_idle[0];
 
     // Issue the held entry
     // A write found before the decision waits unarmed and goes out in the
     // decision cycle itself, so a done add writes from cycle X + 1 on.
     assign walk_issue[bank] = entry_valid[bank] & (entry_armed[bank] | (write_go & entry_write[bank]));
+
+    // Work out the next walker state for both outcomes of the decision
+    // The decision's status settles late, so the walker's next state is
+    // formed once with a write and once without, and write_go only picks
+    // one at the flops. Outcome 1 implies deciding.
+    for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+      logic        go;
+      logic        issue;
+      logic        free;
+      logic        find;
+      logic        done;
+      logic        slot_next;
+      logic [1:0]  phase_next;
+      logic [63:0] walked_next;
+      logic [6:0]  count_next;
+      logic        valid_next;
+      logic        armed_next;
+      logic        write_next;
+      logic        drop_next;
+      logic        entry_slot_next;
+      logic [7:0]  value_next;
+      logic [1:0]  passed_slots_next;
+
+      assign go = outcome == 1;
+
+      always_comb begin
+        // Find the next entry
+        issue = entry_valid_q & (entry_armed_q | (go & entry_write_q));
+        free  = !entry_valid_q | issue;
+        find  = 1'b0;
+        case (walk_phase_q)
+          PHASE_READ:  find = read_allowed & candidate_found & free;
+          PHASE_WAIT: begin
+            if (go) begin
+              find = candidate_found & free;
+            end else if (!deciding & !recheck) begin
+              find = candidate_found & (!entry_valid_q | (issue & !entry_write_q));
+            end
+          end
+          PHASE_WRITE: find = candidate_found & free;
+          default:     find = 1'b0;
+        endcase
+        done = find ? done_if_found : done_if_idle;
+
+        // Hold by default
+        slot_next         = walk_slot_q;
+        phase_next        = walk_phase_q;
+        walked_next       = walk_passed_q;
+        count_next        = walk_found_q;
+        valid_next        = entry_valid_q;
+        armed_next        = entry_armed_q;
+        write_next        = entry_write_q;
+        drop_next         = entry_drop_q;
+        entry_slot_next   = entry_slot_q;
+        value_next        = entry_value_q;
+        passed_slots_next = passed_q;
+
+        // Reopen a slot on its allocation
+        for (int slot = 0; slot < 2; slot++) begin
+          if (slot_allocate[slot]) begin
+            passed_slots_next[slot] = 1'b0;
+          end
+        end
+
+        // Load or release the entry register
+        if (find) begin
+          valid_next      = 1'b1;
+          armed_next      = (walk_phase_q != PHASE_WAIT) | go;
+          write_next      = walk_phase_q != PHASE_READ;
+          drop_next       = slot_kind[walk_slot_q] == KIND_DROP;
+          entry_slot_next = walk_slot_q;
+          value_next      = candidate_value;
+        end else if (issue | (deciding & !go) | (recheck & (walk_phase_q == PHASE_WAIT))) begin
+          valid_next = 1'b0;
+          armed_next = 1'b0;
+        end else if (go & entry_valid_q) begin
+          armed_next = 1'b1;
+        end
+        if (find) begin
+          walked_next = passed_next;
+          count_next  = walk_found_q + 7'd1;
+        end
+
+        // Step the phase
+        case (walk_phase_q)
+          PHASE_READ: begin
+            if (kind_skip) begin
+              passed_slots_next[walk_slot_q] = 1'b1;
+              slot_next                      = !walk_slot_q;
+            end else if (read_allowed & slot_stored[walk_slot_q] & done) begin
+              phase_next  = PHASE_WAIT;
+              walked_next = 64'd0;
+              count_next  = 7'd0;
+            end
+          end
+          PHASE_WAIT: begin
+            if (recheck & !walk_slot_started) begin
+              phase_next  = PHASE_READ;
+              walked_next = 64'd0;
+              count_next  = 7'd0;
+            end else if (deciding) begin
+              if (go & !done) begin
+                phase_next = PHASE_WRITE;
+              end else begin
+                passed_slots_next[walk_slot_q] = 1'b1;
+                slot_next                      = !walk_slot_q;
+                phase_next                     = PHASE_READ;
+                walked_next                    = 64'd0;
+                count_next                     = 7'd0;
+              end
+            end
+          end
+          default: begin
+            if (done) begin
+              passed_slots_next[walk_slot_q] = 1'b1;
+              slot_next                      = !walk_slot_q;
+              phase_next                     = PHASE_READ;
+              walked_next                    = 64'd0;
+              count_next                     = 7'd0;
+            end
+          end
+        endcase
+        if (recheck & (walk_phase_q == PHASE_READ) & !walk_slot_started) begin
+          walked_next = 64'd0;
+          count_next  = 7'd0;
+        end
+      end
+
+      assign next_slot[outcome]         = slot_next;
+      assign next_phase[outcome]        = phase_next;
+      assign next_walked[outcome]       = walked_next;
+      assign next_count[outcome]        = count_next;
+      assign next_valid[outcome]        = valid_next;
+      assign next_armed[outcome]        = armed_next;
+      assign next_write[outcome]        = write_next;
+      assign next_drop[outcome]         = drop_next;
+      assign next_entry_slot[outcome]   = entry_slot_next;
+      assign next_value[outcome]        = value_next;
+      assign next_passed_slots[outcome] = passed_slots_next;
+    end
 
     // Step the walker
     always_ff @(posedge map_clk or negedge rst_n) begin
@@ -595,73 +729,19 @@ module rc_map_manager
         entry_drop_q   <= 1'b0;
         entry_slot_q   <= 1'b0;
         entry_value_q  <= 8'd0;
-        passed_q[0]    <= 1'b0;
-        passed_q[1]    <= 1'b0;
+        passed_q       <= 2'b00;
       end else begin
-        for (int slot = 0; slot < 2; slot++) begin
-          if (slot_allocate[slot]) begin
-            passed_q[slot] <= 1'b0;
-          end
-        end
-        if (finding) begin
-          entry_valid_q <= 1'b1;
-          entry_armed_q <= (walk_phase[bank] != PHASE_WAIT) | write_go;
-          entry_write_q <= walk_phase[bank] != PHASE_READ;
-          entry_drop_q  <= slot_kind[walk_slot[bank]] == KIND_DROP;
-          entry_slot_q  <= walk_slot[bank];
-          entry_value_q <= candidate_value;
-        end else if (walk_issue[bank] | (deciding & !decision_write) | (recheck & (walk_phase[bank] == PHASE_WAIT))) begin
-          entry_valid_q <= 1'b0;
-          entry_armed_q <= 1'b0;
-        end else if (write_go & entry_valid[bank]) begin
-          entry_armed_q <= 1'b1;
-        end
-        if (finding) begin
-          walk_passed_q  <= passed_next;
-          walk_found_q   <= found_next;
-        end
-        case (walk_phase[bank])
-          PHASE_READ: begin
-            if (kind_skip) begin
-              passed_q[walk_slot_q] <= 1'b1;
-              walk_slot_q <= !walk_slot[bank];
-            end else if (read_allowed & slot_stored[walk_slot[bank]] & phase_done) begin
-              walk_phase_q   <= PHASE_WAIT;
-              walk_passed_q  <= 64'd0;
-              walk_found_q   <= 7'd0;
-            end
-          end
-          PHASE_WAIT: begin
-            if (recheck & !walk_slot_started) begin
-              walk_phase_q   <= PHASE_READ;
-              walk_passed_q  <= 64'd0;
-              walk_found_q   <= 7'd0;
-            end else if (deciding) begin
-              if (decision_write & !phase_done) begin
-                walk_phase_q <= PHASE_WRITE;
-              end else begin
-                passed_q[walk_slot_q] <= 1'b1;
-                walk_slot_q    <= !walk_slot[bank];
-                walk_phase_q   <= PHASE_READ;
-                walk_passed_q  <= 64'd0;
-                walk_found_q   <= 7'd0;
-              end
-            end
-          end
-          default: begin
-            if (phase_done) begin
-              passed_q[walk_slot_q] <= 1'b1;
-              walk_slot_q    <= !walk_slot[bank];
-              walk_phase_q   <= PHASE_READ;
-              walk_passed_q  <= 64'd0;
-              walk_found_q   <= 7'd0;
-            end
-          end
-        endcase
-        if (recheck & (walk_phase[bank] == PHASE_READ) & !walk_slot_started) begin
-          walk_passed_q  <= 64'd0;
-          walk_found_q   <= 7'd0;
-        end
+        walk_slot_q    <= next_slot[write_go];
+        walk_phase_q   <= next_phase[write_go];
+        walk_passed_q  <= next_walked[write_go];
+        walk_found_q   <= next_count[write_go];
+        entry_valid_q  <= next_valid[write_go];
+        entry_armed_q  <= next_armed[write_go];
+        entry_write_q  <= next_write[write_go];
+        entry_drop_q   <= next_drop[write_go];
+        entry_slot_q   <= next_entry_slot[write_go];
+        entry_value_q  <= next_value[write_go];
+        passed_q       <= next_passed_slots[write_go];
       end
     end
 
@@ -808,6 +888,12 @@ module rc_map_manager
     end
   end
 
+  // Keep the debug port off the ingress banks in a decision cycle
+  // The grant leaves out the decision's outcome, so the late status never
+  // reaches the address and data selects. A debug access waits one cycle
+  // more when the decision writes nothing.
+  assign ingress_deciding = ingress_phase & decision & (ingress_slot == run_slot);
+
   // Take a slot only once between its allocations
   assign ingress_open            = slot_allocated[ingress_slot] & !ingress_passed[ingress_slot];
   assign ingress_source          = slot_source[ingress_slot];
@@ -855,7 +941,7 @@ module rc_map_manager
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       ingress_debug_grant[bank]   = map_debug_request & !debug_issued & !map_debug_egress
-                                  & (map_debug_bank == 2'(bank)) & !ingress_read & !ingress_write & !init_active;
+                                  & (map_debug_bank == 2'(bank)) & !ingress_read & !ingress_deciding & !init_active;
       ingress_command_valid[bank] = init_active | ingress_debug_grant[bank]
                                   | ((ingress_read | ingress_write) & (ingress_bank == 2'(bank)));
       ingress_command_write[bank] = init_active | (ingress_debug_grant[bank] ? map_debug_write : ingress_write);

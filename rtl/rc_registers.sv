@@ -88,6 +88,8 @@ module rc_registers (
   logic        debug_refused;
   logic        debug_dropped;
   logic        debug_complete;
+  logic        debug_load;
+  logic [63:0] debug_read_held;
   logic        answer;
 
   // Accept one access at a time
@@ -222,9 +224,28 @@ module rc_registers (
       if (register_write & (command_address == ADDRESS_DEBUG_DATA_HIGH)) begin
         debug_wdata[63:32] <= command_data;
       end
-      if (debug_complete & !debug_write & !debug_error) begin
-        debug_wdata <= debug_rdata;
+      if (debug_load) begin
+        debug_wdata <= debug_read_held;
       end
+    end
+  end
+
+  // Load a finished debug read one cycle after its acknowledge
+  // The read data is held every cycle of the access, so the late done
+  // from the SRAM side only gates a single flop. The bridge answers the
+  // next access several cycles later, so the data registers are loaded
+  // long before they can be read.
+  always_ff @(posedge access_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      debug_load <= 1'b0;
+    end else begin
+      debug_load <= debug_complete & !debug_write & !debug_error;
+    end
+  end
+
+  always_ff @(posedge access_clock) begin
+    if (debug_valid & !debug_write) begin
+      debug_read_held <= debug_rdata;
     end
   end
 

@@ -37,6 +37,9 @@ module rc_result (
   logic [64:0]          head_entry;
   logic [64:0]          next_beat;
   logic                 output_enable;
+  logic                 load_if_ready;
+  logic                 load_if_waiting;
+  logic                 output_load;
 
   assign pop        = res_valid & res_ready;
   assign from_store = pop & (stored != 3'd0);
@@ -81,11 +84,16 @@ module rc_result (
       .gated_clk(output_clk)
   );
 
+  // Let res_ready pick between two ready-made load enables
+  assign load_if_ready   = (stored != 3'd0) ? res_valid : push;
+  assign load_if_waiting = push & (stored == 3'd0) & !res_valid;
+  assign output_load     = res_ready ? load_if_ready : load_if_waiting;
+
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_last <= 1'b0;
       res_data <= 64'd0;
-    end else if (to_output | from_store) begin
+    end else if (output_load) begin
       res_last <= next_beat[64];
       res_data <= next_beat[63:0];
     end
