@@ -132,10 +132,8 @@ if {$mode ne "func"} {
 if {$mode eq "func"} {
     # scan_out follows the last flop of its chain and carries data only in shift, so one period bounds it
     set_max_delay 7.0 -to [get_ports {scan_out[*]}]
-    # scan_in reaches only the scan inputs of the chain heads, which take it only in shift, so one period bounds it
-    set_max_delay 7.0 -from [get_ports {scan_in[*]}]
-    # A held scan input has no hold requirement in func
-    set_false_path -hold -from [get_ports {scan_in[*]}]
+    # scan_in is held low outside scan, as the integration notes ask, and reaches only the chain heads' scan inputs
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 # Crossings between the clocks

@@ -57,7 +57,8 @@ to ``func`` or ``shift`` before you read it.
 Test
 ----
 
-``test_mode`` is 1 and ``scan_en`` selects shift in scan, and both are 0 in functional operation.
+``test_mode`` is 1 and ``scan_en`` selects shift in scan, and both are 0 in functional operation. Hold
+``scan_in`` low in functional operation as well, since the constraints of mode ``func`` assume it.
 ``test_mode`` opens every clock gate and bypasses the reset synchronizers. There are eight chains, 0 to 6
 in ``clk`` and 7 in ``pclk``, from ``scan_in[i]`` to ``scan_out[i]``. The flow writes the chain order to
 ``build/barreleye_rc/scan_chains.txt``. The SRAM enables are held low during shift, so the SRAMs are not

@@ -172,8 +172,42 @@ Floorplan
 The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so no signal can cross a strip vertically.
 The floorplan follows from that.
 
-The core is a portrait rectangle of about 3:2, sized at 46% utilization, counted as synthesized cell area
-plus macro area over core area. The numbers come from the floorplan run in ``runs/``.
+The core is a portrait rectangle of 3:2, sized at 46% utilization, counted as synthesized cell area
+(buffers and ties left out) plus macro area over core area. With 683,220 um2 of cells at commit
+``a4e25e8`` and 714,375 um2 of macros that gives 3.04 mm2, a core of 1,423.20 x 2,135.70 um (widths on
+the 0.48 um site grid and heights on the 3.78 um row grid), and a die 10 um larger on each side for the
+pins. The sizes below follow from the macros and the lane budget of the design review (R6, R7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Reason
+   * - Lane channel
+     - 154.98
+     - Two lanes of about 27,000 um2 each with their hold cells, at about half density, over 784 um
+   * - Availability pair
+     - 283.70
+     - Two strips of 64.36 and their lane channel
+   * - Centre channel
+     - 160.02
+     - Selector compare and engine between the two middle pairs
+   * - Availability column
+     - 784.48 x 1,309.94
+     - Four pairs, two back-to-back gaps of 7.56 and the centre channel
+   * - Corridors beside the column
+     - 319.36 each
+     - Bits 0 to 31 west and 32 to 63 east, the selector halves, the intake and the result FIFO
+   * - Ingress band
+     - 322.82 high
+     - Two rows of 118.78 facing an 80.22 channel, plus the 5.04 keep-out
+   * - APB opening
+     - 580
+     - Core width less two ingress maps and their 10.08 gap, above the required 400
+   * - Egress row
+     - 4 x 236.80
+     - Equal openings of 119 between the maps, half openings at the edges
 
 - The eight availability strips form one column in the middle of the core, in four pairs. In a pair the
   lower strip is mirrored (pins up) and the upper is not (pins down), so both face a lane channel of 150
