@@ -85,6 +85,10 @@ images: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 		IMAGE_STAGE=$$stage xvfb-run -a openroad -no_init -gui -threads 2 $(FLOW)/images.tcl \
 			> $(LOGS)/images_$$stage.log 2>&1 || (tail -20 $(LOGS)/images_$$stage.log; exit 1); \
 	done
+	@die=$$(awk '/^die_um/ {print "--width", $$2, "--height", $$3}' $(BUILD)/reports/floorplan_area.txt); \
+		for map in density rudy; do \
+			python3 scripts/heatmap_png.py $(BUILD)/images/3_place_$$map.csv $(BUILD)/images/3_place_$$map.png $$die || exit 1; \
+		done
 	@ls $(BUILD)/images/*.png
 
 # Later stages

@@ -45,3 +45,12 @@ a detailed route, which no run has reached yet.
      - not run
      - not run
      - 981,656
+   * - :doc:`place` 3
+     - a4e25e8
+     - placement, timing-driven, setup repair
+     - -0.364
+     - -5.27
+     - -0.73
+     - not run
+     - not run
+     - 966,758

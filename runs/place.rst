@@ -79,4 +79,40 @@ Run 2
      - ``req_valid``
      - selector cover registers
 
+The second round of RTL work took the high-fanout selects off these paths: the walker searches both intake
+slots in full and picks the result last, its next state is formed for both outcomes of the drop decision,
+the engine keeps registered copies of the started request, and the register block holds debug read data
+before loading it. In the ideal-wire estimate these groups gained 1.0 to 1.8 ns. The bench and the release
+trace still pass.
+
+Run 3
+-----
+
+::
+
+    floorplan: cells 688686 um2, macros 714375 um2, core 1426.08 x 2139.48 um, die 1446.24 x 2162.16 um, utilization 45.99%
+    report: slow  setup WNS   -0.364 ns  TNS     -5.360 ns  hold WNS   -0.725 ns
+    report: typ   setup WNS    1.354 ns  TNS      0.000 ns  hold WNS   -0.451 ns
+    report: fast  setup WNS    1.980 ns  TNS      0.000 ns  hold WNS   -0.301 ns
+    report: 58670 cells, cell area 966758 um2, macro area 714375 um2, utilization 55.1%
+    check_flow_place: func setup WNS -0.364 ns, TNS -5.267 ns at slow (ideal clocks)
+
+The slow corner now misses by 0.364 ns, 4 ps beyond the target of -0.36 ns (5% of the period), on ten
+endpoints::
+
+    u_map_manager.g_egress[1].walk_passed_q[49]$_DFF_PN0_/D    -0.36 (VIOLATED)
+    u_selector.g_pass[1].cover_held[61]$_DFF_P_/D             -0.28 (VIOLATED)
+    u_selector.g_pass[1].cover_held[56]$_DFF_P_/D             -0.28 (VIOLATED)
+    u_selector.g_pass[1].cover_held[32]$_DFF_P_/D             -0.22 (VIOLATED)
+
+The remaining paths are the walker's search from the intake's group marks and the selector's pass record,
+whose cover bitmaps cross from the lanes to the corridors. The typical and fast corners meet setup with
+1.35 and 1.98 ns to spare. The density map shows the lane channels and corridors at about half density and
+the RUDY map no hot spot outside the macros, which read full because they block Metal1 to Metal4.
+
+.. image:: images/place_density.png
+
+.. image:: images/place_rudy.png
+
 Hold is not repaired at placement. The SRAM inputs' hold of up to 1.06 ns is met at the clock-tree stage.
+Global routing, and so overflow, was not run.

@@ -29,20 +29,11 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # Save the layout with its power grid
 save_image -area $area -resolution $resolution $image_dir/${stage}_layout.png
 
-# Save the cells alone
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -resolution $resolution $image_dir/${stage}_cells.png
-
-# Save placement density and RUDY congestion
+# Dump placement density and RUDY congestion
+# The display controls of heat maps do not reach a headless picture, so the maps are written as tables and drawn
+# by scripts/heatmap_png.py.
 if {$stage ne "2_floorplan"} {
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Heat Maps/Placement Density" visible true
-    gui::set_heatmap Placement ShowLegend 1
-    save_image -area $area -resolution $resolution $image_dir/${stage}_density.png
-    gui::set_display_controls "Heat Maps/Placement Density" visible false
-    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
-    gui::set_heatmap RUDY ShowLegend 1
-    save_image -area $area -resolution $resolution $image_dir/${stage}_rudy.png
+    gui::dump_heatmap Placement $image_dir/${stage}_density.csv
+    gui::dump_heatmap RUDY $image_dir/${stage}_rudy.csv
 }
 exit
