@@ -54,3 +54,12 @@ a detailed route, which no run has reached yet.
      - not run
      - not run
      - 966,758
+   * - :doc:`place` 4
+     - a4e25e8
+     - placement, setup repair, chained buffers removed
+     - -0.126
+     - -2.43
+     - -0.73
+     - not run
+     - not run
+     - 966,201

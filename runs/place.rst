@@ -97,7 +97,7 @@ Run 3
     report: 58670 cells, cell area 966758 um2, macro area 714375 um2, utilization 55.1%
     check_flow_place: func setup WNS -0.364 ns, TNS -5.267 ns at slow (ideal clocks)
 
-The slow corner now misses by 0.364 ns, 4 ps beyond the target of -0.36 ns (5% of the period), on ten
+The slow corner misses by 0.364 ns, 4 ps beyond the target of -0.36 ns (5% of the period), on ten
 endpoints::
 
     u_map_manager.g_egress[1].walk_passed_q[49]$_DFF_PN0_/D    -0.36 (VIOLATED)
@@ -107,12 +107,58 @@ endpoints::
 
 The remaining paths are the walker's search from the intake's group marks and the selector's pass record,
 whose cover bitmaps cross from the lanes to the corridors. The typical and fast corners meet setup with
-1.35 and 1.98 ns to spare. The density map shows the lane channels and corridors at about half density and
-the RUDY map no hot spot outside the macros, which read full because they block Metal1 to Metal4.
+1.35 and 1.98 ns to spare. The density map shows the lane channels and corridors at about half density, and
+the RUDY map shows no hot spot outside the macros, which read full because they block Metal1 to Metal4.
+
+Run 4
+-----
+
+Run 3's log shows that ``repair_timing`` strung small ``rebuffer`` cells behind one another on side paths of
+the egress walk, each string costing more delay than it saved. The placement stage now removes every
+rebuffer cell that drives another, then repairs again by sizing and pin swaps only. The RTL is that of run
+3. ::
+
+    report: 89 chained rebuffer cells removed
+    report: slow  setup WNS   -0.126 ns  TNS     -2.434 ns  hold WNS   -0.725 ns
+    report: typ   setup WNS    1.405 ns  TNS      0.000 ns  hold WNS   -0.451 ns
+    report: fast  setup WNS    1.980 ns  TNS      0.000 ns  hold WNS   -0.301 ns
+    check_flow_place: func setup WNS -0.126 ns, TNS -2.432 ns at slow (ideal clocks)
+
+Setup at placement is now inside the -0.36 ns target. The ten failing endpoints are availability bank
+addresses, whose path runs from the intake's slot through the egress-map start check into the start of an
+add::
+
+    g_lane[6].u_lane.u_bank.address[4]$_DFF_P_/D    -0.13 (VIOLATED)
+    g_lane[4].u_lane.u_bank.address[1]$_DFF_P_/D    -0.11 (VIOLATED)
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Run
+     - Slow WNS (ns)
+     - Slow TNS (ns)
+     - Failing endpoints
+   * - 1
+     - -19.77
+     - -21,458
+     - 3,061
+   * - 2
+     - -1.08
+     - -314
+     - 991
+   * - 3
+     - -0.364
+     - -5.27
+     - 10
+   * - 4
+     - -0.126
+     - -2.43
+     - 10
+
+Hold is not repaired at placement. The SRAM inputs' hold of up to 1.06 ns is met at the clock-tree stage.
+Global routing, and so overflow, was not run. The density map (first) and the RUDY map (second) below are
+those of run 4.
 
 .. image:: images/place_density.png
 
 .. image:: images/place_rudy.png
-
-Hold is not repaired at placement. The SRAM inputs' hold of up to 1.06 ns is met at the clock-tree stage.
-Global routing, and so overflow, was not run.

@@ -29,6 +29,31 @@ repair_design -slew_margin 20 -cap_margin 20
 # Repair setup on the worst paths
 repair_timing -setup -skip_last_gasp
 
+# Remove strings of rebuffer cells
+# Timing repair leaves chains of small buffers on side paths of the egress walk, which cost more than they save.
+# remove_buffers with no names strips every buffer, so it runs only on a list that is not empty.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+            lappend chained [$inst getName] [[$iterm getInst] getName]
+        }
+    }
+}
+set chained [lsort -unique $chained]
+puts "report: [llength $chained] chained rebuffer cells removed"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
+
+# Repair again by sizing and pin swaps only
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap"
+
 # Connect the supplies of the cells that repair added
 global_connect
 

@@ -29,7 +29,7 @@ set corners {
 set setup_corner slow
 
 # Cells kept out of mapping and repair
-# The gates and the second-drive flop are reserved, as on the kit's own flow.
+# Clock gates come only from their RTL wrapper, and the second flop drive stays unused.
 set dont_use_cells {
     sg13g2_lgcp_1
     sg13g2_sighold
@@ -37,18 +37,12 @@ set dont_use_cells {
     sg13g2_dfrbp_2
 }
 
-# Cells for ties, buffers and scan
+# Tie cells
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
-set port_buffer sg13g2_buf_4
-set scan_masters {
-    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
-    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
-}
 
 # Wire parasitics
-# Per unit length in kohm/um and pF/um, correlated against extraction on the kit's flow.
+# Per unit length in kohm/um and pF/um, correlated with extracted parasitics.
 set layer_rc {
     Metal1 8.54576e-03 1e-10
     Metal2 2.53519e-03 1.69121e-04
@@ -78,9 +72,6 @@ set pin_layer_vertical Metal2
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-
-# Global routing capacity
-set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Constraints
 set sdc_file constraints/barreleye_rc.sdc

@@ -27,16 +27,16 @@ and the runs named in the table. [runs/README.rst](runs/README.rst) lists every 
 | Standard cells, synthesis (no buffers or ties) | about 31,000 | 39,905 | runs/place.rst, run 3 |
 | Starting utilization | 46% | 45.99% | runs/place.rst, run 3 |
 | Core outline | about 3:2, portrait | 1,426.08 x 2,139.48 um | runs/place.rst, run 3 |
-| Setup at placement, slow corner, `clk` 7.233 ns | WNS no worse than -0.36 ns | -0.364 ns, TNS -5.27 ns | runs/place.rst, run 3 |
+| Setup at placement, slow corner, `clk` 7.233 ns | WNS no worse than -0.36 ns | -0.126 ns, TNS -2.43 ns | runs/place.rst, run 4 |
 | Sustained port trace | equal to the first RTL release | equal, 37,986 cycles | scripts/trace/run_trace.sh |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 80% | `signoff --only mutants` on commit `e534c82` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% | CI dry run of commit `f461fae` |
 | Setup, hold, skew, IR drop, DRC, LVS, idle power | see the specification | not run (no routed layout yet) | |
 
 Closed: the specification and review table, the reference model, the RTL at full size, the testbench
-(twelve runs, all passing), mutants, the first RTL release and its trace, the constraints by mode, and
+(twelve runs, all passing), mutants (three survivors still need better tests), the first RTL release and its trace, the constraints by mode, and
 the flow through placement with scan chains, checked in CI.
 
-Open: placement misses its setup target by 4 ps, and the clock tree, routing, GDS, the hand-off views, the
+Open: the clock tree, routing, GDS, the hand-off views, the
 whole sign-off run, coverage, RTL freeze and the protection-reserve ECO are not done. The synthesized size
 is 29% above the planned 31,000 cells (runs/trial_synthesis.rst). CI takes about 35 minutes, above its aim
 of 20, mostly in synthesis and placement. `signoff/pending` lists each miss. The block is flat, so flat
