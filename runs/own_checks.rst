@@ -16,6 +16,9 @@ Placement check (``scripts/check_flow_place.tcl``), with ``req_valid`` misspelt 
 ``frame_ack`` left without an output delay::
 
     check_flow_place: FAIL constraint warning: [WARNING STA-0366] port 'req_vald' not found.
+    Warning: There is 1 unconstrained endpoint.
+      frame_ack
+    check_flow_place: FAIL check_setup reports 2 lines
 
 The same check also failed on the real design once, when the scan inputs of mode ``func`` were bounded by
 ``set_max_delay`` alone and left eight chain heads as unconstrained endpoints. The SDC now holds
