@@ -38,7 +38,7 @@ the flow through placement with scan chains, checked in CI.
 
 Open: the clock tree, routing, GDS, the hand-off views, the
 whole sign-off run, coverage, RTL freeze and the protection-reserve ECO are not done. The synthesized size
-is 29% above the planned 31,000 cells (runs/trial_synthesis.rst). CI takes about 35 minutes, above its aim
+is 29% above the planned 31,000 cells (runs/trial_synthesis.rst). CI takes about 27 minutes, above its aim
 of 20, mostly in synthesis and placement. `signoff/pending` lists each miss. The block is flat, so flat
 timing across a hierarchy does not apply.
 
