@@ -37,7 +37,7 @@ endef
 define run_stage
 	@echo "$(1): running, log in $(LOGS)/$(1).log"
 	@$(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
-	@grep -h "^report:\|^floorplan:\|^scan:" $(LOGS)/$(1).log || true
+	@grep -ah "^report:\|^floorplan:\|^scan:" $(LOGS)/$(1).log || true
 endef
 
 # Synthesis
@@ -72,11 +72,11 @@ check: $(BUILD)/3_place.odb
 	@for mode in func shift; do \
 		echo "check_flow_place: $$mode"; \
 		CHECK_MODE=$$mode $(OPENROAD) scripts/check_flow_place.tcl > $(LOGS)/check_flow_place_$$mode.log 2>&1; \
-		status=$$?; grep -h "^check" $(LOGS)/check_flow_place_$$mode.log; \
+		status=$$?; grep -ah "^check" $(LOGS)/check_flow_place_$$mode.log; \
 		test $$status -eq 0 || exit 1; \
 	done
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
-		status=$$?; grep -h "^check" $(LOGS)/check_floorplan.log; test $$status -eq 0
+		status=$$?; grep -ah "^check" $(LOGS)/check_floorplan.log; test $$status -eq 0
 
 # Pictures of the floorplan and the placed design
 # The display settings need the GUI, which runs under a virtual display (Debian package xvfb).

@@ -116,9 +116,24 @@ if {[catch {
         }
     }
 
-    # Check standard cell legality, overlaps with macros included
+    # Check standard cell legality
     if {[catch {check_placement -verbose} message]} {
         fail "check_placement: $message"
+    }
+
+    # Check that no standard cell overlaps a macro
+    # check_placement passes cells that lie under a macro which is not fixed.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach macro $macros {
+            set second [$macro getBBox]
+            if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+                fail "cell [$inst getName] overlaps macro [$macro getName]"
+            }
+        }
     }
 
     # Check that every supply pin is on its net
@@ -159,6 +174,9 @@ if {[catch {
     set wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
     set report $build_dir/reports/place_timing_$mode.txt
+    if {[info exists ::env(CHECK_ODB)] || [info exists ::env(CHECK_SDC)]} {
+        set report $build_dir/reports/place_timing_${mode}_given_input.txt
+    }
     set channel [open $report w]
     puts $channel [format "mode %s corner %s setup WNS %.3f ns TNS %.3f ns" $mode $setup_corner $wns $tns]
     close $channel
