@@ -156,7 +156,11 @@ add::
      - 10
 
 Hold is not repaired at placement. The SRAM inputs' hold of up to 1.06 ns is met at the clock-tree stage.
-Global routing, and so overflow, was not run. The density map (first) and the RUDY map (second) below are
+A trial global route of run 4's database (adjustments 0.65 on Metal2, 0.5 on Metal3 and 0.15 above,
+stopped after five congestion iterations) left 17,584 overflows, 13,438 of them vertical on Metal4, inside
+the column's width between y = 400 and 1,000 um, in the lower lane channels and the centre channel. A run of
+50 iterations did not end within 25 minutes. The routing stage is not part of the flow yet, so this trial is
+not a flow stage. The density map (first) and the RUDY map (second) below are
 those of run 4.
 
 .. image:: images/place_density.png

@@ -12,7 +12,8 @@ estimate_parasitics -placement
 
 # Build the tree
 # The library allows a fanout of 8, on clock nets too. Leaves of at most 7 sinks keep a spare load on each
-# for flops that a later change adds.
+# for flops that a later change adds. Dummy loads stay off: with three corners loaded the tree builder finds
+# no physical cell for them (CTS-0118).
 clock_tree_synthesis \
     -root_buf sg13g2_buf_8 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -20,7 +21,8 @@ clock_tree_synthesis \
     -sink_clustering_size 7 \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 \
-    -balance_levels
+    -balance_levels \
+    -dont_use_dummy_load
 global_connect
 
 # Time with the built tree

@@ -36,7 +36,8 @@ Closed: the specification and review table, the reference model, the RTL at full
 (twelve runs, all passing), mutants (three survivors still need better tests), the first RTL release and its trace, the constraints by mode, and
 the flow through placement with scan chains, checked in CI.
 
-Open: the clock tree, routing, GDS, the hand-off views, the
+Open: a trial global route overflows in the lower lane channels (17,584, runs/place.rst), the `clk` pin
+sits 153 um west of the north centre, and the clock tree, routing, GDS, the hand-off views, the
 whole sign-off run, coverage, RTL freeze and the protection-reserve ECO are not done. The synthesized size
 is 29% above the planned 31,000 cells (runs/trial_synthesis.rst). CI takes about 27 minutes, above its aim
 of 20, mostly in synthesis and placement. `signoff/pending` lists each miss. The block is flat, so flat
