@@ -340,7 +340,8 @@ error of an add is reported in cycle 62, and nothing is written. A drop from idl
 ``D = 5 + b``, where ``b`` is the largest number of its destinations in one egress-map bank, gives its
 header in cycle ``D + 2``, and the next request can start in cycle ``D + 6``. A request of one beat, with
 ``req_last`` on its header, is decoded in the cycle after its header transfers, so each of its cycles is
-one later (3 for a bad header, 63 for an add cut short at its header).
+one later (3 for a bad header, 63 for an add cut short at its header). A drop that sends more beats than its
+count calls for still decides in cycle ``D``.
 
 An add that puts 59 or more destinations into one egress-map bank can also delay the request two places
 behind it by a few cycles, because the intake holds only two requests. Legal traffic within the 64-access
@@ -573,14 +574,15 @@ two-stage synchronizers on the other side and one phase of the APB bridge handsh
    * - ``rst_n`` released
      - The block writes every SRAM word in 256 cycles (availability all free, maps invalid), then sets
        ``STATUS.init_done`` and raises ``req_ready``, 259 cycles after the first ``clk`` edge that sees
-       ``rst_n`` high
+       ``rst_n`` high. With ``test_mode`` high the reset synchronizer is bypassed and this takes 257 cycles
    * - ``presetn`` low
      - The APB side clears. ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` are low. An access
        in progress is abandoned, and the core drops it without acknowledging if it has not yet done it. The
        core, its registers and its maps are unchanged
    * - ``presetn`` released
      - The APB side waits until its synchronizers have refilled from the core side and takes no access
-       before then. A late acknowledge of an abandoned access never completes a new one
+       before then. A late acknowledge of an abandoned access never completes a new one. ``irq`` returns
+       on the fourth rising ``pclk`` edge after the release if an enabled status bit is still set
 
 No port accepts a transfer while the logic behind it is in reset or initializing. The held address and
 data of the APB bridge have no functional reset and are not loaded while their side is in reset, so a

@@ -51,6 +51,7 @@ OP_MEASURE_APB_WRITE = 0x1F
 OP_RESET_IN_TRANSFER = 0x20
 OP_CHECK_INIT = 0x21
 OP_CHECK_LATENCY = 0x22
+OP_TEST_MODE = 0x23
 
 # result port modes
 READY_HIGH = 0
@@ -718,7 +719,19 @@ def make_format():
     assert case.statuses[-1] == rc.ADD_DONE
     case.request(rc.request_beats(rc.OP_DROP, 0x300, destinations, case.tag(), flags=0x0A))
     assert case.statuses[-1] == rc.DROP_DONE
+
+    # fields past the count that name a destination in use, after two and four destinations
+    busy = first
+    for count, source in ((2, 0x301), (4, 0x302)):
+        chosen = [0x305 + 0x11 * index for index in range(count)]
+        beats = [rc.header_word(rc.OP_ADD, count, source, case.tag())] + rc.destination_beats(chosen, filler=busy)
+        case.request(beats)
+        assert case.statuses[-1] == rc.ADD_DONE
+        beats = [rc.header_word(rc.OP_DROP, count, source, case.tag())] + rc.destination_beats(chosen, filler=busy)
+        case.request(beats)
+        assert case.statuses[-1] == rc.DROP_DONE
     case.send_and_wait()
+    case.debug_read(rc.MEMORY_EGRESS, rc.egress_bank(busy), rc.map_address(busy))
 
     # result cycles from idle, and when the next request may start
     case.print("result cycles")
@@ -742,6 +755,18 @@ def make_format():
     assert alone(rc.request_beats(rc.OP_ADD, 0x310, destinations, case.tag()), 62) == rc.ADD_DONE
     widest = max(rc.Model.bank_counts(destinations))
     assert alone(rc.request_beats(rc.OP_DROP, 0x310, destinations, case.tag()), 5 + widest + 2) == rc.DROP_DONE
+
+    # a beat after the last destination holds no destination, so a drop with one beat too many
+    # still decides in cycle 5 + b, though its extra fields sit in its widest bank
+    widest_bank = rc.Model.bank_counts(destinations).index(widest)
+    stray = [d for d in range(0x040, 0x100) if rc.egress_bank(d) == widest_bank][:6]
+    extra = rc.request_beats(rc.OP_DROP, 0x310, destinations, case.tag()) + rc.destination_beats(stray)
+    assert alone(extra, 5 + widest + 2) == rc.FORMAT_ERROR
+
+    # a request of seventeen beats is a format error and leaves no beat behind
+    long_request = rc.request_beats(rc.OP_ADD, 0x310, destinations, case.tag())
+    long_request += rc.destination_beats(stray) * 15
+    assert alone(long_request, 62) == rc.FORMAT_ERROR
 
     # the next request starts in cycle 6 behind a header format error, D + 6 behind a drop
     bad, _, _ = case.request(rc.request_beats(3, 0x311, destinations, case.tag()))
@@ -851,8 +876,26 @@ def make_bank():
     _, _, behind = case.add(source_on(5, 2), block_two, expect=rc.ADD_DONE)
     assert (behind[0] >> 16) & 0x7F == (second_result[0] >> 16) & 0x7F
     case.send_and_wait()
+    case.model.counters[rc.REG_STALL_CYCLES] += rc.Model.stall_excess(block_two, block_two)
+    case.apb_read(rc.REG_STALL_CYCLES, case.model.register(rc.REG_STALL_CYCLES))
     case.debug_read(rc.MEMORY_EGRESS, 2, rc.map_address(block_two[0]))
     case.debug_read(rc.MEMORY_EGRESS, 2, rc.map_address(block_one[10]))
+
+    # a drop and two adds behind one another in one bank: each add waits by its excess,
+    # the second in the other intake buffer, since the buffers alternate by request
+    case.print("stall, drop")
+    case.wait_cycles(200)
+    excess_drop = rc.Model.stall_excess(block_one, block_three)
+    excess_add = rc.Model.stall_excess(block_three, block_one)
+    assert excess_drop == 64 and excess_add == 64
+    case.drop(source_on(4, 0), block_one, expect=rc.DROP_DONE)
+    first, _, _ = case.add(source_on(6, 1), block_three, expect=rc.ADD_DONE)
+    second, _, _ = case.add(source_on(7, 0), block_one, expect=rc.ADD_DONE)
+    assert first % 2 == 1 and second % 2 == 0
+    case.send_and_wait()
+    case.command(OP_CHECK_INTERVAL, first, second, 66 + excess_add)
+    case.model.counters[rc.REG_STALL_CYCLES] += excess_drop + excess_add
+    case.apb_read(rc.REG_STALL_CYCLES, case.model.register(rc.REG_STALL_CYCLES))
     case.read_counters(stall=False)
     return case
 
@@ -942,6 +985,42 @@ def make_frame():
     case.command(OP_FRAME_WAIT)
     case.command(OP_CHECK_FRAME, first + 1, 2)
     case.wait_results()
+
+    # results still queued at a boundary with nothing to copy; five one-beat results
+    # fill the port, so every one of them started before the boundary
+    case.print("queued, no copy")
+    case.command(OP_READY_MODE, READY_LOW)
+    first = len(case.requests)
+    for number in range(5):
+        case.add(source_on(20 + number % 3, 1), [0x301 + number], expect=rc.SOURCE_BUSY)
+    case.send()
+    case.wait_accepted(first + 5)
+    case.wait_cycles(400)
+    case.command(OP_CHECK_DELIVERED, first)
+    assert not case.model.frame()
+    case.command(OP_FRAME, 0, 1)
+    case.command(OP_FRAME_WAIT)
+    case.command(OP_CHECK_FRAME, first + 5, 2)
+    case.wait_results()
+
+    # a debug read of the next page while the boundary copies it
+    case.print("read in copy")
+    _, _, result = case.add(source_on(11, 5), [0x3A9], expect=rc.ADD_DONE)
+    case.send_and_wait()
+    middle = (result[0] >> 16) & 0x7F
+    word = rc.availability_address(0, 0, middle // 8)
+    value = case.model.availability[middle % 8][word]
+    case.apb_write(rc.REG_DEBUG_ADDRESS, debug_address(rc.MEMORY_AVAILABILITY, middle % 8, word))
+    case.command(OP_MEASURE_DEBUG_READ, 0)
+    assert case.model.frame()
+    case.wait_cycles(100)
+    case.command(OP_FRAME)
+    case.command(OP_MEASURE_DEBUG_READ, 2)
+    case.command(OP_FRAME_WAIT)
+    case.command(OP_CHECK_FRAME, len(case.requests), 1)
+    case.model.debug_data = value
+    case.apb_read(rc.REG_DEBUG_DATA_LOW, value & 0xFFFFFFFF)
+    case.apb_read(rc.REG_DEBUG_DATA_HIGH, value >> 32)
 
     # a long stall of the result port while adds wait
     case.print("stalled port")
@@ -1135,6 +1214,40 @@ def make_apb():
         case.debug_write(kind, bank, word, 0)
         case.resume()
 
+    # the same for an add that waits on the result port and has already read its entries
+    case.print("stale, port")
+    for kind in (rc.MEMORY_EGRESS, rc.MEMORY_INGRESS):
+        fillers = [case.add(case.free_sources()[20 + number], [case.free_destinations()[30 + number]],
+                            expect=rc.ADD_DONE)[0] for number in range(3)]
+        source = case.free_sources()[23]
+        destination = case.free_destinations()[33]
+        position = len(case.commands)
+        if kind == rc.MEMORY_EGRESS:
+            bank, word = rc.egress_bank(destination), rc.map_address(destination)
+            value = rc.with_parity((1 << 15) | (5 << 8) | (7 << 2))
+            expect = rc.DESTINATION_BUSY
+        else:
+            bank, word = rc.ingress_bank(source), rc.map_address(source)
+            value = (1 << 31) | (1 << 29) | (5 << 22) | 1
+            expect = rc.SOURCE_BUSY
+        case.halt()
+        case.debug_write(kind, bank, word, value)
+
+        # three results fill the port, so the fourth add cannot start
+        waiting, _, _ = case.add(source, [destination], expect=expect)
+        assert waiting == fillers[-1] + 1
+        case.commands[position:position] = [case.encode(OP_READY_MODE, READY_LOW),
+                                             case.encode(OP_SEND, waiting + 1),
+                                             case.encode(OP_WAIT_ACCEPTED, waiting + 1),
+                                             case.encode(OP_WAIT_CYCLES, 300),
+                                             case.encode(OP_CHECK_DELIVERED, fillers[0])]
+        case.resume()
+        case.command(OP_READY_MODE, READY_HIGH)
+        case.wait_results()
+        case.halt()
+        case.debug_write(kind, bank, word, 0)
+        case.resume()
+
     # halt holds a request until resume
     case.print("halt")
     case.halt()
@@ -1235,6 +1348,11 @@ def make_apb():
     case.apb_read(rc.REG_ADDS_REFUSED, 1)
     case.apb_read(rc.REG_IRQ_STATUS, 1)
     case.check_irq()
+
+    # an APB reset leaves the core's interrupt status, so irq returns once both
+    # synchronizers have refilled
+    case.command(OP_APB_RESET, 1)
+    case.apb_read(rc.REG_IRQ_STATUS, 1)
     case.apb_write(rc.REG_IRQ_STATUS, 1)
     case.model.irq_status = 0
     case.check_irq()
@@ -1320,6 +1438,17 @@ def make_resets():
         case.model.reset()
         case.apb_read(rc.REG_ID, 0, mask=0, flags=EXPECT_ERROR)
         case.wait_init()
+
+    # both resets with test_mode high, which bypasses the reset synchronizers, and
+    # back; no request or APB access is made in test mode
+    case.print("test mode")
+    case.command(OP_TEST_MODE, 1)
+    case.core_reset(both=True)
+    case.command(OP_CHECK_INIT)
+    case.command(OP_TEST_MODE, 0)
+    case.core_reset(both=True)
+    case.command(OP_CHECK_INIT)
+    case.wait_init()
 
     # traffic still works afterwards
     for _ in range(10):

@@ -39,6 +39,7 @@ module barreleye_rc_tb;
   localparam logic [7:0] OP_RESET_IN_TRANSFER = 8'h20;
   localparam logic [7:0] OP_CHECK_INIT = 8'h21;
   localparam logic [7:0] OP_CHECK_LATENCY = 8'h22;
+  localparam logic [7:0] OP_TEST_MODE = 8'h23;
 
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_FRAMES = 64;
@@ -46,9 +47,11 @@ module barreleye_rc_tb;
   localparam int ADD_INTERVAL_LIMIT = 66;
   localparam int ADDS_PER_FRAME_MINIMUM = 256;
   localparam int INIT_CYCLES = 259;
+  localparam int SYNC_STAGES = 2;
   localparam int RESULT_OFFSET = 62;
   localparam int COPY_LATENCY = 69;
   localparam int SKIP_LATENCY = 3;
+  localparam int AVAILABILITY_ISSUE_CYCLES = 17;
   localparam int WAIT_LIMIT_CYCLES = 150000;
   localparam real RESET_NS = 80.0;
   localparam real PCLK_HALF_NS = 10.0;
@@ -107,6 +110,7 @@ module barreleye_rc_tb;
   int flush_result = 0;
   int flush_result_beat = 0;
   logic core_in_reset = 1'b1;
+  logic test_mode_next = 1'b0;
   int accepted_count;
   int delivered_count;
   logic mid_result;
@@ -406,6 +410,13 @@ module barreleye_rc_tb;
     rst_n = 1'b0;
     if (both) presetn = 1'b0;
     core_in_reset = 1'b1;
+
+    // change test_mode only while both resets are low, since it is static
+    if (both && test_mode != test_mode_next) begin
+      test_mode = test_mode_next;
+      $display("[%0t] cycle %0d: test_mode %b", $realtime, cycle, test_mode);
+    end
+
     flush_request = next_request;
     flush_request_beat = next_request_beat;
     flush_result = next_result;
@@ -423,12 +434,32 @@ module barreleye_rc_tb;
     else $display("[%0t] cycle %0d: core reset released", $realtime, cycle);
   endtask
 
-  task automatic apb_reset();
+  task automatic apb_reset(input logic irq_expected);
     @(negedge pclk);
     presetn = 1'b0;
     #(RESET_NS);
     presetn = 1'b1;
     $display("[%0t] cycle %0d: APB reset released", $realtime, cycle);
+    if (irq_expected) irq_after_apb_reset();
+  endtask
+
+  // irq after an APB reset with an enabled status bit set
+  // presetn rises on a falling pclk edge, passes the two-stage reset
+  // synchronizer, and irq then its own two stages, so irq returns on the
+  // fourth rising pclk edge after the release.
+  task automatic irq_after_apb_reset();
+    int edges;
+    edges = 0;
+    while (edges < 2 * SYNC_STAGES + 2) begin
+      @(posedge pclk);
+      edges++;
+      #(1.0);
+      if (irq === 1'b1) break;
+    end
+    $display("[%0t] irq back %0d pclk edges after presetn", $realtime, edges);
+    if (irq !== 1'b1) fail("irq did not return after the APB reset");
+    else if (edges != 2 * SYNC_STAGES)
+      fail($sformatf("irq back %0d pclk edges after presetn, expected %0d", edges, 2 * SYNC_STAGES));
   endtask
 
   // APB reset in one cycle of a debug read that waits on the engine
@@ -534,6 +565,18 @@ module barreleye_rc_tb;
       $display("[%0t] APB resets landed in %0d cycles of a %0d-cycle debug read", $realtime, covered,
                debug_read_busy_cycles);
     end
+  endtask
+
+  // debug read of the availability while a frame copy runs
+  // The read is issued within 17 clk cycles, and the bridge adds up to one
+  // more pclk cycle of sampling to an idle read.
+  task automatic check_copy_read(input int cycles);
+    int limit;
+    limit = debug_read_idle_cycles + int'($ceil(AVAILABILITY_ISSUE_CYCLES * period_ns / (2.0 * PCLK_HALF_NS))) + 1;
+    $display("[%0t] debug read took %0d pclk cycles during a frame copy, limit %0d", $realtime, cycles, limit);
+    if (frame_state == FRAME_IDLE) fail("the frame handshake ended before the debug read");
+    if (debug_read_idle_cycles == 0) fail("no idle debug read to compare with");
+    else if (cycles > limit) fail("the debug read waited for the frame copy");
   endtask
 
   // figures of the sustained run
@@ -767,7 +810,7 @@ module barreleye_rc_tb;
 
         OP_BOTH_RESET: core_reset(1'b1, a, int'(b), int'(c), int'(d));
 
-        OP_APB_RESET: apb_reset();
+        OP_APB_RESET: apb_reset(a[0]);
 
         OP_MEASURE_OFFSET: begin
           wait_header(a);
@@ -840,15 +883,20 @@ module barreleye_rc_tb;
 
         OP_IDLE_WINDOW: idle_window(a);
 
+        // a: 0 engine idle, 1 engine busy, 2 during a frame copy
         OP_MEASURE_DEBUG_READ: begin
           apb.access(1'b1, REG_DEBUG_COMMAND, 32'h1, read_data, error, cycles, aborted, timed_out);
           if (timed_out || aborted || error) fail("debug read failed");
-          if (a == 0) debug_read_idle_cycles = cycles;
-          else debug_read_busy_cycles = cycles;
-          if (a == 0) $display("[%0t] debug read took %0d pclk cycles with the engine idle", $realtime, cycles);
-          else $display("[%0t] debug read took %0d pclk cycles with the engine busy", $realtime, cycles);
-          if (a != 0 && debug_read_busy_cycles <= debug_read_idle_cycles + 2)
-            fail("the debug read did not wait on the engine");
+          if (a == 0) begin
+            debug_read_idle_cycles = cycles;
+            $display("[%0t] debug read took %0d pclk cycles with the engine idle", $realtime, cycles);
+          end else if (a == 1) begin
+            debug_read_busy_cycles = cycles;
+            $display("[%0t] debug read took %0d pclk cycles with the engine busy", $realtime, cycles);
+            if (debug_read_busy_cycles <= debug_read_idle_cycles + 2) fail("the debug read did not wait on the engine");
+          end else begin
+            check_copy_read(cycles);
+          end
         end
 
         OP_PRESET_IN_DEBUG_READ: preset_in_debug_read(a, b, c);
@@ -862,16 +910,20 @@ module barreleye_rc_tb;
 
         OP_RESET_IN_TRANSFER: reset_in_transfer(a, b[11:0], c, !d[0]);
 
+        // test_mode bypasses the reset synchronizer, so its two stages drop out
         OP_CHECK_INIT: begin
           waited = 0;
-          while (waiting_init && waited < WAIT_LIMIT_CYCLES) begin
+          while ((core_reset_age != 2'd0 || waiting_init) && waited < WAIT_LIMIT_CYCLES) begin
             @(posedge clk);
             waited++;
           end
+          cycles = test_mode ? INIT_CYCLES - SYNC_STAGES : INIT_CYCLES;
           $display("[%0t] req_ready rose %0d cycles after rst_n", $realtime, init_cycles);
-          if (init_cycles != INIT_CYCLES) fail($sformatf("req_ready rose %0d cycles after rst_n, expected %0d",
-                                                         init_cycles, INIT_CYCLES));
+          if (init_cycles != cycles) fail($sformatf("req_ready rose %0d cycles after rst_n, expected %0d",
+                                                    init_cycles, cycles));
         end
+
+        OP_TEST_MODE: test_mode_next = a[0];
 
         default: fail($sformatf("unknown command %h", opcode));
       endcase
