@@ -16,13 +16,17 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place check images cts route gds ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds check check_final images ci clean FORCE
 
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Stage stamps
 # A stamp holds the hash of its stage's inputs and is rewritten only when that content changes. Stages depend on
@@ -65,6 +69,38 @@ $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(call run_stage,3_place,$(FLOW)/place.tcl)
 
+# Clock tree, setup and hold repair
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/clock.tcl)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run_stage,4_cts,$(FLOW)/clock.tcl)
+
+# Global route, antenna repair, fill and detailed route
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route.tcl)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(call run_stage,5_route,$(FLOW)/route.tcl)
+
+# Final database, netlist and parasitics
+$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	$(call run_stage,6_final,$(FLOW)/final.tcl)
+
+# GDS
+# KLayout reads the kit's LEF and layer map by absolute path, so the stream does not depend on the DEF's folder.
+$(STAMPS)/gds: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.def $(FLOW)/gds.py)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	@echo "gds: streaming, log in $(LOGS)/6_final_gds.log"
+	@klayout -zz -rd def=$(BUILD)/6_final.def -rd out=$@ -r $(FLOW)/gds.py > $(LOGS)/6_final_gds.log 2>&1 || \
+		(tail -20 $(LOGS)/6_final_gds.log; exit 1)
+	@grep -a "^gds:" $(LOGS)/6_final_gds.log | tail -3
+
 # Checks of the placed design
 # Each runs in its own session, so that one mode's constraints never mix with another's.
 check: $(BUILD)/3_place.odb
@@ -92,9 +128,18 @@ images: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	@ls $(BUILD)/images/*.png
 
 # Later stages
-cts route gds:
-	@echo "$@: not part of the flow yet"
-	@exit 1
+# Own checks of the final layout
+# The clock tree is judged one corner a session, since several corners loaded together mix their latencies.
+check_final: $(BUILD)/6_final.gds
+	@mkdir -p $(LOGS)
+	@status=0; \
+	python3 scripts/check_topmetal2.py $(BUILD)/6_final.gds > $(LOGS)/check_topmetal2.log 2>&1 || status=1; \
+	tail -1 $(LOGS)/check_topmetal2.log; \
+	for corner in slow typ fast; do \
+		CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_$$corner.log 2>&1 || status=1; \
+		grep -ah "^FIGURE\|FAIL\|PASS$$" $(LOGS)/check_clock_tree_$$corner.log; \
+	done; \
+	test $$status -eq 0
 
 # Checks of every landing
 ci:

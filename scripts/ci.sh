@@ -41,9 +41,9 @@ signoff_step() {
     ! grep -Eq "^FAIL " "$log"
 }
 
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 step signoff_function signoff_step "$out/signoff_function.txt" signoff/barreleye_rc.toml \
-    --only lock,design,bench,mutants --out "$out/signoff_function"
+    --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
 
 # Port trace against the first RTL release
 step trace scripts/trace/run_trace.sh

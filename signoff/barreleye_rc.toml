@@ -66,6 +66,17 @@ scheme = "qualified"
 from = ["u_registers.bridge_rdata*", "u_registers.bridge_error*"]
 reason = "held read data and error, loaded into the APB side only after the synchronized acknowledge"
 
+# Coverage
+[[coverage.exclude]]
+module = "rc_map_manager"
+text = ["default: find = 1'b0;"]
+reason = "walk_phase takes only the read, wait and write codes, so no input reaches its fourth code"
+
+[[coverage.exclude]]
+module = "rc_engine"
+text = ["if (!debug_valid) begin"]
+reason = "debug_valid falls in the cycle that the debug state enters release, and the next debug command is issued two cycles later at the earliest"
+
 # Power windows of the workload run
 [power]
 workload = "test=workload"

@@ -49,3 +49,39 @@ proc save_stage {name} {
     write_db $::build_dir/$name.odb.tmp
     file rename -force $::build_dir/$name.odb.tmp $::build_dir/$name.odb
 }
+
+# Write clock arrivals at the register, clock gate and SRAM clock pins of the setup corner
+proc report_clock_arrivals {file} {
+    set groups {flops {} gates {} srams {}}
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sg13g2_*dfr* $master] || [string match sg13g2_sdf* $master]} {
+            dict lappend groups flops $pin
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            dict lappend groups gates $pin
+        } elseif {[string match RM_IHPSG13_* $master]} {
+            dict lappend groups srams $pin
+        }
+    }
+    set channel [open $file w]
+    foreach {group pins} $groups {
+        set arrivals {}
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "" && $arrival ne "INF"} {
+                lappend arrivals $arrival
+            }
+        }
+        if {![llength $arrivals]} {
+            puts $channel [format "%-6s none" $group]
+            continue
+        }
+        set sorted [lsort -real $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set line [format "%-6s %5d pins  min %6.3f  mean %6.3f  max %6.3f ns" $group [llength $arrivals] \
+            [lindex $sorted 0] $mean [lindex $sorted end]]
+        puts $channel $line
+        puts "report: clock arrivals $line"
+    }
+    close $channel
+}

@@ -1,0 +1,54 @@
+# barreleye_rc routing
+
+source flow/barreleye_rc/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/report.tcl
+set_thread_count $threads
+
+# Open the clock tree
+set ::clock_tree_built 1
+open_stage $build_dir/4_cts.odb free
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Derate the routing layers
+# Every signal that crosses the column has to go round it, so the corridors need most of their tracks. In
+# trial routes of the same placement, derating Metal2 and Metal3 by 0.3 left twice the overflow of 0.15,
+# and 0.65 and 0.5 five times.
+set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+# Overflow that remains after 20 rounds is left to the detailed router and reported.
+global_route -congestion_iterations 20 -allow_congestion \
+    -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
+
+# Repair antennas on the global routes
+repair_antennas -iterations 3
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Time on the global routes
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/grt_timing_free.txt
+
+# Fill the rows
+# Decap cells break Metal1 spacing beside some cells, so only plain fill is used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+save_stage 5_1_grt
+
+# Route in detail
+detailed_route \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $build_dir/reports/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+save_stage 5_route
+
+# Check antennas on the routed wires
+check_antennas -report_file $build_dir/reports/route_antennas.txt
