@@ -29,3 +29,31 @@ of ``req_valid`` changed::
 
     port_trace: cycle 2466: req_valid is 1, release trace has 0
     TRACE FAIL
+
+GDS stream (``flow/barreleye_rc/gds.py``), with a run-time copy of the cell library's GDS that lacks
+``sg13g2_tiehi``, and with a DEF holding one ``Via1_XX`` against a technology LEF copy without via
+definitions, which KLayout itself only warns about::
+
+    gds: FAIL no GDS cell for 1 masters: sg13g2_tiehi
+    gds: FAIL the stream differs from the DEF: via Via1_XX 1 in DEF, 0 in GDS
+
+TopMetal2 check (``scripts/check_topmetal2.py``), on a copy of the placed GDS with one 10 x 100 um box on
+TopMetal2 drawing in the top cell::
+
+    134/0 TopMetal2.drawing 1 shapes
+    check_topmetal2: FAIL
+
+Clock tree check (``scripts/check_clock_tree.tcl``), on the placed database, which has no tree, and on a
+trial tree with one flop moved onto the root net::
+
+    FAIL no clock tree for clk: no buffer or inverter drives its network
+    FAIL clk skew 3.992 ns is over 0.600 ns
+
+New bench checks, each on a copy of the RTL with the change named::
+
+    APB reset synchronizer condition inverted:  irq back 2 pclk edges after presetn, expected 4
+    intake bank mark with fill_remaining | 1:   result 41 header in cycle 10 of request 41, expected 9
+    count_stall with slot_allocated[0] at 0:    APB read 03c: got 000000c0, expected 00000100
+    core reset synchronizer inverted:           req_ready rose 257 cycles after rst_n, expected 259
+    frame drain that ignores result_empty:      frame_ack rose while a result was still leaving
+    copy_hold held at 0:                        debug read took 27 pclk cycles during a frame copy, limit 16
