@@ -16,7 +16,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place cts route final gds check check_final images ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds check check_final check_gates signoff images ci clean FORCE
 
 all: place
 
@@ -139,6 +139,26 @@ check_final: $(BUILD)/6_final.gds
 		CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_$$corner.log 2>&1 || status=1; \
 		grep -ah "^FIGURE\|FAIL\|PASS$$" $(LOGS)/check_clock_tree_$$corner.log; \
 	done; \
+	test $$status -eq 0
+
+# Own checks of the final netlist
+# The scan and power builds each use four jobs, so the checks run one after another.
+check_gates: $(BUILD)/6_final.odb
+	@status=0; \
+	python3 scripts/scan/scan_shift.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.txt || status=1; \
+	python3 scripts/fourstate/four_state.py --netlist $(BUILD)/6_final.v || status=1; \
+	python3 scripts/power/idle_power.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef || status=1; \
+	test $$status -eq 0
+
+# Sign-off
+# Builds every result from the sources to GDS, then runs the sign-off command and the own checks. A failing
+# part does not stop the others, and the target fails if any part failed.
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || status=1; \
+	grep -a "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory check_final || status=1; \
+	$(MAKE) --no-print-directory check_gates || status=1; \
 	test $$status -eq 0
 
 # Checks of every landing

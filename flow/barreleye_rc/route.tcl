@@ -19,9 +19,21 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Take the non-default rules off the clock nets
+# With them, the global router drops the rule of a few congested clock nets after each set of rounds and
+# starts the rounds again, which took over 40 minutes without an end.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "report: $ruled nets without their non-default rule"
+
 # Route globally
-# Overflow that remains after 20 rounds is left to the detailed router and reported.
-global_route -congestion_iterations 20 -allow_congestion \
+# Overflow that remains after 12 rounds is left to the detailed router and reported.
+global_route -congestion_iterations 12 -allow_congestion \
     -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
 # Repair antennas on the global routes
