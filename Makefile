@@ -16,7 +16,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place cts route final gds check check_final check_gates signoff images ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds check check_final check_gates signoff images ci clean FORCE
 
 all: place
 
@@ -24,6 +24,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
@@ -76,12 +77,19 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,4_cts,$(FLOW)/clock.tcl)
 
-# Global route, antenna repair, fill and detailed route
-$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route.tcl)
+# Global route and fill
+$(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/global_route.tcl)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt
+	$(call run_stage,5_1_grt,$(FLOW)/global_route.tcl)
+
+# Detailed route
+$(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/detail_route.tcl)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run_stage,5_route,$(FLOW)/route.tcl)
+	$(call run_stage,5_route,$(FLOW)/detail_route.tcl)
 
 # Final database, netlist and parasitics
 $(STAMPS)/final: $(BUILD)/5_route.odb FORCE

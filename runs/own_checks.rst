@@ -57,3 +57,21 @@ New bench checks, each on a copy of the RTL with the change named::
     core reset synchronizer inverted:           req_ready rose 257 cycles after rst_n, expected 259
     frame drain that ignores result_empty:      frame_ack rose while a result was still leaving
     copy_hold held at 0:                        debug read took 27 pclk cycles during a frame copy, limit 16
+
+Scan shift (``scripts/scan/scan_shift.py``), on copies of the placed netlist and the chain file::
+
+    scan-data inputs of flop 500 swapped between chains 0 and 1:
+    scan_shift: FAIL wrong bits at scan_out of chains 0, 1, and the chain file shows 2 differences from the netlist
+    length of chain 3 written as 1167 instead of 1168:
+    scan_shift: FAIL wrong bits at scan_out of chain 3, and the chain file shows 1 difference from the netlist
+
+Four-state reset run (``scripts/fourstate/four_state.py``), with the reset pin of the ``req_ready`` flop
+tied high in a copy of the placed netlist::
+
+    four_state_tb: 59.9 ns: req_ready is x
+    four_state: FAIL 1 unknown control output after the resets acted
+
+Idle power (``scripts/power/idle_power.py``), with a limit of 1% and with no parasitics file::
+
+    idle_power: FAIL idle 3.8484 mW is 15.8% of busy 24.4247 mW, limit 1%
+    idle_power: FAIL parasitics build/barreleye_rc/6_final.spef not found

@@ -66,6 +66,12 @@ scheme = "qualified"
 from = ["u_registers.bridge_rdata*", "u_registers.bridge_error*"]
 reason = "held read data and error, loaded into the APB side only after the synchronized acknowledge"
 
+# Routing layers
+# Signals stay on Metal2 to Metal5. TopMetal1 carries the supply straps and TopMetal2 stays free for the chip.
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
 # Coverage
 [[coverage.exclude]]
 module = "rc_map_manager"

@@ -1,4 +1,4 @@
-# barreleye_rc routing
+# barreleye_rc global routing
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
@@ -36,11 +36,10 @@ puts "report: $ruled nets without their non-default rule"
 global_route -congestion_iterations 12 -allow_congestion \
     -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
-# Repair antennas on the global routes
-repair_antennas -iterations 3
-global_connect
-detailed_placement
-check_placement -verbose
+# Leave antennas to the detailed routes
+# Repair on the global routes found 577 violations, inserted 457 diodes and 437 jumpers, then rerouted
+# 1,263 nets for over 25 minutes without an end while the overflow remained. check_antennas reports them
+# after detailed routing instead.
 
 # Time on the global routes
 estimate_parasitics -global_routing
@@ -52,15 +51,3 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 save_stage 5_1_grt
-
-# Route in detail
-detailed_route \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $build_dir/reports/route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-save_stage 5_route
-
-# Check antennas on the routed wires
-check_antennas -report_file $build_dir/reports/route_antennas.txt
