@@ -75,3 +75,8 @@ Idle power (``scripts/power/idle_power.py``), with a limit of 1% and with no par
 
     idle_power: FAIL idle 3.8484 mW is 15.8% of busy 24.4247 mW, limit 1%
     idle_power: FAIL parasitics build/barreleye_rc/6_final.spef not found
+
+Overflow table (``scripts/congestion_csv.py``), on a copy of the congestion report with every
+``overflow:`` field renamed::
+
+    congestion_csv: the report has entries but none could be read
