@@ -16,7 +16,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place cts grt route final gds check check_final check_gates signoff images ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds check check_final check_gates signoff images image_final ci clean FORCE
 
 all: place
 
@@ -135,7 +135,12 @@ images: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 		done
 	@ls $(BUILD)/images/*.png
 
-# Later stages
+# Picture of the final layout
+image_final: $(BUILD)/6_final.odb
+	@IMAGE_STAGE=6_final xvfb-run -a openroad -no_init -gui -threads 2 $(FLOW)/images.tcl \
+		> $(LOGS)/images_6_final.log 2>&1 || (tail -20 $(LOGS)/images_6_final.log; exit 1)
+	@ls $(BUILD)/images/6_final_layout.png
+
 # Own checks of the final layout
 # The clock tree is judged one corner a session, since several corners loaded together mix their latencies.
 check_final: $(BUILD)/6_final.gds

@@ -26,13 +26,18 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Show the signal wires of a routed stage
+if {[string match 6_* $stage]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+}
+
 # Save the layout with its power grid
 save_image -area $area -resolution $resolution $image_dir/${stage}_layout.png
 
 # Dump placement density and RUDY congestion
 # The display controls of heat maps do not reach a headless picture, so the maps are written as tables and drawn
 # by scripts/heatmap_png.py.
-if {$stage ne "2_floorplan"} {
+if {$stage eq "3_place"} {
     gui::dump_heatmap Placement $image_dir/${stage}_density.csv
     gui::dump_heatmap RUDY $image_dir/${stage}_rudy.csv
 }
