@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something. WNS and TNS are slow-corner setup in mode ``func``, hold is the
 worst hold slack over the slow, typical and fast corners, and area is standard-cell area without macros.
-Placement figures use estimated wire parasitics and ideal clocks. Overflow and DRC count need a global and
-a detailed route, which no run has reached yet.
+Placement figures use estimated wire parasitics and ideal clocks, clock tree figures estimated wires with
+the built tree. Overflow is that of the global route, DRC the detailed router's count after its last
+round. The figures of run 5 after routing are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +64,30 @@ a detailed route, which no run has reached yet.
      - not run
      - not run
      - 966,201
+   * - :doc:`route`, regions trial
+     - a4e25e8
+     - placement with lanes fenced into their channels, trial global route, rejected
+     - not timed
+     - not timed
+     - not timed
+     - 34,668
+     - not run
+     - not measured
+   * - :doc:`route` 5, clock tree
+     - a4e25e8
+     - clock tree, hold repair
+     - -2.356
+     - -229.5
+     - -0.005
+     - not run
+     - not run
+     - 1,167,225
+   * - :doc:`route` 5
+     - a4e25e8
+     - final views and GDS, detailed routing stopped after two rounds, whole sign-off run (:doc:`signoff`)
+     - -17.63
+     - -12,420
+     - -2.88
+     - 6,393
+     - 55,225
+     - 1,167,225

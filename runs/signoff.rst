@@ -1,0 +1,83 @@
+First whole sign-off run
+========================
+
+``signoff run signoff/barreleye_rc.toml -j 10 --record`` ran on the final views of run 5
+(:doc:`route`), built from the RTL of ``a4e25e8`` by the flow of commit ``be4cf2f``, in modes ``func`` and
+``shift`` at the slow, typical and fast corners with extracted parasitics. The layout is dirty, since the
+detailed router stopped after two rounds, so the run shows every check that the layout fails. Each failing
+item is a row of ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - lock, design, size, bench, coverage, mutants
+     - pass
+     - Lines and branches 99.8%, mutants 96.7% and 90%
+   * - placement, macros, grid, structure, crossings
+     - pass
+     - Every crossing has its listed scheme
+   * - equiv, rtl
+     - pass
+     - Compared with ``scan_en`` at 0, ``scan_out`` left out
+   * - gatesim
+     - pass
+     - Every run on the synthesized and the final netlist, from three random starts and from all ones
+   * - parasitics, corners
+     - pass
+     - The kit's extraction rules are nominal only, with max and min RC at 1.12 and 0.88 of their capacitance
+   * - sdc, constrained, exceptions
+     - pass
+     -
+   * - power, ir
+     - pass
+     - Static drop 0.19% on VDD and 0.16% on VSS against 3%, fed at the 19 TopMetal1 pin shapes of each net
+   * - antenna
+     - open
+     - 605 nets over the ratio, worst 358 against 200
+   * - electrical
+     - open
+     - 1,850 pins over their slew limit at slow, 669 over capacitance, 17 clock buffers with 16 loads
+   * - slack
+     - open
+     - Setup -17.63, -7.35 and -1.62 ns at slow, typical and fast, hold -2.88, -1.95 and -1.35 ns
+   * - clocks
+     - open
+     - Clock-pin slew 874 ps at typical against 150 ps, port registers up to 1.89 ns from the mean arrival
+   * - routing
+     - open
+     - 11,598 Metal2 spacing and 11,001 Metal2 short markers, and others
+   * - drc
+     - open
+     - 8,371 Metal2 spacing, 757 Metal4 spacing, 235 M4.e, 215 Metal3 spacing, 128 Via4 spacing, 104 Metal5 spacing and smaller counts; front end, wells and the extra rules are clean but one M2.d. The deck ran for 68 minutes
+   * - lvs
+     - open
+     - 1,932 shorts, VDD and VSS among them, and one wire on the inner Metal2 of an egress map. Opens, ports and devices pass
+
+The own checks ran in ``make check_final`` and ``make check_gates`` on the same views::
+
+    check_topmetal2: PASS
+    scan_shift: PASS 8 chains, 8265 flops, 8797 bits compared, no error (71 s)
+    four_state: PASS no control output unknown in 301 clk and 110 pclk samples after both resets of 80 ns (19 s)
+    FIGURE clock_skew_ns_slow 3.651
+    FIGURE clock_skew_ns_typ 2.800
+    FIGURE clock_skew_ns_fast 2.224
+    idle_power: FAIL idle 16.2191 mW is 37.3% of busy 43.4624 mW, limit 15%
+
+The skew before routing was 0.51 to 0.58 ns (:doc:`route`). The routed clock nets, without their
+non-default rules and with detours round the column, spread the arrivals to 2.2 to 3.7 ns. The idle power
+comes mostly from the tree above the clock gates, which runs in every cycle, and from the 3,916 hold
+buffers. Neither has been examined further yet.
+
+The run took 69 minutes and ended ``SIGNOFF FAIL``, with 10 checks passed, 13 failed and 6 open. Each of
+the 13 failures was the same finding: a row of ``signoff/pending`` written before the run (such as "no final
+layout yet") under which nothing failed, so the check asks for the row's removal. Those rows have been
+removed since, which leaves the open checks above and makes the verdict of the same results ``SIGNOFF
+OPEN``. That has not been confirmed by a second run. The run wrote its figures to ``runs/signoff.csv``,
+among them a workload power of 49.55 mW.
+
+What the next run must change follows from these figures. Placement must keep the nets between the centre
+channel and the egress band in the corridors, the clock gates with spread loads must be clocked no earlier
+than their enables allow, and timing must be repaired on the global routes, before detailed routing.
