@@ -40,6 +40,8 @@ module barreleye_rc_tb;
   localparam logic [7:0] OP_CHECK_INIT = 8'h21;
   localparam logic [7:0] OP_CHECK_LATENCY = 8'h22;
   localparam logic [7:0] OP_TEST_MODE = 8'h23;
+  localparam logic [7:0] OP_DEBUG_READ_AT_START = 8'h24;
+  localparam logic [7:0] OP_CHECK_START_SWEEP = 8'h25;
 
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_FRAMES = 64;
@@ -55,6 +57,8 @@ module barreleye_rc_tb;
   localparam int WAIT_LIMIT_CYCLES = 150000;
   localparam real RESET_NS = 80.0;
   localparam real PCLK_HALF_NS = 10.0;
+  localparam real SETUP_PHASE_NS = 2.0;
+  localparam real SETUP_PHASE_WIDTH_NS = 1.0;
 
   // registers
   localparam logic [11:0] REG_FRAMES = 12'h034;
@@ -507,6 +511,70 @@ module barreleye_rc_tb;
     $display("[%0t] APB reset %0d cycles into a debug read: %s", $realtime, offset, outcome);
   endtask
 
+  // debug read of the availability against an add start
+  // The setup edge is taken at one pclk phase against clk, so the read
+  // reaches its bank the same number of cycles after it in every call, and
+  // each offset moves the add start by exactly one cycle. A read that
+  // reaches its bank in or after the start waits for the add's first pass.
+  realtime clk_edge_time = 0;
+  int start_sweep_reads = 0;
+  int start_sweep_waits = 0;
+  int start_sweep_changes = 0;
+  int start_sweep_free_cycles = 0;
+  logic start_sweep_waited = 1'b0;
+  string start_sweep_pattern = "";
+
+  always @(posedge clk) clk_edge_time = $realtime;
+
+  task automatic debug_read_at_start(input int offset, input int release_to);
+    logic [31:0] read_data;
+    logic error;
+    int cycles;
+    logic aborted;
+    logic timed_out;
+    logic waited;
+    realtime phase;
+
+    // find a pclk edge at the fixed phase
+    do begin
+      @(posedge pclk);
+      phase = $realtime - clk_edge_time;
+    end while (phase < SETUP_PHASE_NS || phase >= SETUP_PHASE_NS + SETUP_PHASE_WIDTH_NS);
+
+    // release the add offset cycles after the read's setup edge
+    fork
+      apb.access(1'b1, REG_DEBUG_COMMAND, 32'h1, read_data, error, cycles, aborted, timed_out);
+      begin
+        @(apb.setup_edge);
+        repeat (offset) @(posedge clk);
+        release_count = release_to;
+      end
+    join
+    if (timed_out || aborted || error) fail($sformatf("debug read at add start offset %0d failed", offset));
+
+    // note whether the read waited on the add
+    // Reads that didn't wait must all take one time, else the phase slipped.
+    waited = cycles > debug_read_idle_cycles + 2;
+    if (!waited && start_sweep_free_cycles == 0) start_sweep_free_cycles = cycles;
+    else if (!waited && cycles != start_sweep_free_cycles)
+      fail($sformatf("debug read took %0d pclk cycles, earlier ones %0d", cycles, start_sweep_free_cycles));
+    if (start_sweep_reads > 0 && waited != start_sweep_waited) start_sweep_changes++;
+    start_sweep_reads++;
+    if (waited) start_sweep_waits++;
+    start_sweep_waited = waited;
+    start_sweep_pattern = {start_sweep_pattern, waited ? "W" : "-"};
+    $display("[%0t] debug read with the add released %0d cycles after its setup: %0d pclk cycles", $realtime,
+             offset, cycles);
+  endtask
+
+  // the sweep must pass from reads that wait to reads that don't, once
+  task automatic check_start_sweep();
+    $display("[%0t] debug reads against an add start: %s (W waited on the add)", $realtime, start_sweep_pattern);
+    if (debug_read_idle_cycles == 0) fail("no idle debug read to compare with");
+    else if (start_sweep_changes != 1 || start_sweep_waits == 0 || start_sweep_waited)
+      fail("the debug reads did not cross the add start exactly once");
+  endtask
+
   // core reset in one cycle of an APB transfer to the core
   task automatic reset_in_transfer(input int offset, input logic [11:0] address, input logic [31:0] data,
                                    input logic write);
@@ -924,6 +992,11 @@ module barreleye_rc_tb;
         end
 
         OP_TEST_MODE: test_mode_next = a[0];
+
+        // a: clk cycles from the read's setup edge to the add's release, b: requests released
+        OP_DEBUG_READ_AT_START: debug_read_at_start(a, int'(b));
+
+        OP_CHECK_START_SWEEP: check_start_sweep();
 
         default: fail($sformatf("unknown command %h", opcode));
       endcase
