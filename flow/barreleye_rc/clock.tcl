@@ -34,7 +34,6 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_leaf_loads \
     -sink_clustering_max_diameter $clock_leaf_diameter \
     -distance_between_buffers $clock_buffer_distance \
-    -balance_levels \
     -dont_use_dummy_load
 global_connect
 
@@ -44,6 +43,54 @@ set ::clock_tree_built 1
 read_constraints free
 estimate_parasitics -placement
 report_clock_arrivals $build_dir/reports/cts_arrivals_built.txt
+
+# Clock the SRAMs about 1 ns early
+# The SRAMs' hold time on their inputs reaches 1.15 ns at the slow corner, and with the SRAMs balanced to
+# the registers hold repair added 3,916 buffers beside their pins. Each SRAM clock pin is moved up its
+# branch to the first net that arrives at least sram_clock_lead earlier and still has a free load. Their
+# inputs come from registers and had margin. Their outputs gain the same time.
+set sram_clock_lead 1.0
+set moved 0
+foreach inst [sram_instances] {
+    set clock_pin [$inst findITerm A_CLK]
+    set target [expr {[get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise] - $sram_clock_lead}]
+    set net [$clock_pin getNet]
+    set chosen ""
+    while {$chosen eq ""} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            break
+        }
+        set net [[$buffer findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set arrival [get_property [get_pins $driver] arrival_max_rise]
+        if {[$net getITermCount] < 8 && $arrival <= $target} {
+            set chosen $net
+        }
+    }
+    if {$chosen eq ""} {
+        error "clock: no earlier net with a free load for [$inst getName]"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+    incr moved
+}
+puts "report: $moved SRAM clock pins moved $sram_clock_lead ns up the tree"
+estimate_parasitics -placement
+report_clock_arrivals $build_dir/reports/cts_arrivals_srams.txt
 report_timing_summary $build_dir/reports/cts_timing_built.txt
 
 # Repair hold

@@ -13,11 +13,11 @@ open_stage $build_dir/5_1_grt.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Route in detail
-# The first round takes about 25 minutes on 14 threads. The router stops after round 5 (-droute_end_iter
-# counts from 0) or earlier once no violation is left, and what remains is reported.
+# The global routes still overflow. The first round alone takes about 25 minutes on 14 threads and had
+# 36,393 violations at 70%, so the router stops after it and what remains is reported.
 detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
-    -droute_end_iter 5 \
+    -droute_end_iter 1 \
     -verbose 1
 save_stage 5_route
 
