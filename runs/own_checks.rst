@@ -49,6 +49,12 @@ trial tree with one flop moved onto the root net::
     FAIL no clock tree for clk: no buffer or inverter drives its network
     FAIL clk skew 3.992 ns is over 0.600 ns
 
+Since the SRAMs are clocked about 1 ns early, the check measures core skew over the flops and holds each
+SRAM clock pin to a lead of 0.5 to 1.5 ns on the flops' mean arrival. On the tree of run 5, whose SRAMs
+were balanced to the flops, it fails::
+
+    FAIL 16 SRAM clock pins lead the flops' mean by less than 0.5 or more than 1.5 ns
+
 New bench checks, each on a copy of the RTL with the change named::
 
     APB reset synchronizer condition inverted:  irq back 2 pclk edges after presetn, expected 4
@@ -57,6 +63,13 @@ New bench checks, each on a copy of the RTL with the change named::
     core reset synchronizer inverted:           req_ready rose 257 cycles after rst_n, expected 259
     frame drain that ignores result_empty:      frame_ack rose while a result was still leaving
     copy_hold held at 0:                        debug read took 27 pclk cycles during a frame copy, limit 16
+    debug read sent to the map state when an add takes its bank (rc_engine.sv:624):
+                                                debug read at offset 6 returned 0 instead of the pattern
+    debug bank grant of bank 7 stuck (rc_engine.sv:498):
+                                                add picked middle 8 instead of 7, five read-backs differ
+
+The debug-read sweep also failed on two damaged benches: one whose sweep never crosses the add start
+(no change from waiting to not waiting) and one whose pclk phase slips between reads (unequal read times).
 
 Scan shift (``scripts/scan/scan_shift.py``), on copies of the placed netlist and the chain file::
 

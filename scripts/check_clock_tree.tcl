@@ -5,6 +5,8 @@ source flow/lib/kit.tcl
 
 set failures 0
 set skew_limit 0.6
+set sram_lead_min 0.5
+set sram_lead_max 1.5
 set core_clock clk
 
 # Record one failed item
@@ -214,16 +216,33 @@ if {[catch {
                 $clock_name $group [llength $values] $low $high $mean [expr {$high - $low}]]
         }
 
-        # Check skew and insertion delay over the registers
-        set registers [concat [dict get $groups flops] [dict get $groups srams]]
+        # Check skew and insertion delay over the flops
+        # The SRAMs are clocked early on purpose, against their hold time, and are checked for that lead below.
+        set registers [dict get $groups flops]
         if {![llength $registers]} {
             fail "no registers found on $clock_name"
             continue
         }
         lassign [summary $registers] low high mean
         set skew [expr {$high - $low}]
+
+        # Check the SRAMs' lead on the flops
+        if {$clock_name eq $core_clock} {
+            set srams_out 0
+            foreach pin [dict get $pins srams] arrival [dict get $groups srams] {
+                set lead [expr {$mean - $arrival}]
+                if {$lead < $sram_lead_min || $lead > $sram_lead_max} {
+                    incr srams_out
+                    puts [format "check_clock_tree: %s leads the flops' mean by %.3f ns" $pin $lead]
+                }
+            }
+            if {$srams_out} {
+                fail [format "%d SRAM clock pins lead the flops' mean by less than %.1f or more than %.1f ns" \
+                    $srams_out $sram_lead_min $sram_lead_max]
+            }
+        }
         set earliest [lindex [summary $early] 0]
-        puts [format "check_clock_tree: %-4s registers: skew %.3f ns, insertion delay mean %.3f ns, max %.3f ns, %d buffers and inverters" \
+        puts [format "check_clock_tree: %-4s flops: skew %.3f ns, insertion delay mean %.3f ns, max %.3f ns, %d buffers and inverters" \
             $clock_name $skew $mean $high $tree_buffers]
         puts [format "check_clock_tree: %-4s registers: latest late minus earliest early arrival %.3f ns, with derates" \
             $clock_name [expr {$high - $earliest}]]
