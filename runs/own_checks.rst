@@ -49,11 +49,11 @@ trial tree with one flop moved onto the root net::
     FAIL no clock tree for clk: no buffer or inverter drives its network
     FAIL clk skew 3.992 ns is over 0.600 ns
 
-Since the SRAMs are clocked about 1 ns early, the check measures core skew over the flops and holds each
-SRAM clock pin to a lead of 0.5 to 1.5 ns on the flops' mean arrival. On the tree of run 5, whose SRAMs
-were balanced to the flops, it fails::
+Since the SRAMs are clocked about 1 ns early at the slow corner, the check measures core skew over the
+flops and holds each SRAM clock pin to a lead of 10% to 40% of the flops' mean arrival, which is about
+25% at every corner in run 7. On the tree of run 5, whose SRAMs were balanced to the flops, it fails::
 
-    FAIL 16 SRAM clock pins lead the flops' mean by less than 0.5 or more than 1.5 ns
+    FAIL 16 SRAM clock pins lead the flops' mean arrival by less than 10% or more than 40% of it
 
 New bench checks, each on a copy of the RTL with the change named::
 

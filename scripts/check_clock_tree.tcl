@@ -5,8 +5,8 @@ source flow/lib/kit.tcl
 
 set failures 0
 set skew_limit 0.6
-set sram_lead_min 0.5
-set sram_lead_max 1.5
+set sram_lead_min 0.1
+set sram_lead_max 0.4
 set core_clock clk
 
 # Record one failed item
@@ -227,18 +227,21 @@ if {[catch {
         set skew [expr {$high - $low}]
 
         # Check the SRAMs' lead on the flops
+        # The lead is planned as 1 ns at the slow corner and scales with the tree's delay, so it is held to a
+        # share of the flops' mean insertion delay.
         if {$clock_name eq $core_clock} {
             set srams_out 0
             foreach pin [dict get $pins srams] arrival [dict get $groups srams] {
-                set lead [expr {$mean - $arrival}]
+                set lead [expr {($mean - $arrival) / $mean}]
                 if {$lead < $sram_lead_min || $lead > $sram_lead_max} {
                     incr srams_out
-                    puts [format "check_clock_tree: %s leads the flops' mean by %.3f ns" $pin $lead]
+                    puts [format "check_clock_tree: %s leads the flops' mean by %.3f ns, %.0f%% of it" $pin \
+                        [expr {$mean - $arrival}] [expr {100 * $lead}]]
                 }
             }
             if {$srams_out} {
-                fail [format "%d SRAM clock pins lead the flops' mean by less than %.1f or more than %.1f ns" \
-                    $srams_out $sram_lead_min $sram_lead_max]
+                fail [format "%d SRAM clock pins lead the flops' mean arrival by less than %.0f%% or more than %.0f%% of it" \
+                    $srams_out [expr {100 * $sram_lead_min}] [expr {100 * $sram_lead_max}]]
             }
         }
         set earliest [lindex [summary $early] 0]
