@@ -163,8 +163,9 @@ so in each read cycle the eight lanes hold eight consecutive middles. Word layou
 The macros' clock-to-output is 5.15 to 5.47 ns at the slow corner, so each read lands in a register next to
 the ``A_DOUT`` pins with no logic in front of it. Their input hold reaches 1.06 ns at the slow corner
 against about 0.4 ns of clock-to-output from a flop, so the SRAM inputs need delay cells. About 1,600 such
-cells are in the cell budget. The SRAM clock pins may be planned a few hundred picoseconds early, which
-eases both the read path and this hold.
+cells are in the cell budget. The SRAM clock pins are therefore clocked about 1 ns early at the slow corner,
+a quarter of the tree's insertion delay, which eases both the read path and this hold. Core skew is
+measured over the flops, and each SRAM's lead is held to 10% to 40% of the flops' mean arrival.
 
 Floorplan
 ---------

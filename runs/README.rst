@@ -5,7 +5,7 @@ Each row is a run that decided something. WNS and TNS are slow-corner setup in m
 worst hold slack over the slow, typical and fast corners, and area is standard-cell area without macros.
 Placement figures use estimated wire parasitics and ideal clocks, clock tree figures estimated wires with
 the built tree. Overflow is that of the global route, DRC the detailed router's count after its last
-round. The figures of run 5 after routing are sign-off's, with extracted parasitics.
+round. The figures of runs 5 and 7 after routing are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +91,39 @@ round. The figures of run 5 after routing are sign-off's, with extracted parasit
      - 6,393
      - 55,225
      - 1,167,225
+   * - :doc:`route`, feedthrough trial
+     - a4e25e8
+     - global placement with every signal net split at the corridors, trial global route, rejected
+     - not timed
+     - not timed
+     - not timed
+     - 5,553
+     - not run
+     - not measured
+   * - :doc:`route` 6
+     - a4e25e8
+     - run 5 tree, global route with less derating, detailed routing stopped after two rounds, rejected
+     - -8.447 (global routes)
+     - -7,432 (global routes)
+     - -1.647 (global routes)
+     - 2,937
+     - 75,894
+     - 1,167,225
+   * - :doc:`route` 7, clock tree
+     - a4e25e8
+     - clock tree with the SRAMs 1 ns early, hold repair
+     - -2.339
+     - -226.7
+     - 0.003
+     - not run
+     - not run
+     - 1,123,462
+   * - :doc:`route` 7
+     - a4e25e8
+     - final views and GDS, detailed routing stopped after two rounds, whole sign-off run (:doc:`signoff`)
+     - -11.89
+     - -11,340
+     - -2.40
+     - 6,219
+     - 54,533
+     - 1,123,462

@@ -1,5 +1,80 @@
-First whole sign-off run
-========================
+Sign-off runs
+=============
+
+Run 7
+-----
+
+``signoff run signoff/barreleye_rc.toml -j 11 --record`` ran on the final views of run 7 (:doc:`route`),
+built from the RTL of ``a4e25e8`` by the flow of commit ``e60ea80``, in modes ``func`` and ``shift`` at the
+slow, typical and fast corners with extracted parasitics. The layout is still dirty, since the detailed
+router stops after two rounds. Every failing item is a row of ``signoff/pending`` with its figure, and the
+run ended ``SIGNOFF OPEN``, with 22 checks passed and routing, antenna, drc, lvs, slack, clocks and
+electrical open. It took 53 minutes, most of them in the DRC deck, and wrote its figures to
+``runs/signoff.csv``, among them a workload power of 49.73 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - lock, design, size, bench, coverage, mutants
+     - pass
+     - Lines and branches 99.8%, mutants 30 of 30 and 19 of 20 in control logic
+   * - placement, macros, grid, structure, crossings
+     - pass
+     - Every crossing has its listed scheme
+   * - equiv, rtl
+     - pass
+     - Compared with ``scan_en`` at 0, ``scan_out`` left out
+   * - gatesim
+     - pass
+     - Every run on the synthesized and the final netlist
+   * - parasitics, corners, sdc, constrained, exceptions
+     - pass
+     -
+   * - power, ir
+     - pass
+     - Static drop 0.21% on VDD and 0.18% on VSS against 3%, fed at the 19 TopMetal1 pin shapes of each net
+   * - antenna
+     - open
+     - 664 nets over the ratio
+   * - electrical
+     - open
+     - 1,953 pins over their slew limit at slow, 666 over capacitance, 17 clock buffers with 16 loads
+   * - slack
+     - open
+     - Setup -11.89 and -4.14 ns at slow and typical and met at fast, hold -2.40, -1.64 and -1.13 ns
+   * - clocks
+     - open
+     - Clock-pin slew 1,011 ps at typical against 150 ps, port registers up to 1.41 ns from the mean arrival
+   * - routing
+     - open
+     - 11,791 Metal2 spacing, 1,739 Metal4 spacing and other markers
+   * - drc
+     - open
+     - 8,332 Metal2 spacing, 728 Metal4 spacing, 238 M4.e, 234 Metal3 spacing, 130 Via4 spacing, 115 Metal5 spacing, 67 Metal2 width, 31 M5.e and single markers of four more rules. The deck ran for 53 minutes
+   * - lvs
+     - open
+     - 1,778 shorts, VDD and VSS among them. Opens, ports and devices pass, and no wire touches a macro's inner metal
+
+The own checks on the same views, from ``make check_final`` and ``make check_gates``::
+
+    check_topmetal2: PASS
+    scan_shift: PASS 8 chains, 8265 flops, 8797 bits compared, no error (76 s)
+    four_state: PASS no control output unknown in 301 clk and 110 pclk samples after both resets of 80 ns (16 s)
+    FIGURE clock_skew_ns_slow 2.888
+    FIGURE clock_skew_ns_typ 2.406
+    FIGURE clock_skew_ns_fast 1.992
+    check_clock_tree: FAIL 17 drivers have no parasitics and 0 have some missing in build/barreleye_rc/6_final.spef
+    idle_power: FAIL idle 16.2856 mW is 37.3% of busy 43.6454 mW, limit 15%
+
+Against run 5, setup at the slow corner improved from -17.63 to -11.89 ns and the skew over the flops from
+3.65 to 2.89 ns. The only change between the two runs is the SRAMs' early clock and the 2,680 hold
+buffers that it saved. The 17 drivers without parasitics have not been examined.
+
+Run 5
+-----
 
 ``signoff run signoff/barreleye_rc.toml -j 10 --record`` ran on the final views of run 5
 (:doc:`route`), built from the RTL of ``a4e25e8`` by the flow of commit ``be4cf2f``, in modes ``func`` and
