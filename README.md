@@ -68,7 +68,8 @@ grid, macros, power and IR drop), and the own checks (floorplan and scan targets
 skew, SRAM clock lead and insertion delay, scan-shift flush, four-state reset run, idle power), each seen
 to fail on a damaged input (runs/own_checks.rst). CI runs the function checks with coverage and mutants,
 the trace, the flow through placement and `signoff run --early`. It passed in 19 minutes 13 seconds on the
-landing of `2cbe26f`, within its aim of 20.
+landing of `2cbe26f` and in 20 minutes 43 seconds in a dry run of `d0834da` on a clean clone, against its
+aim of 20.
 
 Open, each with its figure in `signoff/pending`: the layout itself. No signal can cross a strip, and the
 nets between the centre channel, the lane channels and the egress band need more vertical tracks in the
