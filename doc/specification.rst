@@ -8,8 +8,10 @@ switch of the connection, reserves those links, records the connection in its ma
 east. A drop walks the maps and frees the links. With 128 middles and at most three middles a connection
 the network is strictly nonblocking for multicast, and the greedy three-pass cover always succeeds.
 
-The block is flat, one level named ``barreleye_rc``, in IHP SG13G2, with about 31,000 standard cells and 16
-SRAM macros. What is seen at its ports and registers is specified in :doc:`interface`. This document is
+The block is flat, one level named ``barreleye_rc``, in IHP SG13G2, with 16 SRAM macros and about 40,000
+standard cells at 8 lanes. The requirements estimated about 31,000 cells; the trial synthesis corrected the
+planned size to 39,905 logic cells (runs/trial_synthesis.rst), and the locked ceiling of 62,000 cells is
+twice the estimate, not a planned size. What is seen at its ports and registers is specified in :doc:`interface`. This document is
 the plan behind it: clocks, units, schedule, memories, floorplan and the provisions for the
 protection-reserve ECO.
 

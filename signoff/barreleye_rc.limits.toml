@@ -92,3 +92,9 @@ max = 66
 [[goal]]
 figure = "bench_adds_per_frame"
 min = 256
+
+# outline at 46% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 3000000
+max = 3200000
