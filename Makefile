@@ -16,7 +16,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place cts grt route final gds check check_final check_gates signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds check trial_grt check_final check_gates signoff images image_final ci clean FORCE
 
 all: place
 
@@ -121,6 +121,18 @@ check: $(BUILD)/3_place.odb
 	done
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -ah "^check" $(LOGS)/check_floorplan.log; test $$status -eq 0
+
+# Trial global route of the placed design
+# The floorplan is judged here, before the clock tree: no overflow at the flow's derating, ports and grid in.
+# It runs under a virtual display so that the congestion map can be dumped.
+trial_grt: $(BUILD)/3_place.odb
+	@mkdir -p $(LOGS) $(BUILD)/images
+	@echo "trial_grt: running, log in $(LOGS)/trial_grt.log"
+	@xvfb-run -a openroad -no_init -gui -threads $(THREADS) scripts/trial_global_route.tcl \
+		> $(LOGS)/trial_grt.log 2>&1 || (tail -20 $(LOGS)/trial_grt.log; exit 1)
+	@die=$$(awk '/^die_um/ {print "--width", $$2, "--height", $$3}' $(BUILD)/reports/floorplan_area.txt); \
+		python3 scripts/heatmap_png.py $(BUILD)/images/trial_grt_congestion.csv $(BUILD)/images/trial_grt_congestion.png $$die
+	@python3 scripts/trial_grt_summary.py $(LOGS)/trial_grt.log $(BUILD)/reports/trial_grt_crossings.txt
 
 # Pictures of the floorplan and the placed design
 # The display settings need the GUI, which runs under a virtual display (Debian package xvfb).

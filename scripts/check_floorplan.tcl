@@ -84,7 +84,7 @@ if {[catch {
         read_kit
         read_def $source
     } else {
-        set source $build_dir/3_place.odb
+        set source [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
         if {![file exists $source]} {
             error "$source not found"
         }
@@ -152,16 +152,25 @@ if {[catch {
         pass $message
     }
 
-    # Check the macros: count, orientation and grid
+    # Check the macros: count, grid and orientation by role
+    # Availability macros stand as columns in R90 or MXR90, the maps lie in R0 or MX.
     set grid [$tech getManufacturingGrid]
     if {[llength $macros] != 16} {
         fail "expected 16 macros, found [llength $macros]"
     }
+    set banks {}
+    set ingress_maps {}
+    set egress_maps {}
     set bad 0
     foreach inst $macros {
         set name [$inst getName]
-        if {[$inst getOrient] ni {R0 MX}} {
-            fail "macro $name has orientation [$inst getOrient]"
+        switch [[$inst getMaster] getName] {
+            RM_IHPSG13_1P_64x64_c2_bm_bist {lappend banks $inst; set allowed {R90 MXR90}}
+            RM_IHPSG13_1P_256x32_c2_bm_bist {lappend ingress_maps $inst; set allowed {R0 MX}}
+            RM_IHPSG13_1P_256x16_c2_bm_bist {lappend egress_maps $inst; set allowed {R0 MX}}
+        }
+        if {[$inst getOrient] ni $allowed} {
+            fail "macro $name has orientation [$inst getOrient], not one of $allowed"
             incr bad
         }
         set box [$inst getBBox]
@@ -171,65 +180,92 @@ if {[catch {
         }
     }
     if {!$bad} {
-        pass "[llength $macros] macros in R0 or MX on the [um $grid] um grid"
+        pass "[llength $macros] macros on the [um $grid] um grid, columns in R90 or MXR90, maps in R0 or MX"
     }
 
-    # Sort the macros by role
-    set banks {}
-    set ingress_maps {}
-    set egress_maps {}
-    foreach inst $macros {
-        switch [[$inst getMaster] getName] {
-            RM_IHPSG13_1P_64x64_c2_bm_bist {lappend banks $inst}
-            RM_IHPSG13_1P_256x32_c2_bm_bist {lappend ingress_maps $inst}
-            RM_IHPSG13_1P_256x16_c2_bm_bist {lappend egress_maps $inst}
-        }
-    }
-
-    # Check the availability column: centred, pins facing the lane channels
+    # Check the column band
+    # West to east the columns alternate R90 and MXR90, so that each pair faces its lane channel. All stand
+    # on one bottom edge, which puts bit e of every bank at one height. Lane channels are 150 to 160 um, the
+    # spine 220 to 260 um, back-to-back gaps no wider than two keep-outs, and the outer columns on the core
+    # edges.
     set bad 0
-    set column [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $banks]
+    set column [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+    set bottom [[[lindex $column 0] getBBox] yMin]
     set index 0
     foreach inst $column {
         set box [$inst getBBox]
-        set expected [expr {$index % 2 ? "R0" : "MX"}]
+        set expected [expr {$index % 2 ? "MXR90" : "R90"}]
         if {[$inst getOrient] ne $expected} {
-            fail "availability strip [$inst getName], number $index from the south, is [$inst getOrient], not $expected"
+            fail "column [$inst getName], number $index from the west, is [$inst getOrient], not $expected"
             incr bad
         }
-        set centre [um [expr {([$box xMin] + [$box xMax]) / 2 - ([$core xMin] + [$core xMax]) / 2}]]
-        if {abs($centre) > 1.0} {
-            fail "availability strip [$inst getName] is [format %.2f $centre] um off the core centre"
+        if {[$box yMin] != $bottom} {
+            fail "column [$inst getName] starts at [um [$box yMin]] um, not on the common bottom edge [um $bottom] um"
+            incr bad
+        }
+        if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> bank] || $bank != $index} {
+            fail "column number $index from the west holds [$inst getName], not bank $index"
             incr bad
         }
         incr index
     }
-    set lane_channels {}
-    for {set pair 0} {$pair < [llength $column] / 2} {incr pair} {
-        set lower [[lindex $column [expr {2 * $pair}]] getBBox]
-        set upper [[lindex $column [expr {2 * $pair + 1}]] getBBox]
-        set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
-        lappend lane_channels [format %.1f $gap]
-        if {$gap < 150.0 || $gap > 160.0} {
-            fail [format "lane channel of pair %d is %.2f um, not 150 to 160" $pair $gap]
+    set gaps {}
+    set widths {}
+    for {set index 0} {$index < [llength $column] - 1} {incr index} {
+        set gap [um [expr {[[[lindex $column [expr {$index + 1}]] getBBox] xMin] - [[[lindex $column $index] getBBox] xMax]}]]
+        lappend gaps $gap
+        switch [expr {$index % 4}] {
+            0 - 2 {set range {150.0 160.0}; set role "lane channel"}
+            1 {set range {0.0 [expr {2 * $macro_halo + 0.01}]}; set role "back-to-back gap"}
+            3 {set range {220.0 260.0}; set role "spine"}
+        }
+        lassign [subst $range] low high
+        if {$gap < $low || $gap > $high} {
+            fail [format "%s after column %d is %.2f um, not %.2f to %.2f" $role $index $gap $low $high]
             incr bad
         }
+        lappend widths [format %.2f $gap]
     }
     if {[llength $column] == 8} {
-        set centre_gap [um [expr {[[[lindex $column 4] getBBox] yMin] - [[[lindex $column 3] getBBox] yMax]}]]
-        if {$centre_gap < 150.0 || $centre_gap > 170.0} {
-            fail [format "centre channel is %.2f um, not about 160" $centre_gap]
-            incr bad
-        }
-        set corridor [um [expr {[[[lindex $column 0] getBBox] xMin] - [$core xMin]}]]
-        if {$corridor < 280.0} {
-            fail [format "corridors are %.2f um, under 280" $corridor]
+        set west_edge [um [expr {[[[lindex $column 0] getBBox] xMin] - [$core xMin]}]]
+        set east_edge [um [expr {[$core xMax] - [[[lindex $column 7] getBBox] xMax]}]]
+        if {$west_edge > 0.01 || $east_edge > 0.01} {
+            fail [format "outer columns stand %.2f and %.2f um from the core edges" $west_edge $east_edge]
             incr bad
         }
     }
     if {!$bad} {
-        pass [format "availability column centred, lane channels %s um, centre channel %.1f um, corridors %.1f um" \
-            [join $lane_channels ", "] $centre_gap $corridor]
+        pass [format "column band west to east R90/MXR90 on one bottom edge at %.2f um, gaps %s um" \
+            [um [expr {$bottom - [$core yMin]}]] [join $widths ", "]]
+    }
+
+    # Check the bit alignment of the data pins
+    # Pin A_DIN[e] of every bank must lie at one height, bit 0 at the south end.
+    set bad 0
+    for {set bit 0} {$bit < 64} {incr bit 9} {
+        set heights {}
+        foreach inst $column {
+            set iterm [$inst findITerm "A_DIN\[$bit\]"]
+            if {$iterm eq "NULL"} {
+                error "pin A_DIN\[$bit\] not found on [$inst getName]"
+            }
+            set box [$iterm getBBox]
+            lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set heights [lsort -integer -unique $heights]
+        if {[llength $heights] != 1} {
+            fail "bit $bit of the banks lies at [llength $heights] heights"
+            incr bad
+        }
+    }
+    set low [[[lindex $column 0] findITerm "A_DIN\[0\]"] getBBox]
+    set high [[[lindex $column 0] findITerm "A_DIN\[63\]"] getBBox]
+    if {[$low yMin] > [$high yMin]} {
+        fail "bit 0 of the banks is above bit 63"
+        incr bad
+    }
+    if {!$bad} {
+        pass "data bits 0, 9, ..., 63 of all eight banks at one height each, bit 0 at the south end"
     }
 
     # Check the egress maps: one row on the south edge, pins up
@@ -245,25 +281,33 @@ if {[catch {
         pass "egress maps on the south edge, pins up"
     }
 
-    # Check the ingress maps: north band, rows facing, opening of 400 um or more
+    # Check the ingress maps: two stacks of two in the north corners, facing, opening of 500 um or more
     set bad 0
-    set opening [$core xMax]
+    set west_end [$core xMin]
+    set east_start [$core xMax]
     foreach inst $ingress_maps {
         set box [$inst getBBox]
-        set opening [expr {min($opening, [$box xMin])}]
         set upper [expr {[$box yMax] == [$core yMax]}]
         if {($upper && [$inst getOrient] ne "R0") || (!$upper && [$inst getOrient] ne "MX")} {
-            fail "ingress map [$inst getName] does not face the shared channel"
+            fail "ingress map [$inst getName] does not face the shared channel of its stack"
+            incr bad
+        }
+        if {[$box xMin] == [$core xMin]} {
+            set west_end [expr {max($west_end, [$box xMax])}]
+        } elseif {[$box xMax] == [$core xMax]} {
+            set east_start [expr {min($east_start, [$box xMin])}]
+        } else {
+            fail "ingress map [$inst getName] is not in a corner"
             incr bad
         }
     }
-    set opening [um [expr {$opening - [$core xMin]}]]
-    if {$opening < 400.0} {
-        fail [format "opening beside the ingress maps is %.1f um, under 400" $opening]
+    set opening [um [expr {$east_start - $west_end}]]
+    if {$opening < 500.0} {
+        fail [format "north opening between the ingress stacks is %.1f um, under 500" $opening]
         incr bad
     }
     if {!$bad} {
-        pass [format "ingress maps in the north band facing their channel, opening %.1f um" $opening]
+        pass [format "ingress maps in two facing stacks in the north corners, opening %.1f um" $opening]
     }
 
     # Check the keep-outs: a hard blockage over each macro and its halo, and no cell inside
@@ -307,10 +351,48 @@ if {[catch {
         pass "keep-outs of [format %.2f $macro_halo] um blocked around all macros, no cell inside"
     }
 
+    # Check the placed density of the lane channels and the spine
+    # Cell area over the rows between the columns' keep-outs, at most 65% so that the tree, repair and the ECO
+    # still fit.
+    set density_limit 0.65
+    set bad 0
+    set densities {}
+    set halo [expr {round($macro_halo * $dbu)}]
+    for {set index 0} {$index < [llength $column] - 1} {incr index} {
+        if {[expr {$index % 4}] == 1} {
+            continue
+        }
+        set x1 [expr {[[[lindex $column $index] getBBox] xMax] + $halo}]
+        set x2 [expr {[[[lindex $column [expr {$index + 1}]] getBBox] xMin] - $halo}]
+        set y1 [expr {[[[lindex $column $index] getBBox] yMin] - $halo}]
+        set y2 [expr {[[[lindex $column $index] getBBox] yMax] + $halo}]
+        set used 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$inst isPlaced] || [string match sg13g2_fill* [$master getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
+        set density [expr {$used / (double($x2 - $x1) * ($y2 - $y1))}]
+        set name [expr {$index == 3 ? "spine" : "lane channel after column $index"}]
+        lappend densities [format "%s %.1f%%" $name [expr {100 * $density}]]
+        if {$density > $density_limit} {
+            fail [format "%s is placed at %.1f%%, over %.0f%%" $name [expr {100 * $density}] [expr {100 * $density_limit}]]
+            incr bad
+        }
+    }
+    if {!$bad} {
+        pass "placed density [join $densities {, }]"
+    }
+
     # Check the pin sides
     set bad 0
     set sides {}
-    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set south_band_bottom [[[lindex $egress_maps 0] getBBox] yMax]
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getSigType] in {POWER GROUND}} {
@@ -339,14 +421,22 @@ if {[catch {
             fail "pin $name is on the $side side, not $expected"
             incr bad
         }
-        if {$side in {west east} && abs([$box yMin] - $middle) > 0.1 * [$core dy]} {
-            fail "pin $name is [format %.0f [um [expr {[$box yMin] - $middle}]]] um from mid-height"
+        if {$side in {west east} && ([$box yMin] < $south_band_bottom || [$box yMax] > $bottom)} {
+            fail "pin $name is at [format %.1f [um [$box yMin]]] um, outside the south band beside the intake and the result FIFO"
+            incr bad
+        }
+        if {$name eq "clk" && abs(([$box xMin] + [$box xMax]) / 2 - ([$core xMin] + [$core xMax]) / 2) > 5 * $dbu} {
+            fail "pin clk is [format %.1f [um [expr {([$box xMin] + [$box xMax]) / 2 - ([$core xMin] + [$core xMax]) / 2}]]] um from the north centre"
+            incr bad
+        }
+        if {$side eq "north" && ([$box xMin] < $west_end || [$box xMax] > $east_start)} {
+            fail "pin $name is over an ingress stack, outside the north opening"
             incr bad
         }
         dict incr sides $side
     }
     if {!$bad} {
-        pass "pins by side: [join [lmap {side count} $sides {list $side $count}] {, }], none south"
+        pass "pins by side: [join [lmap {side count} $sides {list $side $count}] {, }], none south, west and east in the south band, clk at the north centre"
     }
 
     # Check the routing layers against the specification's

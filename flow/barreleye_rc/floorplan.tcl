@@ -115,65 +115,85 @@ set ingress_maps [macros_by_index RM_IHPSG13_1P_256x32_c2_bm_bist {g_ingress\\?\
 set egress_maps [macros_by_index RM_IHPSG13_1P_256x16_c2_bm_bist {g_egress\\?\[(\d+)\\?\]\.u_egress} 4]
 
 # Place one macro by its lower left corner in core coordinates
+# The corner is that of the placed outline, whatever the orientation.
 proc place_sram {inst x y orient} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient
-    $inst setLocation [expr {round(($::margin_x + $x) * $dbu)}] [expr {round(($::margin_y + $y) * $dbu)}]
+    $inst setLocation 0 0
+    set box [$inst getBBox]
+    set dx [expr {round(($::margin_x + $x) * $dbu) - [$box xMin]}]
+    set dy [expr {round(($::margin_y + $y) * $dbu) - [$box yMin]}]
+    $inst setLocation $dx $dy
     $inst setPlacementStatus FIRM
 }
 
-# Macro sizes
-set bank_width 784.48
-set bank_height 64.36
+# Macro sizes in R0
+set bank_length 784.48
+set bank_width 64.36
 set map_height 118.78
 set ingress_width 416.64
 set egress_width 236.8
 
-# Availability column
-# Four pairs of strips in the middle of the core. In a pair the lower strip is mirrored so that both face the
-# lane channel. Pairs meet back to back across a blocked gap of two rows, except the two middle pairs, which
-# leave the channel for the selector compare and the engine.
-set lane_channel 154.98
-set centre_channel 160.02
-set back_gap 7.56
-set pair_height [expr {2 * $bank_height + $lane_channel}]
-set column_height [expr {4 * $pair_height + 2 * $back_gap + $centre_channel}]
+# Column band
+# The availability macros stand upright, west to east in bank order. In a pair the west column is R90 and the
+# east one MXR90, so both face the lane channel between them with bit 0 at the south end. Pairs 0 and 1 lie
+# west of the spine, pairs 2 and 3 east of it, and neighbouring pairs meet back to back across a blocked gap of
+# two keep-outs. The outer columns stand on the core edges. What width is left is shared by the four lane
+# channels and the spine in the ratio 150 to 240 of the plan.
+set back_gap [expr {2 * $macro_halo}]
+set free_width [expr {$core_width - 8 * $bank_width - 2 * $back_gap}]
+set lane_channel [expr {floor($free_width * 150.0 / (4 * 150.0 + 240.0) / $site_width) * $site_width}]
+set spine [expr {$free_width - 4 * $lane_channel}]
+if {$lane_channel < 150 || $spine < 220} {
+    error [format "floorplan: lane channels of %.2f um and a spine of %.2f um are under the plan" $lane_channel $spine]
+}
 
-# Egress band: one row on the south edge
-set egress_band [expr {$map_height + $macro_halo}]
-
-# Ingress band: two rows of two facing a shared channel in the north east corner
+# Bands
+# The columns stand mid-height. Below them the egress row and its walkers, the intake, the engine and the result
+# FIFO; above them the ingress maps in two stacks of two in the corners, facing a shared channel that opens on
+# the centre.
+set column_bottom [snap [expr {($core_height - $bank_length) / 2}] $row_height]
 set ingress_channel 80.22
-set ingress_gap 10.08
 set ingress_band [expr {2 * $map_height + $ingress_channel + $macro_halo}]
-set opening [expr {$core_width - 2 * $ingress_width - $ingress_gap}]
-
-# Check that the plan fits
-# The column must clear both bands by at least 80 um so the map managers have rows, and the APB opening must
-# be at least 400 um wide.
-set column_bottom [snap [expr {($core_height - $column_height) / 2}] $row_height]
-set south_room [expr {$column_bottom - $egress_band}]
-set north_room [expr {$core_height - $ingress_band - $column_bottom - $column_height}]
-if {$south_room < 80 || $north_room < 80 || $opening < 400} {
+set egress_band [expr {$map_height + $macro_halo}]
+set opening [expr {$core_width - 2 * $ingress_width}]
+set south_room [expr {$column_bottom - $macro_halo - $egress_band}]
+set north_room [expr {$core_height - $ingress_band - $column_bottom - $bank_length - $macro_halo}]
+if {$south_room < 400 || $north_room < 250 || $opening < 500} {
     error [format "floorplan: plan does not fit (south %.1f um, north %.1f um, opening %.1f um)" \
         $south_room $north_room $opening]
 }
-puts [format "floorplan: column from %.2f um, %.1f um above the egress band, %.1f um below the ingress band, opening %.1f um" \
-    $column_bottom $south_room $north_room $opening]
+puts [format "floorplan: lane channels %.2f um, spine %.2f um, columns from %.2f um, rows %.1f um south and %.1f um north, opening %.1f um" \
+    $lane_channel $spine $column_bottom $south_room $north_room $opening]
 
-# Place the availability strips
-set column_x [snap [expr {($core_width - $bank_width) / 2}] $site_width]
-set y $column_bottom
+# Place the availability columns
+# Record the edges of the lane channels and the spine for the checks and the placement density report.
+set x 0.0
+set regions {}
 for {set pair 0} {$pair < 4} {incr pair} {
-    place_sram [dict get $banks [expr {2 * $pair}]] $column_x $y MX
-    set upper_y [snap [expr {$y + $bank_height + $lane_channel}] $row_height]
-    place_sram [dict get $banks [expr {2 * $pair + 1}]] $column_x $upper_y R0
-    set y [expr {$upper_y + $bank_height + ($pair == 1 ? $centre_channel : $back_gap)}]
-    set y [expr {ceil($y / $row_height) * $row_height}]
+    place_sram [dict get $banks [expr {2 * $pair}]] $x $column_bottom R90
+    set channel_start [expr {$x + $bank_width}]
+    set x [expr {$channel_start + $lane_channel}]
+    place_sram [dict get $banks [expr {2 * $pair + 1}]] $x $column_bottom MXR90
+    lappend regions [list lane_channel_$pair $channel_start $x]
+    set x [expr {$x + $bank_width}]
+    if {$pair == 1} {
+        lappend regions [list spine $x [expr {$x + $spine}]]
+        set x [expr {$x + $spine}]
+    } elseif {$pair != 3} {
+        set x [expr {$x + $back_gap}]
+    }
 }
+set channel [open $build_dir/reports/floorplan_regions.txt w]
+puts $channel "# name x_min_um x_max_um y_min_um y_max_um (core coordinates)"
+foreach region $regions {
+    lassign $region name x1 x2
+    puts $channel [format "%-16s %9.2f %9.2f %9.2f %9.2f" $name $x1 $x2 $column_bottom [expr {$column_bottom + $bank_length}]]
+}
+close $channel
 
 # Place the egress maps
-# Equal openings between the maps and half openings at the edges, pins up to the egress logic.
+# Equal openings between the maps and half openings at the edges, pins up to the walkers.
 set egress_space [expr {($core_width - 4 * $egress_width) / 4}]
 for {set index 0} {$index < 4} {incr index} {
     set x [snap [expr {$egress_space / 2 + $index * ($egress_width + $egress_space)}] $site_width]
@@ -181,19 +201,18 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # Place the ingress maps
-# Maps 0 and 1 form the lower row, mirrored to face maps 2 and 3 above across the shared channel.
+# Maps 0 and 2 stand in the north-west corner, maps 1 and 3 in the north-east. The lower map of a stack is
+# mirrored to face the upper one across the shared channel.
 set east_x [snap [expr {$core_width - $ingress_width}] $site_width]
-set west_x [snap [expr {$east_x - $ingress_gap - $ingress_width}] $site_width]
 set upper_y [expr {$core_height - $map_height}]
 set lower_y [snap [expr {$upper_y - $ingress_channel - $map_height}] $row_height]
-place_sram [dict get $ingress_maps 0] $west_x $lower_y MX
+place_sram [dict get $ingress_maps 0] 0 $lower_y MX
+place_sram [dict get $ingress_maps 2] 0 $upper_y R0
 place_sram [dict get $ingress_maps 1] $east_x $lower_y MX
-place_sram [dict get $ingress_maps 2] $west_x $upper_y R0
 place_sram [dict get $ingress_maps 3] $east_x $upper_y R0
 
 # Block cells around every macro
-# A hard blockage of the macro plus its keep-out, clipped to the core. Between the two ingress columns the
-# keep-outs meet, so that gap is blocked whole.
+# A hard blockage of the macro plus its keep-out, clipped to the core.
 set core [$block getCoreArea]
 set halo_dbu [expr {round($macro_halo * $dbu)}]
 set channel [open $build_dir/reports/macros.txt w]
@@ -210,11 +229,11 @@ foreach inst [sram_instances] {
 }
 close $channel
 
-# Block the gaps between back-to-back strips whole
-foreach {lower upper} {1 2 5 6} {
-    set below [[dict get $banks $lower] getBBox]
-    set above [[dict get $banks $upper] getBBox]
-    odb::dbBlockage_create $block [$below xMin] [$below yMax] [$below xMax] [$above yMin]
+# Block the gaps between back-to-back columns whole
+foreach {west east} {1 2 5 6} {
+    set west_box [[dict get $banks $west] getBBox]
+    set east_box [[dict get $banks $east] getBBox]
+    odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
 }
 
 # Remove rows under the macros and their keep-outs

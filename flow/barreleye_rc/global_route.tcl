@@ -11,12 +11,6 @@ open_stage $build_dir/4_cts.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Derate the routing layers
-# Every signal that crosses the column has to go round it, so the corridors need most of their tracks. In
-# trial routes of the same placement, derating Metal2 and Metal3 by 0.3 left twice the overflow of 0.15,
-# and 0.65 and 0.5 five times. Less derating (0.05 on Metal2 and Metal3, none above) halved the overflow
-# of the run 5 tree, but the detailed router then left 75,894 violations after two rounds against
-# 55,225, since the global routes had filled Metal2 and Metal3 beyond what the pins leave free.
-set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -73,6 +73,12 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
+# Global routing derating by layer
+# The share of each layer's tracks that the global router leaves to pin access and the detailed router. In the
+# first floorplan, derating Metal2 and Metal3 by 0.3 left twice the overflow of 0.15, and less derating (0.05,
+# none above) left 75,894 detailed routing violations after two rounds against 55,225 (runs/route.rst).
+set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+
 # Constraints
 set sdc_file constraints/barreleye_rc.sdc
 
