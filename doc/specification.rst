@@ -172,61 +172,96 @@ measured over the flops, and each SRAM's lead is held to 10% to 40% of the flops
 Floorplan
 ---------
 
-The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so no signal can cross a strip vertically.
-The floorplan follows from that.
+The SRAMs block Metal1 to Metal4, and Metal5 runs horizontally. An availability macro's data pins are
+bit-sliced along its long edge, bit ``e`` at 10.6 + 11.24 e um for bits 0 to 31 and at 425.2 + 11.24 (e - 32)
+um for bits 32 to 63, with the controls at 386 to 398 um. Every SRAM LEF of the kit allows ``R90``, so the
+availability macros stand upright as columns of 64.36 x 784.48 um. Bit ``e`` of every bank, lane, selector
+slice and reservation mask then lies at one height, and the wide buses run straight across the die on
+Metal5, which crosses the columns. The first floorplan laid the banks as horizontal strips and failed at
+routing (runs/route.rst), because every net between the lanes, the selector and the south band had to pass
+round the strips.
 
 The core is a portrait rectangle of 3:2, sized at 46% utilization, counted as synthesized cell area
-(buffers and ties left out) plus macro area over core area. With 683,220 um2 of cells at commit
-``a4e25e8`` and 714,375 um2 of macros that gives 3.04 mm2, a core of 1,423.20 x 2,135.70 um (widths on
-the 0.48 um site grid and heights on the 3.78 um row grid), and a die 10 um larger on each side for the
-pins. The sizes below follow from the macros and the lane budget of the design review (R6, R7).
+(buffers and ties left out) plus macro area over core area. With 688,686 um2 of cells and 714,375 um2 of
+macros that gives a core of 1,426.08 x 2,139.48 um (widths on the 0.48 um site grid and heights on the
+3.78 um row grid), and a die of 1,446.24 x 2,162.16 um (3.13 mm2), about 10 um larger on each side for the
+pins. Every macro keeps a keep-out of 5.04 um, blocked by script.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size (um)
-     - Reason
-   * - Lane channel
-     - 154.98
-     - Two lanes of about 27,000 um2 each with their hold cells, at about half density, over 784 um
-   * - Availability pair
-     - 283.70
-     - Two strips of 64.36 and their lane channel
-   * - Centre channel
-     - 160.02
-     - Selector compare and engine between the two middle pairs
-   * - Availability column
-     - 784.48 x 1,309.94
-     - Four pairs, two back-to-back gaps of 7.56 and the centre channel
-   * - Corridors beside the column
-     - 319.36 each
-     - Bits 0 to 31 west and 32 to 63 east, the selector halves, the intake and the result FIFO
-   * - Ingress band
-     - 322.82 high
-     - Two rows of 118.78 facing an 80.22 channel, plus the 5.04 keep-out
-   * - APB opening
-     - 580
-     - Core width less two ingress maps and their 10.08 gap, above the required 400
+     - Derivation
+   * - Columns
+     - 8 x 64.36
+     - The 64x64 macros in ``R90`` (pins east) and ``MXR90`` (pins west), bit 0 at the south end
+   * - Back-to-back gaps
+     - 2 x 10.08
+     - Two keep-outs between pairs 0 and 1 and between pairs 2 and 3, blocked whole
+   * - Lane channels
+     - 4 x 158.88
+     - The 891.04 um left across the core, shared 150 to 240 with the spine and snapped to the site grid
+   * - Spine
+     - 255.52
+     - The rest of the width, between pairs 1 and 2
+   * - Column band
+     - 1,426.08 x 784.48
+     - Spans the core, bottom edge at 676.62, mid-height on the row grid
+   * - South band
+     - 547.8 of rows
+     - Between the egress row's keep-out and the columns' keep-out
+   * - North band
+     - 350.5 of rows
+     - Between the columns' keep-out and the ingress stacks, plus the opening between the stacks
+   * - Ingress stacks
+     - 416.64 x 317.78 each
+     - Two maps of 118.78 facing an 80.22 channel that opens on the centre
+   * - North opening
+     - 592.8
+     - Core width less two ingress maps, for the bridge, registers, counters and clock entry
    * - Egress row
      - 4 x 236.80
-     - Equal openings of 119 between the maps, half openings at the edges
+     - Equal openings of 119.7 between the maps, half openings at the edges
 
-- The eight availability strips form one column in the middle of the core, in four pairs. In a pair the
-  lower strip is mirrored (pins up) and the upper is not (pins down), so both face a lane channel of 150
-  to 160 um that holds their two lanes at about 50% local density, with their hold cells and room for the
-  ECO. The two middle pairs leave a channel of about 160 um for the selector's compare and the engine.
-- The strip pins are bit-sliced, so bits 0 to 31 of every lane leave west and bits 32 to 63 leave east. The
-  corridors beside the column carry them to the selector, whose bitmap select and uncovered register are
-  split in two halves, one in each corridor at mid-height.
-- The intake sits in the west corridor by the ``req_`` pins and the result FIFO in the east corridor by
-  the ``res_`` and ``frame_`` pins, both at mid-height.
-- The four egress maps sit in one row on the south edge, pins up, with the egress part of the map manager
-  above them and wide openings between them.
-- The four ingress maps sit in the north band in two rows of two facing a shared channel, to one side,
-  leaving an opening of at least 400 um by the APB pins for the bridge, registers and clock entry.
-- Macros keep orientation R0 or MX, on the manufacturing grid, with keep-outs written by script.
-- No pin is on the south edge.
+A lane channel holds two lanes. Two lanes take about 54,000 um2 at synthesis with their hold cells and scan
+flops, and placed area has run at 1.4 times the synthesized area, so they need about 75,600 um2. The rows
+between the keep-outs offer 148.8 x 794.56 um, 118,230 um2, which puts a channel at about 64%. Channels
+and spine are budgeted at no more than about 65% placed density, and ``make check`` measures it.
+
+- Column band. The eight columns stand side by side in bank order from west to east, in four pairs. The
+  west column of a pair is ``R90`` and the east one ``MXR90``, so both face the lane channel between them.
+  Pairs 0 and 1 lie west of the spine and pairs 2 and 3 east of it. The outer columns stand on the core
+  edges.
+- Lane channels. The read register, the AND gates and the first population-count stages of bit ``e`` sit
+  beside the pins of bit ``e``, and the counts at mid-height.
+- Selector spine. The selector is built as 64 bit slices at the heights of the bits (lane input registers,
+  running best, pass records and the uncovered register) with its count compare at mid-height. Cover bits
+  reach it on Metal3 in the channels and Metal5 over the columns, and the uncovered set and reservation
+  masks go back the same way. A bit slice of 11.24 um offers about 26 Metal5 tracks over a column, against
+  at most about eleven nets of a slice over the busiest column.
+- South band. The egress maps stand in one row on the south edge, pins up, with their walkers above them.
+  The intake sits in the west by the ``req_`` pins, the result FIFO in the east by the ``res_`` and
+  ``frame_`` pins, and the engine at the foot of the spine.
+- North band. The ingress maps stand in two stacks of two in the north corners, each stack's lower map
+  mirrored to face the upper one. The ingress part of the map manager sits below them, and the APB bridge,
+  registers and counters in the opening, where the ``clk`` pin enters at the north centre.
+- Pins. The request pins are on the west edge and the result and frame pins on the east edge, centred on
+  the south band. The clock pin is at the north centre, with the control and scan pins beside it and the
+  APB pins beyond them, all inside the north opening. No pin is on the south edge.
+- Vertical traffic. Only the spine and the lane channels carry signals through the column band on Metal2
+  and Metal4, about 511 tracks of each in the spine and 310 in a lane channel, shared with the cells'
+  pins. The trial global route counts the nets at the foot and the head of each channel (runs/floorplan.rst).
+
+The supply pins of a column run across it on Metal4, one VDD and one VSS pin in each bit slice. Metal5
+straps of 1.6 um lie on them, centred, two pairs in each half of a column (the two halves' pins sit on
+different lattices). A strapped slice keeps about 16 of its 26 Metal5 tracks. The TopMetal1 straps, which
+alternate between the nets every 30 um, put one strap of each net over every column and pick the Metal5
+straps up.
+
+The floorplan is judged by a trial global route of the placed design before the clock tree, with the ports
+and the grid in, at the derating that the detailed router needs (``make trial_grt``). It must route with no
+overflow.
 
 Clock tree, power and test
 --------------------------
