@@ -67,10 +67,15 @@ Units
      - Owns ``8/LANES`` availability banks. For each middle it ANDs the free-egress word with the
        uncovered set, gates the result by the source's free-input bit (``rc_eligibility``), counts it
        (``rc_popcount``) and sends the count and cover bitmap to the selector. It also issues reservation,
-       release, realignment, initialization and debug accesses to its banks
+       release, realignment, initialization and debug accesses to its banks. A debug read passes the
+       addressed bank's word along a chain through the lanes, so one 64-bit bus leaves the last lane
    * - ``rc_selector``
      - In one cycle: the cross-lane maximum, the comparison with the running best and, at the end of a
-       pass, the uncovered-set update. Ties go to the lowest middle. Records each pass's middle and bitmap
+       pass, the uncovered-set update. Ties go to the lowest middle. Records each pass's middle and bitmap,
+       selects the write mask and the result bitmap, and tells the engine whether any egress switch is
+       left uncovered. Rebuilds a drop's bitmaps from the pass and egress switch of each entry that the
+       walkers read, and holds a done add's first two bitmaps to answer the walkers' lookups while they
+       write its egress entries
    * - ``rc_engine``
      - Add and drop sequencer, the schedule below, start conditions and in-order processing
    * - ``rc_map_manager``
@@ -87,6 +92,75 @@ Units
 
 ``LANES`` sets the size. It was set to 8 from the first synthesis, as recorded in
 ``runs/trial_synthesis.rst``, and the throughput goals are those of 8 lanes.
+
+Nets at the foot of the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The selector stands in the spine between the availability columns, and only the spine and the lane
+channels carry signals through the column band. Every 64-bit bus between the selector and the units of
+the south band therefore ends in the selector's bit slices or in the lanes, and only indices, picks and
+one-bit results cross. The table counts the nets between ``rc_selector`` and the other units, and between
+the lanes and the other units, from the port widths at the top level. A net that reaches several lanes
+counts once, and the nets between the lanes and the selector run across the columns, so they are left out,
+as are the clock, reset, ``test_mode`` and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus group
+     - Before
+     - After
+   * - Pass bitmaps to the engine and the walkers' write context, now the selected result bitmap
+     - 192
+     - 64
+   * - Result bitmap pick
+     - 0
+     - 2
+   * - Walkers' cover lookups, egress switch up and two hit bits down for each walker
+     - 0
+     - 32
+   * - Drop bitmaps from the walkers, now each walker's found bit, pass and egress switch
+     - 193
+     - 36
+   * - Uncovered set to the engine, now one bit that says whether any switch is left
+     - 64
+     - 1
+   * - Request's uncovered set from the intake
+     - 64
+     - 64
+   * - Pass middles and valid bits
+     - 24
+     - 24
+   * - Selector controls
+     - 14
+     - 15
+   * - **Selector and the south band**
+     - **551**
+     - **238**
+   * - Debug read data, now one chain through the lanes
+     - 512
+     - 64
+   * - Debug bank select for the chain
+     - 0
+     - 3
+   * - Bank commands
+     - 96
+     - 96
+   * - Pass read controls and slot
+     - 7
+     - 7
+   * - Picks and source quarter for the free-input masks
+     - 26
+     - 26
+   * - Debug write data
+     - 64
+     - 64
+   * - **Lanes and the other units**
+     - **705**
+     - **260**
+
+The selector's 238 nets run down the spine. The debug read bus leaves the last lane, and the lanes' other
+nets run in their own channels.
 
 Add schedule
 ------------

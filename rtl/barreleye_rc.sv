@@ -75,8 +75,11 @@ module barreleye_rc #(
   logic                   drop_count_differs;
   logic [1:0]             drop_k;
   logic [2:0][6:0]        drop_middle;
-  logic                   drop_accumulate;
-  logic [2:0][63:0]       drop_cover_set;
+  logic [3:0]             drop_found;
+  logic [3:0][1:0]        drop_pass;
+  logic [3:0][5:0]        drop_switch;
+  logic [3:0][5:0]        write_switch;
+  logic [3:0][1:0]        write_cover_hit;
   logic                   map_idle;
   logic                   realign_active;
   logic                   frame_pending;
@@ -110,11 +113,13 @@ module barreleye_rc #(
   logic                   uncovered_load;
   logic                   drop_clear;
   logic [1:0]             cover_select;
+  logic [1:0]             bitmap_pick;
   logic [63:0]            uncovered;
   logic                   uncovered_nonzero;
+  logic                   uncovered_left;
   logic [2:0]             pass_valid;
   logic [2:0][6:0]        pass_middle;
-  logic [2:0][63:0]       pass_cover;
+  logic [63:0]            result_bitmap;
   logic [63:0]            cover_bus;
 
   // Availability banks
@@ -130,7 +135,7 @@ module barreleye_rc #(
   logic [2:0]             pick_valid;
   logic [2:0][6:0]        pick_middle;
   logic [1:0]             source_quarter;
-  logic [7:0][63:0]       bank_read_data;
+  logic [LANES:0][63:0]   debug_chain;
 
   // Results
   logic                   result_reserve;
@@ -260,11 +265,11 @@ module barreleye_rc #(
       .drop_go                   (drop_go),
       .context_load              (context_load),
       .availability_changed      (availability_changed),
-      .uncovered                 (uncovered),
       .uncovered_nonzero         (uncovered_nonzero),
+      .uncovered_left            (uncovered_left),
       .pass_valid                (pass_valid),
       .pass_middle               (pass_middle),
-      .pass_cover                (pass_cover),
+      .result_bitmap             (result_bitmap),
       .group_load                (group_load),
       .group_pass                (group_pass),
       .group_slot                (group_slot),
@@ -273,6 +278,7 @@ module barreleye_rc #(
       .uncovered_load            (uncovered_load),
       .drop_clear                (drop_clear),
       .cover_select              (cover_select),
+      .bitmap_pick               (bitmap_pick),
       .bank_command_valid        (bank_command_valid),
       .bank_command_write        (bank_command_write),
       .bank_command_address      (bank_command_address),
@@ -285,7 +291,7 @@ module barreleye_rc #(
       .pick_valid                (pick_valid),
       .pick_middle               (pick_middle),
       .source_quarter            (source_quarter),
-      .bank_read_data            (bank_read_data),
+      .lane_debug_data           (debug_chain[LANES]),
       .result_reserve            (result_reserve),
       .result_release            (result_release),
       .result_push               (result_push),
@@ -318,6 +324,9 @@ module barreleye_rc #(
       .map_debug_rdata           (map_debug_rdata)
   );
 
+  // Start the debug read chain empty at the first lane
+  assign debug_chain[0] = 64'd0;
+
   // Lanes, one to eight/LANES availability banks each
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [BANKS_PER_LANE-1:0]        command_valid;
@@ -325,7 +334,6 @@ module barreleye_rc #(
     logic [BANKS_PER_LANE-1:0][5:0]   command_address;
     logic [BANKS_PER_LANE-1:0][1:0]   command_data_select;
     logic [BANKS_PER_LANE-1:0][1:0]   command_mask_select;
-    logic [BANKS_PER_LANE-1:0][63:0]  read_data;
 
     // Bank lane + LANES * index belongs to this lane
     for (genvar index = 0; index < BANKS_PER_LANE; index++) begin : g_bank
@@ -334,7 +342,6 @@ module barreleye_rc #(
       assign command_address[index]             = bank_command_address[lane + LANES * index];
       assign command_data_select[index]         = bank_command_data_select[lane + LANES * index];
       assign command_mask_select[index]         = bank_command_mask_select[lane + LANES * index];
-      assign bank_read_data[lane + LANES * index] = read_data[index];
     end
 
     rc_lane #(
@@ -357,12 +364,14 @@ module barreleye_rc #(
         .uncovered          (uncovered),
         .cover_bus          (cover_bus),
         .debug_data         (debug_wdata),
+        .debug_bank         (debug_bank),
+        .debug_chain_in     (debug_chain[lane]),
         .pick_valid         (pick_valid),
         .pick_middle        (pick_middle),
         .source_quarter     (source_quarter),
         .count              (lane_count[lane]),
         .cover_bits         (lane_cover[lane]),
-        .read_data          (read_data)
+        .debug_chain_out    (debug_chain[lane + 1])
     );
   end
 
@@ -382,14 +391,20 @@ module barreleye_rc #(
       .uncovered_load   (uncovered_load),
       .uncovered_in     (slot_uncovered[started_slot]),
       .drop_clear       (drop_clear),
-      .drop_accumulate  (drop_accumulate),
-      .drop_cover_set   (drop_cover_set),
+      .drop_found       (drop_found),
+      .drop_pass        (drop_pass),
+      .drop_switch      (drop_switch),
+      .context_load     (context_load),
+      .write_switch     (write_switch),
       .cover_select     (cover_select),
+      .bitmap_pick      (bitmap_pick),
       .uncovered        (uncovered),
       .uncovered_nonzero(uncovered_nonzero),
+      .uncovered_left   (uncovered_left),
       .pass_valid       (pass_valid),
       .pass_middle      (pass_middle),
-      .pass_cover       (pass_cover),
+      .write_cover_hit  (write_cover_hit),
+      .result_bitmap    (result_bitmap),
       .cover_bus        (cover_bus)
   );
 
@@ -434,7 +449,6 @@ module barreleye_rc #(
       .context_load              (context_load),
       .pass_valid                (pass_valid),
       .pass_middle               (pass_middle),
-      .pass_cover                (pass_cover[1:0]),
       .add_start_ok              (add_start_ok),
       .check_source_busy         (check_source_busy),
       .check_entry_conflict      (check_entry_conflict),
@@ -445,9 +459,12 @@ module barreleye_rc #(
       .drop_count_differs        (drop_count_differs),
       .drop_k                    (drop_k),
       .drop_middle               (drop_middle),
-      .drop_accumulate           (drop_accumulate),
-      .drop_cover_set            (drop_cover_set),
       .map_idle                  (map_idle),
+      .drop_found                (drop_found),
+      .drop_pass                 (drop_pass),
+      .drop_switch               (drop_switch),
+      .write_switch              (write_switch),
+      .write_cover_hit           (write_cover_hit),
       .map_debug_request         (map_debug_request),
       .map_debug_write           (map_debug_write),
       .map_debug_egress          (map_debug_egress),

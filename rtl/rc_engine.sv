@@ -54,11 +54,11 @@ module rc_engine
     output logic                                  availability_changed,
 
     // Selector
-    input  logic [63:0]                           uncovered,
     input  logic                                  uncovered_nonzero,
+    input  logic                                  uncovered_left,
     input  logic [2:0]                            pass_valid,
     input  logic [2:0][6:0]                       pass_middle,
-    input  logic [2:0][63:0]                      pass_cover,
+    input  logic [63:0]                           result_bitmap,
     output logic                                  group_load,
     output logic [1:0]                            group_pass,
     output logic [$clog2(128/LANES)-1:0]          group_slot,
@@ -67,6 +67,7 @@ module rc_engine
     output logic                                  uncovered_load,
     output logic                                  drop_clear,
     output logic [1:0]                            cover_select,
+    output logic [1:0]                            bitmap_pick,
 
     // Availability banks
     output logic [7:0]                            bank_command_valid,
@@ -81,7 +82,7 @@ module rc_engine
     output logic [2:0]                            pick_valid,
     output logic [2:0][6:0]                       pick_middle,
     output logic [1:0]                            source_quarter,
-    input  logic [7:0][63:0]                      bank_read_data,
+    input  logic [63:0]                           lane_debug_data,
 
     // Result FIFO
     output logic                                  result_reserve,
@@ -170,7 +171,6 @@ module rc_engine
   logic                 run_drop;
   logic                 run_format_error;
   logic [2:0][6:0]      header_middle;
-  logic [1:0]           bitmap_pick;
 
   logic                 pass_read;
   logic [SLOT_BITS-1:0] pass_slot;
@@ -239,7 +239,7 @@ module rc_engine
       add_status = STATUS_SOURCE_BUSY;
     end else if (check_entry_conflict) begin
       add_status = STATUS_DESTINATION_BUSY;
-    end else if (|uncovered) begin
+    end else if (uncovered_left) begin
       add_status = STATUS_ADD_REFUSED;
     end else begin
       add_status = STATUS_ADD_DONE;
@@ -550,7 +550,7 @@ module rc_engine
     end
     bitmap_pick = (post_step >= 3'd2) ? 2'(post_step - 3'd2) : 2'd0;
     result_push = 1'b0;
-    result_data = pass_cover[bitmap_pick];
+    result_data = result_bitmap;
     result_last = 1'b0;
     if (state == STATE_POST) begin
       if (post_step == 3'd1) begin
@@ -642,11 +642,11 @@ module rc_engine
 
   // Answer when the access is done
   // A read's data sits in the bank's read register three cycles after the
-  // grant and is passed on in that cycle.
+  // grant and is passed on in that cycle. The lanes select the bank.
   always_comb begin
     debug_done  = 1'b0;
     debug_error = 1'b0;
-    debug_rdata = bank_read_data[debug_bank];
+    debug_rdata = lane_debug_data;
     case (debug_state)
       DEBUG_IDLE: begin
         debug_done  = debug_valid & debug_refused;

@@ -22,12 +22,14 @@ module rc_lane
     input  logic [63:0]                           uncovered,
     input  logic [63:0]                           cover_bus,
     input  logic [63:0]                           debug_data,
+    input  logic [2:0]                            debug_bank,
+    input  logic [63:0]                           debug_chain_in,
     input  logic [2:0]                            pick_valid,
     input  logic [2:0][6:0]                       pick_middle,
     input  logic [1:0]                            source_quarter,
     output logic [6:0]                            count,
     output logic [63:0]                           cover_bits,
-    output logic [8/LANES-1:0][63:0]              read_data
+    output logic [63:0]                           debug_chain_out
 );
 
   localparam int BANKS_PER_LANE   = 8 / LANES;
@@ -54,6 +56,7 @@ module rc_lane
   logic [SLOT_BITS-1:0]                 slot_1;
   logic [BANKS_PER_LANE-1:0][63:0]      bank_data;
   logic [BANKS_PER_LANE-1:0][63:0]      bank_mask;
+  logic [BANKS_PER_LANE-1:0][63:0]      read_data;
   logic [BANKS_PER_LANE-1:0][63:0]      free_input_mask;
   logic [BANKS_PER_LANE-1:0][15:0]      quarter;
   logic [MIDDLES_PER_LANE-1:0]          free_input_now;
@@ -267,5 +270,17 @@ module rc_lane
       .bits (cover_next),
       .count(count)
   );
+
+  // Add the addressed bank's word to the debug read chain
+  // Each lane passes the chain on to the next, so one 64-bit bus leaves
+  // the lanes in place of every bank's read data.
+  always_comb begin
+    debug_chain_out = debug_chain_in;
+    for (int bank = 0; bank < BANKS_PER_LANE; bank++) begin
+      if (debug_bank == 3'(LANE + LANES * bank)) begin
+        debug_chain_out = debug_chain_out | read_data[bank];
+      end
+    end
+  end
 
 endmodule

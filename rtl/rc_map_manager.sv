@@ -49,7 +49,6 @@ module rc_map_manager
     input  logic                  context_load,
     input  logic [2:0]            pass_valid,
     input  logic [2:0][6:0]       pass_middle,
-    input  logic [1:0][63:0]      pass_cover,
     output logic                  add_start_ok,
     output logic                  check_source_busy,
     output logic                  check_entry_conflict,
@@ -60,9 +59,14 @@ module rc_map_manager
     output logic                  drop_count_differs,
     output logic [1:0]            drop_k,
     output logic [2:0][6:0]       drop_middle,
-    output logic                  drop_accumulate,
-    output logic [2:0][63:0]      drop_cover_set,
     output logic                  map_idle,
+
+    // Selector
+    output logic [3:0]            drop_found,
+    output logic [3:0][1:0]       drop_pass,
+    output logic [3:0][5:0]       drop_switch,
+    output logic [3:0][5:0]       write_switch,
+    input  logic [3:0][1:0]       write_cover_hit,
 
     // Debug window
     input  logic                  map_debug_request,
@@ -158,8 +162,6 @@ module rc_map_manager
   logic [3:0]            response_mismatch;
   logic [3:0][1:0]       response_pass;
   logic [3:0]            bank_checked;
-  logic [3:0]            drop_bit;
-  logic [3:0][63:0]      drop_switch;
   logic                  ingress_checked;
   logic                  ingress_deciding;
   logic [3:0]            walk_over;
@@ -208,8 +210,6 @@ module rc_map_manager
   logic                  response_source_busy;
 
   // Write context of the last done add
-  logic [63:0]           context_cover_0;
-  logic [63:0]           context_cover_1;
   logic [6:0]            context_middle_0;
   logic [6:0]            context_middle_1;
   logic [6:0]            context_middle_2;
@@ -746,12 +746,15 @@ module rc_map_manager
     end
 
     // Form the egress entry of a done add
-    assign entry_switch = entry_value[bank][7:2];
+    // The selector holds the add's first two bitmaps and answers which of
+    // them holds the entry's egress switch.
+    assign entry_switch       = entry_value[bank][7:2];
+    assign write_switch[bank] = entry_switch;
 
     always_comb begin
-      if (context_cover_0[entry_switch]) begin
+      if (write_cover_hit[bank][0]) begin
         entry_middle = context_middle_0;
-      end else if (context_cover_1[entry_switch]) begin
+      end else if (write_cover_hit[bank][1]) begin
         entry_middle = context_middle_1;
       end else begin
         entry_middle = write_middle_2;
@@ -1072,28 +1075,12 @@ module rc_map_manager
     end
   end
 
-  // Rebuild the drop's bitmaps from its egress entries
+  // Send the drop's egress entries to the selector, which rebuilds its bitmaps
   for (genvar bank = 0; bank < 4; bank++) begin : g_rebuild
-    assign drop_bit[bank]    = tag_b_valid[bank] & (tag_b_kind[bank] == TAG_DROP) & !response_mismatch[bank];
-    assign drop_switch[bank] = 64'd1 << tag_b_switch[bank];
+    assign drop_found[bank]  = tag_b_valid[bank] & (tag_b_kind[bank] == TAG_DROP) & !response_mismatch[bank];
+    assign drop_pass[bank]   = response_pass[bank];
+    assign drop_switch[bank] = tag_b_switch[bank];
   end
-
-  for (genvar pass = 0; pass < 3; pass++) begin : g_drop_pass
-    logic [63:0] set;
-
-    always_comb begin
-      set = 64'd0;
-      for (int bank = 0; bank < 4; bank++) begin
-        if (drop_bit[bank] & (response_pass[bank] == 2'(pass))) begin
-          set = set | drop_switch[bank];
-        end
-      end
-    end
-
-    assign drop_cover_set[pass] = set;
-  end
-
-  assign drop_accumulate = |drop_bit;
 
   // Let the drop decide once every read is checked
   assign ingress_checked    = (ingress_slot == run_slot) & ingress_phase
@@ -1114,8 +1101,6 @@ module rc_map_manager
   );
 
   always_ff @(posedge write_context_clk) begin
-    context_cover_0  <= pass_cover[0];
-    context_cover_1  <= pass_cover[1];
     context_middle_0 <= pass_middle[0];
     context_middle_1 <= pass_middle[1];
     context_edge     <= run_edge;

@@ -16,14 +16,20 @@ module rc_selector #(
     input  logic                                uncovered_load,
     input  logic [63:0]                         uncovered_in,
     input  logic                                drop_clear,
-    input  logic                                drop_accumulate,
-    input  logic [2:0][63:0]                    drop_cover_set,
+    input  logic [3:0]                          drop_found,
+    input  logic [3:0][1:0]                     drop_pass,
+    input  logic [3:0][5:0]                     drop_switch,
+    input  logic                                context_load,
+    input  logic [3:0][5:0]                     write_switch,
     input  logic [1:0]                          cover_select,
+    input  logic [1:0]                          bitmap_pick,
     output logic [63:0]                         uncovered,
     output logic                                uncovered_nonzero,
+    output logic                                uncovered_left,
     output logic [2:0]                          pass_valid,
     output logic [2:0][6:0]                     pass_middle,
-    output logic [2:0][63:0]                    pass_cover,
+    output logic [3:0][1:0]                     write_cover_hit,
+    output logic [63:0]                         result_bitmap,
     output logic [63:0]                         cover_bus
 );
 
@@ -33,8 +39,13 @@ module rc_selector #(
   logic                         gated_clk;
   logic                         input_clk;
   logic                         uncovered_clk;
+  logic                         context_clk;
   logic [2:0]                   pass_clk;
   logic [2:0]                   pass_load;
+  logic [2:0][63:0]             pass_cover;
+  logic [2:0][63:0]             drop_cover_set;
+  logic                         drop_accumulate;
+  logic [1:0][63:0]             context_cover;
   logic                         clock_enable;
   logic                         group_valid;
   logic [1:0]                   pass;
@@ -153,6 +164,26 @@ module rc_selector #(
     end
   end
 
+  // Rebuild the drop's bitmaps from the walkers' entries
+  // Each walker names the pass and egress switch of an entry it read, so
+  // the decode sits in the bit slices and no 64-bit set crosses the die.
+  for (genvar index = 0; index < 3; index++) begin : g_drop_pass
+    logic [63:0] set;
+
+    always_comb begin
+      set = 64'd0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (drop_found[bank] & (drop_pass[bank] == 2'(index))) begin
+          set = set | (64'd1 << drop_switch[bank]);
+        end
+      end
+    end
+
+    assign drop_cover_set[index] = set;
+  end
+
+  assign drop_accumulate = |drop_found;
+
   // Load each pass's bitmap behind its own gate
   for (genvar index = 0; index < 3; index++) begin : g_pass
     logic [63:0] cover_held;
@@ -207,6 +238,9 @@ module rc_selector #(
     end
   end
 
+  // Reduce the uncovered set for the add's decision
+  assign uncovered_left = |uncovered;
+
   // Flag an empty uncovered set one cycle later
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,7 +252,28 @@ module rc_selector #(
     end
   end
 
-  // Drive the write mask bus
-  assign cover_bus = pass_cover[cover_select];
+  // Drive the write mask bus and the result bitmap
+  assign cover_bus     = pass_cover[cover_select];
+  assign result_bitmap = pass_cover[bitmap_pick];
+
+  // Hold a done add's first two bitmaps while its egress entries are written
+  // The next request may reuse the pass bitmaps before the walkers finish.
+  rc_clock_gate u_context_gate (
+      .clk      (clk),
+      .enable   (context_load),
+      .test_mode(test_mode),
+      .gated_clk(context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    context_cover[0] <= pass_cover[0];
+    context_cover[1] <= pass_cover[1];
+  end
+
+  // Tell each walker which held bitmaps hold its egress switch
+  for (genvar bank = 0; bank < 4; bank++) begin : g_lookup
+    assign write_cover_hit[bank][0] = context_cover[0][write_switch[bank]];
+    assign write_cover_hit[bank][1] = context_cover[1][write_switch[bank]];
+  end
 
 endmodule
