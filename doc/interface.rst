@@ -590,3 +590,126 @@ reset of one side never changes a value that the other side is still reading.
 
 An access in the first cycle after a reset ends waits (``apb_pready`` low) until the bridge is ready, or
 ends with ``apb_pslverr`` while the core initializes.
+
+Protection-reserve revision
+---------------------------
+
+The protection-reserve revision holds the upper middles of the core for protection traffic. It is
+delivered beside the base revision, which ships without it. It adds the ``THRESHOLD`` register and uses
+request header bit 61 as the protection flag. Everything else in this document holds for both revisions.
+
+.. list-table:: Changes to the request header and the registers
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Protection-reserve revision
+   * - Request header bit 61
+     - Reserved, ignored
+     - Protection flag. 1 marks a protection add. A drop ignores it
+   * - Request header bits [60:57]
+     - Reserved, ignored
+     - Reserved, ignored
+   * - Result header bits [57:53]
+     - Request header bits [61:57]
+     - Request header bits [61:57], so bit 57 echoes the flag
+   * - Address 0x040
+     - Reserved, reads zero
+     - ``THRESHOLD``, see below
+
+.. list-table:: Threshold register
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x040
+     - ``THRESHOLD``
+     - RW
+     - 127
+     - [6:0] highest middle that an unflagged add may use. Bits [31:7] read zero and ignore writes
+
+Eligible middles
+~~~~~~~~~~~~~~~~
+
+Middle ``m`` is eligible for an unflagged add only if ``m <= THRESHOLD``. A flagged add may use every
+middle. The route computation is otherwise the one described above: a middle that is not eligible counts
+zero in every pass, like a middle whose link from the source's ingress switch is taken, and ties still go
+to the lowest middle. At 127, the reset value, every middle is eligible for every add and the revision
+routes exactly as the base revision does.
+
+The reserve keeps unflagged adds out of the middles above the threshold. It does not steer flagged adds
+into them, so a flagged add takes a reserved middle only when no lower middle covers as many of its egress
+switches. A change of the threshold moves no connection. A connection that an unflagged add set up on a
+middle above a later, lower threshold stays until you drop it, and drops work as before.
+
+.. list-table:: What the reserve guarantees
+   :header-rows: 1
+
+   * - Add
+     - Threshold
+     - Guarantee for a legal request sequence
+   * - Flagged
+     - Any
+     - Always routed. ``ADD_REFUSED`` is never seen
+   * - Unflagged
+     - 105 to 127
+     - Always routed. ``ADD_REFUSED`` is never seen
+   * - Unflagged, one egress switch
+     - 60 to 104
+     - Always routed
+   * - Unflagged, more than one egress switch
+     - 60 to 104
+     - None. It may be refused
+   * - Unflagged
+     - 0 to 59
+     - None. It may be refused
+
+The specification derives these bounds from the three-pass cover. A guarantee holds whatever mix of
+flagged and unflagged connections the map holds and however the threshold changed before.
+
+A refused add is reported as in the base revision. Its result has status ``ADD_REFUSED``, ``k`` = 0 and
+the request's flags, ``ADDS_REFUSED`` counts it, ``IRQ_STATUS[0]`` is set and ``irq`` rises if
+``IRQ_ENABLE[0]`` is set. Nothing is written, and later requests are unaffected. You can send the add
+again with the flag set, and it is then routed. With the threshold at 105 or above ``ADDS_REFUSED`` stays
+at zero for any legal request sequence, as in the base revision.
+
+Threshold writes
+~~~~~~~~~~~~~~~~
+
+Each add uses one threshold value for all three of its passes. The register is loaded only in a cycle in
+which no request is in progress. A request is in progress from its cycle 1 to its last result step, which
+is cycle 65 for an add, so the earliest next start is cycle 66. An add uses the value that the register
+holds at the end of its cycle 0, which includes a write taken in that cycle.
+
+A write whose transfer reaches the core while no request is in progress takes effect at once, so the next
+add uses it. A write that reaches the core while a request is in progress is acknowledged and held, and it
+takes effect in the first cycle after that request, which is the start cycle of the next request if one is
+waiting. The request in progress keeps the old value to its end. While the write is held, the next APB
+access to the core registers waits with it, so a read of ``THRESHOLD`` that follows a write always returns
+the written value. The wait ends with the request in progress, at most 66 cycles for an add, and for a
+drop as its map accesses take.
+
+.. list-table:: Where a threshold write meets a request
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write while the engine is idle or halted
+     - The next add uses the new value
+   * - Write during an add, with the next add waiting behind it
+     - The running add uses the old value, the waiting add the new one
+   * - Write whose transfer ends in the cycles around an add's start
+     - The order is free. The add uses either the old or the new value, the same one in every pass
+   * - Two writes in a row
+     - They take effect in order. Each add uses the last value that took effect by its cycle 0
+
+Resets
+~~~~~~
+
+A core reset sets ``THRESHOLD`` to 127 and drops a held write. An APB reset leaves the register as it is,
+and an APB transfer to it that an APB reset abandons follows the rules for every core register: the write
+is done if the core has already taken it. After a core reset you write the threshold again once
+``STATUS.init_done`` is set.

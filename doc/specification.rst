@@ -266,3 +266,116 @@ ineligible for unflagged adds. The base design prepares for it:
 
 The ECO is an RTL patch in ``eco/``, a script on the routed database, an equivalence proof against the
 patched RTL and its own sign-off configuration with the same limits.
+
+Protection-reserve revision
+---------------------------
+
+The protection-reserve revision is the base design with the patch ``eco/protection_reserve.patch``. What
+it shows at the ports and registers is specified in :doc:`interface`. The patch changes four modules and
+the bench's run list, and the reference model and the case generator carry the reserve behind a switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rc_eligibility``
+     - Takes the lane index as a parameter and the threshold and the protection flag as inputs. Slot ``s``
+       of lane ``l`` is middle ``m = LANES * s + l`` (``8 s + l`` at 8 lanes), and the free-input bit is
+       passed only if the flag is set or ``m <= THRESHOLD``
+   * - ``rc_lane``
+     - Passes the threshold, the flag and its lane index to ``rc_eligibility``
+   * - ``rc_registers``
+     - ``THRESHOLD`` at 0x040 in 7 flops on the ungated ``clk`` with reset 127, and one flop that holds a
+       write made while a request runs
+   * - ``barreleye_rc``
+     - Brings the threshold to the lanes and the flag from the intake. Passes ``engine_free`` to the
+       register block
+   * - ``design.json``
+     - The bench runs ``eco_reserve`` in place of ``apb``
+
+The flag needs no new flop. The intake already holds request header bits [61:57] of each stored request for
+the result header, and the engine's ``started_slot`` selects the running request's copy, so bit 61 of it
+is the flag. It is stable from cycle 1 of the add to its end. The threshold changes only in a cycle in
+which the engine is idle (``engine_free``), so both inputs of the comparison are static for a whole add
+and each add sees one value in all three passes. The comparison sits in front of the lane's existing
+eligibility register, beside the free-input select, on the same cycle of the count pipeline.
+
+A write that reaches the register block while a request runs sets the hold flop and is taken in the first
+cycle in which the engine is idle. The held write keeps the block from accepting the next APB access, so
+its data stays in the block's command register, which holds every access's data anyway. No second copy of
+the threshold is needed, and the read-back after a write returns the written value.
+
+Synthesis of the changed modules alone with the flow's mapping gives 8 flops and about 125 to 140 cells
+for the comparators of the eight lanes (about 16 a lane), a register block of unchanged size within the
+mapping's noise, and one multiplexer for the flag. That is about 150 cells, within the 250 that the ECO
+may add or move. These figures are estimates from the modules alone, and the ECO on the routed database
+gives the real count.
+
+Nonblocking bound of the reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three-pass cover needs only two counts. An add's source shares its ingress switch with at most 15 other
+inputs, each in at most one connection of at most three middles, so at most 45 of the links from that
+switch are taken. Each egress switch of the add has at most 15 other outputs in use, and a link carries one
+connection, so at most 15 middles have their link to it taken. Let ``N`` be the number of middles that the
+add may use and whose link from its ingress switch is free. In a pass with ``u`` uncovered switches, the
+``N`` middles together reach at least ``(N - 15) u`` uncovered (middle, switch) pairs, so the best one
+covers at least ``(N - 15) u / N`` switches and at most ``floor(15 u / N)`` stay uncovered. Three passes
+succeed whenever this chain falls from 64 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Usable middles ``N``
+     - Uncovered after passes 1, 2, 3
+     - Result
+   * - 83
+     - 11, 1, 0
+     - Routed
+   * - 61
+     - 15, 3, 0
+     - Routed
+   * - 60
+     - 16, 4, 1
+     - Not shown, and likewise for every smaller ``N``
+
+A flagged add may use all 128 middles, so ``N >= 128 - 45 = 83`` at every threshold, as in the base
+design. The counts of 45 and 15 include every connection, flagged or not, so the threshold and the mix of
+connections never weaken this. An unflagged add may use middles 0 to ``T``, so ``N >= T + 1 - 45``, and
+the chain reaches 0 for every ``N >= 61`` and for no smaller ``N``. Unflagged adds are therefore strictly
+nonblocking for ``T >= 105``, which is the smallest threshold that the specification guarantees.
+
+Below 105 the argument gives no guarantee, and the honest statement has three parts. An add to a single
+egress switch needs only one usable middle with a free link to it, so it is routed for ``N >= 16``, which is
+``T >= 60``. For ``T <= 59`` the 45 taken ingress links and the 15 taken links to one egress switch can
+cover every middle from 0 to ``T``, so a state exists in which an unflagged add to that switch is refused.
+Whether the greedy routes of earlier adds can reach such a state is not shown. Between 60 and 104 no
+refusal of an unflagged multicast add has been constructed, and none is ruled out. The bench checks the
+eligibility on both sides of 104 and 105 and a refused add at low thresholds, not a worst-case map.
+
+Verification of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model (``model/rc_model.py``, ``Model(reserve=True)``) adds the threshold register and leaves
+middles above the threshold out of the cover of an unflagged add. ``model/gen_cases.py --eco`` writes the
+run ``eco_reserve`` into ``tests/cases``. Without the switch the generator writes every base case byte for
+byte as before. With the reserve at its reset value the model changes only two expected reads of 0x040 in
+the base ``apb`` run, so the revision's bench runs the other eleven base runs unchanged and runs
+``eco_reserve`` in place of ``apb``. That run holds:
+
+- the ``apb`` run regenerated against the revision's model, with ``THRESHOLD`` at 127;
+- the reset value, a write made while idle and read back after 3,000 idle cycles (R4), the reserved bits,
+  an APB reset that keeps the value and core resets that restore 127;
+- unflagged and flagged adds around thresholds of 0, 7, 8, 40, 63, 104, 105, 126 and 127, with all lower
+  links of the source's ingress switch taken, so that unflagged adds get the last two eligible middles, are
+  then refused and counted with ``irq``, and flagged adds go on above the threshold;
+- an unflagged multicast add refused in its second pass at threshold 0, and the flagged one routed;
+- a threshold write during an add whose second pass needs a middle that the new value excludes, with the
+  next add queued behind it, which must see the new value, and a write while an add waits on the halt;
+- a full map of 1,024 unicast adds at threshold 15, where 69 unflagged adds are refused and then routed
+  with the flag.
+
+``eco/run_bench.sh`` applies the patch to a copy, builds the bench with Verilator and runs every run, and
+``eco/run_mutants.sh`` runs ``eco_reserve`` against mutants of the changed lines. ``eco/README.rst`` says
+how to apply and rewrite the patch, and what these scripts found.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """barreleye-rc testbench case generator"""
 
+import argparse
 import copy
 import os
 import random
@@ -72,6 +73,16 @@ VALID_RANDOM_GAPS = 1
 EXPECT_ERROR = 1
 IGNORE_ERROR = 2
 
+# request header flags, bit 61 is the protection flag of the protection-reserve revision
+UNFLAGGED = (0x00, 0x0F)
+FLAGGED = (0x10, 0x1F)
+
+# smallest threshold at which unflagged adds are strictly nonblocking
+NONBLOCKING_THRESHOLD = 105
+
+# model of the protection-reserve revision for every case, set by --reserve
+RESERVE = False
+
 
 def debug_address(memory, bank, word):
     return (memory << 16) | (bank << 8) | word
@@ -80,10 +91,10 @@ def debug_address(memory, bank, word):
 class Case:
     """One bench run: commands, requests and expected results"""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, reserve=None):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = rc.Model()
+        self.model = rc.Model(RESERVE if reserve is None else reserve)
         self.requests = []
         self.results = []
         self.statuses = []
@@ -175,6 +186,10 @@ class Case:
 
     def apb_read(self, address, expected, mask=0xFFFFFFFF, flags=0):
         self.command(OP_APB_READ, address, expected, mask, flags)
+
+    def write_register(self, address, data):
+        self.apb_write(address, data)
+        self.model.write_register(address, data)
 
     def poll(self, address, expected, mask):
         self.command(OP_POLL, address, expected, mask)
@@ -319,9 +334,9 @@ class Case:
         return self.drop(source, self.connections[source], expect=rc.DROP_DONE)
 
     # output
-    def write(self):
+    def write(self, directory):
         self.command(OP_END)
-        base = os.path.join(CASES_DIRECTORY, self.name)
+        base = os.path.join(directory, self.name)
         with open(base + "_commands.hex", "w") as handle:
             handle.write(HEADER)
             for word in self.commands:
@@ -1122,6 +1137,11 @@ def make_frame():
 # APB registers, debug window, parity and interrupts
 def make_apb():
     case = Case("apb", 1010)
+    apb_sections(case)
+    return case
+
+
+def apb_sections(case):
     case.print("apb")
     case.wait_init()
     case.command(OP_VALID_MODE, VALID_CONTINUOUS)
@@ -1136,7 +1156,7 @@ def make_apb():
                     rc.REG_ADDS_REJECTED, rc.REG_DROPS_DONE, rc.REG_DROPS_REJECTED, rc.REG_FRAMES,
                     rc.REG_PARITY_ERRORS, rc.REG_STALL_CYCLES, rc.REG_RESERVED, rc.REG_DEBUG_ADDRESS,
                     rc.REG_DEBUG_COMMAND, rc.REG_DEBUG_DATA_LOW, rc.REG_DEBUG_DATA_HIGH):
-        case.apb_read(address, 0)
+        case.apb_read(address, case.model.register(address))
     case.command(OP_CHECK_IRQ, 0)
 
     # unmapped addresses and the reserved word
@@ -1144,8 +1164,8 @@ def make_apb():
     for address in (0x014, 0x01C, 0x044, 0x07C, 0x090, 0x100, 0x7F0, 0xFFC):
         case.apb_read(address, 0, flags=EXPECT_ERROR)
         case.apb_write(address, 0xFFFFFFFF, EXPECT_ERROR)
-    case.apb_write(rc.REG_RESERVED, 0x7F)
-    case.apb_read(rc.REG_RESERVED, 0)
+    case.write_register(rc.REG_RESERVED, 0x7F)
+    case.apb_read(rc.REG_RESERVED, case.model.register(rc.REG_RESERVED))
     case.apb_write(rc.REG_ID, 0)
     case.apb_read(rc.REG_ID, rc.ID_VALUE)
     case.apb_read(rc.REG_ID + 2, rc.ID_VALUE)
@@ -1431,7 +1451,6 @@ def make_apb():
     case.send_and_wait()
     case.read_counters()
     case.irq_enable(0)
-    return case
 
 
 # resets of each domain, in traffic and around transfers
@@ -1570,23 +1589,248 @@ def make_bridge():
     return case
 
 
+# protection-reserve revision
+def middle_of(result):
+    return (result[0] >> 16) & 0x7F
+
+
+def keep_links(case, ingress, middles):
+    """Mark the links from one ingress switch taken, except those to the given middles"""
+    case.halt()
+    address = rc.availability_address(0, 1, ingress // 4)
+    for bank in range(8):
+        value = case.model.availability[bank][address]
+        for slot in range(16):
+            if slot * 8 + bank not in middles:
+                value &= ~(1 << (16 * (ingress % 4) + slot))
+        case.debug_write(rc.MEMORY_AVAILABILITY, bank, address, value)
+    case.resume()
+
+
+def block_egress(case, middle, switches):
+    """Mark the links from one middle to the given egress switches taken"""
+    case.halt()
+    address = rc.availability_address(0, 0, middle // 8)
+    value = case.model.availability[middle % 8][address]
+    for switch in switches:
+        value &= ~(1 << switch)
+    case.debug_write(rc.MEMORY_AVAILABILITY, middle % 8, address, value)
+    case.resume()
+
+
+def set_threshold(case, threshold):
+    case.write_register(rc.REG_THRESHOLD, threshold)
+    case.apb_read(rc.REG_THRESHOLD, threshold)
+
+
+def threshold_boundary(case, threshold, ingress):
+    """Unflagged and flagged adds from one ingress switch around the threshold
+
+    Every link of the ingress below the middle under the threshold is taken, so
+    unflagged adds get the last two middles up to the threshold and are then
+    refused, while flagged adds go on above it.
+    """
+    case.print("threshold %d" % threshold)
+    set_threshold(case, threshold)
+    lowest = max(threshold - 1, 0)
+    keep_links(case, ingress, range(lowest, 128))
+    sources = [source_on(ingress, slot) for slot in range(16)]
+    destinations = [ingress * 16 + slot for slot in range(16)]
+    expected = list(range(lowest, threshold + 1))
+    flagged = [middle for middle in range(threshold + 1, threshold + 3) if middle < 128]
+    number = 0
+
+    # unflagged up to the threshold, then refused
+    for middle in expected:
+        _, _, result = case.add(sources[number], [destinations[number]], UNFLAGGED[number % 2],
+                                expect=rc.ADD_DONE)
+        assert middle_of(result) == middle, (threshold, middle_of(result))
+        number += 1
+    case.add(sources[number], [destinations[number]], UNFLAGGED[1], expect=rc.ADD_REFUSED)
+    number += 1
+
+    # flagged above it
+    for middle in flagged:
+        _, _, result = case.add(sources[number], [destinations[number]], FLAGGED[number % 2],
+                                expect=rc.ADD_DONE)
+        assert middle_of(result) == middle, (threshold, middle_of(result))
+        number += 1
+    if not flagged:
+        case.add(sources[number], [destinations[number]], FLAGGED[0], expect=rc.ADD_REFUSED)
+        number += 1
+
+    # a drop gives the middle at the threshold back to unflagged adds
+    case.drop(sources[len(expected) - 1], [destinations[len(expected) - 1]], expect=rc.DROP_DONE)
+    _, _, result = case.add(sources[number], [destinations[number]], UNFLAGGED[0], expect=rc.ADD_DONE)
+    assert middle_of(result) == threshold
+    case.send_and_wait()
+
+
+def threshold_in_add(case):
+    """A threshold write that reaches the core while an add runs, with the next add queued
+
+    The running add needs its second pass on middle 60, which the new threshold of
+    55 leaves out, so the add shows whether it kept the old value to its end. The
+    queued add finds only middle 61 and shows that it took the new value.
+    """
+    case.print("write in add")
+    ingress = 50
+    first, second, third = 40, 41, 42
+    set_threshold(case, 127)
+    keep_links(case, ingress, (50, 60, 61))
+    block_egress(case, 50, [second])
+    block_egress(case, 60, [first])
+    block_egress(case, 61, [first, second])
+    running, _, result = case.add(source_on(ingress, 0), [first * 16, second * 16], UNFLAGGED[1],
+                                  expect=rc.ADD_DONE)
+    assert [middle_of(result), (result[0] >> 23) & 0x7F] == [50, 60]
+    case.model.write_register(rc.REG_THRESHOLD, 55)
+    queued, _, _ = case.add(source_on(ingress, 1), [third * 16], UNFLAGGED[0], expect=rc.ADD_REFUSED)
+    _, _, result = case.add(source_on(ingress, 2), [third * 16 + 1], FLAGGED[0], expect=rc.ADD_DONE)
+    assert middle_of(result) == 61
+    case.command(OP_VALID_MODE, VALID_CONTINUOUS)
+    case.send()
+    case.wait_accepted(running + 1)
+    case.apb_write(rc.REG_THRESHOLD, 55)
+    case.apb_read(rc.REG_THRESHOLD, 55)
+    case.wait_results()
+    case.command(OP_CHECK_LATENCY, running, running, 62)
+    case.command(OP_CHECK_INTERVAL, running, queued, 66)
+
+    # a write while an add waits on the halt is taken at once, so the add uses it
+    case.print("write waiting")
+    keep_links(case, ingress + 1, (10,))
+    case.halt()
+    case.model.write_register(rc.REG_THRESHOLD, 0)
+    case.add(source_on(ingress + 1, 0), [third * 16 + 2], UNFLAGGED[0], expect=rc.ADD_REFUSED)
+    case.send()
+    case.wait_cycles(50)
+    case.apb_write(rc.REG_THRESHOLD, 0)
+    case.apb_read(rc.REG_THRESHOLD, 0)
+    case.resume()
+    case.wait_results()
+
+
+def make_eco_reserve():
+    case = Case("eco_reserve", 1010, reserve=True)
+
+    # the APB run with the threshold at its reset value
+    apb_sections(case)
+
+    # reset value, and a write while idle kept through a long idle time (R4)
+    case.print("threshold reg")
+    case.core_reset()
+    case.wait_init()
+    case.apb_read(rc.REG_THRESHOLD, rc.THRESHOLD_RESET)
+    case.wait_cycles(1000)
+    set_threshold(case, 40)
+    case.wait_cycles(3000)
+    case.apb_read(rc.REG_THRESHOLD, 40)
+    case.write_register(rc.REG_THRESHOLD, 0xABCDEF00 | 33)
+    case.apb_read(rc.REG_THRESHOLD, 33)
+
+    # an APB reset leaves the threshold, a core reset sets it back
+    case.command(OP_APB_RESET)
+    case.apb_read(rc.REG_THRESHOLD, 33)
+    case.core_reset(both=True)
+    case.wait_init()
+    case.apb_read(rc.REG_THRESHOLD, rc.THRESHOLD_RESET)
+    case.core_reset()
+    case.wait_init()
+    case.apb_read(rc.REG_THRESHOLD, rc.THRESHOLD_RESET)
+
+    # unflagged and flagged adds around thresholds across the lanes
+    case.command(OP_VALID_MODE, VALID_RANDOM_GAPS, 20)
+    case.command(OP_READY_MODE, READY_HIGH)
+    case.irq_enable(1)
+    case.check_irq()
+    for ingress, threshold in enumerate((0, 7, 8, 40, 63, NONBLOCKING_THRESHOLD - 1, NONBLOCKING_THRESHOLD,
+                                         126, 127)):
+        threshold_boundary(case, threshold, ingress + 1)
+    case.read_counters()
+    case.apb_read(rc.REG_IRQ_STATUS, 1)
+    case.check_irq()
+
+    # a second pass that the reserve leaves empty refuses the add
+    case.print("pass two")
+    set_threshold(case, 0)
+    block_egress(case, 0, [45])
+    ingress = 12
+    case.add(source_on(ingress, 0), [44 * 16, 45 * 16], UNFLAGGED[0], expect=rc.ADD_REFUSED)
+    _, _, result = case.add(source_on(ingress, 1), [44 * 16, 45 * 16], FLAGGED[0], expect=rc.ADD_DONE)
+    assert middle_of(result) == 1 and len(result) == 2
+    case.send_and_wait()
+
+    # threshold writes against running and waiting adds
+    threshold_in_add(case)
+    case.read_counters()
+
+    # a full map with the reserve at 15: the refused unflagged adds go again flagged
+    case.print("full map")
+    case.core_reset()
+    case.wait_init()
+    case.command(OP_VALID_MODE, VALID_CONTINUOUS)
+    case.irq_enable(1)
+    set_threshold(case, 15)
+    destinations = list(range(1024))
+    case.rng.shuffle(destinations)
+    refused = []
+    for source in range(1024):
+        _, status, result = case.add(source, [destinations[source]], UNFLAGGED[source % 2])
+        if status == rc.ADD_REFUSED:
+            refused.append(source)
+        else:
+            assert status == rc.ADD_DONE and middle_of(result) <= 15
+    for source in refused:
+        case.add(source, [destinations[source]], FLAGGED[source % 2], expect=rc.ADD_DONE)
+    case.send()
+    case.command(OP_MEASURE_OFFSET, 0)
+    case.wait_results()
+    case.read_counters()
+    case.apb_read(rc.REG_ADDS_DONE, 1024)
+    case.apb_read(rc.REG_ADDS_REFUSED, len(refused))
+    case.apb_read(rc.REG_IRQ_STATUS, 1)
+    case.check_irq()
+    case.add(5, [destinations[900]], FLAGGED[0], expect=rc.SOURCE_BUSY)
+    case.send_and_wait()
+    print("eco_reserve full map: %d unflagged adds refused at threshold 15 and done flagged" % len(refused))
+    return case
+
+
 def main():
-    os.makedirs(CASES_DIRECTORY, exist_ok=True)
-    for name in os.listdir(CASES_DIRECTORY):
-        if name.endswith(".hex"):
-            os.remove(os.path.join(CASES_DIRECTORY, name))
-    cases = [make_workload(),
-             make_random("random1", 201, READY_HIGH, 320),
-             make_random("random2", 202, READY_ONE_CYCLE_STALLS, 320),
-             make_random("random3", 203, READY_LONG_STALLS, 320)]
-    cover, found = make_cover()
-    print("cover adds by middles found:", found)
-    cases += [cover, make_fullmap(), make_format(), make_bank(), make_frame(), make_apb(),
-              make_resets(), make_bridge()]
+    global RESERVE
+    parser = argparse.ArgumentParser(description="barreleye-rc testbench case generator")
+    parser.add_argument("--eco", action="store_true", help="write the protection-reserve runs (eco_*)")
+    parser.add_argument("--reserve", action="store_true",
+                        help="check the base runs against the protection-reserve model (needs --out)")
+    parser.add_argument("--out", default=CASES_DIRECTORY, help="folder for the case files")
+    arguments = parser.parse_args()
+    if arguments.reserve and os.path.abspath(arguments.out) == os.path.abspath(CASES_DIRECTORY):
+        parser.error("--reserve writes base run names, so give another --out folder")
+    RESERVE = arguments.reserve
+    directory = arguments.out
+
+    # Clear the files of this set only
+    os.makedirs(directory, exist_ok=True)
+    for name in os.listdir(directory):
+        if name.endswith(".hex") and name.startswith("eco_") == arguments.eco:
+            os.remove(os.path.join(directory, name))
+
+    if arguments.eco:
+        cases = [make_eco_reserve()]
+    else:
+        cases = [make_workload(),
+                 make_random("random1", 201, READY_HIGH, 320),
+                 make_random("random2", 202, READY_ONE_CYCLE_STALLS, 320),
+                 make_random("random3", 203, READY_LONG_STALLS, 320)]
+        cover, found = make_cover()
+        print("cover adds by middles found:", found)
+        cases += [cover, make_fullmap(), make_format(), make_bank(), make_frame(), make_apb(),
+                  make_resets(), make_bridge()]
     for case in cases:
-        case.write()
-    total = sum(os.path.getsize(os.path.join(CASES_DIRECTORY, name)) for name in os.listdir(CASES_DIRECTORY))
-    print("tests/cases holds %d bytes" % total)
+        case.write(directory)
+    total = sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))
+    print("%s holds %d bytes" % (os.path.relpath(directory), total))
 
 
 if __name__ == "__main__":

@@ -52,12 +52,17 @@ REG_FRAMES = 0x034
 REG_PARITY_ERRORS = 0x038
 REG_STALL_CYCLES = 0x03C
 REG_RESERVED = 0x040
+REG_THRESHOLD = 0x040
 REG_DEBUG_ADDRESS = 0x080
 REG_DEBUG_COMMAND = 0x084
 REG_DEBUG_DATA_LOW = 0x088
 REG_DEBUG_DATA_HIGH = 0x08C
 
 ID_VALUE = 0x42520100
+
+# protection-reserve revision
+THRESHOLD_RESET = 127
+PROTECTION_FLAG = 0x10
 
 MASK64 = (1 << 64) - 1
 
@@ -120,9 +125,14 @@ def result_header(status, flags, source, middles, tag):
 
 
 class Model:
-    """Transaction-level model of the block's memories, results and registers"""
+    """Transaction-level model of the block's memories, results and registers
 
-    def __init__(self):
+    With reserve set the model is the protection-reserve revision: a threshold
+    register at 0x040 and the protection flag in request header bit 61.
+    """
+
+    def __init__(self, reserve=False):
+        self.reserve = reserve
         self.reset()
 
     # core reset and initialization
@@ -146,6 +156,7 @@ class Model:
         self.control = 0
         self.debug_address = 0
         self.debug_data = 0
+        self.threshold = THRESHOLD_RESET
 
     # availability access
     def free_egress(self, middle, page=0):
@@ -240,7 +251,11 @@ class Model:
         return opcode, flags, count, source, tag, destinations, format_ok
 
     # route computation
-    def route(self, source, uncovered):
+    def eligible(self, middle, protected):
+        """Middles above the threshold are kept for protection adds"""
+        return not self.reserve or protected or middle <= self.threshold
+
+    def route(self, source, uncovered, protected=False):
         """Greedy three-pass cover; returns the picks or None when refused"""
         ingress = source >> 4
         picks = []
@@ -250,7 +265,7 @@ class Model:
             best_middle = 0
             best_count = 0
             for middle in range(MIDDLES):
-                if not self.input_free(ingress, middle):
+                if not self.input_free(ingress, middle) or not self.eligible(middle, protected):
                     continue
                 count = popcount(self.free_egress(middle) & uncovered)
                 if count > best_count:
@@ -272,7 +287,7 @@ class Model:
         if not format_ok:
             status, picks = FORMAT_ERROR, []
         elif opcode == OP_ADD:
-            status, picks = self.add(source, destinations)
+            status, picks = self.add(source, destinations, bool(flags & PROTECTION_FLAG))
         else:
             status, picks = self.drop(source, destinations)
         self.count(opcode, status)
@@ -281,7 +296,7 @@ class Model:
         result += [cover for _, cover in picks]
         return result, status
 
-    def add(self, source, destinations):
+    def add(self, source, destinations, protected=False):
         entries = [self.egress_entry(destination) for destination in destinations]
 
         # check parity, source, destinations
@@ -296,7 +311,7 @@ class Model:
         uncovered = 0
         for destination in destinations:
             uncovered |= 1 << (destination >> 4)
-        picks = self.route(source, uncovered)
+        picks = self.route(source, uncovered, protected)
         if picks is None:
             return ADD_REFUSED, []
 
@@ -385,8 +400,8 @@ class Model:
             return self.irq_status
         if address == REG_IRQ_ENABLE:
             return self.irq_enable
-        if address == REG_RESERVED:
-            return 0
+        if address == REG_THRESHOLD:
+            return self.threshold if self.reserve else 0
         if address == REG_DEBUG_ADDRESS:
             return self.debug_address
         if address == REG_DEBUG_COMMAND:
@@ -396,6 +411,11 @@ class Model:
         if address == REG_DEBUG_DATA_HIGH:
             return self.debug_data >> 32
         return None
+
+    def write_register(self, address, value):
+        """Registers whose writes the model follows"""
+        if address == REG_THRESHOLD and self.reserve:
+            self.threshold = value & 0x7F
 
     def irq(self):
         return int(bool(self.irq_status & self.irq_enable))
@@ -448,6 +468,17 @@ def self_check():
     assert model.process(request_beats(OP_ADD, 0x300, [destination], 13))[1] == PARITY_ERROR
     assert model.process(request_beats(OP_DROP, 0x016, [destination], 13))[1] == PARITY_ERROR
     assert model.counters[REG_PARITY_ERRORS] == 2
+
+    # protection reserve at threshold 0
+    model = Model(reserve=True)
+    assert model.register(REG_THRESHOLD) == THRESHOLD_RESET
+    model.write_register(REG_THRESHOLD, 0x100)
+    result, status = model.process(request_beats(OP_ADD, 0x015, [0x020], 14))
+    assert status == ADD_DONE and (result[0] >> 16) & 0x7F == 0
+    assert model.process(request_beats(OP_ADD, 0x016, [0x021], 15))[1] == ADD_REFUSED
+    result, status = model.process(request_beats(OP_ADD, 0x016, [0x021], 16, flags=PROTECTION_FLAG))
+    assert status == ADD_DONE and (result[0] >> 16) & 0x7F == 1
+    assert Model().register(REG_THRESHOLD) == 0
     return True
 
 
