@@ -13,11 +13,13 @@ if {![file exists $database]} {
     error "trial_global_route: $database not found"
 }
 open_stage $database free
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Derate as the flow does
+# TopMetal1 joins the range with no capacity, as in the flow (flow/barreleye_rc/global_route.tcl).
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -11,6 +11,12 @@ open_stage $build_dir/4_cts.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Derate the routing layers
+# The global router takes a layer over a macro as blocked when the layer below is obstructed and the layer
+# above is out of its range. With Metal5 at the top of the range, Metal5 over each column lost almost all
+# its capacity (17 of 17 tracks used over column 0, which 25 nets cross), so TopMetal1 joins the range with
+# no capacity and no signal can be routed on it (runs/floorplan.rst).
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
