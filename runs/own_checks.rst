@@ -93,3 +93,68 @@ Overflow table (``scripts/congestion_csv.py``), on a copy of the congestion repo
 ``overflow:`` field renamed::
 
     congestion_csv: the report has entries but none could be read
+
+Walker mutant proof
+-------------------
+
+The one mutant that survives the bench sets ``walk_slot_started`` to 0 in the write-decision copy of an
+egress walker's next state (``rc_map_manager.sv``, bank 0, the recheck in the wait phase). You can rerun
+the proof with ``scripts/formal/run_formal.sh``. It patches the mutant into a copy of the file, so it
+also runs on a changed ``rc_map_manager.sv`` as long as the recheck and ``write_go`` lines keep their text.
+It ends with ``FORMAL PASS`` or ``FORMAL FAIL`` and exits non-zero on a failure, an undecided proof, a
+time-out of 20 minutes or a missing tool. The proof has two parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Tool
+     - Method
+     - Time
+   * - Lemma: no ``write_go`` of a walker meets ``recheck`` while that walker's slot is started
+     - SBY, smtbmc with z3
+     - k-induction over 8 solver steps (4 core cycles), unbounded
+     - 48 to 66 s
+   * - One-cycle miter: with the lemma assumed, original and mutant agree on every flop's next value,
+       every output and every clock gate's enable, from any common state
+     - Yosys ``sat``
+     - two steps from a cut state
+     - 21 to 81 s
+
+Together the two parts show by induction over cycles that the mutant changes no output from any state
+that a reset leaves. The whole run takes 1 minute 44 seconds to 2 minutes 24 seconds, depending on the
+machine's load. The lemma is proved on the engine, the registers and the map manager with their own
+clock-gate cells, and needs four further invariants, which are proved with it. A debug access holds off
+every register write, a map debug access keeps ``debug_valid`` high, a map debug write holds the engine
+in idle with ``halt`` set, and a map debug access is issued only while the engine waits on the map.
+
+What the proof assumes:
+
+- ``test_mode`` and ``scan_en`` are 0, as the interface specifies for functional mode.
+- The core clock toggles in every solver step, and the core reset is low until the first clock edge and
+  free after it. Flops without a reset start at any value.
+- Every other input is free in every step: the intake's slots, the selector's picks and uncovered set, the
+  lanes' read data, the result buffer, ``frame_req``, the APB bridge's request, address and data, and the
+  read words of the eight map SRAMs, whose macros are stubs.
+- The engine's own four assertions are left out, since they need the intake and the selector.
+- The miter holds the reset high. While it is low, both copies hold every walker flop at its reset value
+  and the changed term reaches only those flops.
+
+Each part failed once on a bad input:
+
+- The mutant ``walk_slot_started`` stuck at 1 in the wait-decision copy (``--copy 0 --stuck 1``)::
+
+      formal: mutant differs from the original (exit 1, see build/formal/step.log)
+      FORMAL FAIL
+
+- The miter without the lemma as an assumption, on the surviving mutant, finds a state that differs in
+  ``g_egress[0].walk_slot_q``, which shows that the lemma carries the proof.
+- A copy of the engine that accepts a debug write without the halt (``debug_refused`` tied to 0), and
+  a copy of the lemma's third invariant reduced to "no map debug write is ever open", both leave the
+  lemma unproved. The base case passes, the induction step has no answer after 20 minutes, and the
+  time-out ends the run as a failure.
+- The first version of the runner called SBY from the wrong directory and stopped with
+  ``lemma not proved`` and ``FORMAL FAIL``, as a run that cannot read its files must.
+
+A sequential miter of both copies with ABC's PDR on the same environment was stopped after about 5
+minutes without an answer and is not part of the check.
