@@ -16,7 +16,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place cts grt route final gds check trial_grt check_final check_gates signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 
 all: place
 
@@ -174,6 +174,36 @@ check_gates: $(BUILD)/6_final.odb
 	python3 scripts/fourstate/four_state.py --netlist $(BUILD)/6_final.v || status=1; \
 	python3 scripts/power/idle_power.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef || status=1; \
 	test $$status -eq 0
+
+# Hand-off views
+# VIEW_SOURCE is the stage folder of the revision, for example build/barreleye_rc_eco for the ECO. Each timing
+# model is written in a session with only its corner loaded, and a fresh session reads every view back.
+VIEW_SOURCE ?= $(BUILD)
+VIEWS = $(VIEW_SOURCE)/views
+VIEW_LOGS = $(VIEW_SOURCE)/logs
+
+define run_view
+	@echo "views: $(1), log in $(VIEW_LOGS)/views_$(1).log"
+	@VIEW_SOURCE=$(VIEW_SOURCE) $(2) $(OPENROAD) $(FLOW)/views.tcl > $(VIEW_LOGS)/views_$(1).log 2>&1 || \
+		(tail -20 $(VIEW_LOGS)/views_$(1).log; exit 1)
+	@grep -a "^views:" $(VIEW_LOGS)/views_$(1).log || true
+endef
+
+views: $(VIEW_SOURCE)/6_final.gds
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	@cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	@cp $(VIEW_SOURCE)/6_final.v $(VIEWS)/$(DESIGN).v
+	@cp $(VIEW_SOURCE)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	@cp $(VIEW_SOURCE)/pin_order.txt $(VIEW_SOURCE)/scan_chains.txt $(VIEWS)/
+	$(call run_view,abstract,VIEW_STEP=abstract)
+	$(call run_view,sdc_func,VIEW_STEP=sdc VIEW_MODE=func)
+	$(call run_view,sdc_shift,VIEW_STEP=sdc VIEW_MODE=shift)
+	$(call run_view,model_slow,VIEW_STEP=model VIEW_CORNER=slow)
+	$(call run_view,model_typ,VIEW_STEP=model VIEW_CORNER=typ)
+	$(call run_view,model_fast,VIEW_STEP=model VIEW_CORNER=fast)
+	$(call run_view,check,VIEW_STEP=check)
+	@ls -l $(VIEWS)
 
 # Sign-off
 # Builds every result from the sources to GDS, then runs the sign-off command and the own checks. A failing

@@ -15,9 +15,42 @@ edge: the APB port and ``irq`` above the opening in the ingress-map band, the cl
 and the resets and test ports beside them. No pin is on the south edge. The flow writes the pin order to
 ``build/barreleye_rc/pin_order.txt`` in the floorplan stage.
 
-Signals use Metal2 to Metal5. The supply pins are the TopMetal1 straps of the block's grid (``VDD`` and
-``VSS``). Nothing is drawn on TopMetal2, which belongs to the chip, so you can run your own TopMetal2 over
-the block and join the TopMetal1 straps from it.
+Signals use Metal2 to Metal5. The pins are on Metal2 on the north edge and on Metal3 on the west and east
+edges.
+
+Supply
+------
+
+The block's supply pins are the vertical TopMetal1 straps of its grid. Nothing is drawn on TopMetal2,
+which belongs to the chip, so you run your own TopMetal2 straps over the block and drop onto the TopMetal1
+straps with TopVia2 wherever they cross.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Shapes
+     - Feeds
+   * - ``VDD``
+     - TopMetal1
+     - Straps 2.2 um wide, 60 um apart, from the south to the north edge of the core
+     - Standard cells and the SRAMs' ``VDD!`` and ``VDDARRAY!``
+   * - ``VSS``
+     - TopMetal1
+     - As ``VDD``, offset by 30 um, so that the nets alternate every 30 um
+     - Standard cells and the SRAMs' ``VSS!``
+
+Inside the block the straps feed Metal5 straps and the Metal1 rails below them. The abstract blocks
+Metal1 to TopMetal1 over the whole block, so your router uses only TopMetal2 there. Join every strap of
+both nets, since the block's own drop is measured with each strap fed.
+
+The static IR drop limit is 3% of the supply on each rail. In a hierarchy the drops of the levels add, so
+this 3% is the block's share: it covers the drop from the block's TopMetal1 pins down to its cells, with
+every pin held at the supply. The drop in your grid from the pads to those pins comes on top of it, and
+your budget for the chip's grid is whatever your total leaves after the block's 3%. The sign-off of run 7
+measured 0.21% on ``VDD`` and 0.18% on ``VSS`` at the workload's power of 49.73 mW, fed at the 19 TopMetal1
+shapes of each net that the grid of that run had.
 
 Clocks and resets
 -----------------
@@ -44,6 +77,11 @@ Clocks and resets
 Either reset may be applied alone. After ``rst_n`` the block initializes its SRAMs and raises ``req_ready``
 259 ``clk`` cycles later.
 
+The block has its own clock tree from each clock pin. Its port budgets count from the mean arrival of the
+clock at its port registers, so to meet them your tree must bring the block's ``clk`` and ``pclk`` pins
+early by the block's insertion delay. The timing models give that delay as the minimum and maximum clock tree path of
+each clock pin, at each corner.
+
 Timing at the boundary
 ----------------------
 
@@ -60,13 +98,183 @@ Test
 ``test_mode`` is 1 and ``scan_en`` selects shift in scan, and both are 0 in functional operation. Hold
 ``scan_in`` low in functional operation as well, since the constraints of mode ``func`` assume it.
 ``test_mode`` opens every clock gate and bypasses the reset synchronizers. There are eight chains, 0 to 6
-in ``clk`` and 7 in ``pclk``, from ``scan_in[i]`` to ``scan_out[i]``. The flow writes the chain order to
-``build/barreleye_rc/scan_chains.txt``. The SRAM enables are held low during shift, so the SRAMs are not
-tested by scan, and their BIST ports are tied off inside the block.
+in ``clk`` and 7 in ``pclk``, from ``scan_in[i]`` to ``scan_out[i]``. The flow writes the chain order, flop
+by flop from the scan input, to ``build/barreleye_rc/scan_chains.txt``, and the views folder holds a copy.
+The SRAM enables are held low during shift, so the SRAMs are not tested by scan, and their BIST ports are
+tied off inside the block.
+
+Placement cuts each clock's flops into chains of equal length. The lengths below are those of run 7 and
+change with the netlist, so take them from the ``scan_chains.txt`` of the views that you use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops in run 7
+   * - 0 to 5
+     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+     - ``clk``
+     - 1,168 each
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 1,169
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 88
+
+The longest chain sets the shift length, 1,169 cycles at 40 ns in run 7. In mode ``shift`` the scan ports
+have budgets of 25% of the period. In ``func`` each ``scan_out`` only follows its chain's last flop and is
+bounded to 7 ns.
 
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty, the scan-inserted netlist, SPEF and SDC) are built from the routed
-database, which the flow does not reach yet. Until then the block has no views for you to use, and the
-figures in the README are those of the placed design.
+``make views`` builds the views from the final database of the flow into ``build/barreleye_rc/views``. For
+the protection-reserve revision, run ``make views VIEW_SOURCE=build/barreleye_rc_eco`` once the ECO has
+written its database there. Each timing model is written in an OpenROAD session with only its corner
+loaded, and a last session reads every view back and fails on any difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``barreleye_rc.gds``
+     - The layout, with the kit's cells and the SRAMs merged in. Top cell ``barreleye_rc``
+   * - ``barreleye_rc.lef``
+     - Abstract (``CLASS BLOCK``): the outline, the signal pins, ``VDD`` and ``VSS`` on TopMetal1, and
+       obstructions on Metal1 to TopMetal1 over the area that the block's shapes cover
+   * - ``barreleye_rc_slow.lib``, ``barreleye_rc_typ.lib``, ``barreleye_rc_fast.lib``
+     - Timing models in mode ``func``, one a corner
+   * - ``barreleye_rc.v``
+     - The scan-inserted netlist, without fill cells and without supply connections
+   * - ``barreleye_rc.spef``
+     - Parasitics of the routed block, one nominal extraction
+   * - ``barreleye_rc_func.sdc``, ``barreleye_rc_shift.sdc``
+     - The constraints of each mode as the timer read them on the final layout, with propagated clocks and
+       the port registers that the port budgets count from
+   * - ``pin_order.txt``
+     - Edge, order and position of every pin
+   * - ``scan_chains.txt``
+     - Each chain's clock, length, ports and flops in shift order
+
+Use the abstract and the models to place and time the chip with the block as one cell. For flat timing of
+the chip, read the netlist, the SPEF and the SDC of each mode in place of the model.
+
+Timing models
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Library
+     - Cells
+     - SRAMs
+   * - slow
+     - ``barreleye_rc_slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typ
+     - ``barreleye_rc_typ``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - ``barreleye_rc_fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C, the kit's fast SRAM view
+
+Each model holds one cell, ``barreleye_rc``. Its arcs count from the clock pins and include the block's own
+clock tree. A model has clock-to-output arcs on every output, setup and hold on the inputs that reach a
+register, and the minimum and maximum insertion delay on ``clk`` and ``pclk``. Output arcs are tables over
+the load, and setup and hold are single values.
+
+The models leave out the following, which you must allow for yourself:
+
+- Scan shift. They are written with ``test_mode``, ``scan_en`` and ``scan_in`` held at 0, so those inputs
+  have no arcs. Time shift flat with ``barreleye_rc_shift.sdc``.
+- The input drivers. The SDC drives every input with ``sg13g2_buf_4``, but the models are written from a
+  copy of it without ``set_driving_cell``, since ``write_timing_model`` would count the clock pin's driver
+  into every arc. Your own drivers are timed in your netlist.
+- On-chip variation. The SDC's derates of 5% on cells and nets do not reach the models: at the slow corner
+  of run 7 the model came out the same with and without them. Derate the block's cell at the chip.
+- Crosstalk. The timer reads the SPEF's coupling capacitance as capacitance to ground, and no model
+  carries a crosstalk delay.
+- RC corners. The kit's extraction rules hold one nominal model, so every corner uses the one SPEF. The
+  sign-off times the slow corner with 1.12 times that capacitance and the fast corner with 0.88 times it,
+  so the models are slightly fast on wires at slow and slightly slow at fast.
+- Paths inside the block, including the crossings between ``clk`` and ``pclk``. These are signed off at
+  the block's level.
+- Reset removal. ``rst_n`` and ``presetn`` have a setup arc against their own clock, from the SDC's bound of
+  7 ns on asynchronous inputs, and no hold arc, since their synchronizers cover the release.
+
+``apb_penable``, ``apb_paddr[1:0]`` and the test inputs have no arcs. The models also list ``VDD`` and
+``VSS`` as inputs without arcs, as ``write_timing_model`` writes them. The abstract carries no antenna
+figures, so an antenna check at the chip does not see the gates behind the block's inputs. Put an
+``sg13g2_antennanp`` diode beside each of the block's inputs and beside each gate that its outputs drive,
+or check the merged GDS with the kit's antenna deck.
+
+What was measured
+~~~~~~~~~~~~~~~~~
+
+The views have been built and read back from a copy of the database of run 7 (runs/route.rst), the
+first floorplan, whose routing still has violations. The figures below show what the views hold, not the
+block's final timing: that layout misses setup by 11.89 ns at slow and its core skew is 2.89 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Run 7
+   * - Abstract
+     - 1,446.24 x 2,162.16 um, 240 signal pins, 19 TopMetal1 straps of each supply, 41 kB
+   * - Netlist
+     - 240 ports, 62,840 cells, 8,265 scan flops, as many as the chains list, 8.8 MB
+   * - Each model
+     - 240 signal pins, 341 arcs: 111 clock-to-output, 114 setup, 112 hold and 4 insertion delays, 182 kB
+   * - Clock-to-output, 1 fF load
+     - 1.39 to 8.02 ns at slow, 0.89 to 5.70 ns at typ, 0.61 to 4.29 ns at fast
+   * - ``clk`` insertion delay, maximum
+     - 6.72 ns at slow, 4.91 ns at typ, 3.79 ns at fast
+   * - SDC
+     - 99 kB for ``func`` and 104 kB for ``shift``, each with two clocks, read back without a warning
+   * - SPEF and GDS
+     - 89 MB and 99 MB. The GDS has nothing on TopMetal2
+
+The read-back session compares the abstract's signal pins and every model's pins with the netlist's ports,
+name and direction, and checks that the supply pins are only on TopMetal1 and that TopMetal2 is not
+blocked. It compares the netlist's scan flops with the chains, counts each model's arcs, which must agree
+between corners, and requires every output's clock-to-output delay to fall from slow to typ to fast. It
+reads each SDC onto the netlist and fails on an error or a warning. Each of these was seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - The fast model written with all three corners loaded
+     - 111 clock-to-output delays do not fall, first at ``apb_pready``. ``frame_ack`` had 5.77 ns, close to
+       the slow model's 5.76 ns, against 2.80 ns from a session of its own
+   * - The abstract without the pin ``irq``
+     - 239 signal pins for 240 ports
+   * - ``barreleye_rc_func.sdc`` with a port renamed
+     - 3 warnings, port not found
+   * - ``barreleye_rc_shift.sdc`` missing
+     - The SDC does not read
+
+Revisions
+---------
+
+Both revisions are delivered, each with its own views. The protection-reserve revision adds the
+``THRESHOLD`` register at 0x040 and the protection flag in request header bit 61 (:doc:`interface`).
+Its ECO keeps the ports, the pins and their order, the outline, the SRAMs, the clock tree and every cell
+outside the lanes, and its sign-off configuration holds it to that. The abstract, the pin order and the
+supply pins are therefore the same in both revisions. The netlist, the parasitics, the models and the
+chains are not: the revision adds eight flops in ``clk`` to existing chains. Take every view of a revision
+from that revision's folder.
+
+The protection-reserve revision has not been built yet, so it has no views.

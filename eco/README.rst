@@ -15,7 +15,9 @@ folder applied to a copy of it.
      - Unified diff against the base ``rtl/`` and ``design.json``. It is the source of the revision
    * - ``apply.sh``
      - Copies ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` to a folder (default
-       ``build/eco/src``) and applies the patch there. The checkout is left as it is
+       ``build/eco/src``) and applies the patch there. It also writes ``design_eco.json`` there, the copy's
+       design file with its RTL and bench named from the checkout's root, which
+       ``signoff/barreleye_rc_eco.toml`` reads. The checkout is left as it is
    * - ``make_patch.sh``
      - Writes the patch again from an edited copy
    * - ``run_bench.sh``
@@ -163,8 +165,9 @@ Not done here
 
 - The physical ECO: the script on the routed database, the count of cells added and moved, the new flops
   on existing clock leaves and scan chains.
-- The equivalence proof of the ECO netlist against the patched RTL, and the sign-off configuration
-  ``signoff/barreleye_rc_eco.toml``.
+- The equivalence proof of the ECO netlist against the patched RTL. The sign-off configuration
+  ``signoff/barreleye_rc_eco.toml`` exists, but only its checks on the sources can run until the ECO
+  writes ``build/barreleye_rc_eco``.
 - A ``make`` target that applies the patch. ``make`` and the flow are unchanged.
 - Synthesis of the whole revision. The size above comes from the changed modules alone.
 - A map in which an unflagged multicast add meets the worst case of the nonblocking bound.

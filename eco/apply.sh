@@ -1,8 +1,9 @@
 #!/bin/bash
 # Copy of the base sources with the protection-reserve patch
 #   eco/apply.sh [TARGET [PATCH]]   copy rtl/, model/, tb/, tests/ and design.json to TARGET
-#                                   (default build/eco/src) and apply PATCH there
-#                                   (default eco/protection_reserve.patch)
+#                                   (default build/eco/src), apply PATCH there
+#                                   (default eco/protection_reserve.patch) and write
+#                                   TARGET/design_eco.json for sign-off
 set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$(pwd)
@@ -37,4 +38,11 @@ if find "$target" -name "*.rej" | grep -q .; then
     exit 1
 fi
 grep -E "^patching|offset|fuzz" "$target/patch.log" | sed 's/^/apply: /' || true
+
+# Write the revision's design file
+# Sign-off reads every path from the project's root, so the copy's RTL and bench are named through the target.
+relative=${target#"$root"/}
+jq --arg dir "$relative" '.files |= map("\($dir)/\(.)") | .bench.files |= map("\($dir)/\(.)")' \
+    "$target/design.json" > "$target/design_eco.json"
+echo "apply: wrote ${relative}/design_eco.json"
 echo "apply: done"
