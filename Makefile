@@ -16,7 +16,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place cts grt route final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan place cts grt route repair final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 
 all: place
 
@@ -26,6 +26,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+repair: $(BUILD)/5_2_repair.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -91,9 +92,16 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(FLOW)/detail_route.tcl)
 
+# Repair with extracted parasitics
+$(STAMPS)/repair: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_repair.tcl)
+
+$(BUILD)/5_2_repair.odb: $(STAMPS)/repair
+	$(call run_stage,5_2_repair,$(FLOW)/route_repair.tcl)
+
 # Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
+$(STAMPS)/final: $(BUILD)/5_2_repair.odb FORCE
+	$(call stamp,$(BUILD)/5_2_repair.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)

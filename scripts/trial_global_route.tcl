@@ -4,7 +4,13 @@ source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 set_thread_count $threads
+
+# Route another build folder's placement when asked
+if {[info exists ::env(TRIAL_BUILD)]} {
+    set build_dir $::env(TRIAL_BUILD)
+}
 set report_dir $build_dir/reports
+file mkdir $report_dir
 
 # Open the placement
 # Ports and the power grid are in the database, as the floorplan left them.
@@ -137,6 +143,9 @@ foreach entry $channels {
 }
 close $channel
 puts "trial_global_route: counts in $report_dir/trial_grt_crossings.txt"
+
+# Keep the routes for inspection
+write_db $build_dir/3_trial_grt.odb
 
 # Draw the congestion map when the GUI is up
 if {[gui::enabled]} {

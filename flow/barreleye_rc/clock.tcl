@@ -93,9 +93,9 @@ estimate_parasitics -placement
 report_clock_arrivals $build_dir/reports/cts_arrivals_srams.txt
 report_timing_summary $build_dir/reports/cts_timing_built.txt
 
-# Repair hold
-# Setup repair after the tree is left out of this pass: on the clock gates' enables it made no progress
-# in 10 minutes.
+# Repair setup, then hold
+# Every clock gate's enable now comes from a flop beside the gate, so the early gates capture a direct hop.
+repair_timing -setup -skip_last_gasp -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 global_connect
 

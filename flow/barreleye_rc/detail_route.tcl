@@ -12,14 +12,16 @@ set ::clock_tree_built 1
 open_stage $build_dir/5_1_grt.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Route in detail
-# The global routes still overflow. The first round alone takes about 25 minutes on 14 threads and had
-# 36,393 violations at 70%, so the router stops after it and what remains is reported.
+# Route in detail until no violation is left
 detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
-    -droute_end_iter 1 \
     -verbose 1
-save_stage 5_route
 
-# Check antennas on the routed wires
+# Repair the antennas that the routed wires show, then route the changed nets
+check_antennas -report_file $build_dir/reports/route_antennas_first.txt
+repair_antennas -ratio_margin 10 -iterations 3
+detailed_route \
+    -output_drc $build_dir/reports/route_drc.rpt \
+    -verbose 1
 check_antennas -report_file $build_dir/reports/route_antennas.txt
+save_stage 5_route

@@ -7,7 +7,7 @@ set_thread_count $threads
 
 # Open the routed design
 set ::clock_tree_built 1
-open_stage $build_dir/5_route.odb free
+open_stage $build_dir/5_2_repair.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Write the database and DEF before extraction

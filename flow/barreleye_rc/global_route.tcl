@@ -8,7 +8,6 @@ set_thread_count $threads
 # Open the clock tree
 set ::clock_tree_built 1
 open_stage $build_dir/4_cts.odb free
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Derate the routing layers
 # The global router takes a layer over a macro as blocked when the layer below is obstructed and the layer
@@ -21,27 +20,31 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Take the non-default rules off the clock nets
-# With them, the global router drops the rule of a few congested clock nets after each set of rounds and
-# starts the rounds again, which took over 40 minutes without an end.
-set ruled 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ruled
-    }
-}
-puts "report: $ruled nets without their non-default rule"
-
 # Route globally
-# Overflow that remains after 12 rounds is left to the detailed router and reported.
+# The clock tree's non-default rules stay on its nets.
 global_route -congestion_iterations 12 -allow_congestion \
     -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
-# Leave antennas to the detailed routes
-# Repair on the global routes found 577 violations, inserted 457 diodes and 437 jumpers, then rerouted
-# 1,263 nets for over 25 minutes without an end while the overflow remained. check_antennas reports them
-# after detailed routing instead.
+# Repair on the global routes
+# Slew, capacitance and setup are repaired with the routed wire lengths, then hold. Each round is legalized
+# and its changed nets routed again.
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/grt_timing_before_repair.txt
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_design.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_timing.rpt
+global_connect
+
+# Repair antennas with diodes
+repair_antennas -ratio_margin 20 -iterations 5
+check_placement -verbose
 
 # Time on the global routes
 estimate_parasitics -global_routing
@@ -52,4 +55,7 @@ report_timing_summary $build_dir/reports/grt_timing_free.txt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+
+# Give the detailed router the signal layers back
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 save_stage 5_1_grt

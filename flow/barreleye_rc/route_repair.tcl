@@ -1,0 +1,93 @@
+# barreleye_rc repair with extracted parasitics
+
+source flow/barreleye_rc/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/report.tcl
+set_thread_count 14
+
+# Open the routed design
+set ::clock_tree_built 1
+open_stage $build_dir/5_route.odb free
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# Extract parasitics and time
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+report_timing_summary $build_dir/reports/route_timing_extracted.txt
+
+# Record the cells and their masters before repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair slew, capacitance, setup and hold
+# The fill is taken out so that new and resized cells can be legalized beside their loads; every other cell
+# is locked, so only those move.
+remove_fillers
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -skip_last_gasp -setup_margin 0.02
+repair_timing -hold -hold_margin 0.02
+
+# Find what repair changed
+set changed {}
+set changed_names {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        dict set changed_names $name 1
+    }
+}
+puts "report: [llength $changed] cells added or resized by repair"
+
+# Legalize the changed cells only
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $changed_names [$inst getName]]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Route the nets of the changed cells again
+# Their old wires are taken out, so the detailed router routes them from new global routes and keeps the rest.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+puts "report: [dict size $touched] nets routed again"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/route_repair_antennas.txt
+save_stage 5_2_repair

@@ -1,0 +1,78 @@
+Second floorplan: columns and spine
+===================================
+
+The first floorplan laid the availability banks as horizontal strips and could not be routed
+(:doc:`route`). These runs judge the second floorplan, with the banks standing as columns, by a trial global
+route of the placed design before the clock tree (``make trial_grt``, script
+``scripts/trial_global_route.tcl``). Ports and the power grid are in, and the derating is the flow's
+(Metal2 and Metal3 0.15, Metal4 and Metal5 0.1). The target is no overflow.
+
+Run 8: columns, RTL of the first freeze
+---------------------------------------
+
+RTL ``a4e25e8`` (before the spine moves), flow ``c993cc3``. Placement met setup at the typical and fast
+corners and missed the slow corner by 0.046 ns, at 56.2% utilization. The trial route overflowed far more
+than the first floorplan's::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          519378        336158           64.72%             1 /  5 / 4058
+    Metal3          636742        346877           54.48%             7 /  1 / 8089
+    Metal4          553479        218139           39.41%             1 /  6 / 5421
+    Metal5          665032        116887           17.58%            10 /  1 / 4847
+    Total          2374631       1018061           42.87%            19 / 13 / 22415
+
+Most of it was horizontal over the columns, where Metal5 is the only free layer. The global router's own
+grid showed why: over column 0, which only 25 nets cross, Metal5 reported 17 of 17 tracks used. The
+router takes a layer over a macro as blocked when the layer below is obstructed and the layer above lies
+outside its range, and Metal5 was the top of the range. With TopMetal1 added to the range at an adjustment
+of 1.0 (no capacity, so no signal can use it), the same gcell used 10 tracks and the top of the column 2.
+The flow's global routing and the trial now set the range that way, and put Metal2 to Metal5 back for
+detailed routing.
+
+Run 9: spine moves in RTL, TopMetal1 in the router's range
+----------------------------------------------------------
+
+RTL with the consumers of the selector's wide buses moved into the spine and the lanes (R12), flow with
+TopMetal1 in the global router's range. Placement: setup -0.162 ns at the slow corner, met at typical and
+fast, utilization 56.2%. Metal5 gained 108,000 tracks of resource over the macros and the overflow fell
+to a fifth::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          519320        311888           60.06%             0 /  3 / 1217
+    Metal3          636792        283721           44.55%             2 /  1 / 150
+    Metal4          553561        208689           37.70%             0 /  3 / 2554
+    Metal5          773332        161941           20.94%             7 /  1 / 674
+    Total          2483005        966239           38.91%             9 /  8 / 4595
+
+Nets counted on the global routes (``reports/trial_grt_crossings.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column or channel
+     - Run 8
+     - Run 9
+   * - Nets across columns 0 to 7
+     - 25, 249, 261, 312, 301, 302, 345, 14
+     - 63, 591, 591, 796, 842, 826, 849, 29
+   * - Foot of lane channels 0 to 3
+     - 640, 618, 646, 603
+     - 557, 575, 594, 533
+   * - Foot of the spine
+     - 833
+     - 828
+   * - Head of lane channels 0 to 3
+     - 472, 487, 421, 476
+     - 282, 256, 277, 293
+   * - Head of the spine
+     - 715
+     - 560
+
+More nets now cross the columns on Metal5, as planned, instead of going round them. The remaining overflow
+is vertical, in the spine and the eastern lane channels 200 to 500 um above the columns' foot, and at the
+foot of lane channels 0 and 1. The placement explains it. Counted by their flops, the lanes do not sit in
+their own channels: lane 0's flops lie mostly in lane channel 1 and the spine, lanes 1 and 2 in the spine,
+lanes 4 to 7 crowd into lane channels 2 and 3, and the intake fills lane channel 0. Each lane is pulled
+toward the spine by its cover bits and by the uncovered set, reservation masks and debug write data, which
+reach every lane, more than by its own bank's pins.
+
