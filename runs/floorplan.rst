@@ -76,3 +76,61 @@ lanes 4 to 7 crowd into lane channels 2 and 3, and the intake fills lane channel
 toward the spine by its cover bits and by the uncovered set, reservation masks and debug write data, which
 reach every lane, more than by its own bank's pins.
 
+The routes of run 9 were kept and searched for the nets with vertical routes through the worst spots
+(``scripts/trial_global_route.tcl`` writes them to ``3_trial_grt.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spot
+     - Nets routed upright through it
+     - With a pin inside and under 150 um long
+     - Largest drivers by unit
+   * - Spine, 300 to 500 um above the foot
+     - 2,028
+     - 1,053
+     - lanes 2, 1, 0 and 3 (287, 223, 139, 137), registers 85
+   * - Lane channel 3, same height
+     - 1,309
+     - 572
+     - lanes 6, 7, 4 and 5 (270, 256, 178, 176)
+   * - Lane channel 2, 200 to 400 um above the foot
+     - 1,343
+     - 618
+     - lanes 4, 3 and 5 (241, 180, 175)
+   * - Lane channel 0, first 100 um
+     - 938
+     - 409
+     - lanes 0 and 1 (151, 132), intake 222
+
+Most of the demand is local wiring of lane logic packed into the spine and the eastern channels, not
+traffic between the bands. Holding each pair of lanes in its own channel was tried on the run 9 placement
+(cells labelled by their flops and the vote of their neighbours, moved into fences, then legalized).
+Labelled that way the pairs take 81,700 to 97,800 um2 after placement repair against 118,230 um2 of rows
+in a channel (69 to 83%), above the 65% budget, and the legalizer left 1,210 overlaps and stopped
+(``bad optional access`` in ``improve_placement``). Global placement itself cannot hold regions: it gave
+each region a target density of -0.13 (``GPL-0302``), as in the first floorplan.
+
+Routability-driven placement and derating
+-----------------------------------------
+
+Two changes that leave the design alone were tried next on the run 9 netlist.
+
+Global placement in routability mode (its own global routes given the flow's derating and TopMetal1 in
+the range) inflated the cells in congested gcells by 1 to 2% a round. Placement: setup -0.097 ns at slow,
+utilization 56.2%. The trial route fell from 4,595 to 3,455 overflows (Metal2 950, Metal3 54, Metal4 1,937,
+Metal5 514).
+
+The overflow was now almost all vertical. Metal4 carries no cell pins and no supply strap in the core, so
+its derating went from 0.1 to 0, and Metal5's from 0.1 to 0.05. On the same placement::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          519320        296693           57.13%             0 /  1 / 11
+    Metal3          636792        265100           41.63%             1 /  1 / 38
+    Metal4          645620        225492           34.93%             0 /  2 / 244
+    Metal5          825521        154503           18.72%             9 /  1 / 395
+    Total          2629333        941788           35.82%            10 /  5 / 688
+
+What is left lies over the columns: 425 horizontal overflows where Metal5 is the only layer, in the lower
+two thirds of the columns, and 226 vertical ones in gcells that straddle a column's edge beside its pins.
+The channels and the spine no longer overflow.

@@ -22,8 +22,11 @@ open_stage $database free
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Derate as the flow does
+# Derate as the flow does, or as a trial asks
 # TopMetal1 joins the range with no capacity, as in the flow (flow/barreleye_rc/global_route.tcl).
+if {[info exists ::env(TRIAL_ADJUSTMENTS)]} {
+    set route_adjustments $::env(TRIAL_ADJUSTMENTS)
+}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
 foreach {layer adjustment} $route_adjustments {

@@ -2,7 +2,11 @@
 
 # Design
 set design barreleye_rc
+# The build folder can be given, for the ECO revision and for trials
 set build_dir build/$design
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir $::env(BUILD_DIR)
+}
 set threads 8
 
 # Kit
@@ -74,10 +78,12 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # Global routing derating by layer
-# The share of each layer's tracks that the global router leaves to pin access and the detailed router. In the
-# first floorplan, derating Metal2 and Metal3 by 0.3 left twice the overflow of 0.15, and less derating (0.05,
-# none above) left 75,894 detailed routing violations after two rounds against 55,225 (runs/route.rst).
-set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+# The share of each layer's tracks that the global router leaves to pin access and the detailed router.
+# Metal2 and Metal3 carry the cells' pin access, so they keep 0.15. Metal4 carries no pins and no supply in
+# the core, and taking its derating from 0.1 to 0 with Metal5 at 0.05 cut the trial route's overflow of the
+# columns floorplan from 3,455 to 688 (runs/floorplan.rst). In the first floorplan, less derating on
+# Metal2 and Metal3 (0.05) left more detailed routing violations (runs/route.rst).
+set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.05}
 
 # Constraints
 set sdc_file constraints/barreleye_rc.sdc
