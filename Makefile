@@ -16,12 +16,13 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan place cts grt route repair final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route repair final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
+global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
@@ -64,9 +65,16 @@ $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,2_floorplan,$(FLOW)/floorplan.tcl)
 
-# Global placement, scan chains, repair and legalization
-$(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/place.tcl $(FLOW)/scan.tcl)
+# Global placement, scan chains and legalization
+$(STAMPS)/global_place: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/global_place.tcl $(FLOW)/scan.tcl)
+
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place
+	$(call run_stage,3_1_global_place,$(FLOW)/global_place.tcl)
+
+# Port buffers, repair and legalization
+$(STAMPS)/place: $(BUILD)/3_1_global_place.odb FORCE
+	$(call stamp,$(BUILD)/3_1_global_place.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/place.tcl)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(call run_stage,3_place,$(FLOW)/place.tcl)
@@ -119,15 +127,17 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 
 # Checks of the placed design
 # Each runs in its own session, so that one mode's constraints never mix with another's.
-check: $(BUILD)/3_place.odb
+# CHECK_STAGE picks the placed database, the repaired one by default.
+CHECK_STAGE ?= 3_place
+check: $(BUILD)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)
 	@for mode in func shift; do \
 		echo "check_flow_place: $$mode"; \
-		CHECK_MODE=$$mode $(OPENROAD) scripts/check_flow_place.tcl > $(LOGS)/check_flow_place_$$mode.log 2>&1; \
+		CHECK_ODB=$(BUILD)/$(CHECK_STAGE).odb CHECK_MODE=$$mode $(OPENROAD) scripts/check_flow_place.tcl > $(LOGS)/check_flow_place_$$mode.log 2>&1; \
 		status=$$?; grep -ah "^check" $(LOGS)/check_flow_place_$$mode.log; \
 		test $$status -eq 0 || exit 1; \
 	done
-	@$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	@CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -ah "^check" $(LOGS)/check_floorplan.log; test $$status -eq 0
 
 # Trial global route of the placed design

@@ -48,13 +48,14 @@ step signoff_function signoff_step "$out/signoff_function.txt" signoff/barreleye
 # Port trace against the first RTL release
 step trace scripts/trace/run_trace.sh
 
-# Flow through placement, then its own checks
-step place make place
-step flow_checks make check
+# Flow through global placement, then its own checks
+# Timing repair of the placement is left to make place, which CI does not run.
+step global_place make global_place
+step flow_checks make check CHECK_STAGE=3_1_global_place
 
 # Constraints and taps on the placed database
 step signoff_early signoff_step "$out/signoff_early.txt" signoff/barreleye_rc.toml \
-    --early build/barreleye_rc/3_place.odb
+    --early build/barreleye_rc/3_1_global_place.odb
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

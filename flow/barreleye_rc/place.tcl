@@ -1,31 +1,13 @@
-# barreleye_rc placement
+# barreleye_rc placement repair
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 set_thread_count $threads
 
-# Open the floorplan
-open_stage $build_dir/2_floorplan.odb free
+# Open the global placement
+open_stage $build_dir/3_1_global_place.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# Place globally
-# A density of 0.6 keeps the lane channels near half full, as planned. Timing-driven mode keeps the buffering
-# it does on the way; without it, fanout trees of weak buffers left the slow corner 12 ns worse. Routability
-# mode inflates the cells where its own global routes overflow, which cut the trial route's overflow from
-# 4,595 to 3,455 (runs/floorplan.rst). Its routes need the flow's derating and TopMetal1 in the range, as in
-# global routing.
-set place_density 0.6
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# Stitch the scan chains by placement
-source flow/barreleye_rc/scan.tcl
 
 # Buffer the ports
 estimate_parasitics -placement
