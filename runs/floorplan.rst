@@ -134,3 +134,6 @@ its derating went from 0.1 to 0, and Metal5's from 0.1 to 0.05. On the same plac
 What is left lies over the columns: 425 horizontal overflows where Metal5 is the only layer, in the lower
 two thirds of the columns, and 226 vertical ones in gcells that straddle a column's edge beside its pins.
 The channels and the spine no longer overflow.
+
+With Metal5 at 0 as well, the same placement gave 475 overflows (Metal2 10, Metal3 10, Metal4 209,
+Metal5 246), and the flow uses Metal4 and Metal5 at 0.

@@ -79,11 +79,11 @@ set track_pitch_y 0.42
 
 # Global routing derating by layer
 # The share of each layer's tracks that the global router leaves to pin access and the detailed router.
-# Metal2 and Metal3 carry the cells' pin access, so they keep 0.15. Metal4 carries no pins and no supply in
-# the core, and taking its derating from 0.1 to 0 with Metal5 at 0.05 cut the trial route's overflow of the
-# columns floorplan from 3,455 to 688 (runs/floorplan.rst). In the first floorplan, less derating on
-# Metal2 and Metal3 (0.05) left more detailed routing violations (runs/route.rst).
-set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.05}
+# Metal2 and Metal3 carry the cells' pin access, so they keep 0.15. Metal4 and Metal5 carry no cell pins and
+# no supply in the core. Taking them from 0.1 to 0 cut the trial route's overflow of the columns floorplan
+# from 3,455 to 475 (runs/floorplan.rst). In the first floorplan, less derating on Metal2 and Metal3 (0.05)
+# left more detailed routing violations (runs/route.rst).
+set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0}
 
 # Constraints
 set sdc_file constraints/barreleye_rc.sdc
