@@ -236,6 +236,38 @@ both ends. Clock gates sit behind ``rc_clock_gate`` for each lane, the selector,
 contexts, the result FIFO and each counter group, and cover at least 90% of the flops. Leaves have at most
 seven loads, so that an ECO flop can join one. Core skew is at most 0.6 ns.
 
+A gate's enable comes straight from a flop, with no logic between them, so a gate that the tree clocks
+early still gets its enable in time. The flop runs on an ungated leaf, or on the leaf of a gate further up
+that is open whenever it changes, and never on its own gate's output. It is loaded a cycle ahead from the
+next-state logic of the strobes behind the gate. A strobe that can't be known a cycle ahead, such as a
+start on the request handshake, a decision or a debug access, is replaced by a wider forecast, and in a
+cycle opened by the forecast alone the registers behind the gate keep their values or load values that
+nothing reads. The counters step one cycle after each event, as their gates take the registered event
+pulses. The map manager has a gate for each egress walker, each ingress bank and the ingress read
+pipeline. The enable flops of the lanes, the SRAM port registers and the map manager have no reset,
+because initialization needs them high as the core leaves reset. They load a one on every edge while the
+core is held in reset.
+
+The gates below keep a same-cycle enable, because they follow a port in the cycle of its handshake. They sit
+beside their ports, and their enables are timed against the port budget after the clock tree is built.
+``scripts/check_gate_enables.py`` checks every other gate on the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Same-cycle load
+   * - ``u_intake.u_beat_gate``
+     - A destination beat, in its handshake cycle
+   * - ``u_intake.g_slot[*].u_header_gate``
+     - A header, in its handshake cycle
+   * - ``u_intake.g_slot[*].u_progress_gate``
+     - A header's first values for the running checks, in its handshake cycle
+   * - ``u_apb_bridge.hold_gate``
+     - The APB command, in its setup phase
+   * - ``u_apb_bridge.response_gate``
+     - The answer to a setup phase that the core can't take
+
 The grid is Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. The Metal5 straps also
 cross the SRAMs' Metal4 supply pins. The block's supply pins are the TopMetal1 straps, signals stay on
 Metal2 to Metal5, and nothing is drawn on TopMetal2. Static IR drop is at most 3% per rail at the

@@ -75,23 +75,26 @@ module barreleye_rc #(
   logic                   drop_count_differs;
   logic [1:0]             drop_k;
   logic [2:0][6:0]        drop_middle;
-  logic                   drop_accumulate;
+  logic                   drop_accumulate_next;
   logic [2:0][63:0]       drop_cover_set;
   logic                   map_idle;
   logic                   realign_active;
   logic                   frame_pending;
   logic                   array_command_valid;
+  logic                   array_command_next;
   logic                   array_command_write;
   logic [5:0]             array_command_address;
   logic [1:0]             array_command_data_select;
   logic                   engine_free;
   logic                   decision;
   logic                   decision_write;
+  logic                   decision_next;
   logic                   drop_go;
   logic                   context_load;
   logic                   availability_changed;
   logic                   debug_availability_waiting;
   logic                   map_debug_request;
+  logic                   map_debug_request_next;
   logic                   map_debug_write;
   logic                   map_debug_egress;
   logic [1:0]             map_debug_bank;
@@ -103,15 +106,17 @@ module barreleye_rc #(
   logic [LANES-1:0][6:0]  lane_count;
   logic [LANES-1:0][63:0] lane_cover;
   logic                   group_load;
+  logic                   group_load_next;
   logic [1:0]             group_pass;
   logic [SLOT_BITS-1:0]   group_slot;
   logic                   group_last;
   logic                   add_clear;
   logic                   uncovered_load;
   logic                   drop_clear;
+  logic                   start_next;
   logic [1:0]             cover_select;
   logic [63:0]            uncovered;
-  logic                   uncovered_nonzero;
+  logic                   uncovered_nonzero_next;
   logic [2:0]             pass_valid;
   logic [2:0][6:0]        pass_middle;
   logic [2:0][63:0]       pass_cover;
@@ -119,6 +124,8 @@ module barreleye_rc #(
 
   // Availability banks
   logic [7:0]             bank_command_valid;
+  logic [7:0]             bank_command_next;
+  logic [7:0]             bank_write_next;
   logic [7:0]             bank_command_write;
   logic [7:0][5:0]        bank_command_address;
   logic [7:0][1:0]        bank_command_data_select;
@@ -136,6 +143,7 @@ module barreleye_rc #(
   logic                   result_reserve;
   logic                   result_release;
   logic                   result_push;
+  logic                   result_push_next;
   logic [63:0]            result_data;
   logic                   result_last;
   logic                   result_room;
@@ -225,6 +233,7 @@ module barreleye_rc #(
       .result_room               (result_room),
       .arriving                  (arriving),
       .fill_slot                 (fill_slot),
+      .slot_allocate             (slot_allocate),
       .slot_allocated            (slot_allocated),
       .slot_finished             (slot_finished),
       .slot_received             (slot_received),
@@ -251,29 +260,35 @@ module barreleye_rc #(
       .map_idle                  (map_idle),
       .realign_active            (realign_active),
       .array_command_valid       (array_command_valid),
+      .array_command_next        (array_command_next),
       .array_command_write       (array_command_write),
       .array_command_address     (array_command_address),
       .array_command_data_select (array_command_data_select),
       .engine_free               (engine_free),
       .decision                  (decision),
       .decision_write            (decision_write),
+      .decision_next             (decision_next),
       .drop_go                   (drop_go),
       .context_load              (context_load),
       .availability_changed      (availability_changed),
       .uncovered                 (uncovered),
-      .uncovered_nonzero         (uncovered_nonzero),
+      .uncovered_nonzero_next    (uncovered_nonzero_next),
       .pass_valid                (pass_valid),
       .pass_middle               (pass_middle),
       .pass_cover                (pass_cover),
       .group_load                (group_load),
+      .group_load_next           (group_load_next),
       .group_pass                (group_pass),
       .group_slot                (group_slot),
       .group_last                (group_last),
       .add_clear                 (add_clear),
       .uncovered_load            (uncovered_load),
       .drop_clear                (drop_clear),
+      .start_next                (start_next),
       .cover_select              (cover_select),
       .bank_command_valid        (bank_command_valid),
+      .bank_command_next         (bank_command_next),
+      .bank_write_next           (bank_write_next),
       .bank_command_write        (bank_command_write),
       .bank_command_address      (bank_command_address),
       .bank_command_data_select  (bank_command_data_select),
@@ -289,6 +304,7 @@ module barreleye_rc #(
       .result_reserve            (result_reserve),
       .result_release            (result_release),
       .result_push               (result_push),
+      .result_push_next          (result_push_next),
       .result_data               (result_data),
       .result_last               (result_last),
       .count_add_done            (count_add_done),
@@ -310,6 +326,7 @@ module barreleye_rc #(
       .debug_rdata               (debug_rdata),
       .debug_availability_waiting(debug_availability_waiting),
       .map_debug_request         (map_debug_request),
+      .map_debug_request_next    (map_debug_request_next),
       .map_debug_write           (map_debug_write),
       .map_debug_egress          (map_debug_egress),
       .map_debug_bank            (map_debug_bank),
@@ -322,6 +339,8 @@ module barreleye_rc #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [BANKS_PER_LANE-1:0]        command_valid;
     logic [BANKS_PER_LANE-1:0]        command_write;
+    logic [BANKS_PER_LANE-1:0]        next_command;
+    logic [BANKS_PER_LANE-1:0]        next_write;
     logic [BANKS_PER_LANE-1:0][5:0]   command_address;
     logic [BANKS_PER_LANE-1:0][1:0]   command_data_select;
     logic [BANKS_PER_LANE-1:0][1:0]   command_mask_select;
@@ -331,6 +350,8 @@ module barreleye_rc #(
     for (genvar index = 0; index < BANKS_PER_LANE; index++) begin : g_bank
       assign command_valid[index]               = bank_command_valid[lane + LANES * index];
       assign command_write[index]               = bank_command_write[lane + LANES * index];
+      assign next_command[index]                = bank_command_next[lane + LANES * index];
+      assign next_write[index]                  = bank_write_next[lane + LANES * index];
       assign command_address[index]             = bank_command_address[lane + LANES * index];
       assign command_data_select[index]         = bank_command_data_select[lane + LANES * index];
       assign command_mask_select[index]         = bank_command_mask_select[lane + LANES * index];
@@ -350,6 +371,8 @@ module barreleye_rc #(
         .command_address    (command_address),
         .command_data_select(command_data_select),
         .command_mask_select(command_mask_select),
+        .next_command       (next_command),
+        .next_write         (next_write),
         .command_pass_read  (command_pass_read),
         .command_pass_first (command_pass_first),
         .command_free_input (command_free_input),
@@ -375,6 +398,7 @@ module barreleye_rc #(
       .lane_count       (lane_count),
       .lane_cover       (lane_cover),
       .group_load       (group_load),
+      .group_load_next  (group_load_next),
       .group_pass       (group_pass),
       .group_slot       (group_slot),
       .group_last       (group_last),
@@ -382,11 +406,12 @@ module barreleye_rc #(
       .uncovered_load   (uncovered_load),
       .uncovered_in     (slot_uncovered[started_slot]),
       .drop_clear       (drop_clear),
-      .drop_accumulate  (drop_accumulate),
+      .start_next       (start_next),
+      .drop_accumulate_next(drop_accumulate_next),
       .drop_cover_set   (drop_cover_set),
       .cover_select     (cover_select),
       .uncovered        (uncovered),
-      .uncovered_nonzero(uncovered_nonzero),
+      .uncovered_nonzero_next(uncovered_nonzero_next),
       .pass_valid       (pass_valid),
       .pass_middle      (pass_middle),
       .pass_cover       (pass_cover),
@@ -410,6 +435,7 @@ module barreleye_rc #(
       .availability_changed      (availability_changed),
       .debug_availability_waiting(debug_availability_waiting),
       .array_command_valid       (array_command_valid),
+      .array_command_next        (array_command_next),
       .array_command_write       (array_command_write),
       .array_command_address     (array_command_address),
       .array_command_data_select (array_command_data_select),
@@ -429,6 +455,7 @@ module barreleye_rc #(
       .slot_started              (slot_started),
       .halt_request              (halt_request),
       .decision                  (decision),
+      .decision_next             (decision_next),
       .decision_write            (decision_write),
       .drop_go                   (drop_go),
       .context_load              (context_load),
@@ -445,10 +472,11 @@ module barreleye_rc #(
       .drop_count_differs        (drop_count_differs),
       .drop_k                    (drop_k),
       .drop_middle               (drop_middle),
-      .drop_accumulate           (drop_accumulate),
+      .drop_accumulate_next      (drop_accumulate_next),
       .drop_cover_set            (drop_cover_set),
       .map_idle                  (map_idle),
       .map_debug_request         (map_debug_request),
+      .map_debug_request_next    (map_debug_request_next),
       .map_debug_write           (map_debug_write),
       .map_debug_egress          (map_debug_egress),
       .map_debug_bank            (map_debug_bank),
@@ -465,6 +493,7 @@ module barreleye_rc #(
       .reserve            (result_reserve),
       .release_reservation(result_release),
       .push               (result_push),
+      .push_next          (result_push_next),
       .push_data          (result_data),
       .push_last          (result_last),
       .room               (result_room),

@@ -127,7 +127,8 @@ module rc_apb_bridge (
 
   // Hold address and write data for the core
   // These flops have no reset and load only when the request rises, so the
-  // core side never sees them change while it samples them.
+  // core side never sees them change while it samples them. Their gate keeps
+  // the same-cycle enable, as the command is taken in its setup phase.
   rc_clock_gate hold_gate (
       .clk      (pclk),
       .enable   (request_raise),
@@ -142,6 +143,8 @@ module rc_apb_bridge (
   end
 
   // Capture read data on the acknowledge
+  // The gate keeps the same-cycle enable, as a setup phase that the core
+  // can't take is answered at once.
   rc_clock_gate response_gate (
       .clk      (pclk),
       .enable   (response),

@@ -15,6 +15,7 @@ module rc_engine
     // Request slots
     input  logic                                  arriving,
     input  logic                                  fill_slot,
+    input  logic [1:0]                            slot_allocate,
     input  logic [1:0]                            slot_allocated,
     input  logic [1:0]                            slot_finished,
     input  logic [1:0]                            slot_received,
@@ -43,33 +44,39 @@ module rc_engine
     input  logic                                  map_idle,
     input  logic                                  realign_active,
     input  logic                                  array_command_valid,
+    input  logic                                  array_command_next,
     input  logic                                  array_command_write,
     input  logic [5:0]                            array_command_address,
     input  logic [1:0]                            array_command_data_select,
     output logic                                  engine_free,
     output logic                                  decision,
     output logic                                  decision_write,
+    output logic                                  decision_next,
     output logic                                  drop_go,
     output logic                                  context_load,
     output logic                                  availability_changed,
 
     // Selector
     input  logic [63:0]                           uncovered,
-    input  logic                                  uncovered_nonzero,
+    input  logic                                  uncovered_nonzero_next,
     input  logic [2:0]                            pass_valid,
     input  logic [2:0][6:0]                       pass_middle,
     input  logic [2:0][63:0]                      pass_cover,
     output logic                                  group_load,
+    output logic                                  group_load_next,
     output logic [1:0]                            group_pass,
     output logic [$clog2(128/LANES)-1:0]          group_slot,
     output logic                                  group_last,
     output logic                                  add_clear,
     output logic                                  uncovered_load,
     output logic                                  drop_clear,
+    output logic                                  start_next,
     output logic [1:0]                            cover_select,
 
     // Availability banks
     output logic [7:0]                            bank_command_valid,
+    output logic [7:0]                            bank_command_next,
+    output logic [7:0]                            bank_write_next,
     output logic [7:0]                            bank_command_write,
     output logic [7:0][5:0]                       bank_command_address,
     output logic [7:0][1:0]                       bank_command_data_select,
@@ -87,6 +94,7 @@ module rc_engine
     output logic                                  result_reserve,
     output logic                                  result_release,
     output logic                                  result_push,
+    output logic                                  result_push_next,
     output logic [63:0]                           result_data,
     output logic                                  result_last,
 
@@ -112,6 +120,7 @@ module rc_engine
     output logic [63:0]                           debug_rdata,
     output logic                                  debug_availability_waiting,
     output logic                                  map_debug_request,
+    output logic                                  map_debug_request_next,
     output logic                                  map_debug_write,
     output logic                                  map_debug_egress,
     output logic [1:0]                            map_debug_bank,
@@ -174,7 +183,12 @@ module rc_engine
 
   logic                 pass_read;
   logic [SLOT_BITS-1:0] pass_slot;
-  logic                 group_active;
+  logic [6:0]           timer_ahead;
+  logic                 pass_read_next;
+  logic [SLOT_BITS-1:0] pass_slot_next;
+  logic [SLOT_BITS-1:0] group_slot_next;
+  logic                 write_ahead;
+  logic                 command_ahead;
 
   logic [7:0]           engine_command_valid;
   logic [7:0]           engine_command_write;
@@ -224,10 +238,21 @@ module rc_engine
   assign engine_free    = state == STATE_IDLE;
 
   // Clear the selector in the first cycle after the start
-  // Its first group arrives five cycles later, so the clear can wait for
-  // the state flops and keep the port handshake off 200 flop enables.
-  assign add_clear  = (state == STATE_ADD) & (timer == 7'd1);
-  assign drop_clear = (state == STATE_DROP) & (timer == 7'd1);
+  // Its first group arrives five cycles later, so the clears are registered
+  // from the start and keep the port handshake off 200 flop enables. The
+  // selector's clock-gate forecast takes an idle engine with a request held
+  // in place of the start, for the same reason.
+  assign start_next = (state == STATE_IDLE) & (|slot_allocated);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_clear  <= 1'b0;
+      drop_clear <= 1'b0;
+    end else begin
+      add_clear  <= start_add;
+      drop_clear <= start_drop;
+    end
+  end
 
   // Decide an add after its final selection
   always_comb begin
@@ -268,7 +293,15 @@ module rc_engine
   assign decision_write  = (add_decision & (add_status == STATUS_ADD_DONE))
                          | (drop_decision & (drop_status == STATUS_DROP_DONE));
   assign drop_go         = (state == STATE_DROP) & (timer >= 7'd2);
-  assign context_load    = (state == STATE_ADD) & (timer == 7'(DECISION_CYCLE - 2));
+
+  // Register the context load a cycle ahead for its clock gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_load <= 1'b0;
+    end else begin
+      context_load <= (state == STATE_ADD) & (timer == 7'(DECISION_CYCLE - 3));
+    end
+  end
 
   // Present the picks of an add or of the connection a drop removes
   always_comb begin
@@ -395,27 +428,61 @@ module rc_engine
 
   // Issue one slot of reads a cycle in each pass
   // Reads of a pass whose uncovered set turns out empty are issued only
-  // until the set is known, which is three slots into the pass.
+  // until the set is known, which is three slots into the pass. The read
+  // and group strobes are registered from the next cycle's timer and
+  // uncovered flag, so that clock gates can take them from flops.
   always_comb begin
-    pass_read   = 1'b0;
     pass_slot   = '0;
-    group_load   = 1'b0;
-    group_active = 1'b0;
     group_pass   = 2'd0;
     group_slot  = '0;
     group_last  = 1'b0;
     for (int pass = 0; pass < 3; pass++) begin
       if ((timer >= 7'(1 + pass * PASS_SPACING)) & (timer < 7'(1 + pass * PASS_SPACING + MIDDLES_PER_LANE))) begin
         pass_slot   = SLOT_BITS'(timer - 7'(1 + pass * PASS_SPACING));
-        pass_read   = (state == STATE_ADD) & ((pass == 0) | (pass_slot < SLOT_BITS'(3)) | uncovered_nonzero);
       end
       if ((timer >= 7'(5 + pass * PASS_SPACING)) & (timer < 7'(5 + pass * PASS_SPACING + MIDDLES_PER_LANE))) begin
         group_pass   = 2'(pass);
         group_slot   = SLOT_BITS'(timer - 7'(5 + pass * PASS_SPACING));
         group_last   = group_slot == SLOT_BITS'(MIDDLES_PER_LANE - 1);
-        group_active = (pass == 0) | (group_slot < SLOT_BITS'(3)) | uncovered_nonzero;
-        group_load   = (state == STATE_ADD) & group_active;
       end
+    end
+  end
+
+  always_comb begin
+    timer_ahead     = timer + 7'd1;
+    pass_read_next  = 1'b0;
+    pass_slot_next  = '0;
+    group_load_next = 1'b0;
+    group_slot_next = '0;
+    for (int pass = 0; pass < 3; pass++) begin
+      if ((timer_ahead >= 7'(1 + pass * PASS_SPACING))
+          & (timer_ahead < 7'(1 + pass * PASS_SPACING + MIDDLES_PER_LANE))) begin
+        pass_slot_next = SLOT_BITS'(timer_ahead - 7'(1 + pass * PASS_SPACING));
+        pass_read_next = (state == STATE_ADD)
+                       & ((pass == 0) | (pass_slot_next < SLOT_BITS'(3)) | uncovered_nonzero_next);
+      end
+      if ((timer_ahead >= 7'(5 + pass * PASS_SPACING))
+          & (timer_ahead < 7'(5 + pass * PASS_SPACING + MIDDLES_PER_LANE))) begin
+        group_slot_next = SLOT_BITS'(timer_ahead - 7'(5 + pass * PASS_SPACING));
+        group_load_next = (state == STATE_ADD)
+                        & ((pass == 0) | (group_slot_next < SLOT_BITS'(3)) | uncovered_nonzero_next);
+      end
+    end
+
+    // Read slot 0 in the cycle after the start
+    if ((state == STATE_IDLE) & start_add) begin
+      pass_read_next = 1'b1;
+      pass_slot_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_read  <= 1'b0;
+      group_load <= 1'b0;
+    end else begin
+      pass_read  <= pass_read_next;
+      group_load <= group_load_next;
     end
   end
 
@@ -481,6 +548,26 @@ module rc_engine
     end
   end
 
+  // Forecast the bank commands of the next cycle
+  // A few broad terms cover every command of the next cycle: a start while
+  // the engine is idle with a request held, a decision and the writes
+  // after it, the post phase, initialization and realignment, and any debug
+  // access. Only the pass reads are forecast exactly, so the lanes' clocks
+  // stay off in an empty pass.
+  assign decision_next = ((state == STATE_ADD) & (timer >= 7'(DECISION_CYCLE - 1)))
+                       | ((state == STATE_DROP) & (timer >= 7'd4));
+  assign write_ahead   = decision_next | (state == STATE_POST) | array_command_next | (debug_valid & debug_write);
+  assign command_ahead = write_ahead | debug_valid | start_next | ((state == STATE_IDLE) & (|slot_allocate));
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_command_next[bank] = command_ahead
+                              | (pass_read_next
+                                 & ((BANKS_PER_LANE == 1) | (pass_slot_next[0] == 1'((bank / LANES) % 2))));
+      bank_write_next[bank]   = write_ahead;
+    end
+  end
+
   // Grant a waiting debug write in any cycle without realignment
   // A write is accepted only while the engine is halted, and the halt
   // can't be cleared while the access waits, so the engine issues no
@@ -543,23 +630,33 @@ module rc_engine
     end
   end
 
+  // Register the push a cycle ahead for the result FIFO's clock gates
+  assign result_push_next = decision | start_short
+                          | ((state == STATE_POST) & (post_step >= 3'd1) & (post_step <= 3'd3)
+                             & (2'(post_step - 3'd1) < result_k));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_push <= 1'b0;
+    end else begin
+      result_push <= result_push_next;
+    end
+  end
+
   // Push the header, then one bitmap for each middle
   always_comb begin
     for (int pick = 0; pick < 3; pick++) begin
       header_middle[pick] = (2'(pick) < result_k) ? pick_middle[pick] : 7'd0;
     end
     bitmap_pick = (post_step >= 3'd2) ? 2'(post_step - 3'd2) : 2'd0;
-    result_push = 1'b0;
     result_data = pass_cover[bitmap_pick];
     result_last = 1'b0;
     if (state == STATE_POST) begin
       if (post_step == 3'd1) begin
-        result_push = 1'b1;
         result_last = result_k == 2'd0;
         result_data = {status, result_k, slot_flags[started_slot], 3'd0, run_source, 3'd0, header_middle[2],
                        header_middle[1], header_middle[0], slot_tag[started_slot]};
       end else if ((post_step >= 3'd2) & (post_step <= 3'd4)) begin
-        result_push = bitmap_pick < result_k;
         result_last = 2'(post_step - 3'd1) == result_k;
       end
     end
@@ -640,6 +737,15 @@ module rc_engine
     end
   end
 
+  // Register the map request a cycle ahead for the map manager's gates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_debug_request <= 1'b0;
+    end else begin
+      map_debug_request <= map_debug_request_next;
+    end
+  end
+
   // Answer when the access is done
   // A read's data sits in the bank's read register three cycles after the
   // grant and is passed on in that cycle.
@@ -669,7 +775,9 @@ module rc_engine
   end
 
   assign debug_availability_waiting = debug_state == DEBUG_WAIT;
-  assign map_debug_request          = debug_state == DEBUG_MAP;
+  assign map_debug_request_next     = ((debug_state == DEBUG_IDLE) & debug_valid & !debug_refused
+                                       & (debug_memory != MEMORY_AVAILABILITY))
+                                    | ((debug_state == DEBUG_MAP) & !map_debug_done);
   assign map_debug_write            = debug_write;
   assign map_debug_egress           = debug_memory == MEMORY_EGRESS;
   assign map_debug_bank             = debug_bank[1:0];

@@ -79,12 +79,12 @@ module rc_intake
   // beats can start in the cycle its last beat arrives.
   rc_clock_gate u_clock_gate (
       .clk      (clk),
-      .enable   ((handshake & receiving) | beat_valid),
+      .enable   (beat_valid),
       .test_mode(test_mode),
       .gated_clk(gated_clk)
   );
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -92,6 +92,9 @@ module rc_intake
     end
   end
 
+  // Keep the same-cycle enable
+  // The beat register follows the request handshake, so a beat is stored in
+  // the cycle it arrives.
   rc_clock_gate u_beat_gate (
       .clk      (clk),
       .enable   (handshake & receiving),
@@ -315,6 +318,8 @@ module rc_intake
     assign beat_here = beat_valid & (beat_slot == 1'(slot));
 
     // Hold the header
+    // Its gate keeps the same-cycle enable from the request handshake, so the
+    // header is stored in the cycle it arrives.
     rc_clock_gate u_header_gate (
         .clk      (clk),
         .enable   (slot_allocate[slot]),
@@ -332,6 +337,8 @@ module rc_intake
     end
 
     // Follow the destination beats
+    // Its gate keeps the same-cycle enable, as the header's handshake loads
+    // the first values of these registers.
     rc_clock_gate u_progress_gate (
         .clk      (clk),
         .enable   (slot_allocate[slot] | beat_here),
@@ -382,10 +389,20 @@ module rc_intake
 
       logic [WIDTH-1:0][7:0] group_held;
       logic [WIDTH-1:0][3:0] group_bank_held;
+      logic                  group_enable;
+
+      // Register the group's enable from the beat handshake
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          group_enable <= 1'b0;
+        end else begin
+          group_enable <= handshake & receiving & (fill_slot == 1'(slot)) & (beat_count == 4'(beat + 1));
+        end
+      end
 
       rc_clock_gate u_group_gate (
           .clk      (clk),
-          .enable   (beat_here & (beat_index == 4'(beat + 1))),
+          .enable   (group_enable),
           .test_mode(test_mode),
           .gated_clk(group_clk[beat])
       );

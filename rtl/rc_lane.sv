@@ -15,6 +15,8 @@ module rc_lane
     input  logic [8/LANES-1:0][5:0]               command_address,
     input  logic [8/LANES-1:0][1:0]               command_data_select,
     input  logic [8/LANES-1:0][1:0]               command_mask_select,
+    input  logic [8/LANES-1:0]                    next_command,
+    input  logic [8/LANES-1:0]                    next_write,
     input  logic                                  command_pass_read,
     input  logic                                  command_pass_first,
     input  logic                                  command_free_input,
@@ -39,9 +41,8 @@ module rc_lane
   logic                                 count_clk;
   logic                                 free_input_clk;
   logic                                 clock_enable;
-  logic                                 access_0;
+  logic                                 clock_enable_next;
   logic                                 read_0;
-  logic                                 read_1;
   logic                                 pass_0;
   logic                                 pass_1;
   logic                                 pass_2;
@@ -66,8 +67,17 @@ module rc_lane
   logic [63:0]                          cover_next;
 
   // Run the lane clock only around its own accesses and counts
-  assign clock_enable = (|command_valid) | access_0 | read_1 | pass_0 | pass_1 | pass_2 | first_0 | first_1
-                      | free_input_0 | free_input_1 | free_input_2;
+  // The enable is registered from the next cycle's commands and stages. A
+  // pass read and a free-input read are reads, so read_0 covers their first
+  // stages. The engine's command forecast may open the gate in a cycle
+  // without a command, in which every register behind it keeps its value.
+  // The enable flop has no reset, as the forecast is high while the core is
+  // held in reset for the SRAM initialization that follows it.
+  assign clock_enable_next = (|next_command) | (|command_valid) | read_0 | pass_1 | free_input_1;
+
+  always_ff @(posedge clk) begin
+    clock_enable <= clock_enable_next;
+  end
 
   rc_clock_gate u_clock_gate (
       .clk      (clk),
@@ -79,9 +89,7 @@ module rc_lane
   // Track accesses and count stages
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_0     <= 1'b0;
       read_0       <= 1'b0;
-      read_1       <= 1'b0;
       pass_0       <= 1'b0;
       pass_1       <= 1'b0;
       pass_2       <= 1'b0;
@@ -91,9 +99,7 @@ module rc_lane
       free_input_1 <= 1'b0;
       free_input_2 <= 1'b0;
     end else begin
-      access_0     <= |command_valid;
       read_0       <= |(command_valid & ~command_write);
-      read_1       <= read_0;
       pass_0       <= command_pass_read;
       pass_1       <= pass_0;
       pass_2       <= pass_1;
@@ -155,6 +161,8 @@ module rc_lane
       .scan_en        (scan_en),
       .command_valid  (command_valid[0]),
       .command_write  (command_write[0]),
+      .next_command   (next_command[0]),
+      .next_write     (next_write[0]),
       .command_address(command_address[0]),
       .command_data   (bank_data[0]),
       .command_mask   (bank_mask[0]),
@@ -170,6 +178,8 @@ module rc_lane
         .scan_en        (scan_en),
         .command_valid  (command_valid[1]),
         .command_write  (command_write[1]),
+        .next_command   (next_command[1]),
+        .next_write     (next_write[1]),
         .command_address(command_address[1]),
         .command_data   (bank_data[1]),
         .command_mask   (bank_mask[1]),

@@ -21,6 +21,7 @@ module rc_map_manager
     input  logic                  availability_changed,
     input  logic                  debug_availability_waiting,
     output logic                  array_command_valid,
+    output logic                  array_command_next,
     output logic                  array_command_write,
     output logic [5:0]            array_command_address,
     output logic [1:0]            array_command_data_select,
@@ -44,6 +45,7 @@ module rc_map_manager
     input  logic [1:0]            slot_started,
     input  logic                  halt_request,
     input  logic                  decision,
+    input  logic                  decision_next,
     input  logic                  decision_write,
     input  logic                  drop_go,
     input  logic                  context_load,
@@ -60,12 +62,13 @@ module rc_map_manager
     output logic                  drop_count_differs,
     output logic [1:0]            drop_k,
     output logic [2:0][6:0]       drop_middle,
-    output logic                  drop_accumulate,
+    output logic                  drop_accumulate_next,
     output logic [2:0][63:0]      drop_cover_set,
     output logic                  map_idle,
 
     // Debug window
     input  logic                  map_debug_request,
+    input  logic                  map_debug_request_next,
     input  logic                  map_debug_write,
     input  logic                  map_debug_egress,
     input  logic [1:0]            map_debug_bank,
@@ -96,12 +99,12 @@ module rc_map_manager
   localparam logic [1:0] FRAME_DRAIN = 2'd2;
   localparam logic [1:0] FRAME_ACK   = 2'd3;
 
-  logic                  map_clk;
-  logic                  port_active;
+  logic                  ingress_clk;
   logic                  context_clk;
   logic                  write_context_clk;
-  logic                  map_clock_enable;
-  logic                  context_clock_enable;
+  logic                  map_enable_next;
+  logic                  ingress_enable;
+  logic                  context_enable;
 
   logic [8:0]            init_count;
   logic                  init_active;
@@ -134,6 +137,7 @@ module rc_map_manager
   logic [3:0]            entry_slot;
   logic [3:0][7:0]       entry_value;
   logic [3:0]            walk_issue;
+  logic [3:0]            walk_find;
   logic [3:0]            walk_debug_grant;
   logic [3:0][15:0]      egress_word;
   logic [3:0]            egress_command_valid;
@@ -217,38 +221,48 @@ module rc_map_manager
   logic [6:0]            write_middle_2;
 
   // Gate the map ports, walkers and checks while no request is held
-  // The gate stays open one cycle after any command, so the port controls
-  // always return to idle.
-  assign map_clock_enable = (|slot_allocated) | init_active | map_debug_request | debug_issued
-                          | (|tag_a_valid) | (|tag_m_valid) | (|tag_b_valid) | ingress_tag_a_valid
-                          | ingress_tag_m_valid | ingress_tag_b_valid | (|slot_allocate) | (|entry_valid)
-                          | port_active | (|egress_command_valid) | (|ingress_command_valid);
+  // Each egress walker, each ingress bank and the ingress read pipeline has
+  // its own gate, and all of them open on this forecast of the next cycle.
+  // A debug access is covered by the engine's map request, which lasts
+  // until its answer. The registers that a header's allocation loads in its
+  // own cycle run on the free-running clock.
+  assign map_enable_next = (|slot_allocate) | (|slot_allocated) | init_active | map_debug_request_next
+                         | (|tag_a_valid) | (|tag_m_valid) | ingress_tag_a_valid | ingress_tag_m_valid
+                         | (|entry_valid) | (|walk_find);
 
-  rc_clock_gate u_map_gate (
+  // Register the forecast beside each gate
+  // These flops have no reset, as the forecast is high in reset for the
+  // initialization that follows. Synthesis keeps each one, so that equal
+  // forecasts are not merged into one flop far from its gates.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ingress_enable <= map_enable_next;
+  end
+
+  rc_clock_gate u_ingress_gate (
       .clk      (clk),
-      .enable   (map_clock_enable),
+      .enable   (ingress_enable),
       .test_mode(test_mode),
-      .gated_clk(map_clk)
+      .gated_clk(ingress_clk)
   );
 
   // Gate the write and drop contexts to their loads
-  assign context_clock_enable = decision | ingress_tag_b_valid;
+  // The decision forecast covers a drop's whole wait for its checks, and the
+  // context registers hold their values in a cycle without a load.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_enable <= 1'b0;
+    end else begin
+      context_enable <= decision_next | ingress_tag_m_valid;
+    end
+  end
 
   rc_clock_gate u_context_gate (
       .clk      (clk),
-      .enable   (context_clock_enable),
+      .enable   (context_enable),
       .test_mode(test_mode),
       .gated_clk(context_clk)
   );
-
-  // Mirror the port enables of the map banks
-  always_ff @(posedge map_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_active <= 1'b0;
-    end else begin
-      port_active <= (|egress_command_valid) | (|ingress_command_valid);
-    end
-  end
 
   // Write every SRAM word once after reset
   assign init_active = !init_done;
@@ -361,6 +375,9 @@ module rc_map_manager
     end
   end
 
+  // Forecast an initialization or realignment command
+  assign array_command_next = init_active | copy_start | realign_active;
+
   // Split each stored destination into its word and bank marks
   for (genvar slot = 0; slot < 2; slot++) begin : g_list
     for (genvar entry = 0; entry < 64; entry++) begin : g_entry
@@ -456,6 +473,9 @@ module rc_map_manager
     logic [5:0] tag_b_switch_q;
     logic [5:0] tag_b_edge_q;
     logic [1:0]  passed_q;
+    logic [1:0]  outcome_find;
+    logic        walker_enable;
+    logic        walker_clk;
 
     // Export the walker state
     assign walk_slot[bank] = walk_slot_q;
@@ -714,10 +734,26 @@ module rc_map_manager
       assign next_entry_slot[outcome]   = entry_slot_next;
       assign next_value[outcome]        = value_next;
       assign next_passed_slots[outcome] = passed_slots_next;
+      assign outcome_find[outcome]      = find;
     end
 
+    assign walk_find[bank] = |outcome_find;
+
+    // Gate the walker, its read pipeline and its bank
+    (* keep *)
+    always_ff @(posedge clk) begin
+      walker_enable <= map_enable_next;
+    end
+
+    rc_clock_gate u_walker_gate (
+        .clk      (clk),
+        .enable   (walker_enable),
+        .test_mode(test_mode),
+        .gated_clk(walker_clk)
+    );
+
     // Step the walker
-    always_ff @(posedge map_clk or negedge rst_n) begin
+    always_ff @(posedge walker_clk or negedge rst_n) begin
       if (!rst_n) begin
         walk_slot_q    <= 1'b0;
         walk_phase_q   <= PHASE_READ;
@@ -729,7 +765,6 @@ module rc_map_manager
         entry_drop_q   <= 1'b0;
         entry_slot_q   <= 1'b0;
         entry_value_q  <= 8'd0;
-        passed_q       <= 2'b00;
       end else begin
         walk_slot_q    <= next_slot[write_go];
         walk_phase_q   <= next_phase[write_go];
@@ -741,7 +776,16 @@ module rc_map_manager
         entry_drop_q   <= next_drop[write_go];
         entry_slot_q   <= next_entry_slot[write_go];
         entry_value_q  <= next_value[write_go];
-        passed_q       <= next_passed_slots[write_go];
+      end
+    end
+
+    // Mark passed slots on the free-running clock
+    // A header's allocation reopens its slot in the handshake cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        passed_q <= 2'b00;
+      end else begin
+        passed_q <= next_passed_slots[write_go];
       end
     end
 
@@ -778,19 +822,21 @@ module rc_map_manager
 
     rc_sram_egress u_egress (
         .clk            (clk),
-        .gated_clk      (map_clk),
+        .gated_clk      (walker_clk),
         .rst_n          (rst_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .command_valid  (egress_command_valid[bank]),
         .command_write  (egress_command_write[bank]),
+        .next_command   (map_enable_next),
+        .next_write     (map_enable_next),
         .command_address(egress_command_address[bank]),
         .command_data   (egress_command_data[bank]),
         .read_data      (egress_read_data[bank])
     );
 
     // Follow each read to its data
-    always_ff @(posedge map_clk or negedge rst_n) begin
+    always_ff @(posedge walker_clk or negedge rst_n) begin
       if (!rst_n) begin
         tag_a_valid_q <= 1'b0;
         tag_m_valid_q <= 1'b0;
@@ -802,7 +848,7 @@ module rc_map_manager
       end
     end
 
-    always_ff @(posedge map_clk) begin
+    always_ff @(posedge walker_clk) begin
       if (walk_issue[bank]) begin
         tag_a_kind_q <= entry_drop[bank] ? TAG_DROP : TAG_ADD;
       end else begin
@@ -909,7 +955,9 @@ module rc_map_manager
                                1'b0, slot_count[ingress_slot]}
                             : 32'd0;
 
-  always_ff @(posedge map_clk or negedge rst_n) begin
+  // Step the ingress sequencer on the free-running clock
+  // A header's allocation reopens its slot in the handshake cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ingress_slot  <= 1'b0;
       ingress_phase <= 1'b0;
@@ -955,14 +1003,32 @@ module rc_map_manager
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_ingress
+    logic bank_enable;
+    logic bank_clk;
+
+    // Gate each ingress bank's port registers
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_enable <= map_enable_next;
+    end
+
+    rc_clock_gate u_bank_gate (
+        .clk      (clk),
+        .enable   (bank_enable),
+        .test_mode(test_mode),
+        .gated_clk(bank_clk)
+    );
+
     rc_sram_ingress u_ingress (
         .clk            (clk),
-        .gated_clk      (map_clk),
+        .gated_clk      (bank_clk),
         .rst_n          (rst_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .command_valid  (ingress_command_valid[bank]),
         .command_write  (ingress_command_write[bank]),
+        .next_command   (map_enable_next),
+        .next_write     (map_enable_next),
         .command_address(ingress_debug_address[bank]),
         .command_data   (ingress_debug_data[bank]),
         .read_data      (ingress_read_data[bank])
@@ -970,7 +1036,7 @@ module rc_map_manager
   end
 
   // Follow the ingress read to its data
-  always_ff @(posedge map_clk or negedge rst_n) begin
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
     if (!rst_n) begin
       ingress_tag_a_valid <= 1'b0;
       ingress_tag_m_valid <= 1'b0;
@@ -982,7 +1048,7 @@ module rc_map_manager
     end
   end
 
-  always_ff @(posedge map_clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (ingress_read) begin
       ingress_tag_a_kind <= (slot_kind[ingress_slot] == KIND_DROP) ? TAG_DROP : TAG_ADD;
       ingress_tag_a_bank <= ingress_bank;
@@ -1004,7 +1070,9 @@ module rc_map_manager
                               & (ingress_tag_b_slot == run_slot);
 
   // Collect busy, mismatch and parity findings per slot
-  always_ff @(posedge map_clk or negedge rst_n) begin
+  // These run on the free-running clock, as an allocation clears them in
+  // the handshake cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_busy      <= 2'b00;
       destination_busy <= 2'b00;
@@ -1093,7 +1161,14 @@ module rc_map_manager
     assign drop_cover_set[pass] = set;
   end
 
-  assign drop_accumulate = |drop_bit;
+  // Forecast a drop read reaching the rebuild
+  // The forecast leaves out the mismatch check of the read data.
+  always_comb begin
+    drop_accumulate_next = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      drop_accumulate_next = drop_accumulate_next | (tag_m_valid[bank] & (tag_m_kind[bank] == TAG_DROP));
+    end
+  end
 
   // Let the drop decide once every read is checked
   assign ingress_checked    = (ingress_slot == run_slot) & ingress_phase
@@ -1149,7 +1224,7 @@ module rc_map_manager
 
   // Answer a debug access
   // A write ends when it is issued, a read when its data is registered.
-  always_ff @(posedge map_clk or negedge rst_n) begin
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
     if (!rst_n) begin
       debug_issued <= 1'b0;
     end else if (map_debug_done) begin

@@ -63,6 +63,10 @@ module rc_registers (
 
   logic        capture_clock;
   logic        access_clock;
+  logic        access_enable;
+  logic        debug_valid_next;
+  logic        bridge_ack_next;
+  logic [7:0]  counter_enable;
   logic        command_pending;
   logic        command_write;
   logic [11:2] command_address;
@@ -96,10 +100,13 @@ module rc_registers (
   assign idle         = !command_pending & !debug_valid & !bridge_ack;
   assign access_start = idle & bridge_req_valid & core_ready;
 
-  // Capture the held command once the request is seen
+  // Capture the held command while the request is seen
+  // The bridge holds the command steady while its request is high, so the
+  // synchronized request serves as the enable and every load takes the
+  // same value.
   rc_clock_gate capture_gate (
       .clk      (clk),
-      .enable   (access_start),
+      .enable   (bridge_req_valid),
       .test_mode(test_mode),
       .gated_clk(capture_clock)
   );
@@ -111,9 +118,20 @@ module rc_registers (
   end
 
   // Run access logic only while a request is open
+  // The enable is registered from the next cycle's state. It lags the
+  // synchronized request by a cycle, which is why the pending flag runs on
+  // the free-running clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_enable <= 1'b0;
+    end else begin
+      access_enable <= bridge_req_valid | debug_valid_next | bridge_ack_next;
+    end
+  end
+
   rc_clock_gate access_gate (
       .clk      (clk),
-      .enable   (bridge_req_valid | !idle),
+      .enable   (access_enable),
       .test_mode(test_mode),
       .gated_clk(access_clock)
   );
@@ -171,18 +189,27 @@ module rc_registers (
   assign answer = (command_live & !debug_issue) | debug_complete;
 
   // Step the access state
-  always_ff @(posedge access_clock or negedge rst_n) begin
+  assign debug_valid_next = debug_issue | (debug_valid & !debug_done);
+  assign bridge_ack_next  = answer | (bridge_ack & bridge_req_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_pending <= 1'b0;
+    end else begin
+      command_pending <= access_start;
+    end
+  end
+
+  always_ff @(posedge access_clock or negedge rst_n) begin
+    if (!rst_n) begin
       debug_valid     <= 1'b0;
       debug_write     <= 1'b0;
       debug_aborted   <= 1'b0;
       bridge_ack      <= 1'b0;
     end else begin
-      command_pending <= access_start;
-      debug_valid     <= debug_issue | (debug_valid & !debug_done);
+      debug_valid     <= debug_valid_next;
       debug_aborted   <= debug_valid & !debug_done & debug_dropped;
-      bridge_ack      <= answer | (bridge_ack & bridge_req_valid);
+      bridge_ack      <= bridge_ack_next;
       if (debug_issue) begin
         debug_write <= debug_write_asked;
       end
@@ -276,6 +303,9 @@ module rc_registers (
 
   // Count events
   // Each counter sits behind its own gate, which opens only on its increment.
+  // The gate enables are the registered event pulses, so a counter steps one
+  // cycle after its event. An APB read can't tell, as it reaches the core
+  // through the request synchronizer.
   assign counter_pulse = {count_stall,
                           count_parity_error,
                           count_frame,
@@ -285,12 +315,20 @@ module rc_registers (
                           count_add_refused,
                           count_add_done};
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_enable <= 8'd0;
+    end else begin
+      counter_enable <= counter_pulse;
+    end
+  end
+
   for (genvar index = 0; index < 8; index++) begin : counter
     logic [31:0] value;
 
     rc_clock_gate counter_gate (
         .clk      (clk),
-        .enable   (counter_pulse[index]),
+        .enable   (counter_enable[index]),
         .test_mode(test_mode),
         .gated_clk(counter_clock[index])
     );

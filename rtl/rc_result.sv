@@ -7,6 +7,7 @@ module rc_result (
     input  logic        reserve,
     input  logic        release_reservation,
     input  logic        push,
+    input  logic        push_next,
     input  logic [63:0] push_data,
     input  logic        push_last,
     output logic        room,
@@ -24,6 +25,11 @@ module rc_result (
   logic                 output_clk;
   logic [DEPTH-1:0]     entry_clk;
   logic                 clock_enable;
+  logic                 res_valid_next;
+  logic [2:0]           tail_next;
+  logic [2:0]           stored_next;
+  logic                 output_enable;
+  logic [DEPTH-1:0]     entry_enable;
   logic                 pop;
   logic                 to_output;
   logic                 from_store;
@@ -36,7 +42,6 @@ module rc_result (
   logic [DEPTH-1:0][64:0] store;
   logic [64:0]          head_entry;
   logic [64:0]          next_beat;
-  logic                 output_enable;
   logic                 load_if_ready;
   logic                 load_if_waiting;
   logic                 output_load;
@@ -46,10 +51,27 @@ module rc_result (
   assign to_output  = push & (!res_valid | pop) & (stored == 3'd0);
   assign to_store   = push & !to_output;
 
-  // Open the clock for pushes, pops and reservations
-  // The enables use res_valid in place of a pop, so res_ready reaches no
-  // clock gate.
-  assign clock_enable = push | res_valid | reserve | release_reservation;
+  // Open the clock for pushes and pops
+  // The enables are registered from the engine's push of the next cycle and
+  // the FIFO's next state. An entry's enable takes a held output beat in
+  // place of a blocked pop, which at worst loads a free entry.
+  assign res_valid_next = (to_output | from_store) | (res_valid & !pop);
+  assign tail_next      = !to_store ? tail : ((tail == 3'(DEPTH - 1)) ? 3'd0 : tail + 3'd1);
+  assign stored_next    = stored + 3'(to_store) - 3'(from_store);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable  <= 1'b0;
+      output_enable <= 1'b0;
+      entry_enable  <= '0;
+    end else begin
+      clock_enable  <= push_next | res_valid_next;
+      output_enable <= (push_next & (stored_next == 3'd0)) | (stored_next != 3'd0);
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_enable[entry] <= push_next & ((stored_next != 3'd0) | res_valid_next) & (tail_next == 3'(entry));
+      end
+    end
+  end
 
   rc_clock_gate u_clock_gate (
       .clk      (clk),
@@ -75,7 +97,6 @@ module rc_result (
   // A push goes straight out only when nothing is stored, so the store
   // count alone selects the source and res_ready only enables the load.
   assign next_beat     = (stored == 3'd0) ? {push_last, push_data} : head_entry;
-  assign output_enable = (push & (stored == 3'd0)) | (stored != 3'd0);
 
   rc_clock_gate u_output_gate (
       .clk      (clk),
@@ -105,7 +126,7 @@ module rc_result (
 
     rc_clock_gate u_entry_gate (
         .clk      (clk),
-        .enable   (to_store & (tail == 3'(entry))),
+        .enable   (entry_enable[entry]),
         .test_mode(test_mode),
         .gated_clk(entry_clk[entry])
     );
@@ -117,13 +138,12 @@ module rc_result (
     assign store[entry] = entry_held;
   end
 
-  // Step the pointers and the reservation
+  // Step the pointers
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      head     <= 3'd0;
-      tail     <= 3'd0;
-      stored   <= 3'd0;
-      reserved <= 1'b0;
+      head   <= 3'd0;
+      tail   <= 3'd0;
+      stored <= 3'd0;
     end else begin
       if (to_store) begin
         tail <= (tail == 3'(DEPTH - 1)) ? 3'd0 : tail + 3'd1;
@@ -132,11 +152,19 @@ module rc_result (
         head <= (head == 3'(DEPTH - 1)) ? 3'd0 : head + 3'd1;
       end
       stored <= stored + 3'(to_store) - 3'(from_store);
-      if (reserve) begin
-        reserved <= 1'b1;
-      end else if (release_reservation) begin
-        reserved <= 1'b0;
-      end
+    end
+  end
+
+  // Follow the reservation on the free-running clock
+  // The reservation is taken by a start, which can follow the request port
+  // in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= 1'b0;
+    end else if (reserve) begin
+      reserved <= 1'b1;
+    end else if (release_reservation) begin
+      reserved <= 1'b0;
     end
   end
 

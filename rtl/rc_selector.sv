@@ -9,6 +9,7 @@ module rc_selector #(
     input  logic [LANES-1:0][6:0]               lane_count,
     input  logic [LANES-1:0][63:0]              lane_cover,
     input  logic                                group_load,
+    input  logic                                group_load_next,
     input  logic [1:0]                          group_pass,
     input  logic [$clog2(128/LANES)-1:0]        group_slot,
     input  logic                                group_last,
@@ -16,11 +17,12 @@ module rc_selector #(
     input  logic                                uncovered_load,
     input  logic [63:0]                         uncovered_in,
     input  logic                                drop_clear,
-    input  logic                                drop_accumulate,
+    input  logic                                start_next,
+    input  logic                                drop_accumulate_next,
     input  logic [2:0][63:0]                    drop_cover_set,
     input  logic [1:0]                          cover_select,
     output logic [63:0]                         uncovered,
-    output logic                                uncovered_nonzero,
+    output logic                                uncovered_nonzero_next,
     output logic [2:0]                          pass_valid,
     output logic [2:0][6:0]                     pass_middle,
     output logic [2:0][63:0]                    pass_cover,
@@ -34,8 +36,9 @@ module rc_selector #(
   logic                         input_clk;
   logic                         uncovered_clk;
   logic [2:0]                   pass_clk;
-  logic [2:0]                   pass_load;
   logic                         clock_enable;
+  logic                         uncovered_enable;
+  logic [2:0]                   pass_enable;
   logic                         group_valid;
   logic [1:0]                   pass;
   logic [SLOT_BITS-1:0]         slot;
@@ -43,11 +46,11 @@ module rc_selector #(
   logic [LANES-1:0][6:0]        held_count;
   logic [LANES-1:0][63:0]       held_cover;
   logic [6:0]                   best_count;
-  logic                         uncovered_changed;
   logic [LANES-1:0]             beats_best;
   logic [LANES-1:0]             winner;
   logic                         found;
   logic                         compare;
+  logic                         uncovered_nonzero;
   logic [63:0]                  winner_cover;
   logic [6:0]                   winner_count;
   logic [LANE_BITS-1:0]         winner_lane;
@@ -55,8 +58,26 @@ module rc_selector #(
   logic [63:0]                  final_cover;
 
   // Open the clock for groups, loads and drop accumulation
-  assign clock_enable = group_load | group_valid | add_clear | uncovered_load | drop_clear | drop_accumulate
-                      | uncovered_changed;
+  // The enables are registered from the next cycle's strobes, and the input
+  // gate takes the engine's registered group strobe itself. An idle engine
+  // with a request held stands for a start, a pass gate opens for each group
+  // of its pass, and the drop forecast counts a drop read before its
+  // mismatch check. A register behind these gates keeps its value in a cycle
+  // opened by these alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable     <= 1'b0;
+      uncovered_enable <= 1'b0;
+      pass_enable      <= 3'd0;
+    end else begin
+      clock_enable     <= group_load_next | group_load | start_next | add_clear | drop_accumulate_next
+                        | uncovered_load | (compare & last);
+      uncovered_enable <= add_clear | (group_load & group_last & uncovered_nonzero_next);
+      for (int index = 0; index < 3; index++) begin
+        pass_enable[index] <= (group_load & (group_pass == 2'(index))) | start_next | drop_accumulate_next;
+      end
+    end
+  end
 
   rc_clock_gate u_clock_gate (
       .clk      (clk),
@@ -157,11 +178,9 @@ module rc_selector #(
   for (genvar index = 0; index < 3; index++) begin : g_pass
     logic [63:0] cover_held;
 
-    assign pass_load[index] = (found & (pass == 2'(index))) | drop_clear | drop_accumulate;
-
     rc_clock_gate u_pass_gate (
         .clk      (clk),
-        .enable   (pass_load[index]),
+        .enable   (pass_enable[index]),
         .test_mode(test_mode),
         .gated_clk(pass_clk[index])
     );
@@ -192,7 +211,7 @@ module rc_selector #(
   // Remove the pass's cover from the uncovered set
   rc_clock_gate u_uncovered_gate (
       .clk      (clk),
-      .enable   (uncovered_load | (compare & last)),
+      .enable   (uncovered_enable),
       .test_mode(test_mode),
       .gated_clk(uncovered_clk)
   );
@@ -208,12 +227,14 @@ module rc_selector #(
   end
 
   // Flag an empty uncovered set one cycle later
+  // The flag always equals the set's OR one cycle before, as the selector
+  // clock runs in the cycle after every change of the set.
+  assign uncovered_nonzero_next = |uncovered;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      uncovered_changed <= 1'b0;
       uncovered_nonzero <= 1'b0;
     end else begin
-      uncovered_changed <= uncovered_load | (compare & last);
       uncovered_nonzero <= |uncovered;
     end
   end

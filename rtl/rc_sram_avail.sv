@@ -8,6 +8,8 @@ module rc_sram_avail (
     input  logic        scan_en,
     input  logic        command_valid,
     input  logic        command_write,
+    input  logic        next_command,
+    input  logic        next_write,
     input  logic [5:0]  command_address,
     input  logic [63:0] command_data,
     input  logic [63:0] command_mask,
@@ -16,6 +18,8 @@ module rc_sram_avail (
 
   logic        address_clk;
   logic        write_clk;
+  logic        address_gate_enable;
+  logic        write_gate_enable;
   logic        memory_enable;
   logic        write_enable;
   logic        read_enable;
@@ -38,9 +42,21 @@ module rc_sram_avail (
   end
 
   // Register the address of every access
+  // Both gate enables are registered from a forecast that covers every
+  // command of the next cycle. A cycle opened without a command only loads
+  // values that the macro ignores. The enable flops have no reset, as the
+  // forecast is high while the core is held in reset for the SRAM
+  // initialization that follows it. Synthesis keeps each enable flop, so
+  // that equal forecasts are not merged into one flop far from its gates.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    address_gate_enable <= next_command;
+    write_gate_enable   <= next_write;
+  end
+
   rc_clock_gate u_address_gate (
       .clk      (clk),
-      .enable   (command_valid),
+      .enable   (address_gate_enable),
       .test_mode(test_mode),
       .gated_clk(address_clk)
   );
@@ -52,7 +68,7 @@ module rc_sram_avail (
   // Register data and mask of writes only
   rc_clock_gate u_write_gate (
       .clk      (clk),
-      .enable   (command_valid & command_write),
+      .enable   (write_gate_enable),
       .test_mode(test_mode),
       .gated_clk(write_clk)
   );

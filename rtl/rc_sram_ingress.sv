@@ -8,6 +8,8 @@ module rc_sram_ingress (
     input  logic        scan_en,
     input  logic        command_valid,
     input  logic        command_write,
+    input  logic        next_command,
+    input  logic        next_write,
     input  logic [7:0]  command_address,
     input  logic [31:0] command_data,
     output logic [31:0] read_data
@@ -15,6 +17,8 @@ module rc_sram_ingress (
 
   logic        address_clk;
   logic        write_clk;
+  logic        address_gate_enable;
+  logic        write_gate_enable;
   logic        memory_enable;
   logic        write_enable;
   logic        read_enable;
@@ -36,9 +40,21 @@ module rc_sram_ingress (
   end
 
   // Register the address of every access
+  // Both gate enables are registered from a forecast that covers every
+  // command of the next cycle. A cycle opened without a command only loads
+  // values that the macro ignores. The enable flops have no reset, as the
+  // forecast is high while the core is held in reset for the SRAM
+  // initialization that follows it. Synthesis keeps each enable flop, so
+  // that equal forecasts are not merged into one flop far from its gates.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    address_gate_enable <= next_command;
+    write_gate_enable   <= next_write;
+  end
+
   rc_clock_gate u_address_gate (
       .clk      (clk),
-      .enable   (command_valid),
+      .enable   (address_gate_enable),
       .test_mode(test_mode),
       .gated_clk(address_clk)
   );
@@ -50,7 +66,7 @@ module rc_sram_ingress (
   // Register the data of writes only
   rc_clock_gate u_write_gate (
       .clk      (clk),
-      .enable   (command_valid & command_write),
+      .enable   (write_gate_enable),
       .test_mode(test_mode),
       .gated_clk(write_clk)
   );
