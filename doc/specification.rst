@@ -119,9 +119,10 @@ as are the clock, reset, ``test_mode`` and ``scan_en``.
    * - Walkers' cover lookups, egress switch up and two hit bits down for each walker
      - 0
      - 32
-   * - Drop bitmaps from the walkers, now each walker's found bit, pass and egress switch
+   * - Drop bitmaps from the walkers, now each walker's found bit, pass and egress switch, and the
+       forecast of a drop read for the selector's gates
      - 193
-     - 36
+     - 37
    * - Uncovered set to the engine, now one bit that says whether any switch is left
      - 64
      - 1
@@ -131,12 +132,12 @@ as are the clock, reset, ``test_mode`` and ``scan_en``.
    * - Pass middles and valid bits
      - 24
      - 24
-   * - Selector controls
+   * - Selector controls, with the forecasts for the selector's gates
      - 14
-     - 15
+     - 16
    * - **Selector and the south band**
      - **551**
-     - **238**
+     - **240**
    * - Debug read data, now one chain through the lanes
      - 512
      - 64
@@ -146,6 +147,9 @@ as are the clock, reset, ``test_mode`` and ``scan_en``.
    * - Bank commands
      - 96
      - 96
+   * - Bank command forecasts for the lanes' gates
+     - 0
+     - 16
    * - Pass read controls and slot
      - 7
      - 7
@@ -157,9 +161,9 @@ as are the clock, reset, ``test_mode`` and ``scan_en``.
      - 64
    * - **Lanes and the other units**
      - **705**
-     - **260**
+     - **276**
 
-The selector's 238 nets run down the spine. The debug read bus leaves the last lane, and the lanes' other
+The selector's 240 nets run down the spine. The debug read bus leaves the last lane, and the lanes' other
 nets run in their own channels.
 
 Add schedule
@@ -344,6 +348,38 @@ The clock enters at the north centre, runs down two spines in the corridors and 
 both ends. Clock gates sit behind ``rc_clock_gate`` for each lane, the selector, the intake buffer, the map
 contexts, the result FIFO and each counter group, and cover at least 90% of the flops. Leaves have at most
 seven loads, so that an ECO flop can join one. Core skew is at most 0.6 ns.
+
+A gate's enable comes straight from a flop, with no logic between them, so a gate that the tree clocks
+early still gets its enable in time. The flop runs on an ungated leaf, or on the leaf of a gate further up
+that is open whenever it changes, and never on its own gate's output. It is loaded a cycle ahead from the
+next-state logic of the strobes behind the gate. A strobe that can't be known a cycle ahead, such as a
+start on the request handshake, a decision or a debug access, is replaced by a wider forecast, and in a
+cycle opened by the forecast alone the registers behind the gate keep their values or load values that
+nothing reads. The counters step one cycle after each event, as their gates take the registered event
+pulses. The map manager has a gate for each egress walker, each ingress bank and the ingress read
+pipeline. The enable flops of the lanes, the SRAM port registers and the map manager have no reset,
+because initialization needs them high as the core leaves reset. They load a one on every edge while the
+core is held in reset.
+
+The gates below keep a same-cycle enable, because they follow a port in the cycle of its handshake. They sit
+beside their ports, and their enables are timed against the port budget after the clock tree is built.
+``scripts/check_gate_enables.py`` checks every other gate on the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Same-cycle load
+   * - ``u_intake.u_beat_gate``
+     - A destination beat, in its handshake cycle
+   * - ``u_intake.g_slot[*].u_header_gate``
+     - A header, in its handshake cycle
+   * - ``u_intake.g_slot[*].u_progress_gate``
+     - A header's first values for the running checks, in its handshake cycle
+   * - ``u_apb_bridge.hold_gate``
+     - The APB command, in its setup phase
+   * - ``u_apb_bridge.response_gate``
+     - The answer to a setup phase that the core can't take
 
 The grid is Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. The Metal5 straps also
 cross the SRAMs' Metal4 supply pins. The block's supply pins are the TopMetal1 straps, signals stay on
