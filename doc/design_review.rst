@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and who worked from the
 requirements and the plan alone. Each finding below is a concrete case that the plan got wrong. The plan
 was fixed for each, and each has the bench run (``+test=NAME`` of ``tb/barreleye_rc_tb.sv``) or the flow
-run that covers it. A second review of the plan later added R8 to R10.
+run that covers it. A second review of the plan later added R8 to R10, and the review of the second
+floorplan added R11 to R14.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,46 @@ run that covers it. A second review of the plan later added R8 to R10.
        ``PARITY_ERROR``, writes nothing and counts a parity error.
      - Bench run ``apb``: with the engine halted, the valid bit of a used entry is flipped by a debug
        write, and an add to that destination is then rejected with ``PARITY_ERROR``.
+   * - R11
+     - An enable flop clocked on its gate's own early branch (the map gate's clock arrives at 1.28 ns, the
+       registers that compute its enable at 3.97 ns) leaves about 4.2 ns for about 6.4 ns of enable logic,
+       so the miss of up to 2.34 ns only moves to the new flop, and every path into it breaks the 0.6 ns
+       skew.
+     - high
+     - Every gate's enable is computed one cycle ahead into a flop beside the gate, clocked from an
+       ordinary balanced leaf, with no logic between flop and gate. The map gate is split into one gate
+       per walker, ingress bank and the ingress sequencer.
+     - ``scripts/check_gate_enables.py`` on the synthesized netlist (124 of 131 gates driven straight by a
+       flop, 7 kept as R14). Port trace of the workload run equal to the first RTL release. Clock-tree
+       run: setup on every enable after the tree, and each gate's lead in the clock check
+       (runs/floorplan.rst).
+   * - R12
+     - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
+       bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
+     - high
+     - The result bitmap mux, the reduction of the uncovered set to one bit, the drop sets (rebuilt from
+       each walker's found bit, pass and switch), the walkers' cover lookups and the debug read chain move
+       into the selector and the lanes. Nets between the selector and the south band fall from 551 to 238,
+       between the lanes and the other units from 705 to 260.
+     - Trial global route before the tree with the nets across each column and at the foot of each channel
+       counted (runs/floorplan.rst, runs 9 to 11). Bench, mutants and the port trace unchanged.
+   * - R13
+     - Lane channels of 125 um would hold two lanes at about 77% placed and 90% after the tree, before ECO
+       room.
+     - medium
+     - Channels of about 159 um between the columns, budgeted at no more than about 65%
+       placed density.
+     - ``make check`` measures the placed density of each lane channel and of the spine and fails over 65%
+       (runs/floorplan.rst).
+   * - R14
+     - The intake's header and beat gates follow the request handshake in the same cycle. A registered
+       enable would store a header a cycle late, which changes the port trace, or keep the gates open
+       through idle.
+     - medium
+     - Those gates (and the APB bridge's two gates, which follow ``apb_psel``) keep their same-cycle
+       enable, and the ``req_`` pins sit beside the intake in the south band.
+     - ``scripts/check_gate_enables.py`` lists the seven kept gates. Port trace equal. Clock-tree run:
+       setup on those enables at the slow corner (runs/floorplan.rst).
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,

@@ -20,8 +20,20 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Take the non-default rules off the clock nets
+# Where overflow remains after the rounds, the global router drops the rule of one congested clock net and
+# starts the rounds again. With 377 ruled nets on the columns floorplan (run 10) it ran three sets of 12
+# rounds in 40 minutes, two nets dropped, without an end.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "report: $ruled nets without their non-default rule"
+
 # Route globally
-# The clock tree's non-default rules stay on its nets.
 global_route -congestion_iterations 12 -allow_congestion \
     -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
