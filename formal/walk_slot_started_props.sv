@@ -27,12 +27,12 @@ module walk_slot_started_props (
     input  logic [1:0][63:0][7:0] slot_addresses,
 
     // Selector, lanes and result buffer
-    input  logic [63:0]           uncovered,
-    input  logic                  uncovered_nonzero,
+    input  logic                  uncovered_left,
     input  logic [2:0]            pass_valid,
     input  logic [2:0][6:0]       pass_middle,
-    input  logic [2:0][63:0]      pass_cover,
-    input  logic [7:0][63:0]      bank_read_data,
+    input  logic [63:0]           result_bitmap,
+    input  logic [3:0][1:0]       write_cover_hit,
+    input  logic [63:0]           lane_debug_data,
     input  logic                  result_room,
     input  logic                  result_empty,
     input  logic                  frame_req,
@@ -58,6 +58,7 @@ module walk_slot_started_props (
   logic                  engine_free;
   logic                  decision;
   logic                  decision_write;
+  logic                  decision_next;
   logic                  drop_go;
   logic                  context_load;
   logic                  availability_changed;
@@ -74,6 +75,7 @@ module walk_slot_started_props (
   logic [63:0]           debug_rdata;
   logic                  debug_availability_waiting;
   logic                  map_debug_request;
+  logic                  map_debug_request_next;
   logic                  map_debug_write;
   logic                  map_debug_egress;
   logic [1:0]            map_debug_bank;
@@ -92,6 +94,7 @@ module walk_slot_started_props (
   logic                  frame_pending;
   logic                  count_frame;
   logic                  array_command_valid;
+  logic                  array_command_next;
   logic                  array_command_write;
   logic [5:0]            array_command_address;
   logic [1:0]            array_command_data_select;
@@ -107,8 +110,6 @@ module walk_slot_started_props (
   logic                  drop_count_differs;
   logic [1:0]            drop_k;
   logic [2:0][6:0]       drop_middle;
-  logic                  drop_accumulate;
-  logic [2:0][63:0]      drop_cover_set;
   logic                  map_idle;
   logic                  map_debug_done;
   logic [31:0]           map_debug_rdata;
@@ -134,6 +135,7 @@ module walk_slot_started_props (
       .result_room               (result_room),
       .arriving                  (arriving),
       .fill_slot                 (fill_slot),
+      .slot_allocate             (slot_allocate),
       .slot_allocated            (slot_allocated),
       .slot_finished             (slot_finished),
       .slot_received             (slot_received),
@@ -160,29 +162,36 @@ module walk_slot_started_props (
       .map_idle                  (map_idle),
       .realign_active            (realign_active),
       .array_command_valid       (array_command_valid),
+      .array_command_next        (array_command_next),
       .array_command_write       (array_command_write),
       .array_command_address     (array_command_address),
       .array_command_data_select (array_command_data_select),
       .engine_free               (engine_free),
       .decision                  (decision),
       .decision_write            (decision_write),
+      .decision_next             (decision_next),
       .drop_go                   (drop_go),
       .context_load              (context_load),
+      .context_load_next         (),
       .availability_changed      (availability_changed),
-      .uncovered                 (uncovered),
-      .uncovered_nonzero         (uncovered_nonzero),
+      .uncovered_left            (uncovered_left),
       .pass_valid                (pass_valid),
       .pass_middle               (pass_middle),
-      .pass_cover                (pass_cover),
+      .result_bitmap             (result_bitmap),
       .group_load                (),
+      .group_load_next           (),
       .group_pass                (),
       .group_slot                (),
       .group_last                (),
       .add_clear                 (),
       .uncovered_load            (),
       .drop_clear                (),
+      .start_next                (),
       .cover_select              (),
+      .bitmap_pick               (),
       .bank_command_valid        (),
+      .bank_command_next         (),
+      .bank_write_next           (),
       .bank_command_write        (),
       .bank_command_address      (),
       .bank_command_data_select  (),
@@ -194,10 +203,11 @@ module walk_slot_started_props (
       .pick_valid                (),
       .pick_middle               (),
       .source_quarter            (),
-      .bank_read_data            (bank_read_data),
+      .lane_debug_data           (lane_debug_data),
       .result_reserve            (),
       .result_release            (),
       .result_push               (),
+      .result_push_next          (),
       .result_data               (),
       .result_last               (),
       .count_add_done            (count_add_done),
@@ -219,6 +229,7 @@ module walk_slot_started_props (
       .debug_rdata               (debug_rdata),
       .debug_availability_waiting(debug_availability_waiting),
       .map_debug_request         (map_debug_request),
+      .map_debug_request_next    (map_debug_request_next),
       .map_debug_write           (map_debug_write),
       .map_debug_egress          (map_debug_egress),
       .map_debug_bank            (map_debug_bank),
@@ -279,6 +290,7 @@ module walk_slot_started_props (
       .availability_changed      (availability_changed),
       .debug_availability_waiting(debug_availability_waiting),
       .array_command_valid       (array_command_valid),
+      .array_command_next        (array_command_next),
       .array_command_write       (array_command_write),
       .array_command_address     (array_command_address),
       .array_command_data_select (array_command_data_select),
@@ -298,12 +310,12 @@ module walk_slot_started_props (
       .slot_started              (slot_started),
       .halt_request              (halt_request),
       .decision                  (decision),
+      .decision_next             (decision_next),
       .decision_write            (decision_write),
       .drop_go                   (drop_go),
       .context_load              (context_load),
       .pass_valid                (pass_valid),
       .pass_middle               (pass_middle),
-      .pass_cover                (pass_cover[1:0]),
       .add_start_ok              (add_start_ok),
       .check_source_busy         (check_source_busy),
       .check_entry_conflict      (check_entry_conflict),
@@ -314,10 +326,15 @@ module walk_slot_started_props (
       .drop_count_differs        (drop_count_differs),
       .drop_k                    (drop_k),
       .drop_middle               (drop_middle),
-      .drop_accumulate           (drop_accumulate),
-      .drop_cover_set            (drop_cover_set),
       .map_idle                  (map_idle),
+      .drop_found                (),
+      .drop_pass                 (),
+      .drop_switch               (),
+      .drop_accumulate_next      (),
+      .write_switch              (),
+      .write_cover_hit           (write_cover_hit),
       .map_debug_request         (map_debug_request),
+      .map_debug_request_next    (map_debug_request_next),
       .map_debug_write           (map_debug_write),
       .map_debug_egress          (map_debug_egress),
       .map_debug_bank            (map_debug_bank),

@@ -97,7 +97,7 @@ Overflow table (``scripts/congestion_csv.py``), on a copy of the congestion repo
 Walker mutant proof
 -------------------
 
-The one mutant that survives the bench sets ``walk_slot_started`` to 0 in the write-decision copy of an
+The walker mutant that survives the bench sets ``walk_slot_started`` to 0 in the write-decision copy of an
 egress walker's next state (``rc_map_manager.sv``, bank 0, the recheck in the wait phase). You can rerun
 the proof with ``scripts/formal/run_formal.sh``. It patches the mutant into a copy of the file, so it
 also runs on a changed ``rc_map_manager.sv`` as long as the recheck and ``write_go`` lines keep their text.
@@ -114,35 +114,39 @@ time-out of 20 minutes or a missing tool. The proof has two parts.
    * - Lemma: no ``write_go`` of a walker meets ``recheck`` while that walker's slot is started
      - SBY, smtbmc with z3
      - k-induction over 8 solver steps (4 core cycles), unbounded
-     - 48 to 66 s
+     - 42 to 73 s
    * - One-cycle miter: with the lemma assumed, original and mutant agree on every flop's next value,
        every output and every clock gate's enable, from any common state
      - Yosys ``sat``
      - two steps from a cut state
-     - 21 to 81 s
+     - 21 to 102 s
 
 Together the two parts show by induction over cycles that the mutant changes no output from any state
-that a reset leaves. The whole run takes 1 minute 44 seconds to 2 minutes 24 seconds, depending on the
-machine's load. The lemma is proved on the engine, the registers and the map manager with their own
-clock-gate cells, and needs four further invariants, which are proved with it. A debug access holds off
-every register write, a map debug access keeps ``debug_valid`` high, a map debug write holds the engine
-in idle with ``halt`` set, and a map debug access is issued only while the engine waits on the map.
+that a reset leaves. The whole run takes 1 minute 44 seconds to 2 minutes 56 seconds, depending on the
+machine's load. On the RTL with registered clock-gate enables and the selector's cover lookups it took
+2 minutes 3 seconds (lemma 49 s, miter 74 s), and 2 minutes 56 seconds beside a synthesis run. The lemma
+is proved on the engine, the registers and the map manager with their own clock-gate cells, and needs
+four further invariants, which are proved with it. A debug access holds off every register write, a map
+debug access keeps ``debug_valid`` high, a map debug write holds the engine in idle with ``halt`` set,
+and a map debug access is issued only while the engine waits on the map.
 
 What the proof assumes:
 
 - ``test_mode`` and ``scan_en`` are 0, as the interface specifies for functional mode.
 - The core clock toggles in every solver step, and the core reset is low until the first clock edge and
   free after it. Flops without a reset start at any value.
-- Every other input is free in every step: the intake's slots, the selector's picks and uncovered set, the
-  lanes' read data, the result buffer, ``frame_req``, the APB bridge's request, address and data, and the
-  read words of the eight map SRAMs, whose macros are stubs.
+- Every other input is free in every step: the intake's slots, the selector's picks, its reduced
+  uncovered bit, result bitmap and answers to the walkers' cover lookups, the lanes' debug read chain,
+  the result buffer, ``frame_req``, the APB bridge's request, address and data, and the read words of the
+  eight map SRAMs, whose macros are stubs.
 - The engine's own four assertions are left out, since they need the intake and the selector.
 - The miter holds the reset high. While it is low, both copies hold every walker flop at its reset value
   and the changed term reaches only those flops.
 
 Each part failed once on a bad input:
 
-- The mutant ``walk_slot_started`` stuck at 1 in the wait-decision copy (``--copy 0 --stuck 1``)::
+- The mutant ``walk_slot_started`` stuck at 1 in the wait-decision copy (``--copy 0 --stuck 1``), also
+  on the RTL with registered enables, where its lemma passed in 42 s and its miter failed after 66 s::
 
       formal: mutant differs from the original (exit 1, see build/formal/step.log)
       FORMAL FAIL
