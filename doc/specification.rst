@@ -447,9 +447,11 @@ and each add sees one value in all three passes. The comparison sits in front of
 eligibility register, beside the free-input select, on the same cycle of the count pipeline.
 
 A write that reaches the register block while a request runs sets the hold flop and is taken in the first
-cycle in which the engine is idle. The held write keeps the block from accepting the next APB access, so
-its data stays in the block's command register, which holds every access's data anyway. No second copy of
-the threshold is needed, and the read-back after a write returns the written value.
+cycle in which the engine is idle. The held write keeps its acknowledge high until then, so the bridge
+raises no new request and the next APB access waits. The command register loads in every cycle in which
+the bridge's request is seen, so a new request would overwrite the write's data. With none raised, the
+register still holds that data when the write is taken. No second copy of the threshold is needed, and
+the read-back after a write returns the written value.
 
 Synthesis of the changed modules alone with the flow's mapping gives 8 flops and about 125 to 140 cells
 for the comparators of the eight lanes (about 16 a lane), a register block of unchanged size within the

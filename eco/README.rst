@@ -67,9 +67,22 @@ the revision's model gives, which ``run_bench.sh`` checks on every call
 reads of 0x040). The run list stays at twelve, the most that the sign-off bench takes.
 
 ``eco/run_bench.sh`` on the patch of this folder gave 14 of 14 checks passed: the committed cases equal
-to the generator's, the base cases unchanged by the reserve at 127, and the twelve runs. It takes about
+to the generator's, the base cases unchanged by the reserve at 127, and the twelve runs. It takes 30 to
 40 seconds with Verilator 5.046. It must find that Verilator first on the path. Verilator 5.032 from the
 distribution builds the bench but fails every run, base design included.
+
+The patch was written again when the base registered its clock-gate enables. The base's command
+register now loads in every cycle in which the bridge's request is seen, where it used to load only when
+an access was accepted. The first patch held a write made during a request by refusing the next access,
+and on the new base the refused access's request still loaded its data over the held write's data. That
+patch applied to the new base with fuzz, but its ``eco_reserve`` run failed at the read-back that follows
+a write during an add::
+
+    ERROR [214713100] cycle 29681: APB read 040: got 00000000, expected 00000037 mask ffffffff
+
+The held write now keeps its acknowledge high until it is taken, so the bridge raises no new request
+while it waits. The patch was then laid and written again with ``make_patch.sh``, and it applies to the
+base with no offset and no fuzz.
 
 Each check was seen to fail once:
 
@@ -95,7 +108,7 @@ Mutants
 -------
 
 ``eco/run_mutants.sh`` first runs ``eco_reserve`` on the unchanged copy, which must pass, then builds
-and runs it once for each mutant. It exits 1 unless every mutant is killed. It takes about 9 minutes.
+and runs it once for each mutant. It exits 1 unless every mutant is killed. It takes about 8 to 9 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +165,7 @@ and runs it once for each mutant. It exits 1 unless every mutant is killed. It t
      - Write taken only while a request runs
      - Read back of a write made while idle
    * - ``access_not_held``
-     - A held write lets the next access in
+     - A held write's acknowledge falls with the request, so the next access comes in
      - Read back during the running add
    * - ``pending_kept``
      - Hold flop never clears

@@ -11,7 +11,7 @@
      ]
 --- a/rtl/barreleye_rc.sv
 +++ b/rtl/barreleye_rc.sv
-@@ -170,6 +170,8 @@
+@@ -184,6 +184,8 @@
    logic                   debug_done;
    logic                   debug_error;
    logic [63:0]            debug_rdata;
@@ -20,9 +20,9 @@
  
    // Scan chains are stitched after synthesis
    assign scan_out = 8'd0;
-@@ -318,6 +320,9 @@
-       .map_debug_rdata           (map_debug_rdata)
-   );
+@@ -345,6 +347,9 @@
+   // Start the debug read chain empty at the first lane
+   assign debug_chain[0] = 64'd0;
  
 +  // Take the protection flag from the running request's echoed header bit 61
 +  assign protection = slot_flags[started_slot][4];
@@ -30,7 +30,7 @@
    // Lanes, one to eight/LANES availability banks each
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      logic [BANKS_PER_LANE-1:0]        command_valid;
-@@ -360,6 +365,8 @@
+@@ -393,6 +398,8 @@
          .pick_valid         (pick_valid),
          .pick_middle        (pick_middle),
          .source_quarter     (source_quarter),
@@ -38,8 +38,8 @@
 +        .protection         (protection),
          .count              (lane_count[lane]),
          .cover_bits         (lane_cover[lane]),
-         .read_data          (read_data)
-@@ -497,7 +504,9 @@
+         .debug_chain_out    (debug_chain[lane + 1])
+@@ -545,7 +552,9 @@
        .count_stall        (count_stall),
        .engine_idle        (engine_idle),
        .engine_halted      (engine_halted),
@@ -80,7 +80,7 @@
  endmodule
 --- a/rtl/rc_lane.sv
 +++ b/rtl/rc_lane.sv
-@@ -25,6 +25,8 @@
+@@ -29,6 +29,8 @@
      input  logic [2:0]                            pick_valid,
      input  logic [2:0][6:0]                       pick_middle,
      input  logic [1:0]                            source_quarter,
@@ -88,8 +88,8 @@
 +    input  logic                                  protection,
      output logic [6:0]                            count,
      output logic [63:0]                           cover_bits,
-     output logic [8/LANES-1:0][63:0]              read_data
-@@ -222,10 +224,13 @@
+     output logic [63:0]                           debug_chain_out
+@@ -235,10 +237,13 @@
    assign free_input_bits = free_input_2 ? free_input_now : free_input_held;
  
    rc_eligibility #(
@@ -125,7 +125,7 @@
    localparam logic [11:2] ADDRESS_DEBUG_ADDRESS   = 10'h020;
    localparam logic [11:2] ADDRESS_DEBUG_COMMAND   = 10'h021;
    localparam logic [11:2] ADDRESS_DEBUG_DATA_LOW  = 10'h022;
-@@ -91,9 +93,12 @@
+@@ -95,6 +97,9 @@
    logic        debug_load;
    logic [63:0] debug_read_held;
    logic        answer;
@@ -134,12 +134,8 @@
 +  logic        threshold_load;
  
    // Accept one access at a time
--  assign idle         = !command_pending & !debug_valid & !bridge_ack;
-+  assign idle         = !command_pending & !debug_valid & !bridge_ack & !threshold_pending;
-   assign access_start = idle & bridge_req_valid & core_ready;
- 
-   // Capture the held command once the request is seen
-@@ -140,7 +145,7 @@
+   assign idle         = !command_pending & !debug_valid & !bridge_ack;
+@@ -158,7 +163,7 @@
        ADDRESS_FRAMES:          read_value = counter[5].value;
        ADDRESS_PARITY_ERRORS:   read_value = counter[6].value;
        ADDRESS_STALL_CYCLES:    read_value = counter[7].value;
@@ -148,15 +144,25 @@
        ADDRESS_DEBUG_ADDRESS:   read_value = {14'd0, debug_memory, 5'd0, debug_bank, debug_address};
        ADDRESS_DEBUG_COMMAND:   read_value = 32'd0;
        ADDRESS_DEBUG_DATA_LOW:  read_value = debug_wdata[31:0];
-@@ -229,6 +234,25 @@
+@@ -190,7 +195,7 @@
+ 
+   // Step the access state
+   assign debug_valid_next = debug_issue | (debug_valid & !debug_done);
+-  assign bridge_ack_next  = answer | (bridge_ack & bridge_req_valid);
++  assign bridge_ack_next  = answer | (bridge_ack & (bridge_req_valid | threshold_pending));
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -256,6 +261,26 @@
        end
      end
    end
 +
 +  // Load the threshold only between requests
 +  // A write that reaches the core while a request runs is held until the
-+  // engine is free, and it holds off the next access, so that its data
-+  // stays in the command register and a read-back sees the new value.
++  // engine is free, and its acknowledge stays high until then. The bridge
++  // raises no new request meanwhile, so the write's data stays in the
++  // command register and a read-back sees the new value.
 +  assign threshold_write = register_write & (command_address == ADDRESS_THRESHOLD);
 +  assign threshold_load  = (threshold_write | threshold_pending) & engine_free;
 +

@@ -29,7 +29,7 @@ read_zero	rtl/rc_registers.sv	read_value = {25'd0, threshold}	read_value = 32'd0
 write_data_shifted	rtl/rc_registers.sv	threshold <= command_data[6:0]	threshold <= command_data[7:1]
 load_in_request	rtl/rc_registers.sv	(threshold_write | threshold_pending) & engine_free	threshold_write | threshold_pending
 load_when_busy	rtl/rc_registers.sv	(threshold_write | threshold_pending) & engine_free	(threshold_write | threshold_pending) & !engine_free
-access_not_held	rtl/rc_registers.sv	 & !threshold_pending;	;
+access_not_held	rtl/rc_registers.sv	(bridge_req_valid | threshold_pending)	bridge_req_valid
 pending_kept	rtl/rc_registers.sv	(threshold_write | threshold_pending) & !engine_free;	threshold_write | threshold_pending;
 LIST
 )
