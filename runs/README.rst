@@ -127,3 +127,30 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 6,219
      - 54,533
      - 1,123,462
+   * - :doc:`floorplan` 8
+     - a4e25e8
+     - columns floorplan, placement, trial global route
+     - -0.046
+     - -0.152
+     - -0.510
+     - 22,415
+     - not run
+     - 999,074
+   * - :doc:`floorplan` 9
+     - 3716eb2
+     - spine moves in RTL, TopMetal1 in the router's range, placement, trial global route
+     - -0.162
+     - -0.504
+     - -0.566
+     - 4,595
+     - not run
+     - 998,769
+   * - :doc:`floorplan` 9, routability
+     - 3716eb2
+     - routability-driven placement, trial global route at the old derating, then Metal4 and Metal5 at 0
+     - -0.097
+     - -0.573
+     - -0.540
+     - 3,455, then 475
+     - not run
+     - 1,001,182

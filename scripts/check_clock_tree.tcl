@@ -296,6 +296,74 @@ if {[catch {
         fail "[llength $over] clock-network pins are over their slew limit"
     }
 
+    # Report each clock gate's lead over its loads and the setup slack of its enable
+    # The loads are the registers reached from the gate's output through buffers and inverters. Every
+    # enable must meet setup, the same-cycle ones included.
+    set worst_enable ""
+    set largest_lead 0.0
+    set missed 0
+    foreach gate $gates {
+        set name [get_full_name $gate]
+        set inst [sta::sta_to_db_inst $gate]
+        if {$inst eq "NULL"} {
+            error "clock gate $name not found in the database"
+        }
+        set frontier [list [[$inst findITerm GCLK] getNet]]
+        set arrivals {}
+        while {[llength $frontier]} {
+            set net [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    foreach out [$load getITerms] {
+                        if {[$out isOutputSignal]} {
+                            lappend frontier [$out getNet]
+                        }
+                    }
+                } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+                    set arrival [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+                    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                        lappend arrivals $arrival
+                    }
+                }
+            }
+        }
+        set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        set slack [get_property [get_pins $name/GATE] slack_max]
+        if {![llength $arrivals] || ![string is double -strict $gate_arrival]} {
+            puts "check_clock_tree: gate $name has no clocked loads"
+            continue
+        }
+        lassign [summary $arrivals] low high mean
+        set lead [expr {$mean - $gate_arrival}]
+        set largest_lead [expr {max($largest_lead, $lead)}]
+        puts [format "check_clock_tree: gate %-52s %4d loads  lead %.3f ns  enable slack %s ns" $name \
+            [llength $arrivals] $lead [expr {[string is double -strict $slack] ? [format %.3f $slack] : $slack}]]
+        if {[string is double -strict $slack]} {
+            if {$worst_enable eq "" || $slack < $worst_enable} {
+                set worst_enable $slack
+            }
+            if {$slack < 0} {
+                incr missed
+            }
+        }
+    }
+    if {$missed} {
+        fail "$missed clock-gate enables miss setup, worst [format %.3f $worst_enable] ns"
+    }
+    if {$worst_enable ne ""} {
+        puts [format "FIGURE clock_gate_enable_slack_ns_%s %.3f" $corner $worst_enable]
+    }
+    puts [format "FIGURE clock_gate_lead_max_ns_%s %.3f" $corner $largest_lead]
+
     # Print the core clock's figures
     if {[dict exists $figures $core_clock]} {
         lassign [dict get $figures $core_clock] skew mean high worst_slew

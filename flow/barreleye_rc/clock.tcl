@@ -93,9 +93,10 @@ estimate_parasitics -placement
 report_clock_arrivals $build_dir/reports/cts_arrivals_srams.txt
 report_timing_summary $build_dir/reports/cts_timing_built.txt
 
-# Repair setup, then hold
-# Every clock gate's enable now comes from a flop beside the gate, so the early gates capture a direct hop.
-repair_timing -setup -skip_last_gasp -setup_margin 0.05
+# Repair hold
+# Setup repair after the tree is left out. Its first pass did not end in 8 minutes on the enable of a
+# kept same-cycle gate (u_intake.g_slot[1].u_progress_gate, -0.96 ns), with or without cloning and load
+# splitting (runs 10 and 11).
 repair_timing -hold -hold_margin 0.03
 global_connect
 

@@ -38,8 +38,8 @@ global_route -congestion_iterations 12 -allow_congestion \
     -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
 # Repair on the global routes
-# Slew, capacitance and setup are repaired with the routed wire lengths, then hold. Each round is legalized
-# and its changed nets routed again.
+# Slew and capacitance are repaired with the routed wire lengths, then hold. Setup repair is left out for
+# the reason given in the clock stage. Each round is legalized and its changed nets routed again.
 estimate_parasitics -global_routing
 report_timing_summary $build_dir/reports/grt_timing_before_repair.txt
 global_route -start_incremental
@@ -48,7 +48,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_timing.rpt
