@@ -137,3 +137,53 @@ The channels and the spine no longer overflow.
 
 With Metal5 at 0 as well, the same placement gave 475 overflows (Metal2 10, Metal3 10, Metal4 209,
 Metal5 246), and the flow uses Metal4 and Metal5 at 0.
+
+Run 11: registered gate enables, routability placement, Metal4 and Metal5 at 0
+------------------------------------------------------------------------------
+
+RTL ``ef5d9c7`` (spine moves and registered clock-gate enables, 39,866 cells and 8,357 flops at
+synthesis), flow with routability-driven placement and the new derating. The core grew to 1,428.48 x
+2,143.26 um (die 3,137,688 um2). Placement: setup -0.167 ns at slow, met at typical and fast, hold -0.450
+ns before the tree, 61,059 cells, 56.5% utilization. ``make check`` measured the placed density of the
+lane channels at 48.5, 45.0, 49.6 and 51.9% and of the spine at 46.9%.
+
+The trial route (``make trial_grt``) overflowed in 473 gcells::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          522157        304869           58.39%             0 /  1 / 7
+    Metal3          642181        269053           41.90%             1 /  0 / 2
+    Metal4          646986        230427           35.62%             0 /  2 / 195
+    Metal5          892771        154698           17.33%             7 /  1 / 269
+    Total          2704095        959047           35.47%             8 /  3 / 473
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counted on the global routes
+     - Run 11
+   * - Nets across columns 0 to 7
+     - 56, 640, 628, 878, 890, 876, 876, 64
+   * - Foot of lane channels 0 to 3
+     - 572, 560, 599, 589
+   * - Foot of the spine
+     - 871
+   * - Head of lane channels 0 to 3
+     - 324, 279, 285, 279
+   * - Head of the spine
+     - 580
+
+Of the 265 horizontal overflows over the columns, 193 lie in gcells whose Metal5 capacity the router gives
+as 8 instead of 17. Those gcells form one upright line in each column, under a TopMetal1 strap: the
+router applies its rule for a layer blocked below and above to Metal5 under every TopMetal1 strap that
+crosses a column, although the detailed router can use those tracks. Every net that crosses a column
+passes two such lines, so they set the crossing capacity. Only 51 of the overflows lie in gcells with a
+column strap. The remaining vertical overflow lies in gcells that straddle a column's edge beside its pins.
+
+The floorplan target, no overflow at the flow's derating, is not met. Two ways remain open: TopMetal1 straps
+that stand beside the columns instead of over them, with the column straps carried out to them, or
+accepting the router's model there and judging the columns by the detailed router, which does not share
+it.
+
+.. image:: images/place_layout_11.png
+
+.. image:: images/trial_grt_congestion_11.png
