@@ -617,7 +617,58 @@ def make_cover():
         case.debug_read(rc.MEMORY_AVAILABILITY, bank, rc.availability_address(0, 1, ingress // 4))
         case.debug_read(rc.MEMORY_AVAILABILITY, bank, rc.availability_address(0, 0, bank))
     case.read_counters()
+    late_reads(case)
+    last_slot_pick(case)
     return case, found
+
+
+# busy-check reads of an add that arrive after its first pass has picked
+# The last drop leaves middle 0 as its first middle, and a free egress entry
+# also reads as middle 0, so only the kind of each read keeps these busy checks
+# out of the first pass's bitmap. The add's 64 reads all use egress-map bank 0
+# and run one a cycle up to cycle 58, so the switches that only the second
+# middle reaches are read while the first pass's groups are compared.
+def late_reads(case):
+    case.print("late reads")
+    case.command(OP_VALID_MODE, VALID_CONTINUOUS)
+
+    # leave middle 0 in the drop context
+    single = [40 * 16]
+    _, _, result = case.add(source_on(5, 0), single, expect=rc.ADD_DONE)
+    assert middle_of(result) == 0
+    case.drop(source_on(5, 0), single, expect=rc.DROP_DONE)
+    case.send_and_wait()
+
+    # give ingress 20 middle 1 for most switches and middle 2 for the rest
+    ingress = 20
+    second = list(range(4, 34))
+    keep_links(case, ingress, (1, 2))
+    block_egress(case, 1, second)
+    block_egress(case, 2, [switch for switch in range(64) if switch not in second])
+    destinations = one_bank_destinations(0, list(range(64)))
+    assert all(rc.egress_bank(destination) == 0 for destination in destinations)
+    _, _, result = case.add(source_on(ingress, 0), destinations, expect=rc.ADD_DONE)
+    assert [middle_of(result), (result[0] >> 23) & 0x7F] == [1, 2]
+    assert result[2] == sum(1 << switch for switch in second)
+    case.send_and_wait()
+
+
+# a second pass won by a middle of the last slot
+# The lanes hold that slot's counts for three cycles after the second pass,
+# and a group strobe in those cycles would compare them as a first-pass group.
+def last_slot_pick(case):
+    case.print("last slot pick")
+    ingress = 21
+    second = list(range(50, 54))
+    keep_links(case, ingress, (3, 125))
+    block_egress(case, 3, second)
+    block_egress(case, 125, [switch for switch in range(64) if switch not in second])
+    destinations = [switch * 16 + 5 for switch in range(40, 60)]
+    _, _, result = case.add(source_on(ingress, 0), destinations, expect=rc.ADD_DONE)
+    assert [middle_of(result), (result[0] >> 23) & 0x7F] == [3, 125]
+    assert result[2] == sum(1 << switch for switch in second)
+    case.send_and_wait()
+    case.read_counters(stall=False)
 
 
 # a full 1,024-connection map over four frames

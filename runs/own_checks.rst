@@ -162,3 +162,76 @@ Each part failed once on a bad input:
 
 A sequential miter of both copies with ABC's PDR on the same environment was stopped after about 5
 minutes without an answer and is not part of the check.
+
+Mutant survivors with registered gate enables
+---------------------------------------------
+
+With the clock-gate enables registered a cycle ahead, ``signoff run --only coverage,mutants`` caught 28 of
+30 mutants and 18 of 20 in control logic. Two survivors could be reached from the ports, and the ``cover``
+run now ends with a section for each (``late_reads`` and ``last_slot_pick`` in ``model/gen_cases.py``).
+The sections are appended, so the earlier lines of ``tests/cases/cover_*.hex`` are unchanged and every
+added result is the model's. They lengthen the run from 223 to 241 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench missed it
+     - Added check
+   * - 22, ``rc_map_manager.sv:1149``, ``tag_b_kind[bank] == TAG_DROP`` stuck at 1 in egress-map bank 0
+     - A free egress entry reads as middle 0, which matches the drop context when the last drop's first
+       middle was 0. The first pass's bitmap gate is open for each of its 16 groups, so a busy-check read
+       that lands after the first pick adds its switch to that bitmap. No run had such a drop followed by
+       bank 0 reads that late.
+     - A unicast on middle 0 is added and dropped. Ingress 20 then keeps middles 1 and 2, middle 1 is
+       blocked toward switches 4 to 33 and middle 2 toward the rest. An add of 64 destinations, all in
+       egress-map bank 0, picks middle 1 and then middle 2, with reads running up to cycle 58.
+   * - 31, ``rc_engine.sv:470``, the second pass's ``timer_ahead < 40`` stuck at 1 in ``group_load_next``
+     - Three more groups load after the second pass, as groups of the first pass. They hold the counts of
+       the second pass's last slot (middles 120 to 127), so they replace the first pick only when one of
+       those middles still covers a switch. Every two-pass add of the bench came from an ingress held to
+       the busiest, lowest middles.
+     - Ingress 21 keeps middles 3 and 125. Middle 3 is blocked toward switches 50 to 53 and middle 125
+       toward every other switch. An add to one destination on each of switches 40 to 59 picks middle 3
+       and then middle 125.
+
+Each check was run on a copy of the RTL with its mutant written in by hand (``build/mut22/rtl``, where
+bank 0's comparison is ORed with 1, and ``build/mut31/rtl``, where the comparison is ORed with
+``pass == 1``) and failed, and passes on the real RTL::
+
+    mutant 22:  result 183: beat 1: got last 0 data fffffffc03fff80f, expected last 0 data fffffffc0000000f
+    mutant 31:  result 184: beat 0: got last 0 data 080150003e85be39, expected last 0 data 080150003e83be39
+
+Under mutant 22 switches 11 to 25 join the first bitmap and 11 to 24 leave the second, since those
+reads land in cycles 7 to 21, after the first pick in cycle 6. Under mutant 31 the header names middle 5,
+slot 0 of lane 5, in place of middle 3, with middle 125's bitmap. The mutation run then gave these
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - All modules
+     - 30 of 30 (100%), 22 and 31 by ``test=cover``
+     - 85%
+     - none
+   * - Control logic
+     - 18 of 20 (90%)
+     - 70%
+     - 97, 110
+
+Neither control survivor can change an output, so ``signoff/pending`` has no row for them. Mutant 97 is
+the walker mutant of the proof above. Mutant 110 drops the reset of ``first_1`` in lane 6. That flop only
+enables the copy of the uncovered set into ``lane_uncovered``, which reaches the counts only at the
+``pass_2`` edge of a pass read. Every pass starts with its slot 0 read, whose own ``first_1`` loads the
+copy in the cycle before that slot is counted, so an extra copy is never used. Without its reset the flop
+differs only by keeping a 1 from the reset's assertion to the lane clock's next edge, when it takes
+``first_0``, which the reset holds at 0. The lane clock runs through reset, as the initialization forecast
+holds the lane's enable high. A probe in a copy of the RTL, with lane 6's gate driven from a copy of
+``first_1`` without reset, counted 11 to 13 gated edges in each of the 27 core resets of the ``resets``
+run, the first one included. It found that copy at 0 at every release, and the run passed.
+
+The port trace was not rerun, since neither the RTL nor the ``workload`` run changed.
