@@ -187,3 +187,56 @@ it.
 .. image:: images/place_layout_11.png
 
 .. image:: images/trial_grt_congestion_11.png
+
+Clock tree of run 11
+--------------------
+
+The tree builder built the tree from the ``clk`` pin at the north centre with leaves of at most seven
+loads, the SRAM clock pins were moved 1 ns up the tree, and hold was repaired (setup repair after the tree
+is left out: its first pass did not end in eight minutes on the enable of a same-cycle intake gate, with or
+without cloning). After hold repair: setup -0.992 ns at slow, met at typical and fast; hold met at slow and
+typical, -0.010 ns at fast; 64,886 cells, 61.5% utilization.
+
+The clock check (``scripts/check_clock_tree.tcl`` on ``4_cts.odb`` with estimated wires, one corner a
+session) reports each gate's lead over its loads and the setup slack of its enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Skew over the flops (ns)
+     - Mean insertion (ns)
+     - Worst enable slack (ns)
+     - Largest gate lead (ns)
+     - Worst clock-pin slew (ns)
+   * - slow
+     - 0.656
+     - 3.640
+     - -1.035
+     - 2.033
+     - 0.608
+   * - typical
+     - 0.671
+     - 2.482
+     - 0.598
+     - 1.372
+     - 0.596
+   * - fast
+     - 0.613
+     - 1.830
+     - 1.562
+     - 0.978
+     - 0.590
+
+Every registered enable meets setup at the slow corner. The worst of them, the selector's input gate with
+575 loads and the largest lead (2.033 ns), keeps 4.257 ns, as R11 expected. The four misses are all kept
+same-cycle gates of the intake (R14), whose enables follow the request handshake::
+
+    u_intake.g_slot[1].u_progress_gate   112 loads  lead 1.075 ns  enable slack -1.035 ns
+    u_intake.g_slot[0].u_progress_gate   112 loads  lead 1.045 ns  enable slack -0.830 ns
+    u_intake.g_slot[1].u_header_gate      41 loads  lead 0.936 ns  enable slack -0.329 ns
+    u_intake.g_slot[0].u_header_gate      41 loads  lead 0.930 ns  enable slack -0.068 ns
+
+R14 budgeted about 3 ns for these enables at a lead of 0.5 ns. The tree gives them about 1 ns, since each
+drives 41 to 112 loads through two levels of buffers. Skew over the flops is 0.61 to 0.67 ns against 0.6,
+and one SRAM clock pin (bank 0) is over its slew limit at the fast corner (0.399 against 0.380 ns).

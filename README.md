@@ -41,7 +41,7 @@ another run (run 7 is the last layout of the first floorplan, RTL `a4e25e8`, flo
 | Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.167 ns, TNS -0.449 ns | run 11 |
 | Clock-gate enables driven straight from a flop (R11) | every gate but the same-cycle ones | 124 of 131, 7 kept (R14) | scripts/check_gate_enables.py |
 | Sustained port trace | equal to the first RTL release | equal, 37,986 cycles | scripts/trace/run_trace.sh |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 90% (28 of 30, 18 of 20) | bench mutants, commit `ef5d9c7` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% (30 of 30, 18 of 20; one survivor proved unreachable, one argued equivalent) | bench mutants, commit `9d22610`, runs/own_checks.rst |
 | Line and branch coverage | 90% each | 99.8%, 99.8% | bench coverage, commit `ef5d9c7` |
 | Walker mutant (`walk_slot_started`) | caught or proved unreachable | proved unreachable (FORMAL PASS, 2 min) | scripts/formal/run_formal.sh |
 | Trial global route overflow before the tree | 0 | 473 (Metal4 195, Metal5 269), all over the columns | run 11, `make trial_grt` |
