@@ -173,16 +173,16 @@ The trial route (``make trial_grt``) overflowed in 473 gcells::
      - 580
 
 Of the 265 horizontal overflows over the columns, 193 lie in gcells whose Metal5 capacity the router gives
-as 8 instead of 17. Those gcells form one upright line in each column, under a TopMetal1 strap: the
-router applies its rule for a layer blocked below and above to Metal5 under every TopMetal1 strap that
-crosses a column, although the detailed router can use those tracks. Every net that crosses a column
-passes two such lines, so they set the crossing capacity. Only 51 of the overflows lie in gcells with a
-column strap. The remaining vertical overflow lies in gcells that straddle a column's edge beside its pins.
+as 8 instead of 17. Those gcells form one upright line in each column, 19 to 26 um from its pin-less edge,
+where the column's Metal4 VDD pins end and its VDDARRAY pins begin. Every net that crosses a column passes
+that line, so it sets the crossing capacity. A trial with every TopMetal1 strap taken out of the database
+gave the same 473 overflows, so the straps above are not the cause; what halves Metal5 there in the
+router's model has not been found. Only 51 of the overflows lie in gcells with a column strap. The
+remaining vertical overflow lies in gcells that straddle a column's edge beside its pins.
 
-The floorplan target, no overflow at the flow's derating, is not met. Two ways remain open: TopMetal1 straps
-that stand beside the columns instead of over them, with the column straps carried out to them, or
-accepting the router's model there and judging the columns by the detailed router, which does not share
-it.
+The floorplan target, no overflow at the flow's derating, is not met. The open questions are what the
+router takes as blocked on Metal5 in that line, and whether the detailed router, which reads the real
+shapes, can route the crossings there.
 
 .. image:: images/place_layout_11.png
 
