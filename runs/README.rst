@@ -154,3 +154,21 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 3,455, then 475
      - not run
      - 1,001,182
+   * - :doc:`floorplan` 11
+     - ef5d9c7
+     - registered gate enables, routability placement, Metal4 and Metal5 at 0, trial global route
+     - -0.167
+     - -0.449
+     - -0.450
+     - 473
+     - not run
+     - 1,014,224
+   * - :doc:`floorplan` 11, clock tree
+     - ef5d9c7
+     - clock tree from the north centre, SRAMs 1 ns early, hold repair, global route after the tree
+     - -0.992
+     - -133.0
+     - -0.010
+     - 1,452
+     - not run
+     - 1,167,350

@@ -180,9 +180,16 @@ gave the same 473 overflows, so the straps above are not the cause; what halves 
 router's model has not been found. Only 51 of the overflows lie in gcells with a column strap. The
 remaining vertical overflow lies in gcells that straddle a column's edge beside its pins.
 
-The floorplan target, no overflow at the flow's derating, is not met. The open questions are what the
-router takes as blocked on Metal5 in that line, and whether the detailed router, which reads the real
-shapes, can route the crossings there.
+A second trial gave TopMetal1 half its capacity (adjustment 0.5) instead of none. The overflow fell to 160
+(Metal4 1, Metal5 159), but the router then put 9,732 units of demand on TopMetal1, which no signal may
+use, so the setting cannot serve. It shows that the lines over the columns, and the vertical overflow at
+the columns' edges, come from the router's rule for a layer between a blocked layer and a layer without
+capacity: Metal4 is pure obstruction between the supply pins of a column, and TopMetal1 above has no
+capacity.
+
+The floorplan target, no overflow at the flow's derating, is not met. What remains to try is a TopMetal1
+capacity the router may count but not use (a routing blockage on TopMetal1 over the core with a small
+adjustment), and judging the columns by the detailed router, which reads the real shapes.
 
 .. image:: images/place_layout_11.png
 
