@@ -260,9 +260,9 @@ routing (runs/route.rst), because every net between the lanes, the selector and 
 round the strips.
 
 The core is a portrait rectangle of 3:2, sized at 46% utilization, counted as synthesized cell area
-(buffers and ties left out) plus macro area over core area. With 688,686 um2 of cells and 714,375 um2 of
-macros that gives a core of 1,426.08 x 2,139.48 um (widths on the 0.48 um site grid and heights on the
-3.78 um row grid), and a die of 1,446.24 x 2,162.16 um (3.13 mm2), about 10 um larger on each side for the
+(buffers and ties left out) plus macro area over core area. With 693,202 um2 of cells and 714,375 um2 of
+macros that gives a core of 1,428.48 x 2,143.26 um (widths on the 0.48 um site grid and heights on the
+3.78 um row grid), and a die of 1,448.64 x 2,165.94 um (3.14 mm2), about 10 um larger on each side for the
 pins. Every macro keeps a keep-out of 5.04 um, blocked by script.
 
 .. list-table::
@@ -278,16 +278,16 @@ pins. Every macro keeps a keep-out of 5.04 um, blocked by script.
      - 2 x 10.08
      - Two keep-outs between pairs 0 and 1 and between pairs 2 and 3, blocked whole
    * - Lane channels
-     - 4 x 158.88
-     - The 891.04 um left across the core, shared 150 to 240 with the spine and snapped to the site grid
+     - 4 x 159.36
+     - The 893.44 um left across the core, shared 150 to 240 with the spine and snapped to the site grid
    * - Spine
-     - 255.52
+     - 256.00
      - The rest of the width, between pairs 1 and 2
    * - Column band
-     - 1,426.08 x 784.48
-     - Spans the core, bottom edge at 676.62, mid-height on the row grid
+     - 1,428.48 x 784.48
+     - Spans the core, bottom edge at 680.40, mid-height on the row grid
    * - South band
-     - 547.8 of rows
+     - 551.5 of rows
      - Between the egress row's keep-out and the columns' keep-out
    * - North band
      - 350.5 of rows
@@ -296,15 +296,15 @@ pins. Every macro keeps a keep-out of 5.04 um, blocked by script.
      - 416.64 x 317.78 each
      - Two maps of 118.78 facing an 80.22 channel that opens on the centre
    * - North opening
-     - 592.8
+     - 595.2
      - Core width less two ingress maps, for the bridge, registers, counters and clock entry
    * - Egress row
      - 4 x 236.80
-     - Equal openings of 119.7 between the maps, half openings at the edges
+     - Equal openings of 120.3 between the maps, half openings at the edges
 
 A lane channel holds two lanes. Two lanes take about 54,000 um2 at synthesis with their hold cells and scan
 flops, and placed area has run at 1.4 times the synthesized area, so they need about 75,600 um2. The rows
-between the keep-outs offer 148.8 x 794.56 um, 118,230 um2, which puts a channel at about 64%. Channels
+between the keep-outs offer 149.28 x 794.56 um, 118,612 um2, which puts a channel at about 64%. Channels
 and spine are budgeted at no more than about 65% placed density, and ``make check`` measures it.
 
 - Column band. The eight columns stand side by side in bank order from west to east, in four pairs. The
@@ -328,7 +328,7 @@ and spine are budgeted at no more than about 65% placed density, and ``make chec
   the south band. The clock pin is at the north centre, with the control and scan pins beside it and the
   APB pins beyond them, all inside the north opening. No pin is on the south edge.
 - Vertical traffic. Only the spine and the lane channels carry signals through the column band on Metal2
-  and Metal4, about 511 tracks of each in the spine and 310 in a lane channel, shared with the cells'
+  and Metal4, about 512 tracks of each in the spine and 311 in a lane channel, shared with the cells'
   pins. The trial global route counts the nets at the foot and the head of each channel (runs/floorplan.rst).
 
 The supply pins of a column run across it on Metal4, one VDD and one VSS pin in each bit slice. Metal5
