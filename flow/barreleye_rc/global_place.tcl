@@ -27,6 +27,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Stitch the scan chains by placement
 source flow/barreleye_rc/scan.tcl
 
+# Connect the supplies of the buffers that timing-driven placement added
+global_connect
+
 # Legalize
 detailed_placement
 check_placement -verbose
