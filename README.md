@@ -19,8 +19,9 @@ The block is not signed off. This revision stands the availability banks as colu
 (the second floorplan, [runs/floorplan.rst](runs/floorplan.rst)), after the first floorplan, with the banks
 as strips, was routed twice and failed ([runs/route.rst](runs/route.rst), [runs/signoff.rst](runs/signoff.rst)).
 The second floorplan has been placed, globally routed as a trial and given its clock tree. Its trial
-global route still overflows in 473 gcells, all of them over the columns, so it has not yet been routed in
-detail, and no sign-off run has been made on it. The RTL changes that the floorplan and the tree need are
+global route still overflows in 473 gcells, all of them over the columns, where the global router counts
+Metal5 as half blocked, and 1,452 once the tree and its hold buffers are in. No sign-off run has been made
+on it. The RTL changes that the floorplan and the tree need are
 in (the spine moves of R12 and the registered clock-gate enables of R11 and R14), with the port trace still
 equal to the first RTL release.
 
@@ -45,6 +46,9 @@ another run (run 7 is the last layout of the first floorplan, RTL `a4e25e8`, flo
 | Line and branch coverage | 90% each | 99.8%, 99.8% | bench coverage, commit `ef5d9c7` |
 | Walker mutant (`walk_slot_started`) | caught or proved unreachable | proved unreachable (FORMAL PASS, 2 min) | scripts/formal/run_formal.sh |
 | Trial global route overflow before the tree | 0 | 473 (Metal4 195, Metal5 269), all over the columns | run 11, `make trial_grt` |
+| Global route overflow after the tree | 0 | 1,452 (Metal2 334, Metal4 841, Metal5 272) | run 11 |
+| Clock-gate enables after the tree, slow | not negative | registered enables met (worst +4.26 ns at the selector's input gate); four same-cycle intake gates -1.035 to -0.068 ns | run 11, scripts/check_clock_tree.tcl |
+| Core skew over the flops, clock tree | at most 0.6 ns | 0.656, 0.671, 0.613 ns (slow, typical, fast, estimated wires) | run 11, scripts/check_clock_tree.tcl |
 | Global route overflow, first floorplan | 0 | 6,219 | runs/route.rst, run 7 |
 | Detailed route violations | 0 | not routed (54,533 in run 7) | runs/route.rst |
 | Setup after extraction, slow, typical, fast | not negative | not measured (-11.89, -4.14 ns, met in run 7) | runs/signoff.rst |
