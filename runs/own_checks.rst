@@ -94,6 +94,31 @@ Overflow table (``scripts/congestion_csv.py``), on a copy of the congestion repo
 
     congestion_csv: the report has entries but none could be read
 
+Checks of the second floorplan
+------------------------------
+
+Floorplan check (``scripts/check_floorplan.tcl``) with the column targets, on the placement of the first
+floorplan (run 4), whose banks lie as strips::
+
+    check_floorplan: FAIL macro g_lane\[0\].u_lane.u_bank.u_macro has orientation MX, not one of R90 MXR90
+    check_floorplan: FAIL column g_lane\[1\].u_lane.u_bank.u_macro starts at 646.38 um, not on the common bottom edge 427.14 um
+    check_floorplan: FAIL lane channel after column 0 is -784.48 um, not 150.00 to 160.00
+
+Trial route summary (``scripts/trial_grt_summary.py``), on the global routing log of run 7 and on a log
+without a congestion table::
+
+    trial_grt_summary: FAIL 6219 overflows
+    trial_grt_summary: FAIL no final congestion report in the log
+
+Gate enable check (``scripts/check_gate_enables.py``), on the synthesized netlist of the RTL before the
+enables were registered (122 gates, 24 driven by a flop, 7 kept, 91 failing, exit 1). It also fails when the
+netlist or Liberty file is missing or a kept pattern matches no gate.
+
+Clock check, gate report (``scripts/check_clock_tree.tcl``), on the clock tree of run 10, whose RTL did not
+yet register the enables::
+
+    check_clock_tree: FAIL 37 clock-gate enables miss setup, worst -2.178 ns
+
 Walker mutant proof
 -------------------
 
