@@ -17,6 +17,7 @@ LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
 .PHONY: all synth floorplan place cts grt route final gds check trial_grt check_final check_gates signoff images image_final ci clean FORCE
+.PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
 
@@ -186,11 +187,87 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory check_gates || status=1; \
 	test $$status -eq 0
 
+# Protection-reserve ECO
+# The revision is the patch in eco/ applied to a copy of the sources, synthesized by the base's own script
+# into its own folder, and a script on the routed base database. ECO_ROUTE_ITERATIONS and ECO_ANTENNA_ROUNDS,
+# when given, limit the detailed router's rounds and the antenna repair rounds for trials.
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_CELL_LIMIT := 250
+export ECO_ROUTE_ITERATIONS ECO_ANTENNA_ROUNDS
+
+eco_synth: $(ECO_BUILD)/1_synth.v
+eco: $(ECO_BUILD)/6_final.gds eco_diff
+
+# Stamp an ECO stage in the revision's folder
+define eco_stamp
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS) $(ECO_BUILD)/reports
+	$(call stamp,$(1))
+endef
+
+# Patch a copy of the sources and synthesize it
+$(ECO_STAMPS)/synth: FORCE
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS) $(ECO_BUILD)/reports
+	@eco/apply.sh $(ECO_SOURCE) > $(ECO_LOGS)/apply.log 2>&1 || (cat $(ECO_LOGS)/apply.log; exit 1)
+	$(call stamp,$(ECO_SOURCE)/design.json $$(jq -r '.files[]' $(ECO_SOURCE)/design.json | sed 's|^|$(ECO_SOURCE)/|') $(FLOW)/setup.tcl $(FLOW)/synth.tcl $(FLOW)/abc.script)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
+	@echo "eco_synth: running, log in $(ECO_LOGS)/1_synth.log"
+	@files=$$(jq -r '.files[]' $(ECO_SOURCE)/design.json | sed 's|^|$(ECO_SOURCE)/|'); \
+		BUILD_DIR=$(ECO_BUILD) RTL_FILES="$$files" yosys -q -l $(ECO_LOGS)/1_synth.log -c $(FLOW)/synth.tcl > /dev/null 2>&1 || \
+		(grep -i -B5 error $(ECO_LOGS)/1_synth.log | tail -30; exit 1)
+	@grep -E "cells$$|Chip area|sdf|dfrbp" $(ECO_BUILD)/reports/synth_logic_stat.txt
+
+# Patch, place and route the changed logic on the routed base
+$(ECO_STAMPS)/eco: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb FORCE
+	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_patch.py)
+
+$(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/eco
+	@echo "eco: running, log in $(ECO_LOGS)/5_route.log"
+	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/eco_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 || \
+		(tail -20 $(ECO_LOGS)/eco_netlist.log; exit 1)
+	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_LOGS)/5_route.log 2>&1 || \
+		(tail -30 $(ECO_LOGS)/5_route.log; exit 1)
+	@grep -ah "^eco:\|^eco_patch: wrote\|^report:" $(ECO_LOGS)/5_route.log
+
+# Final database, netlist and parasitics of the revision, by the base's own final stage
+$(ECO_STAMPS)/final: $(ECO_BUILD)/5_route.odb FORCE
+	$(call eco_stamp,$(ECO_BUILD)/5_route.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final
+	@echo "eco_final: running, log in $(ECO_LOGS)/6_final.log"
+	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/final.tcl > $(ECO_LOGS)/6_final.log 2>&1 || \
+		(tail -30 $(ECO_LOGS)/6_final.log; exit 1)
+	@grep -ah "^report:" $(ECO_LOGS)/6_final.log || true
+
+# GDS of the revision
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/6_final.odb FORCE
+	$(call eco_stamp,$(ECO_BUILD)/6_final.def $(FLOW)/gds.py)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds
+	@echo "eco_gds: streaming, log in $(ECO_LOGS)/6_final_gds.log"
+	@klayout -zz -rd def=$(ECO_BUILD)/6_final.def -rd out=$@ -r $(FLOW)/gds.py > $(ECO_LOGS)/6_final_gds.log 2>&1 || \
+		(tail -20 $(ECO_LOGS)/6_final_gds.log; exit 1)
+	@grep -a "^gds:" $(ECO_LOGS)/6_final_gds.log | tail -3
+
+# Cells added, removed, resized and moved against the base
+eco_diff: $(ECO_BUILD)/6_final.odb
+	@ECO_BASE=$(BUILD)/6_final.odb ECO_DATABASE=$(ECO_BUILD)/6_final.odb ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
+		ECO_DIFF_REPORT=$(ECO_BUILD)/reports/eco_diff.txt $(OPENROAD) scripts/eco_diff.tcl > $(ECO_LOGS)/eco_diff.log 2>&1; \
+		status=$$?; grep -ah "^FIGURE\|^eco_diff: \(PASS\|FAIL\)" $(ECO_LOGS)/eco_diff.log; \
+		test $$status -eq 0 && grep -q "^eco_diff: PASS" $(ECO_LOGS)/eco_diff.log
+
+# Equivalence of the revision's final netlist with its synthesized netlist
+eco_equivalence: $(ECO_BUILD)/6_final.odb
+	@scripts/eco_equivalence.sh $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v
+
 # Checks of every landing
 ci:
 	@scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 FORCE:

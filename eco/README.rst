@@ -158,13 +158,135 @@ and runs it once for each mutant. It exits 1 unless every mutant is killed. It t
 
 The last run killed 19 of 19. No mutant survived.
 
+Physical ECO
+------------
+
+The revision's layout is made from the routed base database, whose placement and clock tree it keeps,
+and not from a new run of the flow:
+
+.. code-block:: sh
+
+   make eco_synth          # patch a copy into build/barreleye_rc_eco/src and synthesize it
+   make eco                # ECO on build/barreleye_rc/6_final.odb, final views, GDS and the cell count
+   make eco_equivalence    # the ECO's final netlist against the revision's synthesized netlist
+
+``make eco_synth`` runs the base's own ``flow/barreleye_rc/synth.tcl`` on the patched copy. The only change
+that this needs in the flow is that ``flow/barreleye_rc/setup.tcl`` takes its build folder from
+``BUILD_DIR`` when that is set. On the current checkout it gave 39,694 cells with 8,273 flops.
+``make eco`` runs ``flow/barreleye_rc/eco_netlist.tcl`` and
+``flow/barreleye_rc/eco.tcl``, then the base's ``final.tcl`` (same extraction) and ``gds.py`` with
+``BUILD_DIR=build/barreleye_rc_eco``, and fails when ``scripts/eco_diff.tcl`` counts more than 250 cells
+added or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What is done
+   * - Compare
+     - Both netlists are written as connectivity by the same database reader (``flow/lib/eco.tcl``), so
+       names match as text. ``flow/barreleye_rc/eco_patch.py`` simulates both on 8,192 random words, with
+       each flop, port, clock gate and SRAM output keyed by name, and lists the new flops and every
+       endpoint (flop, clock gate, SRAM input or port) whose function changed
+   * - Rectify
+     - A changed endpoint keeps its base net ``f`` where z3 proves the new function to be ``f AND h`` or
+       ``f OR h``. The inputs of ``h`` that the change does not need are tied off one by one, each step
+       screened by simulation and the result proved by z3. Revised nets that z3 proves equal to a base
+       net are taken from the base instead of being rebuilt
+   * - Map
+     - Every ``h`` and the new flops' inputs are mapped together by Yosys and ABC with an area script.
+       Base logic left without loads is swept
+   * - Connect
+     - Base nets at the fanout limit of 8 get a buffer that takes over one of their loads. New flops
+       become ``sg13g2_sdfrbpq_1`` on the nearest leaf of their own clock (found by function, so the
+       threshold register lands on an ungated ``clk`` leaf) that has fewer than 8 loads, and are stitched
+       after the nearest chain flop of that clock. ``build/barreleye_rc_eco/scan_chains.txt`` is the new
+       chain list
+   * - Place
+     - New cells go to the mean of their connected pins and are legalized with every other cell locked.
+       ``repair_design`` buffers the new nets with every base net held. The rows are filled again
+   * - Route
+     - The touched nets lose their wires and are routed by incremental global routing, then by the
+       detailed router. A touched net that breaks an antenna rule gets a diode beside its farthest load
+       and is routed again (``ECO_ANTENNA_ROUNDS``, default 2)
+
+``ECO_ROUTE_ITERATIONS`` limits the detailed router's rounds for trials.
+
+Trial on an older base
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was run on a copy of an older routed base database (run 7, synthesized from commit
+``a4e25e8``), with the patch applied to that commit's RTL, on 4 threads, with ``ECO_ROUTE_ITERATIONS=0``
+and ``ECO_ANTENNA_ROUNDS=1``. That base was not routed clean, and its timing misses by 10.2 ns at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Figure
+   * - Changed endpoints found
+     - 18 (eligibility flop of each of the 8 lanes, 7 read data bits, 2 clock gate enables of the register
+       block, ``command_pending``), and 8 new flops
+   * - Cells added
+     - 158: 115 patch logic, 8 flops, 6 fanout buffers, 15 buffers from ``repair_design``, 14 diodes
+   * - Cells removed, resized, moved
+     - 0, 0, 0
+   * - New flops
+     - On 2 ungated leaves, in chains 4 and 5
+   * - Run time
+     - 49 min for ``eco.tcl``: reading 0.5 min, patch 1 min, placement and repair 0.7 min, global routing
+       1.2 min, detailed routing 30 min, antenna round 16 min. Then final views 2.5 min, GDS 0.6 min
+   * - Detailed routing violations
+     - 78,078 after the first route (the base had 54,533), 149,343 after the antenna round
+   * - Antennas on touched nets
+     - 14 of 231 nets, then 2
+   * - Setup WNS at the slow corner
+     - -16.0 ns (base -10.2 ns), on the new paths into the threshold register and the eligibility flops
+   * - Equivalence
+     - PASS in 168 s, with 33,875 ports and state pins matched and a miter of 94,282 AND nodes
+   * - Scan flush (``scripts/scan/scan_shift.py``)
+     - PASS, 8 chains, chains 4 and 5 now 1,172 flops long
+
+The detailed router takes every net from its guide again, so the base wires change even where the
+base's guides are kept. The second detailed route, in the same session as the first, doubled the
+violation count, which has not been explained.
+
+Equivalence
+~~~~~~~~~~~
+
+``scripts/eco_equivalence.sh`` proves the ECO's ``6_final.v`` equal to the revision's ``1_synth.v``.
+Every flop becomes one state element named after its instance, whose clock, data after the scan
+multiplexer, and reset are compared and whose output is shared. Clock gates and SRAMs stay black boxes
+in the same way, ``scan_en`` and ``test_mode`` are held at 0, and the scan ports are left out. The two
+combinational netlists are then compared by a Yosys miter and the equivalence checker of ABC
+(``&cec``). This proves the netlists equal under the register correspondence that the ECO keeps. It
+does not compare sequential behaviour beyond that. A check of each output by Yosys ``equiv_simple`` had
+proved about 2,000 of 5,855 groups after 30 minutes on the base netlists, so it was dropped for ABC,
+which proved that pair (the base's synthesized and final netlists) in 460 s, the miter build included.
+
+Each check was seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - ``ECO_CELL_LIMIT=5``
+     - ``eco_diff: FAIL 129 cells added or moved against a limit of 5``
+   * - An ECO database that does not exist
+     - ``eco_diff: FAIL ... not found``
+   * - The revision's ECO netlist against the unpatched synthesized netlist
+     - 32 state pins of the threshold register only in the ECO netlist, FAIL
+   * - The first ECO netlist, whose buffers for nets at the fanout limit had no output connection
+     - ABC finds the miter not equivalent, FAIL. The fix is in ``eco_patch.py``
+
 Not done here
 -------------
 
-- The physical ECO: the script on the routed database, the count of cells added and moved, the new flops
-  on existing clock leaves and scan chains.
-- The equivalence proof of the ECO netlist against the patched RTL, and the sign-off configuration
-  ``signoff/barreleye_rc_eco.toml``.
-- A ``make`` target that applies the patch. ``make`` and the flow are unchanged.
-- Synthesis of the whole revision. The size above comes from the changed modules alone.
+- The sign-off configuration ``signoff/barreleye_rc_eco.toml``, and ``make signoff`` on the revision.
+- A run of the physical ECO on a routed base of the current RTL.
+- Timing repair of the new paths. The threshold register is placed by its clock leaf, up to 280 um from
+  its logic, and ``repair_design`` on placement estimates found only fanout violations.
+- Holding the base wires during the detailed route.
 - A map in which an unflagged multicast add meets the worst case of the nonblocking bound.

@@ -5,6 +5,12 @@ set design barreleye_rc
 set build_dir build/$design
 set threads 8
 
+# Take another build folder from the environment
+# The protection-reserve revision builds into its own folder.
+if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
+    set build_dir $::env(BUILD_DIR)
+}
+
 # Kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_dir $kit_dir/sg13g2_stdcell
