@@ -67,7 +67,10 @@ stacks in the north corners, egress row, pins by the units that use them, `clk` 
 straps on the columns' supply pins) with its check in `make check`, the trial global route with its counts,
 the protection-reserve revision's specification, RTL patch, model switch and bench (14 of 14 runs, 19 of
 19 mutants of the changed logic caught), the sign-off configuration of the ECO revision, and the scripts
-for the hand-off views (`make views`), tried on the run 7 database.
+for the hand-off views (`make views`), tried on the run 7 database, the physical ECO stage (`make eco`,
+`make eco_diff`, `make eco_equivalence`), tried on the run 7 database (158 cells added, none moved, the
+ECO netlist proved equal to the patched synthesis), and CI, which stops after global placement and passed
+a dry run of `6d4b190` on a clean clone in 15 minutes 50 seconds.
 
 Open, each with its figure in `signoff/pending`: the trial route's remaining overflow over the columns,
 and with it everything after the clock tree on the second floorplan (detailed routing, antennas, DRC, LVS,
@@ -75,7 +78,7 @@ extracted timing, electrical limits, clock skew and slew after routing, idle pow
 sign-off run); setup repair after the tree, which stalls on the enable of a same-cycle intake gate; the
 clock nets' non-default rules, taken off before global routing because the router otherwise loops; two
 reachable mutant survivors without a test yet; the ECO on a routed base, its equivalence proof and
-sign-off; the views of both revisions from a final database; release 1.0; and the CI time.
+sign-off; the views of both revisions from a final database; and release 1.0.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
