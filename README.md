@@ -21,12 +21,12 @@ as strips, was routed twice and failed ([runs/route.rst](runs/route.rst), [runs/
 The second floorplan has been placed, globally routed as a trial and given its clock tree. Its trial
 global route still overflows in 473 gcells, all of them over the columns, where the global router counts
 Metal5 as half blocked, and 1,452 once the tree and its hold buffers are in. No sign-off run has been made
-on it. The RTL changes that the floorplan and the tree need are
-in (the spine moves of R12 and the registered clock-gate enables of R11 and R14), with the port trace still
+on it. The RTL changes that the floorplan and the tree need are in (the spine moves of R12 and the registered clock-gate enables of R11 and R14), with the port trace still
 equal to the first RTL release.
 
-Figures in the table come from the RTL and flow of commit `ef5d9c7` and its run 11 unless the table names
-another run (run 7 is the last layout of the first floorplan, RTL `a4e25e8`, flow `e60ea80`).
+Figures in the table come from run 11, made from the RTL of commit `5f2c2ef` (unchanged since) with the
+flow of commit `16a3e04`, unless the table names another run (run 7 is the last layout of the first
+floorplan, RTL `a4e25e8`, flow `e60ea80`).
 [runs/README.rst](runs/README.rst) lists every run.
 
 | Target | Specification | Measured | Run |
@@ -76,8 +76,8 @@ Open, each with its figure in `signoff/pending`: the trial route's remaining ove
 and with it everything after the clock tree on the second floorplan (detailed routing, antennas, DRC, LVS,
 extracted timing, electrical limits, clock skew and slew after routing, idle power, IR drop, the whole
 sign-off run); setup repair after the tree, which stalls on the enable of a same-cycle intake gate; the
-clock nets' non-default rules, taken off before global routing because the router otherwise loops; two
-reachable mutant survivors without a test yet; the ECO on a routed base, its equivalence proof and
+clock nets' non-default rules, taken off before global routing because the router otherwise loops;
+repair on the global routes, whose first pass did not finish in 25 minutes; the ECO on a routed base, its equivalence proof and
 sign-off; the views of both revisions from a final database; and release 1.0.
 
 The block is flat, so flat timing across a hierarchy does not apply.
