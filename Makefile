@@ -227,12 +227,29 @@ views: $(VIEW_SOURCE)/6_final.gds
 # Sign-off
 # Builds every result from the sources to GDS, then runs the sign-off command and the own checks. A failing
 # part does not stop the others, and the target fails if any part failed.
+# The protection-reserve revision follows from the routed base: its ECO stage, equivalence, sign-off and own
+# checks on its layout. The views of both revisions are built last.
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep -a "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory check_gates || status=1; \
+	$(MAKE) --no-print-directory eco eco_equivalence || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml > $(ECO_LOGS)/signoff.log 2>&1 || status=1; \
+	grep -a "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(ECO_LOGS)/signoff.log; \
+	python3 scripts/check_topmetal2.py $(ECO_BUILD)/6_final.gds > $(ECO_LOGS)/check_topmetal2.log 2>&1 || status=1; \
+	tail -1 $(ECO_LOGS)/check_topmetal2.log; \
+	for corner in slow typ fast; do \
+		CHECK_CORNER=$$corner CHECK_ODB=$(ECO_BUILD)/6_final.odb CHECK_SPEF=$(ECO_BUILD)/6_final.spef \
+			$(OPENROAD) scripts/check_clock_tree.tcl > $(ECO_LOGS)/check_clock_tree_$$corner.log 2>&1 || status=1; \
+		grep -ah "^FIGURE\|FAIL\|PASS$$" $(ECO_LOGS)/check_clock_tree_$$corner.log; \
+	done; \
+	python3 scripts/scan/scan_shift.py --netlist $(ECO_BUILD)/6_final.v --chains $(ECO_BUILD)/scan_chains.txt || status=1; \
+	python3 scripts/fourstate/four_state.py --netlist $(ECO_BUILD)/6_final.v || status=1; \
+	python3 scripts/power/idle_power.py --netlist $(ECO_BUILD)/6_final.v --spef $(ECO_BUILD)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_BUILD) || status=1; \
 	test $$status -eq 0
 
 # Protection-reserve ECO
