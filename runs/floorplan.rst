@@ -247,3 +247,24 @@ same-cycle gates of the intake (R14), whose enables follow the request handshake
 R14 budgeted about 3 ns for these enables at a lead of 0.5 ns. The tree gives them about 1 ns, since each
 drives 41 to 112 loads through two levels of buffers. Skew over the flops is 0.61 to 0.67 ns against 0.6,
 and one SRAM clock pin (bank 0) is over its slew limit at the fast corner (0.399 against 0.380 ns).
+
+Detailed routing trial of run 11
+--------------------------------
+
+The routed trial started from the global routes of run 11 after the tree (1,452 overflows) without the
+repair on the global routes, whose first pass of ``repair_design`` did not end in about 25 minutes, and
+with the clock nets' non-default rules taken off. The first round of the detailed router (14 threads, 47
+minutes) ended with 122,265 violations, against 89,718 after the first round of run 7 on the first
+floorplan::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Cut Spacing          0      7      0      1      0      0      0     42      0
+    Metal Spacing        0      0  15394      0    465      0   1606      0    295
+    Recheck             69      0   7722      0   4165      0   2734      0   1313
+    Short                0     69  58637    183   9998     29  13233    145   6156
+
+The routed wire is shorter than run 7's global routes (7.51 against 8.82 m), since the wide buses now
+cross the columns on Metal5, but Metal2 holds most of the violations. With Metal4 and Metal5 at no
+derating and about 1,450 overflows left, the detailed router starts from global routes that fill some
+gcells beyond what their pins leave free. Whether the later rounds converge was not seen before the end
+of the session, so the second floorplan's routing stays open.
