@@ -344,10 +344,13 @@ overflow.
 Clock tree, power and test
 --------------------------
 
-The clock enters at the north centre, runs down two spines in the corridors and enters each channel from
-both ends. Clock gates sit behind ``rc_clock_gate`` for each lane, the selector, the intake buffer, the map
-contexts, the result FIFO and each counter group, and cover at least 90% of the flops. Leaves have at most
-seven loads, so that an ECO flop can join one. Core skew is at most 0.6 ns.
+The clock enters at the ``clk`` pin at the north centre, and the tree builder builds the tree from there,
+with the clock gates held where placement put them, beside their loads and their enable flops. Clock gates
+sit behind ``rc_clock_gate`` for each lane, the selector, the intake buffer, the map contexts, the result
+FIFO and each counter group, and cover at least 90% of the flops. Leaves have at most seven loads, so that
+an ECO flop can join one. The SRAM clock pins hang on their branches about 1 ns early at the slow corner.
+Core skew over the flops is at most 0.6 ns at every corner, and the clock check reports each gate's lead
+over its loads and the setup slack of its enable.
 
 A gate's enable comes straight from a flop, with no logic between them, so a gate that the tree clocks
 early still gets its enable in time. The flop runs on an ungated leaf, or on the leaf of a gate further up
@@ -381,8 +384,10 @@ beside their ports, and their enables are timed against the port budget after th
    * - ``u_apb_bridge.response_gate``
      - The answer to a setup phase that the core can't take
 
-The grid is Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps. The Metal5 straps also
-cross the SRAMs' Metal4 supply pins. The block's supply pins are the TopMetal1 straps, signals stay on
+The grid is Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, which alternate
+between VDD and VSS every 30 um. Over the columns the Metal5 straps lie on the columns' Metal4 supply pins
+(see Floorplan), and over the map macros they cross their upright Metal4 pins every 16 um. The block's
+supply pins are the TopMetal1 straps, signals stay on
 Metal2 to Metal5, and nothing is drawn on TopMetal2. Static IR drop is at most 3% per rail at the
 workload's power.
 
