@@ -119,9 +119,9 @@ floorplan added R11 to R14.
        ordinary balanced leaf, with no logic between flop and gate. The map gate is split into one gate
        per walker, ingress bank and the ingress sequencer.
      - ``scripts/check_gate_enables.py`` on the synthesized netlist (124 of 131 gates driven straight by a
-       flop, 7 kept as R14). Port trace of the workload run equal to the first RTL release. Clock-tree
-       run: setup on every enable after the tree, and each gate's lead in the clock check
-       (runs/floorplan.rst).
+       flop, 7 kept as R14). Port trace of the workload run equal to the first RTL release. Clock tree of
+       run 11: every registered enable meets setup at the slow corner (worst +4.257 ns, at a lead of
+       2.033 ns), each gate's lead reported by the clock check (runs/floorplan.rst).
    * - R12
      - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
        bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
@@ -138,8 +138,8 @@ floorplan added R11 to R14.
      - medium
      - Channels of about 159 um between the columns, budgeted at no more than about 65%
        placed density.
-     - ``make check`` measures the placed density of each lane channel and of the spine and fails over 65%
-       (runs/floorplan.rst).
+     - ``make check`` measures the placed density of each lane channel and of the spine and fails over 65%.
+       Run 11: lane channels 48.5, 45.0, 49.6 and 51.9%, spine 46.9% (runs/floorplan.rst).
    * - R14
      - The intake's header and beat gates follow the request handshake in the same cycle. A registered
        enable would store a header a cycle late, which changes the port trace, or keep the gates open
@@ -147,8 +147,9 @@ floorplan added R11 to R14.
      - medium
      - Those gates (and the APB bridge's two gates, which follow ``apb_psel``) keep their same-cycle
        enable, and the ``req_`` pins sit beside the intake in the south band.
-     - ``scripts/check_gate_enables.py`` lists the seven kept gates. Port trace equal. Clock-tree run:
-       setup on those enables at the slow corner (runs/floorplan.rst).
+     - ``scripts/check_gate_enables.py`` lists the seven kept gates. Port trace equal. Clock tree of run
+       11: the four intake gates miss setup by 0.068 to 1.035 ns at leads of about 1 ns, against the
+       0.5 ns budgeted, and stay open in ``signoff/pending`` (runs/floorplan.rst).
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,
