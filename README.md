@@ -113,3 +113,6 @@ inputs changes. Keep `build/` out of the checkout, for example as a link to a fo
 
 The first RTL release is the RTL of commit `c5272b2` (`LANES` = 8), whose trace was recorded in `acecc45`. Its workload port trace is
 `tests/cases/release1_workload_trace.txt`, and every later RTL must match it cycle for cycle.
+
+Release 1.0 is not declared. It needs both revisions, the base and the protection-reserve ECO, to pass
+sign-off in one `make signoff` from a clean checkout, and neither has been routed on the second floorplan.
