@@ -115,4 +115,5 @@ The first RTL release is the RTL of commit `c5272b2` (`LANES` = 8), whose trace 
 `tests/cases/release1_workload_trace.txt`, and every later RTL must match it cycle for cycle.
 
 Release 1.0 is not declared. It needs both revisions, the base and the protection-reserve ECO, to pass
-sign-off in one `make signoff` from a clean checkout, and neither has been routed on the second floorplan.
+sign-off in one `make signoff` from a clean checkout, and the base has not yet been routed clean on the
+second floorplan.
