@@ -70,7 +70,8 @@ the protection-reserve revision's specification, RTL patch, model switch and ben
 for the hand-off views (`make views`), tried on the run 7 database, the physical ECO stage (`make eco`,
 `make eco_diff`, `make eco_equivalence`), tried on the run 7 database (158 cells added, none moved, the
 ECO netlist proved equal to the patched synthesis), and CI, which stops after global placement and passed
-a dry run of `6d4b190` on a clean clone in 15 minutes 50 seconds.
+a dry run of `6d4b190` on a clean clone in 15 minutes 50 seconds (a second dry run, of `85d99c4`, passed
+in 25 minutes 24 seconds while detailed routing held 14 of the machine's 15 cores).
 
 Open, each with its figure in `signoff/pending`: the trial route's remaining overflow over the columns,
 and with it everything after the clock tree on the second floorplan (detailed routing, antennas, DRC, LVS,
