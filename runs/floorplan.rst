@@ -23,8 +23,9 @@ than the first floorplan's::
 
 Most of it was horizontal over the columns, where Metal5 is the only free layer. The global router's own
 grid showed why: over column 0, which only 25 nets cross, Metal5 reported 17 of 17 tracks used. The
-router takes a layer over a macro as blocked when the layer below is obstructed and the layer above lies
-outside its range, and Metal5 was the top of the range. With TopMetal1 added to the range at an adjustment
+figures fit a rule by which the router takes a layer over a macro as blocked when the layer below is
+obstructed and the layer above lies outside its range; Metal5 was the top of the range. The router's source
+was not read. With TopMetal1 added to the range at an adjustment
 of 1.0 (no capacity, so no signal can use it), the same gcell used 10 tracks and the top of the column 2.
 The flow's global routing and the trial now set the range that way, and put Metal2 to Metal5 back for
 detailed routing.
