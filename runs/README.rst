@@ -174,10 +174,10 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 1,167,350
    * - :doc:`floorplan` 11, routing trial
      - 5f2c2ef
-     - global route without repair, first round of detailed routing (stopped after it)
+     - global route without repair, two rounds of detailed routing, then stopped
      - not timed
      - not timed
      - not timed
      - 1,452
-     - 122,265 (first round)
+     - 100,091 (second round)
      - 1,167,350

@@ -267,5 +267,13 @@ floorplan::
 The routed wire is shorter than run 7's global routes (7.51 against 8.82 m), since the wide buses now
 cross the columns on Metal5, but Metal2 holds most of the violations. With Metal4 and Metal5 at no
 derating and about 1,450 overflows left, the detailed router starts from global routes that fill some
-gcells beyond what their pins leave free. Whether the later rounds converge was not seen before the end
-of the session, so the second floorplan's routing stays open.
+gcells beyond what their pins leave free. The second round (49 minutes) brought the count down only to 100,091, with Metal2 spacing
+rising::
+
+    Viol/Layer        Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Cut Spacing          1      0      3      0      0      0     11      0
+    Metal Spacing        0  20669      0    558      0   1661      0    155
+    Short                0  55092      7   7374      1   9747      5   4805
+
+The run was stopped there. Run 7 had 54,533 after two rounds. The second floorplan's routing stays open,
+with the Metal2 demand of the global routes as the first thing to look at.

@@ -20,8 +20,8 @@ The block is not signed off. This revision stands the availability banks as colu
 as strips, was routed twice and failed ([runs/route.rst](runs/route.rst), [runs/signoff.rst](runs/signoff.rst)).
 The second floorplan has been placed, globally routed as a trial and given its clock tree. Its trial
 global route still overflows in 473 gcells, all of them over the columns, where the global router counts
-Metal5 as half blocked, and 1,452 once the tree and its hold buffers are in. The first round of detailed
-routing left 122,265 violations, more than the first floorplan's, and no sign-off run has been made on it. The RTL changes that the floorplan and the tree need are in (the spine moves of R12 and the registered clock-gate enables of R11 and R14), with the port trace still
+Metal5 as half blocked, and 1,452 once the tree and its hold buffers are in. Two rounds of detailed routing left
+100,091 violations, more than the first floorplan's, and no sign-off run has been made on it. The RTL changes that the floorplan and the tree need are in (the spine moves of R12 and the registered clock-gate enables of R11 and R14), with the port trace still
 equal to the first RTL release.
 
 Figures in the table come from run 11, made from the RTL of commit `5f2c2ef` (unchanged since) with the
@@ -50,7 +50,7 @@ floorplan, RTL `a4e25e8`, flow `e60ea80`).
 | Clock-gate enables after the tree, slow | not negative | registered enables met (worst +4.26 ns at the selector's input gate); four same-cycle intake gates -1.035 to -0.068 ns | run 11, scripts/check_clock_tree.tcl |
 | Core skew over the flops, clock tree | at most 0.6 ns | 0.656, 0.671, 0.613 ns (slow, typical, fast, estimated wires) | run 11, scripts/check_clock_tree.tcl |
 | Global route overflow, first floorplan | 0 | 6,219 | runs/route.rst, run 7 |
-| Detailed route violations | 0 | 122,265 after the first round (89,718 after the first round of run 7, 54,533 after its second) | run 11, runs/floorplan.rst |
+| Detailed route violations | 0 | 122,265 after the first round, 100,091 after the second (run 7: 89,718 and 54,533) | run 11, runs/floorplan.rst |
 | Setup after extraction, slow, typical, fast | not negative | not measured (-11.89, -4.14 ns, met in run 7) | runs/signoff.rst |
 | Hold after extraction, slow, typical, fast | not negative | not measured (-2.40, -1.64, -1.13 ns in run 7) | runs/signoff.rst |
 | Core skew over the flops after routing | at most 0.6 ns | not measured (2.89 ns at slow in run 7) | runs/signoff.rst |
