@@ -19,6 +19,7 @@ if {![file exists $database]} {
     error "trial_global_route: $database not found"
 }
 open_stage $database free
+set_router_default_vias
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -93,10 +93,15 @@ estimate_parasitics -placement
 report_clock_arrivals $build_dir/reports/cts_arrivals_srams.txt
 report_timing_summary $build_dir/reports/cts_timing_built.txt
 
-# Repair hold
-# Setup repair after the tree is left out. Its first pass did not end in 8 minutes on the enable of a
-# kept same-cycle gate (u_intake.g_slot[1].u_progress_gate, -0.96 ns), with or without cloning and load
-# splitting (runs 10 and 11).
+# Repair setup, then hold
+# A full setup repair after the tree did not end its first pass in 8 minutes on the enable of a kept
+# same-cycle gate (u_intake.g_slot[1].u_progress_gate, -0.96 ns; runs 10 and 11). Without buffering, sizing
+# alone took that enable from -0.99 to above -0.5 ns within ten moves, and then worked through the other 811
+# endpoints at about one a second. The repair is held to sizing and pin swaps on the worst fifth of the
+# violating endpoints, which bounds its time; the stage after detailed routing repairs the rest on extracted
+# parasitics.
+repair_timing -setup -sequence "unbuffer,sizeup,swap" -setup_margin 0.05 -repair_tns 20
+report_timing_summary $build_dir/reports/cts_timing_setup.txt
 repair_timing -hold -hold_margin 0.03
 global_connect
 

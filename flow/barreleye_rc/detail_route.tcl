@@ -12,16 +12,26 @@ set ::clock_tree_built 1
 open_stage $build_dir/5_1_grt.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Route in detail until no violation is left
+# Route in detail
+# The router stops when no violation is left or after route_iterations iterations. On run 11 each of its
+# first iterations took 48 minutes at 14 threads; the bound keeps one sign-off run of both revisions within
+# a working session. Violations left at the bound stay in the routing and DRC checks of sign-off.
+set route_iterations 30
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set route_iterations $::env(ROUTE_ITERATIONS)
+}
 detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
+    -droute_end_iter $route_iterations \
     -verbose 1
 
 # Repair the antennas that the routed wires show, then route the changed nets
 check_antennas -report_file $build_dir/reports/route_antennas_first.txt
+write_db $build_dir/5_route_first.odb
 repair_antennas -ratio_margin 10 -iterations 3
 detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
+    -droute_end_iter $route_iterations \
     -verbose 1
 check_antennas -report_file $build_dir/reports/route_antennas.txt
 save_stage 5_route

@@ -7,6 +7,7 @@ set_thread_count $threads
 
 # Open the floorplan
 open_stage $build_dir/2_floorplan.odb free
+set_router_default_vias
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Place globally

@@ -8,6 +8,7 @@ set_thread_count $threads
 # Open the clock tree
 set ::clock_tree_built 1
 open_stage $build_dir/4_cts.odb free
+set_router_default_vias
 
 # Derate the routing layers
 # The global router takes a layer over a macro as blocked when the layer below is obstructed and the layer

@@ -79,11 +79,13 @@ set track_pitch_y 0.42
 
 # Global routing derating by layer
 # The share of each layer's tracks that the global router leaves to pin access and the detailed router.
-# Metal2 and Metal3 carry the cells' pin access, so they keep 0.15. Metal4 and Metal5 carry no cell pins and
-# no supply in the core. Taking them from 0.1 to 0 cut the trial route's overflow of the columns floorplan
-# from 3,455 to 475 (runs/floorplan.rst). In the first floorplan, less derating on Metal2 and Metal3 (0.05)
-# left more detailed routing violations (runs/route.rst).
-set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0}
+# Metal2 and Metal3 carry the cells' pin access. Metal4 and Metal5 carry no cell pins and no supply in the
+# core, so they keep every track. Taking Metal4 and Metal5 from 0.1 to 0 cut the trial route's overflow of
+# the columns floorplan from 3,455 to 475 (runs/floorplan.rst). On run 11 the detailed router's first
+# iteration left 58,637 Metal2 shorts at 0.15 on Metal2, so Metal2 and Metal3 get 0.2. On the run 11
+# placement, with the router's default vias named (flow/lib/kit.tcl), the trial route overflowed in 32
+# gcells at 0.15, 228 at 0.22 and 0.2, and 9,899 at 0.3 and 0.25 (runs/floorplan.rst, trial 12).
+set route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.0 Metal5 0.0}
 
 # Constraints
 set sdc_file constraints/barreleye_rc.sdc

@@ -70,3 +70,35 @@ proc sram_instances {} {
     }
     return $found
 }
+
+# Name the router's default vias
+# The global router takes a layer as a transition layer, and halves its capacity over every obstruction of
+# the layer below that spans more than one gcell, when the layer's default via is wider than 0.8 of its
+# track pitch. With no via marked OR_DEFAULT it takes the first via of each bottom layer in the technology,
+# which for Metal5 is TopVia1EWNS (0.62 um of Metal5 on a 0.42 um pitch). No signal uses TopMetal1, so that
+# rule halved Metal5 over the columns' Metal4 obstructions for vias that are never drawn. Marking the
+# single-cut vias of Metal1 to Metal4 as OR_DEFAULT leaves Metal5 without a default via and takes the rule
+# off (runs/floorplan.rst). Each is the single-cut via whose landings follow the preferred directions of its
+# two layers. The marks are stored with the technology in every later database.
+set router_default_vias {Via1_XY Via2_YX Via3_XY Via4_YX}
+proc set_router_default_vias {} {
+    set tech [ord::get_db_tech]
+    set marked 0
+    foreach name $::router_default_vias {
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+            error "set_router_default_vias: via $name not found in the technology"
+        }
+        if {[odb::dbStringProperty_find $via OR_DEFAULT] eq "NULL"} {
+            odb::dbStringProperty_create $via OR_DEFAULT 1
+        }
+        incr marked
+    }
+    foreach via [$tech getVias] {
+        if {[odb::dbStringProperty_find $via OR_DEFAULT] ne "NULL" \
+                && [lsearch $::router_default_vias [$via getName]] < 0} {
+            error "set_router_default_vias: [$via getName] is also marked OR_DEFAULT"
+        }
+    }
+    puts "set_router_default_vias: $marked vias marked OR_DEFAULT, none with Metal5 at the bottom"
+}
