@@ -277,3 +277,65 @@ rising::
 
 The run was stopped there. Run 7 had 54,533 after two rounds. The second floorplan's routing stays open,
 with the Metal2 demand of the global routes as the first thing to look at.
+
+Trial 12: the cause of the halved Metal5 over the columns
+---------------------------------------------------------
+
+The global router (OpenROAD 26Q2, ``grt``) reduces the capacity of a *transition layer* by half in every
+gcell that an obstruction of the layer below covers across more than one gcell. A layer is a transition
+layer when the Metal part of its default via is wider than 0.8 of its track pitch. With no via of the
+technology marked with the ``OR_DEFAULT`` property, the database takes the first via of each bottom layer as
+its default; the tech LEF has no thin via from Metal5 up, so Metal5's default is ``TopVia1EWNS``, whose
+Metal5 plate is 0.62 um on a 0.42 um pitch (ratio 1.48). Metal5 is thus a transition layer, and each
+column's Metal4 obstruction band (``OBS`` 39.085 to 45.205 um across the unrotated macro, where the VDD pins
+end and the VDDARRAY pins begin) spans several gcells in both directions: that is the upright line of 8 of
+17 tracks found in run 11. The vias it makes room for are never drawn, since no signal uses TopMetal1.
+
+The vias the database lists, with their bottom layer and ``OR_DEFAULT`` mark, were printed from the run 11
+placement (``odb`` in an ``openroad`` session): no via was marked, and ``TopVia1EWNS`` is the only via with
+Metal5 at the bottom. ``set_router_default_vias`` (``flow/lib/kit.tcl``) now marks one single-cut via per
+layer from Metal1 to Metal4 (``Via1_XY``, ``Via2_YX``, ``Via3_XY``, ``Via4_YX``, landings along each
+layer's preferred direction); none of them is wider than 0.8 of its pitch, and Metal5 has no default via
+left. Global placement (routability mode) and global routing call it, and the mark stays in every later
+database.
+
+The trial route of the run 11 placement (``scripts/trial_global_route.tcl``, four threads each) with the
+marks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derating Metal2 / Metal3 / Metal4 / Metal5
+     - Metal5 resource
+     - Overflow: Metal2, Metal3, Metal4, Metal5
+     - Total
+   * - 0.15 / 0.15 / 0 / 0, without the marks (run 11)
+     - 892,771
+     - 7, 2, 195, 269
+     - 473
+   * - 0.15 / 0.15 / 0 / 0
+     - 959,479
+     - 7, 0, 25, 0
+     - 32
+   * - 0.22 / 0.2 / 0 / 0
+     - 959,479
+     - 70, 1, 157, 0
+     - 228
+   * - 0.3 / 0.25 / 0.05 / 0.05
+     - 899,279
+     - 3,296, 7, 6,579, 17
+     - 9,899
+   * - 0.5 / 0.4 / 0.15 / 0.15
+     - 788,191
+     - 16,000, 53, 36,759, 141
+     - 52,953
+
+At the two lighter deratings Metal5 no longer overflows anywhere; under heavier Metal2 derating some demand moves up and Metal5 overflows again (17 and 141 gcells). Nets across columns 0 to 7 at 0.15 /
+0.15 / 0 / 0: 63, 711, 707, 971, 984, 960, 982 and 63 (more than in run 11, since crossing on Metal5 is now
+cheaper than going round); at the foot of lane channels 0 to 3: 541, 552, 591 and 593, and of the spine 903;
+at the head: 317, 280, 279 and 278, and 586. The channels sit near a cliff: past about 0.2 on Metal2 the
+vertical demand moves to Metal4 and overflows there. The flow takes 0.2 on Metal2 and Metal3 (between the
+15% that left 58,637 Metal2 shorts in run 11's first detailed iteration and the 0.22 / 0.2 that overflowed
+in 228 gcells on a placement made for other capacities); run 12 places with it.
+
+.. image:: images/trial_grt_congestion_12.png

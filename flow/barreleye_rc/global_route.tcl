@@ -35,28 +35,17 @@ foreach net [[ord::get_db_block] getNets] {
 puts "report: $ruled nets without their non-default rule"
 
 # Route globally
-global_route -congestion_iterations 12 -allow_congestion \
+# After the tree of run 12, 12 rounds left 948 overflows (Metal2 323, Metal4 622) in about six minutes, so
+# the router gets 30.
+global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
-# Repair on the global routes
-# Slew and capacitance are repaired with the routed wire lengths, then hold. Setup repair is left out for
-# the reason given in the clock stage. Each round is legalized and its changed nets routed again.
-estimate_parasitics -global_routing
-report_timing_summary $build_dir/reports/grt_timing_before_repair.txt
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_design.rpt
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_timing.rpt
-global_connect
-
-# Repair antennas with diodes
-repair_antennas -ratio_margin 20 -iterations 5
-check_placement -verbose
+# No repair on the global routes
+# Repair with incremental global routing did not finish its first pass of repair_design in about 25 minutes
+# on run 11 or in 10 minutes on run 12 (65,690 nets, none repaired yet). Incremental global routing is a
+# known slow path of the router, which its own flow scripts skip (SKIP_INCREMENTAL_REPAIR). Hold is met at
+# every corner after the tree; slew, capacitance, setup and hold are repaired on extracted parasitics after
+# detailed routing (route_repair.tcl), and antennas after detailed routing (detail_route.tcl).
 
 # Time on the global routes
 estimate_parasitics -global_routing
