@@ -121,7 +121,8 @@ floorplan added R11 to R14.
      - ``scripts/check_gate_enables.py`` on the synthesized netlist (124 of 131 gates driven straight by a
        flop, 7 kept as R14). Port trace of the workload run equal to the first RTL release. Clock tree of
        run 11: every registered enable meets setup at the slow corner (worst +4.257 ns, at a lead of
-       2.033 ns), each gate's lead reported by the clock check (runs/floorplan.rst).
+       2.033 ns), each gate's lead reported by the clock check. Clock tree of run 12: every enable meets
+       setup at every corner, the largest lead 1.986 ns at slow (runs/floorplan.rst).
    * - R12
      - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
        bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
@@ -131,7 +132,8 @@ floorplan added R11 to R14.
        into the selector and the lanes. Nets between the selector and the south band fall from 551 to 238,
        between the lanes and the other units from 705 to 260.
      - Trial global route before the tree with the nets across each column and at the foot of each channel
-       counted (runs/floorplan.rst, runs 9 to 11). Bench, mutants and the port trace unchanged.
+       counted (runs/floorplan.rst, runs 9 to 12; run 12: 908 nets at the foot of the spine, 59 to 985
+       across each column). Bench, mutants and the port trace unchanged.
    * - R13
      - Lane channels of 125 um would hold two lanes at about 77% placed and 90% after the tree, before ECO
        room.
@@ -139,7 +141,8 @@ floorplan added R11 to R14.
      - Channels of about 159 um between the columns, budgeted at no more than about 65%
        placed density.
      - ``make check`` measures the placed density of each lane channel and of the spine and fails over 65%.
-       Run 11: lane channels 48.5, 45.0, 49.6 and 51.9%, spine 46.9% (runs/floorplan.rst).
+       Run 11: lane channels 48.5, 45.0, 49.6 and 51.9%, spine 46.9%. Run 12: 48.5, 46.1, 50.6 and
+       50.6%, spine 46.0% (runs/floorplan.rst).
    * - R14
      - The intake's header and beat gates follow the request handshake in the same cycle. A registered
        enable would store a header a cycle late, which changes the port trace, or keep the gates open
@@ -149,7 +152,8 @@ floorplan added R11 to R14.
        enable, and the ``req_`` pins sit beside the intake in the south band.
      - ``scripts/check_gate_enables.py`` lists the seven kept gates. Port trace equal. Clock tree of run
        11: the four intake gates miss setup by 0.068 to 1.035 ns at leads of about 1 ns, against the
-       0.5 ns budgeted, and stay open in ``signoff/pending`` (runs/floorplan.rst).
+       0.5 ns budgeted. Clock tree of run 12, after setup sizing: they meet it (+0.075 to +0.605 ns at
+       slow) at leads of 1.02 to 1.07 ns, still twice the lead budgeted (runs/floorplan.rst).
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,

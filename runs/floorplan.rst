@@ -339,3 +339,83 @@ vertical demand moves to Metal4 and overflows there. The flow takes 0.2 on Metal
 in 228 gcells on a placement made for other capacities); run 12 places with it.
 
 .. image:: images/trial_grt_congestion_12.png
+
+Run 12: default vias named, Metal2 and Metal3 at 0.2, setup sizing after the tree
+---------------------------------------------------------------------------------
+
+RTL ``5f2c2ef`` (unchanged), flow ``a440868`` and, from global routing on, ``62809b6``. Made by ``make
+signoff`` in a clean clone of ``a440868``; the global-route stage was stopped after 10 minutes in its first
+``repair_design`` pass, the clone was moved to ``62809b6`` (which changes only ``global_route.tcl``), and
+``make signoff`` went on from that stage, the earlier stages' inputs being unchanged.
+
+Synthesis gave the same 39,866 cells. Global placement ran in routability mode with the named vias and the
+new derating (final weighted congestion 1.28, inflation +3.9%). Placement: setup -0.309 ns, TNS -3.27 ns
+at slow, met at typical and fast, hold -0.471 ns before the tree, 61,023 cells, 56.5% utilization. ``make
+check`` passed and measured the placed density of lane channels 0 to 3 at 48.5, 46.1, 50.6 and 50.6% and of
+the spine at 46.0%.
+
+The trial route (``make trial_grt``) left 65 overflows::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          509790        307613           60.34%             0 /  1 / 13
+    Metal3          596292        262328           43.99%             0 /  1 /  1
+    Metal4          646986        226812           35.06%             0 /  1 / 51
+    Metal5          959479        164407           17.14%             0 /  0 /  0
+    Total          2712547        961160           35.43%             0 /  3 / 65
+
+All lie in one row of gcells at the columns' foot (y about 700 um), vertical, where a gcell straddles the
+macros' pin edge and the router gives Metal2 and Metal4 no capacity. Nets across columns 0 to 7: 59, 726,
+719, 966, 977, 972, 985, 66; at the foot of lane channels 0 to 3: 533, 564, 593, 578, and of the spine 908;
+at the head: 320, 262, 293, 302, and 556. The floorplan target of no overflow is not met by these 65.
+
+.. image:: images/place_layout_12.png
+
+.. image:: images/trial_grt_congestion_12p.png
+
+The tree was built as in run 11. Setup repair after it, held to sizing and pin swaps on the worst fifth of
+the violating endpoints, took 12 minutes (1,700 moves: 243 cells resized, 137 pin swaps, 2 buffers
+removed) and brought TNS at slow from -111.4 to -38.1 ns; the worst path (intake to an egress entry
+register, about 30 levels and two long wires) stayed at -0.628 ns. After hold repair: setup -0.658 ns, TNS
+-47.9 ns at slow, met at typical and fast; hold met at every corner (+0.109, +0.063, +0.016 ns); 64,857
+cells, 61.5% utilization.
+
+The clock check on ``4_cts.odb`` with estimated wires (one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Skew over the flops (ns)
+     - Mean insertion (ns)
+     - Worst enable slack (ns)
+     - Largest gate lead (ns)
+     - Worst clock-pin slew (ns)
+   * - slow
+     - 0.630
+     - 3.598
+     - 0.075
+     - 1.986
+     - 0.576
+   * - typical
+     - 0.666
+     - 2.458
+     - 1.293
+     - 1.340
+     - 0.564
+   * - fast
+     - 0.620
+     - 1.815
+     - 1.987
+     - 0.956
+     - 0.558
+
+Every clock-gate enable now meets setup at every corner, the four kept intake gates included::
+
+    u_intake.g_slot[0].u_progress_gate   112 loads  lead 1.067 ns  enable slack 0.075 ns
+    u_intake.g_slot[1].u_progress_gate   112 loads  lead 1.072 ns  enable slack 0.116 ns
+    u_intake.g_slot[0].u_header_gate      41 loads  lead 1.037 ns  enable slack 0.605 ns
+    u_intake.g_slot[1].u_header_gate      41 loads  lead 1.023 ns  enable slack 0.588 ns
+
+The sizing, not a shorter lead, closed them: their leads are still about 1 ns against the 0.5 ns R14
+planned. Skew over the flops stays over 0.6 ns at every corner (0.620 to 0.666), and the SRAM clock pins
+are within their slew limit.

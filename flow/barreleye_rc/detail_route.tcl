@@ -26,12 +26,16 @@ detailed_route \
     -verbose 1
 
 # Repair the antennas that the routed wires show, then route the changed nets
+# This and every later detailed routing of a routed database (repair on extracted parasitics, the ECO)
+# stops after reroute_iterations. Violations that the full routing left are worked on again by each such
+# run, so without a bound each can take as long as the full routing.
+set reroute_iterations 10
 check_antennas -report_file $build_dir/reports/route_antennas_first.txt
 write_db $build_dir/5_route_first.odb
 repair_antennas -ratio_margin 10 -iterations 3
 detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
-    -droute_end_iter $route_iterations \
+    -droute_end_iter $reroute_iterations \
     -verbose 1
 check_antennas -report_file $build_dir/reports/route_antennas.txt
 save_stage 5_route

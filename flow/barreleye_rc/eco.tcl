@@ -61,9 +61,10 @@ proc route_nets {nets} {
     global_layers
     global_route -end_incremental
     eco_step "[llength $nets] nets routed globally"
-    set arguments {}
+    # Bounded as every detailed routing of a routed database (detail_route.tcl)
+    set arguments [list -droute_end_iter 10]
     if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
-        lappend arguments -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+        set arguments [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
     }
     detailed_layers
     detailed_route -output_drc $::build_dir/reports/route_drc.rpt -verbose 1 {*}$arguments
