@@ -89,7 +89,7 @@ puts "report: [dict size $touched] nets routed again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 # Bounded as after antenna repair (detail_route.tcl)
-set reroute_iterations 10
+set reroute_iterations 3
 detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter $reroute_iterations -verbose 1
 check_antennas -report_file $build_dir/reports/route_repair_antennas.txt
 save_stage 5_2_repair
