@@ -181,3 +181,21 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 1,452
      - 100,091 (second round)
      - 1,167,350
+   * - :doc:`floorplan` 12
+     - 5f2c2ef
+     - default vias named, Metal2 and Metal3 at 0.2, routability placement, trial global route
+     - -0.309
+     - -3.266
+     - -0.471
+     - 65
+     - not run
+     - 1,014,847
+   * - :doc:`floorplan` 12, clock tree
+     - 5f2c2ef
+     - clock tree, SRAMs 1 ns early, setup sizing on the worst fifth, hold repair
+     - -0.658
+     - -47.9
+     - 0.016
+     - not run
+     - not run
+     - 1,167,886

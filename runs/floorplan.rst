@@ -419,3 +419,20 @@ Every clock-gate enable now meets setup at every corner, the four kept intake ga
 The sizing, not a shorter lead, closed them: their leads are still about 1 ns against the 0.5 ns R14
 planned. Skew over the flops stays over 0.6 ns at every corner (0.620 to 0.666), and the SRAM clock pins
 are within their slew limit.
+
+Global routing of run 12 took 30 rounds (about 45 minutes at eight threads; 12 rounds had left 948
+overflows in six minutes), with the clock nets' non-default rules taken off and no repair on the global
+routes (``flow/barreleye_rc/global_route.tcl``). It left 760 overflows::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          509790        325325           63.82%             0 /  1 / 253
+    Metal3          596292        292375           49.03%             0 /  1 /  1
+    Metal4          646986        245111           37.89%             0 /  2 / 501
+    Metal5          959479        204565           21.32%             0 /  1 /  5
+    Total          2712547       1067376           39.35%             0 /  5 / 760
+
+Against the trial route before the tree (65), the tree's 3,059 buffers and inverters and their nets add
+about 106,000 units of demand. Timed on the global routes: setup -2.563 ns, TNS -1,413.5 ns at slow, met at
+typical and fast; hold -0.861, -0.705 and -0.600 ns at slow, typical and fast, against estimated-wire
+figures of -0.658 ns and hold met after the tree. Both are left to the repair on extracted parasitics after
+detailed routing.

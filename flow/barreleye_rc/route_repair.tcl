@@ -26,10 +26,13 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold
 # The fill is taken out so that new and resized cells can be legalized beside their loads; every other cell
-# is locked, so only those move.
+# is locked, so only those move. Setup repair is held to sizing and pin swaps on the worst fifth of the
+# violating endpoints, as after the tree (clock.tcl), since a full repair with buffering did not end its
+# first pass there.
 remove_fillers
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -skip_last_gasp -setup_margin 0.02
+report_timing_summary $build_dir/reports/route_timing_design.txt
+repair_timing -setup -sequence "unbuffer,sizeup,swap" -setup_margin 0.02 -repair_tns 20
 repair_timing -hold -hold_margin 0.02
 
 # Find what repair changed
