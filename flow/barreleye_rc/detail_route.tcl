@@ -13,11 +13,12 @@ open_stage $build_dir/5_1_grt.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Route in detail
-# The router stops when no violation is left or after route_iterations iterations. On run 11 each of its
-# first iterations took 48 minutes at 14 threads; the bound keeps one sign-off run of both revisions within
-# a working session, at the cost of violations that later iterations would remove. Violations left at the
-# bound stay in the routing and DRC checks of sign-off.
-set route_iterations 5
+# The router stops when no violation is left or after route_iterations iterations. On run 12 its first
+# iteration took 30 minutes at 14 threads and left 132,845 violations (60,120 Metal2 shorts), against
+# 122,265 on run 11, and each later iteration takes about as long. No number of iterations that fits a
+# session brings that near zero, so the layout is routed once and the rest of the flow and sign-off measure
+# it. Violations left stay in the routing and DRC checks of sign-off.
+set route_iterations 1
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set route_iterations $::env(ROUTE_ITERATIONS)
 }
@@ -30,7 +31,7 @@ detailed_route \
 # This and every later detailed routing of a routed database (repair on extracted parasitics, the ECO)
 # stops after reroute_iterations. Violations that the full routing left are worked on again by each such
 # run, so without a bound each can take as long as the full routing.
-set reroute_iterations 3
+set reroute_iterations 1
 check_antennas -report_file $build_dir/reports/route_antennas_first.txt
 write_db $build_dir/5_route_first.odb
 repair_antennas -ratio_margin 10 -iterations 3

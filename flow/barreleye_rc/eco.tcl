@@ -62,7 +62,7 @@ proc route_nets {nets} {
     global_route -end_incremental
     eco_step "[llength $nets] nets routed globally"
     # Bounded as every detailed routing of a routed database (detail_route.tcl)
-    set arguments [list -droute_end_iter 3]
+    set arguments [list -droute_end_iter 1]
     if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
         set arguments [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
     }

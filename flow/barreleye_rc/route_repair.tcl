@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_design -slew_margin 5 -cap_margin 5
 report_timing_summary $build_dir/reports/route_timing_design.txt
-repair_timing -setup -sequence "unbuffer,sizeup,swap" -setup_margin 0.02 -repair_tns 20
+repair_timing -setup -sequence "unbuffer,sizeup,swap" -setup_margin 0.02 -repair_tns 20 -max_passes 10
 repair_timing -hold -hold_margin 0.02
 
 # Find what repair changed
@@ -92,7 +92,7 @@ puts "report: [dict size $touched] nets routed again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 # Bounded as after antenna repair (detail_route.tcl)
-set reroute_iterations 3
+set reroute_iterations 1
 detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter $reroute_iterations -verbose 1
 check_antennas -report_file $build_dir/reports/route_repair_antennas.txt
 save_stage 5_2_repair
