@@ -436,3 +436,23 @@ about 106,000 units of demand. Timed on the global routes: setup -2.563 ns, TNS 
 typical and fast; hold -0.861, -0.705 and -0.600 ns at slow, typical and fast, against estimated-wire
 figures of -0.658 ns and hold met after the tree. Both are left to the repair on extracted parasitics after
 detailed routing.
+
+Detailed routing of run 12 started with the bound at five iterations. Its first iteration took 30 minutes
+at 14 threads and left 132,845 violations, more than run 11's 122,265::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Cut Spacing          0      2      0      0      0      0      0     31      0
+    Metal Spacing        1      0  15608      0    467      0   1823      0    332
+    Off Grid             0      0      2      0      0      0      0      0      0
+    Recheck             81      0   8216      0   5096      0   4151      0   2460
+    Short                0     71  60120    157  11382     48  16286    119   6392
+
+Routed wire: 7.80 m (Metal2 2.43, Metal3 2.12, Metal4 1.80, Metal5 1.45 m), 594,001 vias. Taking the
+column crossings off the halved Metal5 and derating Metal2 and Metal3 at 0.2 left the Metal2 shorts where
+they were (60,120 against 58,637). They are the channels' own wiring: global routing fills Metal2 to 64%
+and Metal3 to 49% on average, Metal4 to 38% and Metal5 to 21%, and heavier Metal2 derating moves the
+vertical demand onto Metal4, which then overflows by tens of thousands (trial 12). The lanes' logic is
+laid along 784 um columns, so most of its wiring runs upright, and only Metal2 and Metal4 run upright.
+The run was stopped in its second iteration, the bound set to one iteration (a fifth would not have come
+near zero in a session), and routing started again so that the rest of the flow and sign-off could
+measure the layout.
