@@ -225,7 +225,7 @@ added or moved.
        detailed router. A touched net that breaks an antenna rule gets a diode beside its farthest load
        and is routed again (``ECO_ANTENNA_ROUNDS``, default 2)
 
-``ECO_ROUTE_ITERATIONS`` sets the detailed router's iterations (1 unless given, as every detailed routing of a routed database).
+``ECO_ROUTE_ITERATIONS`` sets the detailed router's iterations (0, that is iteration 0 alone, unless given).
 
 Trial on an older base
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -24,16 +24,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, capacitance, setup and hold
+# Repair slew and capacitance
 # The fill is taken out so that new and resized cells can be legalized beside their loads; every other cell
-# is locked, so only those move. Setup repair is held to sizing and pin swaps on the worst fifth of the
-# violating endpoints, as after the tree (clock.tcl), since a full repair with buffering did not end its
-# first pass there.
+# is locked, so only those move. Setup and hold are not repaired here: on a routed database with extracted
+# parasitics, repair_timing did not finish its first endpoint in 20 minutes for setup (sizing only, with or
+# without buffer removal) or in 10 minutes for hold (run 7 database, first floorplan), nor after the tree in
+# runs 10 and 11. Their misses stay in the slack check of sign-off.
 remove_fillers
 repair_design -slew_margin 5 -cap_margin 5
 report_timing_summary $build_dir/reports/route_timing_design.txt
-repair_timing -setup -sequence "unbuffer,sizeup,swap" -setup_margin 0.02 -repair_tns 20 -max_passes 10
-repair_timing -hold -hold_margin 0.02
 
 # Find what repair changed
 set changed {}
@@ -91,8 +90,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 puts "report: [dict size $touched] nets routed again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-# Bounded as after antenna repair (detail_route.tcl)
-set reroute_iterations 1
+# One iteration (iteration 0) of the detailed router for the changed nets
+set reroute_iterations 0
 detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter $reroute_iterations -verbose 1
 check_antennas -report_file $build_dir/reports/route_repair_antennas.txt
 save_stage 5_2_repair
