@@ -456,3 +456,19 @@ laid along 784 um columns, so most of its wiring runs upright, and only Metal2 a
 The run was stopped in its second iteration, the bound set to one iteration (a fifth would not have come
 near zero in a session), and routing started again so that the rest of the flow and sign-off could
 measure the layout.
+
+With the bound at ``-droute_end_iter 1`` the router ran iterations 0 and 1 (51 minutes in all): 132,845
+violations after the first, 103,255 after the second::
+
+    Viol/Layer        Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Cut Spacing          2      0      4      0      4      0     20      0
+    Metal Spacing        0  21725      0    595      0   1969      0    109
+    Off Grid             0      3      0      0      0      0      0      0
+    Recheck              0      0      0      0      0      0      0      7
+    Short                0  55801     12   7839      3  10872      5   4285
+
+Routed wire 7.76 m, 602,788 vias. ``check_antennas`` then found 833 nets (893 pins) over an antenna
+rule. The stage's antenna repair and its rerouting (two more iterations at the same bound, about 50
+minutes) were skipped by hand: the route stage was stopped once it had written ``5_route_first.odb``,
+that database was taken as ``5_route.odb``, and ``make signoff`` went on from the repair stage. The
+layout of run 12 therefore carries no antenna diodes.
