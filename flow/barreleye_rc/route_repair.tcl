@@ -86,6 +86,15 @@ foreach net [dict values $touched] {
     }
 }
 global_route -end_incremental
+# On run 12 the detailed router then stopped on non-orthogonal wires (DRT-1010) of rerouted nets, such as
+# req_ready and frame_ack, which the incremental global router had left as wires. Their wires are taken
+# out again so that only guides remain. This step has not yet been run.
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 puts "report: [dict size $touched] nets routed again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
