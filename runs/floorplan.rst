@@ -472,3 +472,15 @@ rule. The stage's antenna repair and its rerouting (two more iterations at the s
 minutes) were skipped by hand: the route stage was stopped once it had written ``5_route_first.odb``,
 that database was taken as ``5_route.odb``, and ``make signoff`` went on from the repair stage. The
 layout of run 12 therefore carries no antenna diodes.
+
+The repair stage (``flow/barreleye_rc/route_repair.tcl`` at ``8c62495``) extracted the routed layout and
+timed it: setup -3.894 ns, TNS -2,104.3 ns at slow, +0.217 ns at typical and +1.524 ns at fast; hold
+-1.151, -0.788 and -0.549 ns. The worst setup path ends on a lane's write-mask register through an
+``a22oi_1`` that drives 0.382 pF (slew 4.9 ns) on a detoured net. ``repair_design`` found 149 slew and 128
+capacitance violations and changed 42 cells; the 184 nets of those cells were routed globally again.
+The detailed router then stopped at once with ``DRT-1010`` (unsupported non-orthogonal wire), 73 times,
+among them ``req_ready``, ``frame_ack`` and ``res_data[26]``: the incremental global router had left wires
+on rerouted nets. The script now takes those wires out after incremental routing (``9de1bcf``, not yet
+run). For run 12 the routed database was taken as the repaired one by hand, and ``make signoff`` went on
+from the final stage: 64,857 cells, 61.5% utilization, GDS written and checked against the DEF (181,869
+instances, 657,906 vias, 242 port labels).
