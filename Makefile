@@ -303,7 +303,7 @@ $(ECO_STAMPS)/final: $(ECO_BUILD)/5_route.odb FORCE
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final
 	@echo "eco_final: running, log in $(ECO_LOGS)/6_final.log"
-	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/final.tcl > $(ECO_LOGS)/6_final.log 2>&1 || \
+	@BUILD_DIR=$(ECO_BUILD) FINAL_SOURCE=5_route $(OPENROAD) $(FLOW)/final.tcl > $(ECO_LOGS)/6_final.log 2>&1 || \
 		(tail -30 $(ECO_LOGS)/6_final.log; exit 1)
 	@grep -ah "^report:" $(ECO_LOGS)/6_final.log || true
 

@@ -5,7 +5,7 @@ Each row is a run that decided something. WNS and TNS are slow-corner setup in m
 worst hold slack over the slow, typical and fast corners, and area is standard-cell area without macros.
 Placement figures use estimated wire parasitics and ideal clocks, clock tree figures estimated wires with
 the built tree. Overflow is that of the global route, DRC the detailed router's count after its last
-round. The figures of runs 5 and 7 after routing are sign-off's, with extracted parasitics.
+round. The figures of runs 5 and 7 after routing are sign-off's, with extracted parasitics; run 12's routing row gives the flow's own timing of the extracted layout (``final.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -198,4 +198,13 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 0.016
      - not run
      - not run
+     - 1,167,886
+   * - :doc:`floorplan` 12, routing
+     - 5f2c2ef
+     - global route after the tree (30 rounds, no repair), two detailed routing iterations, no antenna repair, repair stage stopped (DRT-1010), final views
+     - -3.894
+     - -2,104.3
+     - -1.151
+     - 760
+     - 103,255
      - 1,167,886

@@ -6,8 +6,13 @@ source flow/lib/report.tcl
 set_thread_count $threads
 
 # Open the routed design
+# The base comes from the repair stage; the ECO revision names its own routed stage (FINAL_SOURCE=5_route).
+set final_source 5_2_repair
+if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
+    set final_source $::env(FINAL_SOURCE)
+}
 set ::clock_tree_built 1
-open_stage $build_dir/5_2_repair.odb free
+open_stage $build_dir/$final_source.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Write the database and DEF before extraction

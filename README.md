@@ -6,7 +6,7 @@ core for each add, reserves their links, keeps the connection maps and sends the
 is one flat block, `barreleye_rc`, in IHP SG13G2 at 138.24 MHz, with about 40,000 standard cells and 16
 SRAM macros on a die of 1,449 x 2,166 um.
 
-![Placed design of run 11: eight availability columns with their lane channels and the selector spine, the egress maps on the south edge and the ingress maps in the north corners](runs/images/place_layout_11.png)
+![Routed design of run 12: eight availability columns with their lane channels and the selector spine, the egress maps on the south edge and the ingress maps in the north corners; Metal5 crosses the columns](runs/images/final_layout_12.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst) (plan, floorplan and clocking) and
 [doc/interface.rst](doc/interface.rst) (ports, formats, registers, resets). The review of the plan is in
@@ -26,8 +26,10 @@ route of the placed design fell from 473 overflows to 65 (all at the columns' fo
 enable now meets setup after the tree. Detailed routing is what remains: its first iteration left 132,845
 violations, 60,120 of them Metal2 shorts, about as many as before. The cause is the channels' own upright
 wiring (the lanes' logic is laid along 784 um columns, and only Metal2 and Metal4 run upright), not the
-crossing of the columns. The layout was routed with the router bounded to two iterations so that the rest
-of the flow and sign-off could measure it; STATUS_ROUTE
+crossing of the columns. The layout was routed with the router bounded to two iterations (103,255
+violations left), without antenna repair, and taken to GDS without the repair stage, whose rerouting
+stopped on wires that incremental global routing had left (DRT-1010), so that the rest of the flow,
+sign-off, the ECO and the views could be measured on it. STATUS_SIGNOFF
 
 Figures in the table come from run 12, made from the RTL of commit `5f2c2ef` (unchanged since) by `make
 signoff` in a clean clone of `a440868`, moved on at its global-route, route and repair stages to `62809b6`,
@@ -56,11 +58,31 @@ signoff` in a clean clone of `a440868`, moved on at its global-route, route and 
 | Core skew over the flops, clock tree | at most 0.6 ns | 0.630, 0.666, 0.620 ns (slow, typical, fast, estimated wires) | run 12, scripts/check_clock_tree.tcl |
 | Setup after the tree, slow | not negative | -0.658 ns, TNS -47.9 ns (hold met at every corner) | run 12 |
 | Global route overflow after the tree | 0 | 760 (Metal2 253, Metal4 501, Metal5 5) | run 12 |
-| Detailed route violations | 0 | 132,845 after the first iteration (run 11: 122,265) ROUTE_ROW | run 12, runs/floorplan.rst |
+| Detailed route violations | 0 | 132,845 after the first iteration (run 11: 122,265), 103,255 after the second | run 12, runs/floorplan.rst |
 TABLE_ROWS
 | Protection-reserve ECO: cells added and moved | at most 250 | ECO_ROW | eco/README.rst |
 
-CLOSED_OPEN
+Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
+with the spine moves and registered gate enables, the testbench and its port trace, the formal proof that
+the walker mutant cannot be reached, the constraints by mode, the second floorplan as a script that finds
+every object by query (columns in R90 and MXR90 on one bottom edge, lane channels and spine, ingress
+stacks in the north corners, egress row, pins by the units that use them, `clk` at the north centre, Metal5
+straps on the columns' supply pins) with its check in `make check`, the cause of the halved Metal5 over
+the columns (the router's transition-layer rule) and its fix, the trial global route with its counts,
+every clock-gate enable meeting setup after the tree, the protection-reserve revision's specification, RTL
+patch, model switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), the sign-off
+configuration of the ECO revision, the hand-off views of the base (`make views` on run 12: LEF abstract,
+Liberty at slow, typical and fast each written in its own session, SDC of both modes, netlist, SPEF, GDS,
+pin order and scan chains, read back by a fresh session: PASS), and CI, which stops after global
+placement.
+
+Open, each with its figure in `signoff/pending`: detailed routing (103,255 violations after two
+iterations, from the channels' upright wiring), and with it antennas, DRC, LVS, extracted timing and the
+electrical limits; the 65 trial-route overflows at the columns' foot; core skew over the flops (0.62 to
+0.67 ns after the tree); setup repair after the tree, held to sizing; repair on the global routes and on
+extracted parasitics, neither of which finishes in the tools as used; the repair stage's rerouting
+(DRT-1010, a fix written but not yet run); the clock nets' non-default rules; idle power; the ECO
+revision's own routing and sign-off; and release 1.0. OPEN_EXTRA
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -76,7 +98,7 @@ every sign-off check. Only SIGNOFF PASS counts as signed off.
 | `make global_place`, `make place` | Synthesis, floorplan with scan flops and grid, global placement with scan chains, then placement repair |
 | `make trial_grt` | Trial global route of the placed design with overflow by layer and the nets across each column and channel edge, failing on any overflow |
 | `make check` | The flow's own checks of the placed design (constraints, macros, supplies, floorplan and scan targets) |
-| `make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` | Clock tree with the SRAMs clocked early and hold repair, global routing with repair, antenna diodes and fill, detailed routing with antenna repair, repair with extracted parasitics, the final database, DEF, netlist and parasitics, and the GDS |
+| `make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` | Clock tree with the SRAMs clocked early, setup sizing and hold repair; global routing and fill; detailed routing (bounded) with antenna repair; slew and capacitance repair with extracted parasitics; the final database, DEF, netlist and parasitics; and the GDS |
 | `make views` | Hand-off views from the final database: LEF abstract, Liberty at each corner (one session each), SDC of each mode, netlist, SPEF, GDS, pin order and scan chains |
 | `eco/run_bench.sh` | The protection-reserve revision's bench on a patched copy of the RTL |
 | `scripts/formal/run_formal.sh` | The proof that the walker mutant cannot be reached |
