@@ -1,6 +1,74 @@
 Sign-off runs
 =============
 
+Run 12
+------
+
+``signoff run signoff/barreleye_rc.toml`` ran from ``make signoff`` on the final views of run 12 (the
+second floorplan, :doc:`floorplan`), in modes ``func`` and ``shift`` at the slow, typical and fast corners
+with extracted parasitics. The layout is far from clean: the detailed router was bounded to two iterations
+and left 103,255 violations, antenna repair was skipped, and the repair stage did not run (its rerouting
+stopped on DRT-1010). The run took 45 minutes, 44 of them in the DRC deck, and ended ``SIGNOFF FAIL``: 21
+checks passed, routing, antenna, drc, lvs, slack, clocks and electrical are open (each a row of
+``signoff/pending``), and ``record`` failed because the figures differ from run 7's in
+``runs/signoff.csv``. A second run with ``--record`` (``-j 6``, its own ``--out``) was started to write
+run 12's figures RECORD_RESULT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - design, size, bench, coverage, mutants, rtl, gatesim, equiv
+     - pass
+     - Lines 99.84%, branches 99.82%, mutants 100% and 90% in control logic, add interval 66 cycles, 260
+       adds a frame
+   * - placement, macros, grid, structure, crossings, parasitics, corners, sdc, constrained, exceptions
+     - pass
+     - 84 crossings, each with its listed scheme
+   * - power, ir
+     - pass
+     - Workload power 56.16 mW (clock 34.18 mW); static drop 0.14% (1.72 mV) against 3%
+   * - goals
+     - pass
+     - Die 3,137,667 um2 (1,448.64 x 2,165.94 um) inside the outline goal of 3,000,000 to 3,200,000 um2
+   * - routing
+     - open
+     - 36,544 violations by sign-off's count, 17,306 of them Metal2 spacing
+   * - antenna
+     - open
+     - 833 nets, worst ratio 210 on Metal3 against 200
+   * - drc
+     - open
+     - 16,543 markers: M2.b 14,228, M4.b 1,587, M3.b 513, M5.b 92, M2.a 75, M5.e 19 and a few via
+       width and space markers
+   * - lvs
+     - open
+     - 1,641 shorts, the SRAMs as black boxes
+   * - slack
+     - open
+     - Setup -4.614 ns at slow (2,441 of 18,213 endpoints, worst through an ``a22oi_1`` driving a
+       0.38 pF detoured net), +0.299 ns at typical, +1.823 ns at fast; hold -1.235, -0.746 and
+       -0.460 ns at slow, typical and fast; shift met for setup
+   * - clocks
+     - open
+     - Skew 1.643 ns; port-register spread 0.961 ns at slow and 0.630 ns at typical against 0.5 ns;
+       clock-pin slew 777 ps at typical on 119 pins against 150 ps
+   * - electrical
+     - open
+     - At slow 385 pins over their slew limit, 203 over capacitance, 8 clock buffers over the fanout
+       of 8 (an SRAM output at 438 fF against 64 fF)
+   * - record
+     - fail
+     - Figures differ from run 7's: setup -4.614 against -11.886 ns, hold -1.235 against -2.400 ns,
+       cell area, wire length, power and excepted endpoints
+
+The own checks of ``make signoff`` on run 12: ``check_topmetal2`` PASS; the clock check (one corner a
+session, extracted parasitics) FAIL, with skew over the flops of 1.553, 1.063 and 0.776 ns at slow,
+typical and fast, 11 drivers without parasitics in the SPEF, and the two kept intake progress gates
+missing their enable setup at slow (-0.206 and -0.082 ns, leads 1.36 and 1.26 ns). OWN_GATES
+
 Run 7
 -----
 
