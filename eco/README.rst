@@ -191,7 +191,20 @@ that this needs in the flow is that ``flow/barreleye_rc/setup.tcl`` takes its bu
 ``make eco`` runs ``flow/barreleye_rc/eco_netlist.tcl`` and
 ``flow/barreleye_rc/eco.tcl``, then the base's ``final.tcl`` (same extraction) and ``gds.py`` with
 ``BUILD_DIR=build/barreleye_rc_eco``, and fails when ``scripts/eco_diff.tcl`` counts more than 250 cells
-added or moved.
+added or moved. The final stage reads the ECO's routed database (``FINAL_SOURCE=5_route``).
+``signoff/barreleye_rc_eco.toml`` reads the design and bench from the copy that ``make eco_synth`` lays,
+``build/barreleye_rc_eco/src/design_eco.json``.
+
+On the routed base of run 12 (second floorplan, 103,255 routing violations left, runs/floorplan.rst)
+the patch found 8 new flops and 17 changed endpoints; 159 cells were added and none removed, resized or
+moved (``make eco_diff``: PASS, 159 against 250), 265 nets were routed again, and the ECO's final netlist
+was proved equal to the revision's synthesized netlist (``make eco_equivalence``: PASS, 127 s). Its antenna
+round stopped the first try with ``GRT-0232`` (routing congestion too high) in the incremental global
+router on the crowded base, so the run was repeated with ``ECO_ANTENNA_ROUNDS=0``; 2 of the 265 touched
+nets break an antenna rule. The ECO's final stage then opened ``5_2_repair.odb``, which only the base
+builds (``ORD-0007``); for run 12 the routed ECO database was copied to that name by hand, and the stage
+now reads ``FINAL_SOURCE``. After extraction the revision times at -4.754 ns setup at slow (base -3.894)
+and -0.278 ns at typical (base +0.217), hold -1.149, -0.787 and -0.548 ns; 65,016 cells.
 
 .. list-table::
    :header-rows: 1

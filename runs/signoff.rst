@@ -67,7 +67,9 @@ run 12's figures RECORD_RESULT.
 The own checks of ``make signoff`` on run 12: ``check_topmetal2`` PASS; the clock check (one corner a
 session, extracted parasitics) FAIL, with skew over the flops of 1.553, 1.063 and 0.776 ns at slow,
 typical and fast, 11 drivers without parasitics in the SPEF, and the two kept intake progress gates
-missing their enable setup at slow (-0.206 and -0.082 ns, leads 1.36 and 1.26 ns). OWN_GATES
+missing their enable setup at slow (-0.206 and -0.082 ns, leads 1.36 and 1.26 ns). ``check_gates``: scan-shift flush PASS (8 chains, 8,357 flops, 8,887 bits, no error); four-state
+reset run PASS (no control output unknown in 301 ``clk`` and 110 ``pclk`` samples); idle power FAIL,
+14.91 mW idle against 49.48 mW of sustained-add standard-cell power, 30.1% against 15% (run 7: 37.3%).
 
 Run 7
 -----

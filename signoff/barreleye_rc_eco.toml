@@ -1,7 +1,7 @@
 # barreleye_rc protection-reserve revision
 
 include = "signoff/barreleye_rc.limits.toml"
-design = "build/eco/src/design_eco.json"
+design = "build/barreleye_rc_eco/src/design_eco.json"
 
 # Stage folder of the revision
 [vars]
