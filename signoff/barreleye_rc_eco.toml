@@ -20,8 +20,8 @@ gds = "$eco/6_final.gds"
 start = "build/barreleye_rc/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_registers.threshold*", "g_lane*$_*"]
-reason = "The threshold register and its hold flop (u_registers.threshold*) are new flops on existing leaves of the ungated clk tree, so they add sinks to it. The lane flops (g_lane*$_*) may move by a few sites to make room for the eligibility gates beside them. The lanes' SRAMs do not match that name and stay held."
+except = ["u_registers.threshold*"]
+reason = "The threshold register and its hold flop (u_registers.threshold*) are new flops on existing leaves of the ungated clk tree, so they add sinks to it. No other cell may move: on run 12 the ECO placed its 159 new cells without moving any, and an exception for the lane flops matched no change, which sign-off fails."
 
 # Cells added or moved
 [[goal]]

@@ -29,7 +29,11 @@ wiring (the lanes' logic is laid along 784 um columns, and only Metal2 and Metal
 crossing of the columns. The layout was routed with the router bounded to two iterations (103,255
 violations left), without antenna repair, and taken to GDS without the repair stage, whose rerouting
 stopped on wires that incremental global routing had left (DRT-1010), so that the rest of the flow,
-sign-off, the ECO and the views could be measured on it. STATUS_SIGNOFF
+sign-off, the ECO and the views could be measured on it. The whole sign-off run on it ended SIGNOFF FAIL: 21 checks
+passed (among them the bench, coverage, mutants, equivalence, gate-level simulation, crossings, grid, IR
+drop and the outline goal), seven are open with their figures in `signoff/pending`, and `record` failed
+because the figures had changed from run 7's ([runs/signoff.rst](runs/signoff.rst)). The protection-reserve
+ECO ran on the same routed base: 159 cells added, none moved, proved equal to the patched synthesis.
 
 Figures in the table come from run 12, made from the RTL of commit `5f2c2ef` (unchanged since) by `make
 signoff` in a clean clone of `a440868`, moved on at its global-route, route and repair stages to `62809b6`,
@@ -59,8 +63,18 @@ signoff` in a clean clone of `a440868`, moved on at its global-route, route and 
 | Setup after the tree, slow | not negative | -0.658 ns, TNS -47.9 ns (hold met at every corner) | run 12 |
 | Global route overflow after the tree | 0 | 760 (Metal2 253, Metal4 501, Metal5 5) | run 12 |
 | Detailed route violations | 0 | 132,845 after the first iteration (run 11: 122,265), 103,255 after the second | run 12, runs/floorplan.rst |
-TABLE_ROWS
-| Protection-reserve ECO: cells added and moved | at most 250 | ECO_ROW | eco/README.rst |
+| Setup after extraction, slow, typical, fast | not negative | -4.614, +0.299, +1.823 ns (run 7: -11.89, -4.14, met) | run 12, sign-off |
+| Hold after extraction, slow, typical, fast | not negative | -1.235, -0.746, -0.460 ns (run 7: -2.40, -1.64, -1.13) | run 12, sign-off |
+| Core skew over the flops after routing | at most 0.6 ns | 1.553, 1.063, 0.776 ns (sign-off's clock skew 1.643 ns) | run 12, scripts/check_clock_tree.tcl |
+| Clock-gate enables after routing, slow | not negative | two kept intake gates miss, -0.206 and -0.082 ns | run 12, scripts/check_clock_tree.tcl |
+| Electrical limits at slow | none over | 385 pins over slew, 203 over capacitance, 8 over fanout | run 12, sign-off |
+| Antennas | none over | 833 nets (no antenna repair) | run 12, sign-off |
+| DRC, LVS | clean | 16,543 DRC markers (M2.b 14,228); 1,641 shorts | run 12, sign-off |
+| Idle standard-cell power | at most 15% of sustained-add power | 30.1% (14.91 of 49.48 mW; run 7: 37.3%) | run 12, scripts/power/idle_power.py |
+| Static IR drop, each rail | at most 3% | 0.14% | run 12, sign-off |
+| Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass, pass, pass | run 12, `make signoff` |
+| Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners, SDC of both modes, netlist, SPEF, GDS) | run 12, `make views` |
+| Protection-reserve ECO: cells added and moved | at most 250 | 159 added, 0 moved; final netlist proved equal to the patched synthesis | run 12, `make eco`, `make eco_equivalence`, eco/README.rst |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
 with the spine moves and registered gate enables, the testbench and its port trace, the formal proof that
@@ -69,20 +83,27 @@ every object by query (columns in R90 and MXR90 on one bottom edge, lane channel
 stacks in the north corners, egress row, pins by the units that use them, `clk` at the north centre, Metal5
 straps on the columns' supply pins) with its check in `make check`, the cause of the halved Metal5 over
 the columns (the router's transition-layer rule) and its fix, the trial global route with its counts,
-every clock-gate enable meeting setup after the tree, the protection-reserve revision's specification, RTL
+every clock-gate enable meeting setup after the tree (estimated wires), the protection-reserve revision's specification, RTL
 patch, model switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), the sign-off
 configuration of the ECO revision, the hand-off views of the base (`make views` on run 12: LEF abstract,
 Liberty at slow, typical and fast each written in its own session, SDC of both modes, netlist, SPEF, GDS,
-pin order and scan chains, read back by a fresh session: PASS), and CI, which stops after global
-placement.
+pin order and scan chains, read back by a fresh session: PASS), the ECO stage on a routed base (159 cells
+added, none moved, equivalence proved), and CI, which stops after global placement (its steps passed on
+run 12's global placement: `make check` and `signoff run --early`).
 
 Open, each with its figure in `signoff/pending`: detailed routing (103,255 violations after two
 iterations, from the channels' upright wiring), and with it antennas, DRC, LVS, extracted timing and the
 electrical limits; the 65 trial-route overflows at the columns' foot; core skew over the flops (0.62 to
 0.67 ns after the tree); setup repair after the tree, held to sizing; repair on the global routes and on
 extracted parasitics, neither of which finishes in the tools as used; the repair stage's rerouting
-(DRT-1010, a fix written but not yet run); the clock nets' non-default rules; idle power; the ECO
-revision's own routing and sign-off; and release 1.0. OPEN_EXTRA
+(DRT-1010, a fix written but not yet run); the clock nets' non-default rules; idle power (30.1%); the
+clock-gate enables of the two kept intake progress gates after routing; the ECO revision's antenna round
+and its sign-off, which inherit every open item of the base; and release 1.0.
+
+The next step is structural, as the first floorplan's was: the channels need less upright wiring per
+track than Metal2 and Metal4 give them, by fewer and smaller cells in them (placement and hold repair
+added about 25,000 cells to the 39,866 of synthesis), or by laying each lane's logic across its column
+rather than along it.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -119,5 +140,7 @@ The first RTL release is the RTL of commit `c5272b2` (`LANES` = 8), whose trace 
 `tests/cases/release1_workload_trace.txt`, and every later RTL must match it cycle for cycle.
 
 Release 1.0 is not declared. It needs both revisions, the base and the protection-reserve ECO, to pass
-sign-off in one `make signoff` from a clean checkout, and the base has not yet been routed clean on the
-second floorplan.
+sign-off in one `make signoff` from a clean checkout. Run 12 was the attempt: `make signoff` in a clean
+clone built both revisions, the base sign-off, the own checks and the views, but it was moved on and patched
+by hand at several stages (the Status, runs/floorplan.rst and eco/README.rst say where), the base ended SIGNOFF FAIL with seven checks open, and the ECO
+revision's sign-off was run outside it (ECO_VERDICT).
