@@ -195,7 +195,8 @@ check_gates: $(BUILD)/6_final.odb
 	test $$status -eq 0
 
 # Hand-off views
-# VIEW_SOURCE is the stage folder of the revision, for example build/barreleye_rc_eco for the ECO. Each timing
+# VIEW_SOURCE is the stage folder of the revision, for example build/barreleye_rc_eco for the ECO. The pin order
+# is the base's in both, since the ECO keeps every port where it is. Each timing
 # model is written in a session with only its corner loaded, and a fresh session reads every view back.
 VIEW_SOURCE ?= $(BUILD)
 VIEWS = $(VIEW_SOURCE)/views
@@ -214,7 +215,7 @@ views: $(VIEW_SOURCE)/6_final.gds
 	@cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	@cp $(VIEW_SOURCE)/6_final.v $(VIEWS)/$(DESIGN).v
 	@cp $(VIEW_SOURCE)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	@cp $(VIEW_SOURCE)/pin_order.txt $(VIEW_SOURCE)/scan_chains.txt $(VIEWS)/
+	@cp $(BUILD)/pin_order.txt $(VIEW_SOURCE)/scan_chains.txt $(VIEWS)/
 	$(call run_view,abstract,VIEW_STEP=abstract)
 	$(call run_view,sdc_func,VIEW_STEP=sdc VIEW_MODE=func)
 	$(call run_view,sdc_shift,VIEW_STEP=sdc VIEW_MODE=shift)
