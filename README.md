@@ -75,6 +75,11 @@ signoff` in a clean clone of `a440868`, moved on at its global-route, route and 
 | Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass, pass, pass | run 12, `make signoff` |
 | Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners, SDC of both modes, netlist, SPEF, GDS) | run 12, `make views` |
 | Protection-reserve ECO: cells added and moved | at most 250 | 159 added, 0 moved; final netlist proved equal to the patched synthesis | run 12, `make eco`, `make eco_equivalence`, eco/README.rst |
+| ECO revision: setup and hold after extraction (flow's timing) | not negative | setup -4.754 ns at slow, -0.278 ns at typical; hold -1.149, -0.787, -0.548 ns | run 12 ECO, eco/README.rst |
+| ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 1.884, 1.241, 0.878 ns; two kept intake gates miss at slow (worst -0.220 ns) | run 12 ECO, scripts/check_clock_tree.tcl |
+| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 30.2% | run 12 ECO, `make signoff` |
+| ECO revision: sign-off | SIGNOFF PASS | ECO_SIGNOFF_ROW | run 12 ECO, runs/signoff.rst |
+| Hand-off views of the ECO revision | build and read back | PASS (8,365 scan flops in the netlist and the chains) | run 12 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
 with the spine moves and registered gate enables, the testbench and its port trace, the formal proof that
