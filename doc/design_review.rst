@@ -122,7 +122,8 @@ floorplan added R11 to R14.
        flop, 7 kept as R14). Port trace of the workload run equal to the first RTL release. Clock tree of
        run 11: every registered enable meets setup at the slow corner (worst +4.257 ns, at a lead of
        2.033 ns), each gate's lead reported by the clock check. Clock tree of run 12: every enable meets
-       setup at every corner, the largest lead 1.986 ns at slow (runs/floorplan.rst).
+       setup at every corner, the largest lead 1.986 ns at slow (runs/floorplan.rst). After routing
+       (run 12, extracted) the registered enables still meet it; two kept R14 gates do not.
    * - R12
      - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
        bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
@@ -153,7 +154,9 @@ floorplan added R11 to R14.
      - ``scripts/check_gate_enables.py`` lists the seven kept gates. Port trace equal. Clock tree of run
        11: the four intake gates miss setup by 0.068 to 1.035 ns at leads of about 1 ns, against the
        0.5 ns budgeted. Clock tree of run 12, after setup sizing: they meet it (+0.075 to +0.605 ns at
-       slow) at leads of 1.02 to 1.07 ns, still twice the lead budgeted (runs/floorplan.rst).
+       slow) at leads of 1.02 to 1.07 ns, still twice the lead budgeted. After routing (run 12, extracted)
+       the two progress gates miss again, -0.206 and -0.082 ns at leads of 1.36 and 1.26 ns, and stay
+       open in ``signoff/pending`` (runs/signoff.rst).
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,

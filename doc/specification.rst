@@ -339,7 +339,11 @@ straps up.
 
 The floorplan is judged by a trial global route of the placed design before the clock tree, with the ports
 and the grid in, at the derating that the detailed router needs (``make trial_grt``). It must route with no
-overflow.
+overflow. The router's default vias are named for Metal1 to Metal4 only (``set_router_default_vias`` in
+``flow/lib/kit.tcl``), since otherwise the global router takes Metal5 as a transition layer to TopMetal1 and
+counts it as half blocked over every column. The trial route is necessary, not sufficient: run 12 met it
+within 65 overflows and still left over 100,000 detailed routing violations in the channels, whose upright
+wiring exceeds what Metal2 and Metal4 carry there (runs/floorplan.rst).
 
 Clock tree, power and test
 --------------------------
