@@ -71,6 +71,49 @@ missing their enable setup at slow (-0.206 and -0.082 ns, leads 1.36 and 1.26 ns
 reset run PASS (no control output unknown in 301 ``clk`` and 110 ``pclk`` samples); idle power FAIL,
 14.91 mW idle against 49.48 mW of sustained-add standard-cell power, 30.1% against 15% (run 7: 37.3%).
 
+Run 12, protection-reserve ECO
+------------------------------
+
+``signoff run signoff/barreleye_rc_eco.toml -j 6`` ran outside ``make signoff`` (whose own call stopped at
+once: the configuration named the patched copy at ``build/eco/src``, where ``eco/apply.sh`` lays it by
+default, while ``make eco_synth`` lays it in ``build/barreleye_rc_eco/src``; for this run a link joined
+the two, and the configuration now names the second). ECO_RESULT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - design, size, bench, coverage, mutants, rtl, gatesim, equiv, placement, macros, grid, structure,
+       crossings, parasitics, corners, sdc, constrained, exceptions, power, ir
+     - pass
+     - The patched bench and its coverage; the ECO's final netlist equal to the patched RTL
+   * - frozen
+     - fail
+     - 10 of 11 items: the exception for the lane flops (``g_lane*$_*``) matched no change, since the ECO
+       moved no cell; it is taken out of the configuration since
+   * - slack
+     - fail
+     - Setup -5.877 ns at slow, from ``u_intake.g_slot[0].flags_held[4]`` (the protection flag) to
+       ``g_lane[7].u_lane.eligible``; -0.235 ns at typical on the same path (the base meets typical);
+       hold as the base
+   * - electrical
+     - fail
+     - 427 pins over their slew limit at slow, the worst on the ECO's own cells (``eco_cell_68/A`` at
+       6.63 ns): the flag and threshold reach the eight lanes unbuffered
+   * - antenna, routing, lvs, clocks
+     - fail
+     - 806 antenna nets, 1,567 shorts, port-register spread 0.833 ns at slow, as in the base
+   * - drc
+     - ECO_DRC
+     -
+
+The own checks of the ECO layout from ``make signoff``: TopMetal2 PASS; clock check FAIL (skew over the
+flops 1.884, 1.241 and 0.878 ns, the two kept intake progress gates missing at slow, worst -0.220 ns);
+scan-shift flush PASS with the 8 new flops on the chains (8,365 flops, 8,977 bits); four-state reset run
+PASS; idle power FAIL at 30.2%.
+
 Run 7
 -----
 
