@@ -5,16 +5,16 @@ barreleye_rc,bench_busy_end_ns,134810
 barreleye_rc,bench_busy_start_ns,9806.19
 barreleye_rc,bench_idle_end_ns,273485
 barreleye_rc,bench_idle_start_ns,147035
-barreleye_rc,cell_area_um2,1.12346e+06
-barreleye_rc,core_area_um2,3.05107e+06
-barreleye_rc,die_area_um2,3.127e+06
-barreleye_rc,excepted_endpoints,2632
+barreleye_rc,cell_area_um2,1.16789e+06
+barreleye_rc,core_area_um2,3.0616e+06
+barreleye_rc,die_area_um2,3.13767e+06
+barreleye_rc,excepted_endpoints,2718
 barreleye_rc,exceptions,12
-barreleye_rc,hold_slack_ns,-2.40049
+barreleye_rc,hold_slack_ns,-1.23517
 barreleye_rc,max_delays_ns,7
 barreleye_rc,period_ns,7.233
-barreleye_rc,power_mw,49.7295
-barreleye_rc,setup_slack_ns,-11.8858
-barreleye_rc,synth_cells,50766
-barreleye_rc,timed_endpoints,37184
-barreleye_rc,wire_length_um,7.38076e+06
+barreleye_rc,power_mw,56.1577
+barreleye_rc,setup_slack_ns,-4.61393
+barreleye_rc,synth_cells,50637
+barreleye_rc,timed_endpoints,37656
+barreleye_rc,wire_length_um,7.76445e+06

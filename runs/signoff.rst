@@ -11,8 +11,9 @@ and left 103,255 violations, antenna repair was skipped, and the repair stage di
 stopped on DRT-1010). The run took 45 minutes, 44 of them in the DRC deck, and ended ``SIGNOFF FAIL``: 21
 checks passed, routing, antenna, drc, lvs, slack, clocks and electrical are open (each a row of
 ``signoff/pending``), and ``record`` failed because the figures differ from run 7's in
-``runs/signoff.csv``. A second run with ``--record`` (``-j 6``, its own ``--out``) was started to write
-run 12's figures RECORD_RESULT.
+``runs/signoff.csv``. A second run with ``--record`` (``-j 6``, its own ``--out``, 50 minutes) found the same items and
+ended ``SIGNOFF OPEN`` with ``record`` not applicable, and wrote run 12's figures to ``runs/signoff.csv``
+(setup -4.614 ns, hold -1.235 ns, power 56.16 mW, wire 7.76 m, 64,857 placed cells).
 
 .. list-table::
    :header-rows: 1
