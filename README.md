@@ -32,7 +32,9 @@ stopped on wires that incremental global routing had left (DRT-1010), so that th
 sign-off, the ECO and the views could be measured on it. The whole sign-off run on it ended SIGNOFF FAIL: 21 checks
 passed (among them the bench, coverage, mutants, equivalence, gate-level simulation, crossings, grid, IR
 drop and the outline goal), seven are open with their figures in `signoff/pending`, and `record` failed
-because the figures had changed from run 7's ([runs/signoff.rst](runs/signoff.rst)). The protection-reserve
+because the figures had changed from run 7's; a second run with `--record` ended SIGNOFF OPEN, all seven
+failures listed, and wrote run 12's figures to `runs/signoff.csv` ([runs/signoff.rst](runs/signoff.rst)).
+The protection-reserve
 ECO ran on the same routed base: 159 cells added, none moved, proved equal to the patched synthesis.
 
 Figures in the table come from run 12, made from the RTL of commit `5f2c2ef` (unchanged since) by `make
