@@ -29,13 +29,14 @@ wiring (the lanes' logic is laid along 784 um columns, and only Metal2 and Metal
 crossing of the columns. The layout was routed with the router bounded to two iterations (103,255
 violations left), without antenna repair, and taken to GDS without the repair stage, whose rerouting
 stopped on wires that incremental global routing had left (DRT-1010), so that the rest of the flow,
-sign-off, the ECO and the views could be measured on it. The whole sign-off run on it ended SIGNOFF FAIL: 21 checks
-passed (among them the bench, coverage, mutants, equivalence, gate-level simulation, crossings, grid, IR
+sign-off, the ECO and the views could be measured on it.
+
+The whole sign-off run on it ended SIGNOFF FAIL: 21 checks passed (among them the bench, coverage, mutants, equivalence, gate-level simulation, crossings, grid, IR
 drop and the outline goal), seven are open with their figures in `signoff/pending`, and `record` failed
 because the figures had changed from run 7's; a second run with `--record` ended SIGNOFF OPEN, all seven
 failures listed, and wrote run 12's figures to `runs/signoff.csv` ([runs/signoff.rst](runs/signoff.rst)).
-The protection-reserve
-ECO ran on the same routed base: 159 cells added, none moved, proved equal to the patched synthesis.
+The protection-reserve ECO ran on the same routed base: 159 cells added, none moved, proved equal to the
+patched synthesis; its sign-off is in the table.
 
 Figures in the table come from run 12, made from the RTL of commit `5f2c2ef` (unchanged since) by `make
 signoff` in a clean clone of `a440868`, moved on at its global-route, route and repair stages to `62809b6`,
@@ -92,7 +93,7 @@ straps on the columns' supply pins) with its check in `make check`, the cause of
 the columns (the router's transition-layer rule) and its fix, the trial global route with its counts,
 every clock-gate enable meeting setup after the tree (estimated wires), the protection-reserve revision's specification, RTL
 patch, model switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), the sign-off
-configuration of the ECO revision, the hand-off views of the base (`make views` on run 12: LEF abstract,
+configuration of the ECO revision, the hand-off views of both revisions (`make views` on run 12: LEF abstract,
 Liberty at slow, typical and fast each written in its own session, SDC of both modes, netlist, SPEF, GDS,
 pin order and scan chains, read back by a fresh session: PASS), the ECO stage on a routed base (159 cells
 added, none moved, equivalence proved), and CI, which stops after global placement (its steps passed on
@@ -100,16 +101,17 @@ run 12's global placement: `make check` and `signoff run --early`).
 
 Open, each with its figure in `signoff/pending`: detailed routing (103,255 violations after two
 iterations, from the channels' upright wiring), and with it antennas, DRC, LVS, extracted timing and the
-electrical limits; the 65 trial-route overflows at the columns' foot; core skew over the flops (0.62 to
-0.67 ns after the tree); setup repair after the tree, held to sizing; repair on the global routes and on
+electrical limits; the 65 trial-route overflows at the columns' foot; core skew over the flops (1.55, 1.06
+and 0.78 ns after routing); setup repair after the tree, held to sizing; repair on the global routes and on
 extracted parasitics, neither of which finishes in the tools as used; the repair stage's rerouting
 (DRT-1010, a fix written but not yet run); the clock nets' non-default rules; idle power (30.1%); the
-clock-gate enables of the two kept intake progress gates after routing; the ECO revision's antenna round
-and its sign-off, which inherit every open item of the base; and release 1.0.
+clock-gate enables of the two kept intake progress gates after routing; the ECO revision's antenna round,
+its unbuffered new logic (setup -5.877 ns at slow) and its sign-off, which inherits every open item of
+the base; and release 1.0.
 
 The next step is structural, as the first floorplan's was: the channels need less upright wiring per
-track than Metal2 and Metal4 give them, by fewer and smaller cells in them (placement and hold repair
-added about 25,000 cells to the 39,866 of synthesis), or by laying each lane's logic across its column
+track than Metal2 and Metal4 give them, by fewer and smaller cells in them (placement buffering, the clock
+tree and its repairs added about 25,000 cells to the 39,866 of synthesis), or by laying each lane's logic across its column
 rather than along it.
 
 The block is flat, so flat timing across a hierarchy does not apply.
