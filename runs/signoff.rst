@@ -78,7 +78,11 @@ Run 12, protection-reserve ECO
 ``signoff run signoff/barreleye_rc_eco.toml -j 6`` ran outside ``make signoff`` (whose own call stopped at
 once: the configuration named the patched copy at ``build/eco/src``, where ``eco/apply.sh`` lays it by
 default, while ``make eco_synth`` lays it in ``build/barreleye_rc_eco/src``; for this run a link joined
-the two, and the configuration now names the second). ECO_RESULT
+the two, and the configuration now names the second). It took 53 minutes and ended ``SIGNOFF FAIL``:
+21 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical failed as in the base (the
+pending rows then named only the base; they now cover both revisions), and so did ``frozen`` and
+``record`` (no row for the revision in ``runs/signoff.csv`` yet; a run with ``--record`` is needed).
+Workload power 56.32 mW, static drop 0.15%, 65,016 placed cells.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +111,8 @@ the two, and the configuration now names the second). ECO_RESULT
      - fail
      - 806 antenna nets, 1,567 shorts, port-register spread 0.833 ns at slow, as in the base
    * - drc
-     - ECO_DRC
-     -
+     - fail
+     - 17,584 markers, M2.b 14,881
 
 The own checks of the ECO layout from ``make signoff``: TopMetal2 PASS; clock check FAIL (skew over the
 flops 1.884, 1.241 and 0.878 ns, the two kept intake progress gates missing at slow, worst -0.220 ns);

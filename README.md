@@ -41,7 +41,9 @@ patched synthesis; its sign-off is in the table.
 Figures in the table come from run 12, made from the RTL of commit `5f2c2ef` (unchanged since) by `make
 signoff` in a clean clone of `a440868`, moved on at its global-route, route and repair stages to `62809b6`,
 `d19b821` and `8c62495` (each changing only the stages after it), unless the table names another run (run
-7 is the last layout of the first floorplan, RTL `a4e25e8`, flow `e60ea80`).
+7 is the last layout of the first floorplan, RTL `a4e25e8`, flow `e60ea80`). The documents are at the
+commit that lands them; a CI dry run of `efb6ecd` on a clean clone passed all five steps in 13 minutes 42
+seconds.
 [runs/README.rst](runs/README.rst) lists every run.
 
 | Target | Specification | Measured | Run |
@@ -81,7 +83,7 @@ signoff` in a clean clone of `a440868`, moved on at its global-route, route and 
 | ECO revision: setup and hold after extraction (flow's timing) | not negative | setup -4.754 ns at slow, -0.278 ns at typical; hold -1.149, -0.787, -0.548 ns | run 12 ECO, eco/README.rst |
 | ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 1.884, 1.241, 0.878 ns; two kept intake gates miss at slow (worst -0.220 ns) | run 12 ECO, scripts/check_clock_tree.tcl |
 | ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 30.2% | run 12 ECO, `make signoff` |
-| ECO revision: sign-off | SIGNOFF PASS | ECO_SIGNOFF_ROW | run 12 ECO, runs/signoff.rst |
+| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, antenna, drc (17,584), lvs (1,567 shorts), slack (-5.877 ns), clocks, electrical as the base, frozen (an exception that matched nothing, since taken out) and record (no recorded row yet) | run 12 ECO, runs/signoff.rst |
 | Hand-off views of the ECO revision | build and read back | PASS (8,365 scan flops in the netlist and the chains) | run 12 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
@@ -152,4 +154,5 @@ Release 1.0 is not declared. It needs both revisions, the base and the protectio
 sign-off in one `make signoff` from a clean checkout. Run 12 was the attempt: `make signoff` in a clean
 clone built both revisions, the base sign-off, the own checks and the views, but it was moved on and patched
 by hand at several stages (the Status, runs/floorplan.rst and eco/README.rst say where), the base ended SIGNOFF FAIL with seven checks open, and the ECO
-revision's sign-off was run outside it (ECO_VERDICT).
+revision's sign-off was run outside it and ended SIGNOFF FAIL. `signoff run --release` was not run, since
+neither configuration is free of open items.
