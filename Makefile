@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route repair clean_route final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route repair clean_route fix fix2 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -32,6 +32,8 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 repair: $(BUILD)/5_2_repair.odb
 clean_route: $(BUILD)/5_3_clean.odb
+fix: $(BUILD)/5_4_fix.odb
+fix2: $(BUILD)/5_5_fix.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -139,9 +141,44 @@ $(STAMPS)/clean: $(BUILD)/5_2_repair.odb FORCE
 $(BUILD)/5_3_clean.odb: $(STAMPS)/clean
 	$(call run_stage,5_3_clean,$(FLOW)/route_clean.tcl)
 
+# Extraction of the rerouted design, in a session of its own
+$(STAMPS)/fix_extract: $(BUILD)/5_3_clean.odb FORCE
+	$(call stamp,$(BUILD)/5_3_clean.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
+
+$(BUILD)/5_3_clean.spef: export EXTRACT_STAGE := 5_3_clean
+$(BUILD)/5_3_clean.spef: $(STAMPS)/fix_extract
+	$(call run_stage,5_3_clean_extract,$(FLOW)/extract_stage.tcl)
+
+# Repair on the routed database with its extracted parasitics, as an ECO round
+$(STAMPS)/fix: $(BUILD)/5_3_clean.spef FORCE
+	$(call stamp,$(BUILD)/5_3_clean.odb $(BUILD)/5_3_clean.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl)
+
+$(BUILD)/5_4_fix.odb: export FIX_SOURCE := 5_3_clean
+$(BUILD)/5_4_fix.odb: export FIX_STAGE := 5_4_fix
+$(BUILD)/5_4_fix.odb: $(STAMPS)/fix
+	$(call run_stage,5_4_fix,$(FLOW)/route_fix.tcl)
+
+# Second round: the first buffer of each gated branch beside its gate, the same repair, and rerouting of the
+# changed nets and of those the first round left with violations from a whole global route
+$(STAMPS)/fix2_extract: $(BUILD)/5_4_fix.odb FORCE
+	$(call stamp,$(BUILD)/5_4_fix.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
+
+$(BUILD)/5_4_fix.spef: export EXTRACT_STAGE := 5_4_fix
+$(BUILD)/5_4_fix.spef: $(STAMPS)/fix2_extract
+	$(call run_stage,5_4_fix_extract,$(FLOW)/extract_stage.tcl)
+
+$(STAMPS)/fix2: $(BUILD)/5_4_fix.spef FORCE
+	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix2.tcl $(FLOW)/fix_clock_gates.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/5_5_fix.odb: export FIX_SOURCE := 5_4_fix
+$(BUILD)/5_5_fix.odb: export FIX_STAGE := 5_5_fix
+$(BUILD)/5_5_fix.odb: export FIX_PREPARE := $(FLOW)/fix_clock_gates.tcl
+$(BUILD)/5_5_fix.odb: $(STAMPS)/fix2
+	$(call run_stage,5_5_fix,$(FLOW)/route_fix2.tcl)
+
 # Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_3_clean.odb FORCE
-	$(call stamp,$(BUILD)/5_3_clean.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
+$(STAMPS)/final: $(BUILD)/5_5_fix.odb FORCE
+	$(call stamp,$(BUILD)/5_5_fix.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)

@@ -6,8 +6,8 @@ source flow/lib/report.tcl
 set_thread_count $threads
 
 # Open the routed design
-# The base comes from the last rerouting (route_clean.tcl); the ECO revision names its own routed stage (FINAL_SOURCE=5_route).
-set final_source 5_3_clean
+# The base comes from the second round of repair on the routed database (route_fix.tcl); the ECO revision names its own routed stage (FINAL_SOURCE=5_route).
+set final_source 5_5_fix
 if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
     set final_source $::env(FINAL_SOURCE)
 }

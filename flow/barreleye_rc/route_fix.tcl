@@ -1,0 +1,267 @@
+# barreleye_rc repair on the routed database with its own extracted parasitics
+# FIX_SOURCE names the routed database (default 5_3_clean), whose SPEF the extraction stage wrote beside it
+# (extract_stage.tcl), and FIX_STAGE the database this stage saves (default 5_4_fix).
+#
+# The repair stage (route_repair.tcl) times the nets it changes on their old parasitics and the nets it creates
+# on none, so its result is known only once routed and extracted again: on run 14 it ended at -0.139 ns at the
+# slow corner and the same layout read -5.203 ns once extracted, the worst path through a buffer it had
+# inserted (fanout37335, sg13g2_buf_1 on 834 fF). A trial on those parasitics reached -0.233 ns and met hold
+# (runs/floorplan.rst). This stage is that repair as a scripted ECO round: global routing is started
+# incrementally before any change, so that the nets repair creates get guides; the changed cells are
+# legalized with every other cell locked; the touched nets lose their wires and are routed again from new
+# guides, with one round of antenna repair.
+
+source flow/barreleye_rc/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/report.tcl
+set_thread_count 14
+
+set fix_source 5_3_clean
+if {[info exists ::env(FIX_SOURCE)] && $::env(FIX_SOURCE) ne ""} {
+    set fix_source $::env(FIX_SOURCE)
+}
+set fix_stage 5_4_fix
+if {[info exists ::env(FIX_STAGE)] && $::env(FIX_STAGE) ne ""} {
+    set fix_stage $::env(FIX_STAGE)
+}
+set reports $build_dir/reports/$fix_stage
+file mkdir $reports
+
+# Open the routed design and read its parasitics
+set ::clock_tree_built 1
+open_stage $build_dir/$fix_source.odb free
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+if {![file exists $build_dir/$fix_source.spef]} {
+    error "$build_dir/$fix_source.spef not found"
+}
+read_spef $build_dir/$fix_source.spef
+report_timing_summary $reports/timing_start.txt
+
+# Record each cell's master and the net on each of its pins before any change
+proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        dict set pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $pins
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [pin_nets $inst]]
+}
+
+# Start incremental global routing before any change
+# The router then sees every net that the changes create or alter. Started after repair (the repair stage of
+# run 14), it gave the nets that repair created no guides and the detailed router left them without wires.
+remove_fillers
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Split clock buffers over the library's fanout limit
+# The cell library limits fanout to 8, and the clock tree builder left clkbuf_0_u_result.output_clk with 16
+# loads on run 14. Such a buffer gets a twin of its own master on the same input, placed at the centre of
+# the half of its loads that lies further along the wider side of their spread, and that half moves to it.
+# Each half then drives about half the load from the same input, so the arrival of both halves moves by
+# the difference in one buffer's delay only.
+set split 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match clkbuf_* [$inst getName]] || [$master isBlock]} {
+        continue
+    }
+    set output ""
+    set input ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set input $iterm
+        }
+    }
+    if {$output eq "" || $input eq "" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set ordered [lsort -command [list apply {{axis a b} {
+        set pa [lindex [[$a getInst] getLocation] $axis]
+        set pb [lindex [[$b getInst] getLocation] $axis]
+        expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}
+    }} $axis] $loads]
+    set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $half {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name [$inst getName]_split
+    set twin [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [[$output getNet] getName]_split]
+    $net setSigType CLOCK
+    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$twin findITerm [[$output getMTerm] getName]] connect $net
+    foreach iterm $half {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $twin setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+    $twin setPlacementStatus PLACED
+    puts "report: clock buffer $name added beside [$inst getName], [llength $half] of [llength $loads] loads moved"
+    incr split
+}
+puts "report: $split clock buffers split"
+
+# Changes of a later round before repair
+# FIX_PREPARE names a script sourced here, inside the incremental global routing, with the cells' masters
+# and pin nets already recorded, so that whatever it moves or adds is found below and routed again.
+# A script that moves a cell without changing its master or pins names it in fix_moved.
+set fix_moved {}
+if {[info exists ::env(FIX_PREPARE)] && $::env(FIX_PREPARE) ne ""} {
+    source $::env(FIX_PREPARE)
+}
+
+# Repair slew, capacitance, setup and hold on the extracted parasitics
+# The order and settings are the repair stage's: slew and capacitance first, then setup by sizing and pin
+# swaps on the worst fifth of the violating endpoints, then hold, which keeps the setup slack it finds.
+repair_design -slew_margin 5 -cap_margin 5
+report_timing_summary $reports/timing_design.txt
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 20
+report_timing_summary $reports/timing_setup.txt
+repair_timing -hold -hold_margin 0.05
+report_timing_summary $reports/timing_hold.txt
+
+# Find what changed
+# New, resized and moved cells may move in legalization, so all their nets are routed again. A cell with the same
+# master whose pins changed nets stays where it is, and only the nets on those pins, old and new, are routed
+# again.
+set changed {}
+set changed_names {}
+set touched {}
+set swapped 0
+proc touch_net {name} {
+    global block touched
+    if {$name eq ""} {
+        return
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $name $net
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set pins [pin_nets $inst]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
+        [lsearch -exact $fix_moved $name] >= 0} {
+        lappend changed $inst
+        dict set changed_names $name 1
+        dict for {pin net} $pins {
+            touch_net $net
+        }
+        continue
+    }
+    set old_pins [lindex [dict get $before $name] 1]
+    set moved_pin 0
+    dict for {pin net} $pins {
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        if {$net ne $old_net} {
+            touch_net $net
+            touch_net $old_net
+            set moved_pin 1
+        }
+    }
+    incr swapped $moved_pin
+}
+puts "report: [llength $changed] cells added or resized, $swapped others with pins on other nets"
+set file [open $reports/changed_cells.txt w]
+foreach inst $changed {
+    puts $file "[$inst getName] [[$inst getMaster] getName]"
+}
+close $file
+
+# Legalize the new and resized cells only
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $changed_names [$inst getName]]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Route the touched nets again from new global routes
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+puts "report: [dict size $touched] nets routed again"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+set reroute_iterations 8
+if {[info exists ::env(REROUTE_ITERATIONS)]} {
+    set reroute_iterations $::env(REROUTE_ITERATIONS)
+}
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter $reroute_iterations -verbose 1
+
+# One round of antenna repair on the routed result
+set antenna_nets [check_antennas -report_file $reports/antennas_first.txt]
+puts "report: $antenna_nets nets over an antenna rule after rerouting"
+if {$antenna_nets > 0} {
+    remove_fillers
+    repair_antennas -ratio_margin 10 -iterations 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter $reroute_iterations -verbose 1
+}
+set antenna_nets [check_antennas -report_file $reports/antennas.txt]
+puts "report: $antenna_nets nets over an antenna rule at the end of the stage"
+
+# Count the signal nets left without wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [$net getITermCount] + [$net getBTermCount] >= 2} {
+        puts "report: net [$net getName] has no wires"
+        incr unrouted
+    }
+}
+puts "report: $unrouted signal nets without wires at the end of the stage"
+save_stage $fix_stage
