@@ -158,8 +158,10 @@ $(BUILD)/5_4_fix.odb: export FIX_STAGE := 5_4_fix
 $(BUILD)/5_4_fix.odb: $(STAMPS)/fix
 	$(call run_stage,5_4_fix,$(FLOW)/route_fix.tcl)
 
-# Second round: the first buffer of each gated branch beside its gate, the same repair, and rerouting of the
-# changed nets and of those the first round left with violations from a whole global route
+# Second round: the same repair with the nets of new and changed cells estimated, and rerouting of the changed
+# nets and of those the first round left with violations from a whole global route. Moving the first buffer
+# of each gated branch beside its gate (FIX_PREPARE=$(FLOW)/fix_clock_gates.tcl) was tried in this round and
+# is left out (runs/floorplan.rst, run 15).
 $(STAMPS)/fix2_extract: $(BUILD)/5_4_fix.odb FORCE
 	$(call stamp,$(BUILD)/5_4_fix.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
 
@@ -168,11 +170,10 @@ $(BUILD)/5_4_fix.spef: $(STAMPS)/fix2_extract
 	$(call run_stage,5_4_fix_extract,$(FLOW)/extract_stage.tcl)
 
 $(STAMPS)/fix2: $(BUILD)/5_4_fix.spef FORCE
-	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix2.tcl $(FLOW)/fix_clock_gates.tcl $(FLOW)/spef_filter.py)
+	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix2.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/5_5_fix.odb: export FIX_SOURCE := 5_4_fix
 $(BUILD)/5_5_fix.odb: export FIX_STAGE := 5_5_fix
-$(BUILD)/5_5_fix.odb: export FIX_PREPARE := $(FLOW)/fix_clock_gates.tcl
 $(BUILD)/5_5_fix.odb: $(STAMPS)/fix2
 	$(call run_stage,5_5_fix,$(FLOW)/route_fix2.tcl)
 

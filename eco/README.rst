@@ -211,9 +211,17 @@ in timing, ``runs/signoff.rst``) the patch placed 158 new cells. ``repair_design
 gate (``_48828_``, ``sg13g2_a21oi_1`` to ``_2``), which kept its place and overlapped its neighbour, so
 legalization stopped with ``DPL-0033``; the stage now puts such a gate back to its own master and keeps
 the buffers repair inserted. The detailed router then worked on the 268 touched nets for its 8 iterations
-(6,539 violations after the first, 427 after the eighth), and the stage had not finished its antenna
-rounds, final stage, cell count and equivalence proof when this was written; its sign-off has not been run
-on this base.
+(6,539 violations after the first, 427 after the eighth), and that run was not finished.
+
+Two trials on run 14's base followed, in a scratch folder, on 8 threads beside the base's repair rounds
+(runs/floorplan.rst, run 15). The stall was in one place: 369 of the 424 violations of the first trial's
+eighth iteration lay within 50 um of the north-west corner of lane 3's SRAM, where the channel's upright
+nets pass the macro's edge, and the base's own first repair round stalled in the same corner. Moving new
+cells out of a 15 um band round the SRAMs (23 cells) left the first iterations as they were (7,192 and
+2,160 violations against 7,583 and 2,301), since no new cell stood in that corner; it was not kept.
+Routing the touched nets from a whole global route instead of an incremental one, as the base's rerouting
+stages do, went 4,628, 1,371, 1,222, 207, 71, 65, 65 and 40 in 8 iterations, and the trial was stopped by
+its time limit in the ninth. The stage now routes that way, for up to 12 iterations.
 
 .. list-table::
    :header-rows: 1

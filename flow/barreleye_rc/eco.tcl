@@ -48,9 +48,13 @@ proc place_new {new_insts} {
 }
 
 # Route the given nets again
-# Their old wires go, and the global router routes them around the base routes. The detailed router takes
-# every net from its guide. The incremental global route writes no congestion report, since this version
-# of the router writes it under a garbled file name.
+# Their old wires go before and after a whole global route, which gives every net new guides, and the
+# detailed router keeps every other wire. Incremental global routing of the changed nets alone stalled the
+# detailed router at the north-west corner of lane 3's SRAM, where the channel's upright nets pass the
+# macro's edge: on run 14's base the ECO stopped at 424 violations after 8 iterations, 369 of them in that
+# corner, and the first round of the base's own repair on the routed database stalled there too, at 206
+# (runs/floorplan.rst, run 15). The whole global route of the base's rerouting stage had taken 4,293
+# violations to none.
 proc route_nets {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -59,10 +63,18 @@ proc route_nets {nets} {
         }
     }
     global_layers
-    global_route -end_incremental
+    global_route -allow_congestion
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     eco_step "[llength $nets] nets routed globally"
-    # The detailed router until no violation is left or after 8 iterations, as in the repair stage
-    set arguments [list -droute_end_iter 8]
+    # The detailed router until no violation is left or after 12 iterations. A trial of this routing on run
+    # 14's base, on 8 threads beside another stage, went 4,628, 1,371, 1,222, 207, 71, 65, 65 and 40 in its
+    # first 8 iterations and was stopped by its time limit in the ninth.
+    set arguments [list -droute_end_iter 12]
     if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
         set arguments [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
     }
@@ -96,10 +108,8 @@ exec python3 flow/barreleye_rc/eco_patch.py \
     --out $build_dir/eco/patch.txt >@ stdout 2>@ stderr
 eco_step "patch written"
 
-# Start incremental global routing from the base routes
-global_layers
+# Take the fill out for the new cells
 remove_fillers
-global_route -start_incremental
 
 # Apply the patch
 # Records are split on single spaces, since the database escapes brackets in names with backslashes that a
@@ -256,9 +266,7 @@ for {set round 1} {1} {incr round} {
     if {![llength $violating] || $round > $antenna_rounds} {
         break
     }
-    global_layers
     remove_fillers
-    global_route -start_incremental
     foreach net $violating {
         set driver ""
         set loads {}

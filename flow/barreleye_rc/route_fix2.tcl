@@ -1,12 +1,13 @@
 # barreleye_rc second round of repair on the routed database, routed from a whole global route
 # FIX_SOURCE names the routed database (default 5_4_fix), whose SPEF the extraction stage wrote beside it and
 # whose detailed router wrote reports/FIX_SOURCE/drc.rpt; FIX_STAGE names the database saved (default
-# 5_5_fix); FIX_PREPARE names a script of changes made before repair (fix_clock_gates.tcl).
+# 5_5_fix); FIX_PREPARE, when set, names a script of changes made before repair (fix_clock_gates.tcl, tried
+# in run 15 and left out of the flow).
 #
 # The first round (route_fix.tcl, run 15) routed its 650 changed nets from incremental global routes, and its
-# detailed router stalled at 249 violations after 8 iterations and 206 after its antenna round, every one
-# within 60 um of the north-west corner of lane 3's SRAM, where the channel's upright nets pass the macro's
-# edge and the macro's top pins are tied off (runs/floorplan.rst). The rerouting stage of run 14
+# detailed router stalled: 206 violations after its 9 iterations and 322 after its antenna round's, the
+# first report's every one within 60 um of the north-west corner of lane 3's SRAM, where the channel's
+# upright nets pass the macro's edge and the macro's top pins are tied off (runs/floorplan.rst). The rerouting stage of run 14
 # (route_clean.tcl), which gives every net new guides from a whole global route, took 4,293 violations to
 # none in 24 minutes. This round does the same: the nets it changes and the nets the first round left with
 # violations lose their wires, a whole global route gives every net its guides, and the detailed router
@@ -306,17 +307,11 @@ if {[info exists ::env(REROUTE_ITERATIONS)]} {
 }
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $reroute_iterations -verbose 1
 
-# One round of antenna repair on the routed result
-set antenna_nets [check_antennas -report_file $reports/antennas_first.txt]
-puts "report: $antenna_nets nets over an antenna rule after rerouting"
-if {$antenna_nets > 0} {
-    remove_fillers
-    repair_antennas -ratio_margin 10 -iterations 1
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $reports/drc.rpt -droute_end_iter $reroute_iterations -verbose 1
-}
+# Antennas are counted, not repaired
+# The diodes' rerouting fails after a whole global route: on the first run of this round the router took
+# the rerouted nets to zero violations in 5 iterations, then repair_antennas found 12 nets over a rule,
+# and the detailed router stopped on DRT-0352 (input route guides are congested) after its diodes, which
+# lost the session. So the nets over a rule are reported and left to sign-off's antenna check.
 set antenna_nets [check_antennas -report_file $reports/antennas.txt]
 puts "report: $antenna_nets nets over an antenna rule at the end of the stage"
 
