@@ -223,6 +223,21 @@ Routing the touched nets from a whole global route instead of an incremental one
 stages do, went 4,628, 1,371, 1,222, 207, 71, 65, 65 and 40 in 8 iterations, and the trial was stopped by
 its time limit in the ninth. The stage now routes that way, for up to 12 iterations.
 
+On run 15's base (``make eco eco_equivalence`` at ``9697587``, 8 threads, beside the base's sign-off) the
+patch added 144 cells and reconnected 17 endpoints; with the buffers of ``repair_design`` 158 new cells
+were placed and 268 nets routed from a whole global route. The detailed router took them to zero
+violations in six iterations (4,695, 1,184, 1,169, 106, 15, 0); the first antenna round put diodes on 2
+nets and routed them clean (80, 8, 4, 0), and the second found none (39 minutes for the stage). The
+revision's final layout holds 66,663 cells at 62.3%; ``eco_diff`` counts 160 cells added, none removed,
+resized or moved (PASS against 250), and the final netlist is proved equal to the patched synthesis
+(``eco_equivalence``, 103 s). Its own timing of the extracted layout (``final.tcl``): setup -6.699 ns at
+slow (TNS -525.0 ns) and -1.498 ns at typical, hold -0.047 ns at typical and -0.259 ns at fast. The worst
+paths are the patch's own: the threshold register's write path from ``u_registers.command_address``,
+where a new gate drives a long net with a slew of 6.6 ns at slow. The stage repairs slew and capacitance
+with ``repair_design`` before the new cells are legalized and does no timing repair, which is what is open
+in the revision's timing. Own checks on its layout: TopMetal2 empty, the scan-shift flush of all 8 chains
+(8,365 flops) and the four-state run pass; core skew 2.366, 1.803 and 1.401 ns at slow, typical and fast.
+
 .. list-table::
    :header-rows: 1
 

@@ -253,3 +253,21 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 0
      - 0
      - 1,184,558
+   * - :doc:`floorplan` 15, round 1
+     - 5f2c2ef
+     - repair on run 14's final layout with its own extraction (3 clock buffers split, 14 buffers, sizing, swaps, hold), incremental rerouting of 650 nets; the flow's timing of round 1's extraction
+     - -1.670
+     - -436.4
+     - -0.571
+     - not read
+     - 322
+     - not read
+   * - :doc:`floorplan` 15, round 2
+     - 5f2c2ef
+     - repair on round 1's extraction with new and changed nets estimated (11 buffers, sizing, swaps, 143 hold buffers), 737 nets rerouted from a whole global route; sign-off's timing of the final layout
+     - -1.754
+     - -609.6
+     - -0.116
+     - with congestion (GRT-0115)
+     - 0
+     - 1,190,468

@@ -1,6 +1,59 @@
 Sign-off runs
 =============
 
+Run 15
+------
+
+``signoff run signoff/barreleye_rc.toml --record -j 7`` on run 15's final layout (:doc:`floorplan`), the
+flow at ``9697587`` (``make gds``; the stages up to ``5_3_clean`` are run 14's), in modes ``func`` and
+``shift`` at the slow, typical and fast corners with extracted parasitics, beside the protection-reserve
+revision's ECO stage. It ran with the pending list of run 14, whose rows then matched every open item.
+The run took 54 minutes (``-j 7``, the DRC deck most of it) and ended ``SIGNOFF OPEN``: 25 checks passed;
+antenna, slack, clocks and electrical are open, each under its row of ``signoff/pending``; ``record``
+wrote run 15's figures to ``runs/signoff.csv`` (setup -1.754 ns, hold -0.116 ns, power 57.48 mW of which
+clock 36.35 mW, wire 6.35 m, 509,652 vias, 66,503 placed cells, static drop 0.157%, sign-off's clock skew
+2.250 ns, port skew 0.347 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - lock, design, size, bench, coverage, mutants, rtl, gatesim, equiv
+     - pass
+     - As in run 14
+   * - structure, placement, macros, grid, parasitics, corners, crossings, sdc, constrained, exceptions,
+       routing, lvs, power, ir
+     - pass
+     - Every loaded net carries parasitics; no routing violation by sign-off's count; the layout matches
+       the netlist (the SRAMs as the kit's black boxes)
+   * - antenna
+     - open
+     - 12 nets over a rule, the worst 282 against 200 on Metal4 (``net32203``); the second repair round
+       routes from a whole global route and counts antennas without repairing them
+   * - slack
+     - open
+     - Setup -1.754 ns at slow (1,003 of 18,213 endpoints, TNS -609.6 ns), from
+       ``u_map_manager.ingress_tag_b_bank[1]`` to ``u_map_manager.g_egress[1].entry_value_q[2]``, two
+       gated branches 2.3 ns apart; met at typical and fast. Hold met at slow and typical, -0.116 ns at
+       fast on 4 endpoints between the ingress map's tag registers, in both modes
+   * - clocks
+     - open
+     - The registers at ports lie near their mean arrival at every corner (pass); clock-pin slew at
+       typical 908.9 ps on 50 of 8,357 pins against 150 ps, the worst
+       ``u_map_manager.ingress_tag_b_bank[1]``, below the twin leaf buffer of the ingress map's clock
+   * - electrical
+     - open
+     - At slow, 114 pins over their slew limit (worst 4.29 ns at ``place30669/A``) and 85 over
+       capacitance (worst 533 fF on the lanes' SRAM read-data registers); the fanout limit is met
+   * - drc
+     - pass
+     - No marker in the kit's deck (density not checked, the SRAMs as the kit's black boxes)
+   * - goals
+     - pass
+     - Die 3,137,667 um2 inside the outline goal
+
 Run 14
 ------
 

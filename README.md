@@ -6,7 +6,7 @@ core for each add, reserves their links, keeps the connection maps and sends the
 is one flat block, `barreleye_rc`, in IHP SG13G2 at 138.24 MHz, with about 40,000 standard cells and 16
 SRAM macros on a die of 1,449 x 2,166 um.
 
-![Routed design of run 14: eight availability columns with their lane channels and the selector spine, the egress maps on the south edge and the ingress maps in the north corners; Metal5 crosses the columns](runs/images/final_layout_14.png)
+![Routed design of run 15: eight availability columns with their lane channels and the selector spine, the egress maps on the south edge and the ingress maps in the north corners; Metal5 crosses the columns](runs/images/final_layout_15.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst) (plan, floorplan and clocking) and
 [doc/interface.rst](doc/interface.rst) (ports, formats, registers, resets). The review of the plan is in
@@ -15,39 +15,34 @@ The specification is in [doc/specification.rst](doc/specification.rst) (plan, fl
 
 ## Status
 
-The block is not signed off. Run 14 is the first layout of the second floorplan that the flow takes, by
-`make gds` from an empty build folder, through every routing stage with nothing skipped or patched by hand:
-the anchored placement (no overflow in global routing since trial 13), detailed routing to zero violations
-in six iterations, antenna repair with 774 diodes, repair with extracted parasitics, and a new rerouting
-stage for the nets that the repair stage leaves with violations or without wires
-([runs/floorplan.rst](runs/floorplan.rst)). The repair stage's rerouting no longer stops on DRT-1010: the
-cause was extraction in the same session, which rewrites every wire in terminal order, and extraction now
-runs in a session of its own.
+The block is not signed off. Run 15 takes run 14's routed layout through two new stages, each a repair
+round on the routed database with its own extraction ([runs/floorplan.rst](runs/floorplan.rst)). Run 14
+had shown that the repair stage times the nets it changes on their old parasitics and the nets it creates
+on none, which left its final layout at -5.863 ns of setup in sign-off. The first round repairs on the
+layout's own extraction; its incremental rerouting stalled at the north-west corner of lane 3's SRAM (322
+violations). The second times new and changed nets on placement estimates, the rest on the extraction,
+and reroutes from a whole global route, which took its 737 nets to zero violations in five iterations.
+Moving each clock gate's first buffer beside its gate was tried in the second round and left out: the
+moved branches came up to 1.2 ns early. An antenna round after the whole global route stopped the router
+on DRT-0352, so the second round counts antennas without repairing them.
 
-Run 14 also showed where the repair stage goes wrong, and that is what is open now. The session keeps the
-extracted parasitics of every net that repair changes, and the nets it creates have none: timed that way,
-setup at slow ended at -0.139 ns with hold met, but once the new nets were routed the final layout misses
-setup by 5.863 ns at slow in sign-off (927 endpoints, through fanout buffers of `sg13g2_buf_1` that drive
-up to 0.83 pF) and hold by 0.536 ns on three endpoints (a read-data net that repair split became 1.35 ns
-faster). Its incremental global routing also left the 1,172 new nets without guides, so without wires,
-which sign-off's parasitics check caught and the rerouting stage now routes from a whole global route. The
-next step is a repair stage that times the nets it changes on their new routes: repair, route, extract and
-repair again until the figures hold, starting from the repair of run 14's final layout, whose
-`repair_design` alone took slow setup from -5.203 to -3.359 ns in a trial.
+Sign-off of run 15 (`signoff run signoff/barreleye_rc.toml --record`, 54 minutes) ended SIGNOFF OPEN:
+25 checks passed, and antenna, slack, clocks and electrical are open, each under its row of
+`signoff/pending`. Setup is -1.754 ns at slow (run 14: -5.863 ns), met at typical and fast, and hold
+-0.116 ns at fast on 4 endpoints (run 14: -0.536 ns at slow). No net is without wires, and
+the fanout limit is met. Routing is clean and LVS passes. The clock-pin slew is worse than run 14's (908.9
+ps on 50 pins). So is the core skew after routing (2.091 ns at slow), both on one branch: the twin leaf
+buffer that the first round added to the ingress map's clock for the fanout limit. What limits setup now
+is the spread of the gated branches. Each `sg13g2_slgcp_1` drives up to 0.34 pF of routed wire to its
+branch's first buffer, and the worst path runs between two gated branches 2.3 ns apart, which sizing
+cannot make up. Sign-off's verdict and the protection-reserve revision on this base are in
+[runs/signoff.rst](runs/signoff.rst) and [eco/README.rst](eco/README.rst).
 
-The whole sign-off run on run 14 (`--record`, 60 minutes) ended SIGNOFF FAIL ([runs/signoff.rst](runs/signoff.rst)):
-22 checks passed, antenna, slack, clocks and electrical are open as listed, and routing, DRC and LVS failed
-only because the pending list of run 12 still held their rows: sign-off found no routing violation, no DRC
-marker and no LVS difference, and asked for the rows to be removed, which they have been since. With the
-list as it now stands the same run would end SIGNOFF OPEN; it has not been run again. The run wrote run
-14's figures to `runs/signoff.csv`.
-
-Figures in the table come from run 14, made by `make gds` from an empty build folder with the flow at
-`096e26f` (every stage's inputs as committed there; the RTL is that of `5f2c2ef`, unchanged since), unless
-the table names another run. The protection-reserve revision's rows still give run 12's figures: its
-stage on run 14's base (`make eco` at `4c44633`) had not finished when they were written (eco/README.rst). The documents are at the commit that lands them; a CI dry run of `ea79359` on a clean clone
-with an empty HOME passed all five steps in 18 minutes 35 seconds.
-[runs/README.rst](runs/README.rst) lists every run.
+Figures in the table come from run 15: the flow at `9697587` (every stage's inputs as committed there;
+the stages up to `5_3_clean` are run 14's, made by `make gds` from an empty build folder at `096e26f`;
+the RTL is that of `5f2c2ef`, unchanged since), unless the table names another run. The documents are at
+the commit that lands them. A CI dry run of `9697587` on a clean clone with an empty HOME passed all five
+steps in 14 minutes 6 seconds. [runs/README.rst](runs/README.rst) lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,7 +51,7 @@ with an empty HOME passed all five steps in 18 minutes 35 seconds.
 | Refused adds in a full 1,024-connection map | 0 | 0 | bench `fullmap` |
 | Lanes | 4 to 8 | 8 | runs/trial_synthesis.rst |
 | Standard cells, synthesis (no buffers or ties) | about 40,000 planned, at most 62,000 | 39,866 (8,357 flops) | run 14 |
-| Die area | 3,000,000 to 3,200,000 um2 | 3,137,667 um2 (1,448.64 x 2,165.94 um) | run 14, sign-off `goals` |
+| Die area | 3,000,000 to 3,200,000 um2 | 3,137,667 um2 (1,448.64 x 2,165.94 um) | run 15, sign-off `goals` |
 | Starting utilization | 46% | 45.98% | run 14, `make check` |
 | Placed density of lane channels and spine (R13) | at most about 65% | 59.1 to 64.6%, spine 54.5% | run 14, `make check` |
 | Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.002 ns, TNS -0.002 ns | run 14 |
@@ -70,25 +65,25 @@ with an empty HOME passed all five steps in 18 minutes 35 seconds.
 | Core skew over the flops, clock tree | at most 0.6 ns | 0.570, 0.543, 0.497 ns (slow, typical, fast, estimated wires) | run 13 (run 14's tree is the same; 0.570 at slow measured on it), scripts/check_clock_tree.tcl |
 | Setup after the tree, slow | not negative | -0.383 ns, TNS -4.418 ns (hold met at every corner) | run 14 |
 | Global route overflow after the tree | 0 | 0 (run 12: 760) | run 14 |
-| Detailed route violations | 0 | 0 after six iterations; 0 after the antenna, repair and rerouting stages; none in sign-off's count | run 14, runs/floorplan.rst |
-| Setup after extraction, slow, typical, fast | not negative | -5.863 (927 endpoints), -0.785, met ns; the repair stage's buffers, once routed | run 14, sign-off |
-| Hold after extraction, slow, typical, fast | not negative | -0.536, -0.345, -0.245 ns on 3 endpoints (run 12: about 1,000 to 1,200) | run 14, sign-off |
-| Core skew over the flops after routing | at most 0.6 ns | 1.426, 1.003, 0.739 ns | run 14, scripts/check_clock_tree.tcl |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 492.6 ps on 37 of 8,357 pins; the port registers lie within 0.338 ns of their mean, which passes | run 14, sign-off `clocks` |
-| Clock-gate enables after routing, slow | not negative | the kept intake progress gate misses, -0.164 ns at a lead of 2.821 ns; every registered enable met | run 14, scripts/check_clock_tree.tcl |
-| Electrical limits at slow | none over | 117 pins over slew, 79 over capacitance, 1 clock buffer over the fanout of 8 | run 14, sign-off |
-| Antennas | none over | 13 nets (run 13 before repair: 421) | run 14, sign-off |
-| DRC, LVS | clean | clean: no DRC marker in the kit's deck (density not checked), LVS equal with the SRAMs as black boxes (run 12: 16,543 markers, 1,641 shorts) | run 14, sign-off |
-| Idle standard-cell power | at most 15% of sustained-add power | 32.2% (16.40 of 50.96 mW; run 12: 30.1%) | run 14, scripts/power/idle_power.py |
-| Static IR drop, each rail | at most 3% | 0.157% (1.88 mV) | run 14, sign-off |
-| Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 14, `make check_gates`, `make check_final` |
-| Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners, SDC of both modes, netlist, SPEF, GDS) | run 12, `make views` |
-| Protection-reserve ECO: cells added and moved | at most 250 | 159 added, 0 moved; final netlist proved equal to the patched synthesis | run 12, `make eco`, `make eco_equivalence`, eco/README.rst |
-| ECO revision: setup and hold after extraction (flow's timing) | not negative | setup -4.754 ns at slow, -0.278 ns at typical; hold -1.149, -0.787, -0.548 ns | run 12 ECO, eco/README.rst |
-| ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 1.884, 1.241, 0.878 ns; two kept intake gates miss at slow (worst -0.220 ns) | run 12 ECO, scripts/check_clock_tree.tcl |
-| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 30.2% | run 12 ECO, `make signoff` |
-| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, antenna, drc (17,584), lvs (1,567 shorts), slack (-5.877 ns), clocks, electrical as the base, frozen (an exception that matched nothing, since taken out) and record (no recorded row yet) | run 12 ECO, runs/signoff.rst |
-| Hand-off views of the ECO revision | build and read back | PASS (8,365 scan flops in the netlist and the chains) | run 12 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
+| Detailed route violations | 0 | 0 after the second repair round (737 nets from a whole global route, five iterations); none in sign-off's count; the first round's incremental rerouting stalled at 322 | run 15, runs/floorplan.rst |
+| Setup after extraction, slow, typical, fast | not negative | -1.754 ns at slow (1,003 endpoints, TNS -609.6 ns), met at typical and fast (run 14: -5.863, -0.785) | run 15, sign-off |
+| Hold after extraction, slow, typical, fast | not negative | met at slow and typical; -0.116 ns at fast on 4 endpoints (run 14: -0.536 ns at slow on 3) | run 15, sign-off |
+| Core skew over the flops after routing | at most 0.6 ns | 2.091, 1.597, 1.283 ns (run 14: 1.426, 1.003, 0.739) | run 15, scripts/check_clock_tree.tcl |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 908.9 ps on 50 of 8,357 pins (run 14: 492.6 ps on 37); the port registers lie near their mean, which passes | run 15, sign-off `clocks` |
+| Clock-gate enables after routing, slow | not negative | two kept intake progress gates miss, worst -0.180 ns at a lead of 2.931 ns; every registered enable met | run 15, scripts/check_clock_tree.tcl |
+| Electrical limits at slow | none over | 114 pins over slew, 85 over capacitance, fanout met (run 14: 117, 79, 1) | run 15, sign-off |
+| Antennas | none over | 12 nets (run 14: 13) | run 15, sign-off |
+| DRC, LVS | clean | clean: no DRC marker in the kit's deck (density not checked), LVS equal with the SRAMs as black boxes (run 12: 16,543 markers, 1,641 shorts) | run 15, sign-off |
+| Idle standard-cell power | at most 15% of sustained-add power | 31.9% (16.41 of 51.37 mW; run 14: 32.2%) | run 15, scripts/power/idle_power.py |
+| Static IR drop, each rail | at most 3% | 0.157% (1.89 mV) | run 15, sign-off |
+| Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 15, the scripts of `make check_gates` and `make check_final` |
+| Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, SPEF, GDS) | run 15, `make views` |
+| Protection-reserve ECO: cells added and moved | at most 250 | 160 added, 0 moved; final netlist proved equal to the patched synthesis; routing clean | run 15, `make eco`, `make eco_equivalence`, eco/README.rst |
+| ECO revision: setup and hold after extraction | not negative | setup -7.760 ns at slow, -1.462 ns at typical on the threshold register's write path (no timing repair in the ECO stage); hold -0.155 ns at fast on 4 endpoints | run 15 ECO, sign-off |
+| ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 2.366, 1.803, 1.401 ns; two kept intake gates miss at slow (worst -0.179 ns) | run 15 ECO, scripts/check_clock_tree.tcl |
+| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 32.0% | run 15 ECO, the scripts of `make signoff` |
+| ECO revision: sign-off | SIGNOFF PASS | running when this was written: of its checks finished by then, antenna (15 nets), electrical and slack (-7.760 ns at slow) are open, and frozen failed only on a stale pending row, since removed | run 15 ECO, runs/signoff.rst |
+| Hand-off views of the ECO revision | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,365 scan flops and the chains alike, SPEF, GDS) | run 15 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
 with the spine moves and registered gate enables, the testbench and its port trace, the formal proof that
@@ -97,27 +92,27 @@ every object by query (columns in R90 and MXR90 on one bottom edge, lane channel
 stacks in the north corners, egress row, pins by the units that use them, `clk` at the north centre, Metal5
 straps on the columns' supply pins) with its check in `make check`, the lanes' and selector's bit-sliced
 registers anchored at their bits for placement, the trial global route without overflow, global routing
-after the tree without overflow, detailed routing to zero violations and sign-off's `routing` and `lvs`
-clean (run 14), the repair stage's rerouting (DRT-1010 traced to extraction in the same session and
-removed), the port registers' spread from their mean arrival, the protection-reserve revision's
-specification, RTL patch, model switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic
-caught), its sign-off configuration, the ECO stage on a routed base with its cell count and equivalence
-proof, the hand-off view recipe (built and read back from run 12's layouts), and CI, which stops after
-global placement.
+after the tree without overflow, detailed routing to zero violations and sign-off's `routing`, `lvs` and
+`parasitics` clean (run 15), the fanout limit, the port registers' spread from their mean arrival, the
+protection-reserve revision's specification, RTL patch, model switch and bench (14 of 14 runs, 19 of 19
+mutants of the changed logic caught), its sign-off configuration and its frozen items, the ECO stage on
+the routed base with its cell count (160) and equivalence proof, routed clean, the hand-off view recipe
+(built and read back from run 15's base), and CI, which stops after global placement.
 
-Open, each with its figure in `signoff/pending`: extracted timing and the electrical limits (the repair
-stage times its changed and new nets without their new routes: setup -5.863 ns at slow, hold -0.536 ns on
-three endpoints, 117 slew and 79 capacitance violations); antennas (13 nets); DRC; clock-pin slew on long
-leaves (37 pins) and core skew after routing (1.43, 1.00 and 0.74 ns), both from clock gates and leaf
-buffers that the tree builder leaves far from their registers; the kept intake progress gate's enable
-(-0.164 ns); idle power (32.2%); setup repair after the tree, held to sizing; no repair on the global
-routes; the clock nets' non-default rules; the ECO revision's timing and sign-off on run 14's base; and
-release 1.0.
+Open, each with its figure in `signoff/pending`: setup (-1.754 ns at slow) and hold (-0.116 ns at fast
+on 4 endpoints), limited by the spread of the gated clock branches; the electrical limits (114 slew and 85
+capacitance violations at slow); antennas (12 nets); clock-pin slew (908.9 ps on 50 pins) and core skew
+after routing (2.09, 1.60 and 1.28 ns), both worst on the ingress map's twin leaf buffer, and the clock
+gates that drive their routed wire to their branch's first buffer; the kept intake progress gates'
+enables (-0.180 ns); idle power (31.9%); setup repair after the tree, held to sizing; no repair on the
+global routes; the clock nets' non-default rules; the ECO revision's timing, which its stage does not
+repair (-7.760 ns at slow on the new threshold register's write path); and release 1.0.
 
-The next steps are a repair stage that repairs, routes, extracts and repairs again until its figures hold
-on the routes (a trial of `repair_design`, sizing and hold repair on run 14's final parasitics reached
--0.233 ns at slow with hold met, before routing), an antenna round after the rerouting stage, and a
-clock tree whose gates and leaf buffers stand by their registers, balanced with them.
+The next steps are a clock tree built with the gates' routed wires in view: each gate's first buffer
+beside its gate before the tree is balanced, so that the builder balances what routing will give, and
+leaf splits that keep a twin's registers together; setup repair by buffering in the routed rounds; an
+antenna round that works after a whole global route; and timing repair of the ECO's new cells after they
+are legalized, inside the 90 cells left of its budget.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -155,8 +150,8 @@ The first RTL release is the RTL of commit `c5272b2` (`LANES` = 8), whose trace 
 `tests/cases/release1_workload_trace.txt`, and every later RTL must match it cycle for cycle.
 
 Release 1.0 is not declared. It needs both revisions, the base and the protection-reserve ECO, to pass
-sign-off in one `make signoff` from a clean checkout. Run 12 was the last such attempt, moved on and
-patched by hand at several stages, and both revisions ended SIGNOFF FAIL. Run 14 built the base from an
-empty build folder with no hand step, and its sign-off still has the open items above; the ECO revision
-was built on it but not signed off. `signoff run --release` was not run, since neither configuration is
-free of open items.
+sign-off in one `make signoff` from a clean checkout. Run 15 built both revisions stage by stage (`make
+fix2`, `make gds`, `make eco eco_equivalence`, `make views` for each) and ran both sign-off configurations
+with `--record` and the own checks' scripts one by one, not as one `make signoff`; neither configuration
+is free of open items (runs/signoff.rst), so `signoff run --release` was not run. Run 12 was the last
+attempt at one `make signoff`, with stages moved on and patched by hand.
