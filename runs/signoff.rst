@@ -54,6 +54,57 @@ clock 36.35 mW, wire 6.35 m, 509,652 vias, 66,503 placed cells, static drop 0.15
      - pass
      - Die 3,137,667 um2 inside the outline goal
 
+Run 15, protection-reserve revision
+-----------------------------------
+
+``signoff run signoff/barreleye_rc_eco.toml --record -j 8 --out build/signoff/barreleye_rc_eco`` on the
+revision's final layout (``make eco eco_equivalence`` on run 15's base, eco/README.rst), in both modes at
+every corner, beside the base's sign-off for its first half. It ran with the pending list as it stood
+after the base's run. The run took 58 minutes and ended ``SIGNOFF FAIL``: 25 checks passed; antenna,
+slack, clocks and electrical are open; frozen and record failed only on stale rows of the pending list
+(``barreleye_rc_eco:frozen`` and ``barreleye_rc_eco:record``, both removed since: the frozen items all
+held, and ``record`` wrote the revision's first 20 figures to ``runs/signoff.csv``). With the list as it
+now stands the same run would end ``SIGNOFF OPEN``; it has not been run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - lock, design, size, bench, coverage, mutants, rtl, gatesim, equiv, structure, placement, macros,
+       grid, parasitics, corners, crossings, sdc, constrained, exceptions, routing, lvs, drc, power, ir,
+       goals
+     - pass
+     - The patched design and bench; routing clean, LVS equal, no DRC marker (density not checked);
+       the goal on cells added and moved met (160 of 250)
+   * - record
+     - fail, on a stale row only
+     - 20 figures written to ``runs/signoff.csv`` (setup -7.760 ns, hold -0.155 ns, power 57.64 mW, wire
+       6.43 m); the pending row that said the revision had none is removed since
+   * - frozen
+     - fail, on a stale row only
+     - Ports, pins, pin order, outline, placement and clock tree kept against the routed base (the
+       clock tree with its 8 allowed changes, the threshold flops' leaves); the item failed only because
+       the pending list still held ``barreleye_rc_eco:frozen``, which sign-off wants removed and which
+       is removed since
+   * - antenna
+     - open
+     - 15 nets over a rule, the base's 12 among them
+   * - slack
+     - open
+     - Setup -7.760 ns at slow (1,053 endpoints, TNS -766.7 ns) and -1.462 ns at typical (10 endpoints),
+       from ``u_registers.command_address[5]`` to the new ``u_registers.threshold[5]``: the patch's own
+       path, which the ECO stage does not repair; hold -0.155 ns at fast on 4 endpoints (the base's) and
+       -0.008 ns at typical on 1
+   * - clocks
+     - open
+     - Clock-pin slew at typical 924.9 ps on 50 of 8,365 pins, as the base
+   * - electrical
+     - open
+     - At slow, 200 pins over their slew limit (worst 6.60 ns at the new ``eco_cell_18/B1``, driven by
+       ``eco_cell_17``) and 100 over capacitance
+
 Run 14
 ------
 

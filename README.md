@@ -35,7 +35,10 @@ ps on 50 pins). So is the core skew after routing (2.091 ns at slow), both on on
 buffer that the first round added to the ingress map's clock for the fanout limit. What limits setup now
 is the spread of the gated branches. Each `sg13g2_slgcp_1` drives up to 0.34 pF of routed wire to its
 branch's first buffer, and the worst path runs between two gated branches 2.3 ns apart, which sizing
-cannot make up. Sign-off's verdict and the protection-reserve revision on this base are in
+cannot make up. The protection-reserve revision on this base routed clean with 160 cells added and none
+moved, and its final netlist is proved equal to its synthesis; its sign-off ended SIGNOFF FAIL, on two
+pending rows that its run made stale (since removed) and otherwise open as the base plus its own
+threshold-register path, which the ECO stage does not repair (-7.760 ns at slow). Details are in
 [runs/signoff.rst](runs/signoff.rst) and [eco/README.rst](eco/README.rst).
 
 Figures in the table come from run 15: the flow at `9697587` (every stage's inputs as committed there;
@@ -82,7 +85,7 @@ steps in 14 minutes 6 seconds. [runs/README.rst](runs/README.rst) lists every ru
 | ECO revision: setup and hold after extraction | not negative | setup -7.760 ns at slow, -1.462 ns at typical on the threshold register's write path (no timing repair in the ECO stage); hold -0.155 ns at fast on 4 endpoints | run 15 ECO, sign-off |
 | ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 2.366, 1.803, 1.401 ns; two kept intake gates miss at slow (worst -0.179 ns) | run 15 ECO, scripts/check_clock_tree.tcl |
 | ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 32.0% | run 15 ECO, the scripts of `make signoff` |
-| ECO revision: sign-off | SIGNOFF PASS | running when this was written: of its checks finished by then, antenna (15 nets), electrical and slack (-7.760 ns at slow) are open, and frozen failed only on a stale pending row, since removed | run 15 ECO, runs/signoff.rst |
+| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; antenna (15 nets), slack (-7.760 ns at slow, -0.155 ns hold at fast), clocks and electrical open; frozen and record failed only on stale pending rows, since removed, so the same run would now end SIGNOFF OPEN | run 15 ECO, runs/signoff.rst |
 | Hand-off views of the ECO revision | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,365 scan flops and the chains alike, SPEF, GDS) | run 15 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
