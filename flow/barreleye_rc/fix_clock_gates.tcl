@@ -1,10 +1,12 @@
 # barreleye_rc: the first buffer of each gated clock branch moved beside its clock gate
+# Not in the flow: tried in the second repair round of run 15 and left out, since the moved branches came
+# up to 1.2 ns early against the rest of the tree (runs/floorplan.rst). Use with FIX_PREPARE.
 # Sourced by route_fix.tcl (FIX_PREPARE) inside its incremental global routing; the moved buffers are named
 # in fix_moved, so that they are legalized and their nets routed again.
 #
 # Each of the 131 clock gates (sg13g2_slgcp_1) drives one load, the first sg13g2_buf_16 of its branch, which
 # the tree builder places at the centre of the branch's registers. On run 14's routed layout that buffer
-# stood 24 to 780 um from its gate, and the gate, the weakest driver in the tree, drove the wire: at slow its
+# stood 24 to 860 um from its gate, and the gate, the weakest driver in the tree, drove the wire: at slow its
 # output slew was 0.52 ns at the median and up to 2.15 ns (75 gates over 0.4 ns), and the latest registers
 # of the core were all behind such gates, the latest three 1.2 ns behind the ingress map gate, whose buffer
 # stood 860 um away (runs/floorplan.rst, run 15). With the buffer beside the gate, the gate drives a few
