@@ -1,7 +1,7 @@
 # barreleye_rc: the first buffer of each gated clock branch moved beside its clock gate
 # Not in the flow: tried in the second repair round of run 15 and left out, since the moved branches came
 # up to 1.2 ns early against the rest of the tree (runs/floorplan.rst). Use with FIX_PREPARE.
-# Sourced by route_fix.tcl (FIX_PREPARE) inside its incremental global routing; the moved buffers are named
+# Sourced by route_fix2.tcl (FIX_PREPARE) before its repair; the moved buffers are named
 # in fix_moved, so that they are legalized and their nets routed again.
 #
 # Each of the 131 clock gates (sg13g2_slgcp_1) drives one load, the first sg13g2_buf_16 of its branch, which
