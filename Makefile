@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route repair clean_route fix fix2 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route fix fix2 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -30,8 +30,6 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-repair: $(BUILD)/5_2_repair.odb
-clean_route: $(BUILD)/5_3_clean.odb
 fix: $(BUILD)/5_4_fix.odb
 fix2: $(BUILD)/5_5_fix.odb
 final: $(BUILD)/6_final.odb
@@ -120,48 +118,20 @@ $(STAMPS)/extract: $(BUILD)/5_route.odb FORCE
 $(BUILD)/5_route.spef: $(STAMPS)/extract
 	$(call run_stage,5_route_extract,$(FLOW)/route_extract.tcl)
 
-# Repair with extracted parasitics
-$(STAMPS)/repair: $(BUILD)/5_route.spef FORCE
-	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_repair.tcl)
+# Repair rounds on the routed database
+# Each round repairs on the routed layout's own extraction, legalizes the cells it adds or resizes, and
+# routes their nets and the nets that its source left with violations from a whole global route
+# (route_fix.tcl). The first starts from the antenna stage, the second from the first.
+$(STAMPS)/fix: $(BUILD)/5_route.spef FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/reports/route_drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/spef_filter.py)
 
-$(BUILD)/5_2_repair_grt.odb: $(STAMPS)/repair
-	$(call run_stage,5_2_repair_grt,$(FLOW)/route_repair.tcl)
-
-# Detailed routing of the repaired nets, in a session of its own
-$(STAMPS)/repair_route: $(BUILD)/5_2_repair_grt.odb FORCE
-	$(call stamp,$(BUILD)/5_2_repair_grt.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_repair_drt.tcl)
-
-$(BUILD)/5_2_repair.odb: $(STAMPS)/repair_route
-	$(call run_stage,5_2_repair,$(FLOW)/route_repair_drt.tcl)
-
-# Rerouting of the nets left with violations
-$(STAMPS)/clean: $(BUILD)/5_2_repair.odb FORCE
-	$(call stamp,$(BUILD)/5_2_repair.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_clean.tcl)
-
-$(BUILD)/5_3_clean.odb: $(STAMPS)/clean
-	$(call run_stage,5_3_clean,$(FLOW)/route_clean.tcl)
-
-# Extraction of the rerouted design, in a session of its own
-$(STAMPS)/fix_extract: $(BUILD)/5_3_clean.odb FORCE
-	$(call stamp,$(BUILD)/5_3_clean.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
-
-$(BUILD)/5_3_clean.spef: export EXTRACT_STAGE := 5_3_clean
-$(BUILD)/5_3_clean.spef: $(STAMPS)/fix_extract
-	$(call run_stage,5_3_clean_extract,$(FLOW)/extract_stage.tcl)
-
-# Repair on the routed database with its extracted parasitics, as an ECO round
-$(STAMPS)/fix: $(BUILD)/5_3_clean.spef FORCE
-	$(call stamp,$(BUILD)/5_3_clean.odb $(BUILD)/5_3_clean.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl)
-
-$(BUILD)/5_4_fix.odb: export FIX_SOURCE := 5_3_clean
+$(BUILD)/5_4_fix.odb: export FIX_SOURCE := 5_route
 $(BUILD)/5_4_fix.odb: export FIX_STAGE := 5_4_fix
+$(BUILD)/5_4_fix.odb: export FIX_DRC := $(BUILD)/reports/route_drc.rpt
 $(BUILD)/5_4_fix.odb: $(STAMPS)/fix
 	$(call run_stage,5_4_fix,$(FLOW)/route_fix.tcl)
 
-# Second round: the same repair with the nets of new and changed cells estimated, and rerouting of the changed
-# nets and of those the first round left with violations from a whole global route. Moving the first buffer
-# of each gated branch beside its gate (FIX_PREPARE=$(FLOW)/fix_clock_gates.tcl) was tried in this round and
-# is left out (runs/floorplan.rst, run 15).
+# Extraction of the first round's layout, in a session of its own
 $(STAMPS)/fix2_extract: $(BUILD)/5_4_fix.odb FORCE
 	$(call stamp,$(BUILD)/5_4_fix.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
 
@@ -170,12 +140,12 @@ $(BUILD)/5_4_fix.spef: $(STAMPS)/fix2_extract
 	$(call run_stage,5_4_fix_extract,$(FLOW)/extract_stage.tcl)
 
 $(STAMPS)/fix2: $(BUILD)/5_4_fix.spef FORCE
-	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix2.tcl $(FLOW)/spef_filter.py)
+	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/5_5_fix.odb: export FIX_SOURCE := 5_4_fix
 $(BUILD)/5_5_fix.odb: export FIX_STAGE := 5_5_fix
 $(BUILD)/5_5_fix.odb: $(STAMPS)/fix2
-	$(call run_stage,5_5_fix,$(FLOW)/route_fix2.tcl)
+	$(call run_stage,5_5_fix,$(FLOW)/route_fix.tcl)
 
 # Final database, netlist and parasitics
 $(STAMPS)/final: $(BUILD)/5_5_fix.odb FORCE

@@ -1,5 +1,5 @@
 # barreleye_rc extraction of a routed stage database
-# EXTRACT_STAGE names the database (for example 5_3_clean); the SPEF is written beside it under the same name.
+# EXTRACT_STAGE names the database (for example 5_4_fix); the SPEF is written beside it under the same name.
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl

@@ -45,7 +45,7 @@ global_route -congestion_iterations 30 -allow_congestion \
 # on run 11 or in 10 minutes on run 12 (65,690 nets, none repaired yet). Incremental global routing is a
 # known slow path of the router, which its own flow scripts skip (SKIP_INCREMENTAL_REPAIR). Hold is met at
 # every corner after the tree; slew, capacitance, setup and hold are repaired on extracted parasitics after
-# detailed routing (route_repair.tcl), and antennas after detailed routing (detail_route.tcl).
+# detailed routing (route_fix.tcl), and antennas after detailed routing (route_antenna.tcl).
 
 # Time on the global routes
 estimate_parasitics -global_routing

@@ -1,28 +1,32 @@
-# barreleye_rc repair on the routed database with its own extracted parasitics
-# FIX_SOURCE names the routed database (default 5_3_clean), whose SPEF the extraction stage wrote beside it
-# (extract_stage.tcl), and FIX_STAGE the database this stage saves (default 5_4_fix).
+# barreleye_rc repair round on the routed database, rerouted from a whole global route
+# FIX_SOURCE names the routed database, whose SPEF an extraction stage wrote beside it; FIX_DRC names the
+# detailed router's report of that database (default reports/FIX_SOURCE/drc.rpt); FIX_STAGE names the
+# database saved. The flow runs two rounds: the first from the antenna stage's 5_route (with its
+# route_extract SPEF and reports/route_drc.rpt) to 5_4_fix, the second from 5_4_fix to 5_5_fix.
 #
-# The repair stage (route_repair.tcl) times the nets it changes on their old parasitics and the nets it creates
-# on none, so its result is known only once routed and extracted again: on run 14 it ended at -0.139 ns at the
-# slow corner and the same layout read -5.203 ns once extracted, the worst path through a buffer it had
-# inserted (fanout37335, sg13g2_buf_1 on 834 fF). A trial on those parasitics reached -0.233 ns and met hold
-# (runs/floorplan.rst). This stage is that repair as a scripted ECO round: global routing is started
-# incrementally before any change, so that the nets repair creates get guides; the changed cells are
-# legalized with every other cell locked; the touched nets lose their wires and are routed again from new
-# guides, with one round of antenna repair.
+# A round repairs slew, capacitance, setup (sizing and pin swaps) and hold on the routed layout's own
+# extraction, legalizes only the cells it adds or resizes, and routes again the nets it changes and those
+# the source left with violations. Those nets lose their wires before and after a whole global route, which
+# gives every net its guides, and the detailed router keeps every other wire. Up to run 15 the flow repaired
+# in a stage that timed the nets it changed on their old parasitics and the nets it created on none, and
+# then rerouted incrementally, which stalled the detailed router at the north-west corner of lane 3's SRAM
+# (206 violations after 9 iterations, 322 after its antenna round); this round, run 15's second, took its
+# 737 nets to zero violations in five iterations (runs/floorplan.rst, run 15).
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 set_thread_count 14
 
-set fix_source 5_3_clean
-if {[info exists ::env(FIX_SOURCE)] && $::env(FIX_SOURCE) ne ""} {
-    set fix_source $::env(FIX_SOURCE)
+foreach {variable name} {fix_source FIX_SOURCE fix_stage FIX_STAGE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "set $name"
+    }
+    set $variable $::env($name)
 }
-set fix_stage 5_4_fix
-if {[info exists ::env(FIX_STAGE)] && $::env(FIX_STAGE) ne ""} {
-    set fix_stage $::env(FIX_STAGE)
+set fix_drc $build_dir/reports/$fix_source/drc.rpt
+if {[info exists ::env(FIX_DRC)] && $::env(FIX_DRC) ne ""} {
+    set fix_drc $::env(FIX_DRC)
 }
 set reports $build_dir/reports/$fix_stage
 file mkdir $reports
@@ -52,16 +56,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
-# Start incremental global routing before any change
-# The router then sees every net that the changes create or alter. Started after repair (the repair stage of
-# run 14), it gave the nets that repair created no guides and the detailed router left them without wires.
+# Take the fill out for legalization
 remove_fillers
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-foreach {layer adjustment} $grt_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # Split clock buffers over the library's fanout limit
 # The cell library limits fanout to 8, and the clock tree builder left clkbuf_0_u_result.output_clk with 16
@@ -136,14 +132,44 @@ foreach inst [$block getInsts] {
 }
 puts "report: $split clock buffers split"
 
-# Changes of a later round before repair
-# FIX_PREPARE names a script sourced here, inside the incremental global routing, with the cells' masters
-# and pin nets already recorded, so that whatever it moves or adds is found below and routed again.
-# A script that moves a cell without changing its master or pins names it in fix_moved.
+# Cells moved without a change of master or pins
+# None in the flow; a trial that moves cells names them here, so that they are legalized and routed again.
 set fix_moved {}
-if {[info exists ::env(FIX_PREPARE)] && $::env(FIX_PREPARE) ne ""} {
-    source $::env(FIX_PREPARE)
+
+# Time the nets of moved and new cells on estimates, every other net on its extracted parasitics
+# A net keeps the parasitics it was read with when its cells move, and a net that repair creates gets none
+# (run 14; and in this round's first try the 123 moved buffers left every clock arrival as before). So the
+# session estimates every net from the placement, which also makes repair estimate each net it changes or
+# creates, and then reads the extracted parasitics again for every net but those of the cells moved or added
+# above (spef_filter.py).
+set estimated {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set pins [pin_nets $inst]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [lindex [dict get $before $name] 1] eq $pins && [lsearch -exact $fix_moved $name] < 0} {
+        continue
+    }
+    dict for {pin net} $pins {
+        if {$net ne "" && [[$block findNet $net] getSigType] ni {POWER GROUND}} {
+            dict set estimated $net 1
+        }
+    }
 }
+set file [open $reports/estimated_nets.txt w]
+puts $file [join [dict keys $estimated] "\n"]
+close $file
+puts "report: [dict size $estimated] nets of moved or new cells timed on placement estimates"
+estimate_parasitics -placement
+if {[dict size $estimated] > 0} {
+    exec python3 flow/barreleye_rc/spef_filter.py --spef $build_dir/$fix_source.spef \
+        --exclude $reports/estimated_nets.txt --out $reports/filtered.spef >@ stdout 2>@ stderr
+    read_spef $reports/filtered.spef
+    file delete $reports/filtered.spef
+} else {
+    read_spef $build_dir/$fix_source.spef
+}
+report_timing_summary $reports/timing_moved.txt
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 # The order and settings are the repair stage's: slew and capacitance first, then setup by sizing and pin
@@ -221,14 +247,52 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Route the touched nets again from new global routes
+# Add the nets that the source database left with violations
+set report $fix_drc
+if {![file exists $report]} {
+    error "$report not found"
+}
+set file [open $report]
+set names {}
+foreach line [split [read $file] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
+    }
+}
+close $file
+set violating 0
+foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "net $name of $report is not in the design"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set touched $name $net
+        incr violating
+    }
+}
+puts "report: $violating nets with violations left by $fix_source"
+
+# Route the touched nets again from a whole global route
+# Their wires are taken out before and after it; the detailed router keeps every other wire.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
+global_route -allow_congestion
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 puts "report: [dict size $touched] nets routed again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -240,17 +304,11 @@ if {[info exists ::env(REROUTE_ITERATIONS)]} {
 }
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $reroute_iterations -verbose 1
 
-# One round of antenna repair on the routed result
-set antenna_nets [check_antennas -report_file $reports/antennas_first.txt]
-puts "report: $antenna_nets nets over an antenna rule after rerouting"
-if {$antenna_nets > 0} {
-    remove_fillers
-    repair_antennas -ratio_margin 10 -iterations 1
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $reports/drc.rpt -droute_end_iter $reroute_iterations -verbose 1
-}
+# Antennas are counted, not repaired
+# The diodes' rerouting fails after a whole global route: on the first run of this round the router took
+# the rerouted nets to zero violations in 5 iterations, then repair_antennas found 12 nets over a rule,
+# and the detailed router stopped on DRT-0352 (input route guides are congested) after its diodes, which
+# lost the session. So the nets over a rule are reported and left to sign-off's antenna check.
 set antenna_nets [check_antennas -report_file $reports/antennas.txt]
 puts "report: $antenna_nets nets over an antenna rule at the end of the stage"
 

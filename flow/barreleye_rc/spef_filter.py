@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write a copy of a SPEF file without the nets named in a list.
 
-Used by route_fix2.tcl: the nets that a repair round moves before timing keep the placement estimate that
+Used by route_fix.tcl: the nets that a repair round moves before timing keep the placement estimate that
 the session made for them, while every other net takes its extracted parasitics from the copy. Names are
 compared with their escapes removed, since SPEF and the database escape different characters.
 """
