@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route fix fix2 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -32,6 +32,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 fix: $(BUILD)/5_4_fix.odb
 fix2: $(BUILD)/5_5_fix.odb
+antenna: $(BUILD)/5_6_antenna.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -147,9 +148,16 @@ $(BUILD)/5_5_fix.odb: export FIX_STAGE := 5_5_fix
 $(BUILD)/5_5_fix.odb: $(STAMPS)/fix2
 	$(call run_stage,5_5_fix,$(FLOW)/route_fix.tcl)
 
+# Antenna diodes on the nets that the repair rounds leave over a rule, placed and routed by the stage itself
+$(STAMPS)/antenna: $(BUILD)/5_5_fix.odb FORCE
+	$(call stamp,$(BUILD)/5_5_fix.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl)
+
+$(BUILD)/5_6_antenna.odb: $(STAMPS)/antenna
+	$(call run_stage,5_6_antenna,$(FLOW)/route_antenna_fix.tcl)
+
 # Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_5_fix.odb FORCE
-	$(call stamp,$(BUILD)/5_5_fix.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
+$(STAMPS)/final: $(BUILD)/5_6_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_6_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)
@@ -325,17 +333,26 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
 		(grep -i -B5 error $(ECO_LOGS)/1_synth.log | tail -30; exit 1)
 	@grep -E "cells$$|Chip area|sdf|dfrbp" $(ECO_BUILD)/reports/synth_logic_stat.txt
 
-# Patch, place and route the changed logic on the routed base
+# Patch, place and route the changed logic on the routed base, then repair the patch on the routed
+# revision's own extraction and route its resized cells' nets again
 $(ECO_STAMPS)/eco: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb FORCE
-	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_patch.py)
+	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/eco_fix.tcl $(FLOW)/eco_fix_route.tcl $(FLOW)/extract_stage.tcl $(FLOW)/eco_patch.py)
 
 $(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/eco
-	@echo "eco: running, log in $(ECO_LOGS)/5_route.log"
+	@echo "eco: running, log in $(ECO_LOGS)/5_1_route.log and $(ECO_LOGS)/5_route.log"
 	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/eco_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 || \
 		(tail -20 $(ECO_LOGS)/eco_netlist.log; exit 1)
-	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_LOGS)/5_route.log 2>&1 || \
+	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_LOGS)/5_1_route.log 2>&1 || \
+		(tail -30 $(ECO_LOGS)/5_1_route.log; exit 1)
+	@grep -ah "^eco:\|^eco_patch: wrote\|^report:" $(ECO_LOGS)/5_1_route.log
+	@BUILD_DIR=$(ECO_BUILD) EXTRACT_STAGE=5_1_route $(OPENROAD) $(FLOW)/extract_stage.tcl > $(ECO_LOGS)/5_1_route_extract.log 2>&1 || \
+		(tail -20 $(ECO_LOGS)/5_1_route_extract.log; exit 1)
+	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/eco_fix.tcl > $(ECO_LOGS)/5_2_sized.log 2>&1 || \
+		(tail -30 $(ECO_LOGS)/5_2_sized.log; exit 1)
+	@grep -ah "^eco:\|^report:" $(ECO_LOGS)/5_2_sized.log
+	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/eco_fix_route.tcl > $(ECO_LOGS)/5_route.log 2>&1 || \
 		(tail -30 $(ECO_LOGS)/5_route.log; exit 1)
-	@grep -ah "^eco:\|^eco_patch: wrote\|^report:" $(ECO_LOGS)/5_route.log
+	@grep -ah "^eco:\|^report:" $(ECO_LOGS)/5_route.log
 
 # Final database, netlist and parasitics of the revision, by the base's own final stage
 $(ECO_STAMPS)/final: $(ECO_BUILD)/5_route.odb FORCE

@@ -6,82 +6,15 @@ source flow/lib/report.tcl
 source flow/lib/eco.tcl
 set_thread_count $threads
 set base_dir build/$design
+# A trial may name another routed base
+if {[info exists ::env(ECO_BASE)] && $::env(ECO_BASE) ne ""} {
+    set base_dir $::env(ECO_BASE)
+}
 set eco_start [clock seconds]
 
-# Report a step with the minutes since the start
-proc eco_step {message} {
-    puts [format "eco: %s (%.1f min)" $message [expr {([clock seconds] - $::eco_start) / 60.0}]]
-}
-
-# Set the layers of the global router as its own stage does
-proc global_layers {} {
-    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-    set_global_routing_layer_adjustment TopMetal1 1.0
-    foreach {layer adjustment} $::grt_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-}
-
-# Set the layers of the detailed router
-# TopMetal1 is in the global router's range only to keep Metal5's capacity, and no signal may use it.
-proc detailed_layers {} {
-    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
-}
-
-# Legalize the new cells and fill the rows again
-# Every other cell is locked, so that legalization moves only the new ones, and placed again afterwards.
-proc place_new {new_insts} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_insts [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-}
-
-# Route the given nets again
-# Their old wires go before and after a whole global route, which gives every net new guides, and the
-# detailed router keeps every other wire. Incremental global routing of the changed nets alone stalled the
-# detailed router at the north-west corner of lane 3's SRAM, where the channel's upright nets pass the
-# macro's edge: on run 14's base the ECO stopped at 424 violations after 8 iterations, 369 of them in that
-# corner, and the first round of the base's own repair on the routed database stalled there too, at 206
-# (runs/floorplan.rst, run 15). The whole global route of the base's rerouting stage had taken 4,293
-# violations to none.
-proc route_nets {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_layers
-    global_route -allow_congestion
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    eco_step "[llength $nets] nets routed globally"
-    # The detailed router until no violation is left or after 12 iterations. A trial of this routing on run
-    # 14's base, on 8 threads beside another stage, went 4,628, 1,371, 1,222, 207, 71, 65, 65 and 40 in its
-    # first 8 iterations and was stopped by its time limit in the ninth.
-    set arguments [list -droute_end_iter 12]
-    if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
-        set arguments [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-    }
-    detailed_layers
-    detailed_route -output_drc $::build_dir/reports/route_drc.rpt -verbose 1 {*}$arguments
-    eco_step "detailed routing done"
-}
+source flow/barreleye_rc/eco_route.tcl
+# A patch cell's output that drives more than this (pF) after sizing is buffered (repair_patch)
+set eco_buffer_cap 0.06
 
 # Open the routed base
 set ::clock_tree_built 1
@@ -242,67 +175,40 @@ set touched [lsort -unique $touched]
 place_new $new_insts
 eco_step "[dict size $new_insts] new cells placed, [llength $touched] nets touched"
 
+# Repair the patch on its legal places
+# The repair above sees the cells where the patch put them, before legalization, and repairs no timing. On
+# run 15's base the revision's sign-off read -7.760 ns at slow on the threshold register's write path, where
+# a patch gate (eco_cell_24, sg13g2_nor4_1) drove 94 fF at 2.45 ns of slew and two patch nets (eco_109 and
+# eco_110), 660 and 540 um between their pins, were routed over 1,987 and 2,118 um (0.32 and 0.40 pF). A
+# trial of this repair without margin on that revision's placement sized eco_cell_24 up and took the
+# estimated slack at slow from -2.443 to -0.866 ns; on the routed parasitics, sizing alone took the
+# revision from -6.699 to -5.405 ns.
+set eco_setup_margin 0.5
+foreach name [repair_patch placed $eco_setup_margin estimate] {
+    set inst [$block findInst $name]
+    dict set new_insts $name $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+}
+set touched [lsort -unique $touched]
+place_new $new_insts
+
 # Route the touched nets
 # Base nets that lost or gained a pin are among them.
 route_nets $touched
 
+
 # Repair antennas on the touched nets
-# A diode goes beside the load farthest from the driver of each touched net that breaks a rule, and those
-# nets are routed again, for up to ECO_ANTENNA_ROUNDS rounds (default 2). Diodes on base nets that break a
-# rule would add hundreds of cells, so those are left as in the base.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set antenna_rounds 2
-if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
-    set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
-}
-for {set round 1} {1} {incr round} {
-    set violating {}
-    foreach net $touched {
-        if {[check_antennas -net [$net getName]]} {
-            lappend violating $net
-        }
-    }
-    puts "report: antenna round $round, [llength $violating] of [llength $touched] touched nets break a rule"
-    if {![llength $violating] || $round > $antenna_rounds} {
-        break
-    }
-    remove_fillers
-    foreach net $violating {
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                lappend loads [$iterm getInst]
-            }
-        }
-        lassign [$driver getLocation] driver_x driver_y
-        set farthest ""
-        set distance -1
-        foreach load $loads {
-            lassign [$load getLocation] x y
-            set away [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            if {$away > $distance} {
-                set farthest $load
-                set distance $away
-            }
-        }
-        set name "eco_diode_[dict size $new_insts]"
-        set inst [odb::dbInst_create $block $diode $name]
-        $inst setOrient R0
-        $inst setLocation {*}[$farthest getLocation]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        dict set new_insts $name $inst
-    }
-    global_connect
-    place_new $new_insts
-    route_nets $violating
-}
+repair_antennas_on $touched new_insts
 check_antennas -report_file $build_dir/reports/route_antennas.txt
 
-# Save the routed ECO database
+# Save the routed ECO database and the names of its new cells
+# The repair on the routed revision's own parasitics (eco_fix.tcl) takes it from here.
 global_connect
-save_stage 5_route
-eco_step "saved $build_dir/5_route.odb"
+write_new_cells $build_dir/eco/new_cells.txt $new_insts
+save_stage 5_1_route
+eco_step "saved $build_dir/5_1_route.odb"

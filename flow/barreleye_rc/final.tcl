@@ -6,8 +6,9 @@ source flow/lib/report.tcl
 set_thread_count $threads
 
 # Open the routed design
-# The base comes from the second round of repair on the routed database (route_fix.tcl); the ECO revision names its own routed stage (FINAL_SOURCE=5_route).
-set final_source 5_5_fix
+# The base comes from the antenna stage after the repair rounds (route_antenna_fix.tcl); the ECO revision
+# names its own routed stage (FINAL_SOURCE=5_route).
+set final_source 5_6_antenna
 if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
     set final_source $::env(FINAL_SOURCE)
 }

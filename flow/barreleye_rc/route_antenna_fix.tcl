@@ -1,0 +1,135 @@
+# barreleye_rc antenna diodes on the nets that the repair rounds leave over a rule
+#
+# The repair rounds (route_fix.tcl) reroute their nets from a whole global route and count antennas without
+# repairing them: run 15's second round took its nets to zero violations, then repair_antennas found 12
+# nets over a rule, and the detailed router stopped after its diodes on DRT-0352 (input route guides are
+# congested), since the router's own rerouting of the diodes' nets does not follow a whole global route.
+# This stage places the diodes itself, as the ECO stage does: an sg13g2_antennanp beside each gate pin
+# over a rule, legalized with every other cell locked, and the nets routed again from a whole global route
+# with their old wires taken out before and after it. The ECO on run 15's base took its 2 nets over a rule
+# to none this way.
+
+source flow/barreleye_rc/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/report.tcl
+set_thread_count 14
+
+set reports $build_dir/reports/5_6_antenna
+file mkdir $reports
+
+# Open the second repair round's layout
+set ::clock_tree_built 1
+open_stage $build_dir/5_5_fix.odb free
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# Find the gate pins over a rule
+# The report names each net over a rule, each of its gate pins below it, and marks each ratio that breaks a
+# rule (VIOLATED) below its pin.
+set antenna_nets [check_antennas -report_file $reports/antennas_before.txt]
+puts "report: $antenna_nets nets over an antenna rule at the start of the stage"
+set pins {}
+set net_name ""
+set pin ""
+set file [open $reports/antennas_before.txt]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line match name]} {
+        set net_name $name
+        set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line match inst_name pin_name]} {
+        if {$net_name eq ""} {
+            error "antenna report: pin $inst_name/$pin_name before any net"
+        }
+        set pin [list $inst_name $pin_name]
+    } elseif {[string match *(VIOLATED)* $line]} {
+        if {$pin eq ""} {
+            error "antenna report: a ratio over its rule before any pin"
+        }
+        dict lappend pins $net_name $pin
+    }
+}
+close $file
+if {[dict size $pins] != $antenna_nets} {
+    error "antenna report: [dict size $pins] nets with a pin over a rule read, $antenna_nets nets over a rule"
+}
+
+# Put a diode beside each pin over a rule
+remove_fillers
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes {}
+set nets {}
+dict for {name entries} $pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "antenna report: net $name is not in the design"
+    }
+    lappend nets $net
+    foreach entry [lsort -unique $entries] {
+        lassign $entry inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "antenna report: cell $inst_name is not in the design"
+        }
+        set cell [odb::dbInst_create $block $diode antenna_fix_[llength $diodes]]
+        $cell setOrient R0
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        lappend diodes [$cell getName]
+    }
+}
+puts "report: [llength $diodes] diodes on [llength $nets] nets"
+
+# Legalize the diodes only
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Route the nets again from a whole global route
+if {[llength $nets]} {
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    set_global_routing_layer_adjustment TopMetal1 1.0
+    foreach {layer adjustment} $grt_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -allow_congestion
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 8 -verbose 1
+}
+set antenna_nets [check_antennas -report_file $reports/antennas.txt]
+puts "report: $antenna_nets nets over an antenna rule at the end of the stage"
+
+# Count the signal nets left without wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [$net getITermCount] + [$net getBTermCount] >= 2} {
+        puts "report: net [$net getName] has no wires"
+        incr unrouted
+    }
+}
+puts "report: $unrouted signal nets without wires at the end of the stage"
+save_stage 5_6_antenna

@@ -131,7 +131,7 @@ every sign-off check. Only SIGNOFF PASS counts as signed off.
 | `make global_place`, `make place` | Synthesis, floorplan with scan flops and grid, global placement with scan chains, then placement repair |
 | `make trial_grt` | Trial global route of the placed design with overflow by layer and the nets across each column and channel edge, failing on any overflow |
 | `make check` | The flow's own checks of the placed design (constraints, macros, supplies, floorplan and scan targets) |
-| `make cts`, `make grt`, `make route`, `make repair`, `make clean_route`, `make fix`, `make fix2`, `make final`, `make gds` | Clock tree with the SRAMs clocked early, setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; repair with extracted parasitics (slew, capacitance, setup by sizing and pin swaps, hold) with its rerouting and a second antenna round; rerouting of the nets left with violations or without wires; two rounds of repair on the routed database, each on its own extraction, with rerouting and an antenna round (the second times new and changed nets on estimates and reroutes from a whole global route); the final database, DEF, netlist and parasitics; and the GDS |
+| `make cts`, `make grt`, `make route`, `make fix`, `make fix2`, `make antenna`, `make final`, `make gds` | Clock tree with a driver beside each clock gate, spread leaves split and the SRAMs clocked early, then setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; two repair rounds on the routed database, each on its own extraction (slew, capacitance, setup by sizing and pin swaps, hold), with the changed nets and the nets left with violations rerouted from a whole global route; a diode beside each gate pin still over an antenna rule, its net rerouted the same way; the final database, DEF, netlist and parasitics; and the GDS |
 | `make eco`, `make eco_equivalence` | The protection-reserve revision: the patch applied to a copy of the RTL, synthesized, copied into the routed base database by script, routed, its cells counted against the base, and its final netlist proved equal to its synthesis |
 | `make views` | Hand-off views from the final database: LEF abstract, Liberty at each corner (one session each), SDC of each mode, netlist, SPEF, GDS, pin order and scan chains |
 | `eco/run_bench.sh` | The protection-reserve revision's bench on a patched copy of the RTL |
