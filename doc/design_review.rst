@@ -124,8 +124,11 @@ floorplan added R11 to R14.
        2.033 ns), each gate's lead reported by the clock check. Clock tree of run 12: every enable meets
        setup at every corner, the largest lead 1.986 ns at slow (runs/floorplan.rst). After routing
        (run 12, extracted) the registered enables still meet it; two kept R14 gates do not. Clock tree
-       of runs 13 and 14 (the anchored placement) and runs 14 and 15 after routing: every registered
+       of runs 13 and 14 (the anchored placement) and runs 14 to 16 after routing: every registered
        enable meets setup at every corner; only kept R14 gates miss (``scripts/check_clock_tree.tcl``).
+       Run 16's tree puts a driver beside each gate, so the gate drives a few microns: after routing the
+       largest lead is 1.519 ns at slow (run 15: 2.931 ns) and the gated branches' arrivals spread over
+       1.19 ns (run 15, first detailed route: 2.38 ns).
    * - R12
      - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
        bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
@@ -165,7 +168,9 @@ floorplan added R11 to R14.
        and 14, with the lanes anchored in their channels: one progress gate misses at slow, -0.107 ns at
        a lead of 2.436 ns after the tree and -0.164 ns at 2.821 ns after routing (run 14), since its loads
        now lie out in the lanes; after run 15's repair rounds two progress gates miss at slow, the worst
-       -0.180 ns at a lead of 2.931 ns; they stay open in ``signoff/pending`` (runs/floorplan.rst).
+       -0.180 ns at a lead of 2.931 ns. Run 16, with a driver beside each gate: one progress gate misses
+       at slow, -0.378 ns at a lead of 1.416 ns after routing; it stays open in ``signoff/pending``
+       (runs/floorplan.rst).
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,

@@ -238,6 +238,34 @@ with ``repair_design`` before the new cells are legalized and does no timing rep
 in the revision's timing. Own checks on its layout: TopMetal2 empty, the scan-shift flush of all 8 chains
 (8,365 flops) and the four-state run pass; core skew 2.366, 1.803 and 1.401 ns at slow, typical and fast.
 
+The stage now repairs the patch twice (``eco.tcl`` and ``eco_route.tcl`` at ``eed802e``), with every base
+cell and every base net off the patch held. After the new cells are legalized it sizes the patch on the
+placement's estimates with 0.5 ns of setup margin and puts an ``sg13g2_buf_4`` beside each patch output
+that still drives over 0.06 pF. After routing, an extraction session writes the routed revision's SPEF,
+``eco_fix.tcl`` sizes and buffers the patch again on it, and ``eco_fix_route.tcl``, a session of its own,
+legalizes the changed cells and routes their nets again. The resizer's own setup buffering could not be
+used on the routed base: it stopped the session in the global router's pin grid, or failed on the base's
+fanout buffers (``RSZ-0074``), whichever way the router was started; hold is not repaired, since the
+resizer could not put a hold buffer on the new threshold register's output with the base held
+(``RSZ-3009``); and with the extraction read, a whole global route in the same session ran on one thread
+for over 30 minutes without an end, hence the separate routing session.
+
+Trial of that stage on run 15's base, in a scratch folder (``ECO_BASE`` names the base), each figure the
+flow's own timing of the extracted revision at slow::
+
+    run 15's revision (no timing repair)                  -6.699 ns  threshold write path
+    sizing after legalization, no margin (estimates)       -2.443 to -0.866 ns estimated
+    the same, routed and extracted                         -5.477 ns  lanes' eligibility paths
+                                                           (threshold write path -2.66 ns)
+    sizing and 38 buffers on the routed revision's SPEF    -1.652 ns  lane 3's eligibility
+                                                           (base: -1.386 ns), +1.208 ns at typical
+
+The routed repair found four patch gates in a row on each lane's eligibility path, single drives in the
+kit (``sg13g2_o21ai_1``, ``sg13g2_nand4_1``), each driving 0.17 to 0.26 pF of routed wire at up to 3.5
+ns of slew; the patch's 253 routed nets on run 15's base came out 1.7 times their pins' spread on average
+(96.7 against 56.9 mm), some up to seven times (``eco_54``: 261 um apart, 1,840 um routed). The trial
+added 198 cells against the base (160 before), all within the 250 of the budget.
+
 .. list-table::
    :header-rows: 1
 
@@ -263,12 +291,17 @@ in the revision's timing. Own checks on its layout: TopMetal2 empty, the scan-sh
        after the nearest chain flop of that clock. ``build/barreleye_rc_eco/scan_chains.txt`` is the new
        chain list
    * - Place
-     - New cells go to the mean of their connected pins and are legalized with every other cell locked.
-       ``repair_design`` buffers the new nets with every base net held. The rows are filled again
+     - New cells go to the mean of their connected pins. ``repair_design`` buffers the new nets with every
+       base net held, and the new cells are legalized with every other cell locked. The patch is then
+       sized on estimates with a setup margin and its outputs over 0.06 pF are buffered, and the changed
+       cells are legalized again. The rows are filled again
    * - Route
-     - The touched nets lose their wires and are routed by incremental global routing, then by the
-       detailed router. A touched net that breaks an antenna rule gets a diode beside its farthest load
-       and is routed again (``ECO_ANTENNA_ROUNDS``, default 2)
+     - The touched nets lose their wires before and after a whole global route, and the detailed router
+       routes them keeping every other wire. A touched net that breaks an antenna rule gets a diode
+       beside its farthest load and is routed again (``ECO_ANTENNA_ROUNDS``, default 2)
+   * - Repair on the routed revision
+     - An extraction session, then ``eco_fix.tcl`` sizes and buffers the patch on the routed parasitics,
+       and ``eco_fix_route.tcl`` legalizes the changed cells and routes their nets as above
 
 ``ECO_ROUTE_ITERATIONS`` sets the detailed router's iterations (0, that is iteration 0 alone, unless given).
 
@@ -344,9 +377,10 @@ Each check was seen to fail once:
 Not done here
 -------------
 
-- The revision's sign-off on run 14's base (it ran on run 12's, ending SIGNOFF FAIL).
-- A physical ECO that finishes on run 14's base.
-- Timing repair of the new paths. The threshold register is placed by its clock leaf, up to 280 um from
-  its logic, and ``repair_design`` on placement estimates found only fanout violations.
-- Holding the base wires during the detailed route.
+- Hold repair of the patch's paths with the base held (``RSZ-3009``, above).
+- Setup buffering by the resizer on the routed base; the stage buffers by its own rule (0.06 pF).
+- A placement of the patch's cells that follows timing: each goes to the mean of its connected pins, so a
+  chain between the register block and a lane spreads over the distance between them.
+- Routing that keeps a rerouted net near its guide: the whole global route gives guides in a layout whose
+  wires it does not see, and the routed patch nets came out 1.7 times their pins' spread.
 - A map in which an unflagged multicast add meets the worst case of the nonblocking bound.

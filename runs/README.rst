@@ -271,3 +271,30 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - with congestion (GRT-0115)
      - 0
      - 1,190,468
+   * - :doc:`floorplan` 16, tree
+     - 5f2c2ef
+     - run 15's placement; a driver beside each of the 131 clock gates before the tree, 402 spread leaves split with 504 buffers after it, SRAMs 1 ns early, setup sizing, 1,094 hold buffers
+     - -0.400
+     - -16.1
+     - +0.013
+     - 0
+     - not run
+     - 1,173,554
+   * - :doc:`floorplan` 16, first detailed route
+     - 5f2c2ef
+     - detailed routing to zero violations (11 iterations); own clock check on its extraction: core skew 0.622 ns at slow (run 15's tree at the same stage: 1.317 ns)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 1,173,554
+   * - :doc:`floorplan` 16, final
+     - 5f2c2ef
+     - antenna stage (948 diodes), two repair rounds from a whole global route (2,185 and 681 nets rerouted), antenna stage after them (58 diodes, none left); sign-off's timing of the final layout
+     - -2.912
+     - -338.8
+     - met
+     - 0
+     - 0
+     - 1,195,180

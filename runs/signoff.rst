@@ -1,6 +1,57 @@
 Sign-off runs
 =============
 
+Run 16
+------
+
+``signoff run signoff/barreleye_rc.toml --record -j 7 --out build/signoff/barreleye_rc`` on run 16's
+final layout (:doc:`floorplan`), the flow at ``eed802e`` (the tree, global route, first detailed route
+and antenna stage made in a scratch folder with the same scripts and taken into the build folder under
+their stamps; the repair rounds, antenna stage, final and GDS by ``make gds``), in modes ``func`` and
+``shift`` at the slow, typical and fast corners with extracted parasitics, beside the protection-reserve
+revision's ECO stage. It ran with run 15's pending list. The run took 60 minutes (the DRC deck most of
+it) and ended ``SIGNOFF FAIL``: 25 checks passed; slack, clocks and electrical are open under their rows
+of ``signoff/pending``; antenna failed only because its pending row had nothing left under it ("remove
+the row"). The row was removed and ``--only antenna`` run again (below). ``record`` wrote run 16's
+figures to ``runs/signoff.csv``: setup -2.912 ns, hold +0.049 ns, power 55.97 mW of which clock 34.89 mW,
+wire 6.33 m, 510,639 vias, 66,165 placed cells, static drop 0.126%, sign-off's clock skew 0.676 ns, port
+skew 0.310 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - lock, design, size, bench, coverage, mutants, rtl, gatesim, equiv
+     - pass
+     - As in run 15
+   * - structure, placement, macros, grid, parasitics, corners, crossings, sdc, constrained, exceptions,
+       routing, lvs, power, ir, drc, goals
+     - pass
+     - No routing violation by sign-off's count, the layout matches the netlist (the SRAMs as the kit's
+       black boxes), no DRC marker, static drop 0.126%
+   * - antenna
+     - pass (rerun)
+     - No net over a rule (run 15: 12 nets); the run failed the check on its pending row, which the
+       antenna stage after the repair rounds had emptied
+   * - slack
+     - open
+     - Setup -2.912 ns at slow (688 of 18,213 endpoints, TNS -338.8 ns), from ``u_engine.run_drop`` to
+       ``g_lane[7].u_lane.u_bank.write_mask[3]``, through a ``sg13g2_nor3_2`` driving 0.50 pF on a net
+       that the repair rounds routed again (0.175 pF before them); met at typical and fast. Hold met at
+       every corner in both modes (run 15: -0.116 ns at fast)
+   * - clocks
+     - open
+     - The registers at ports lie near their mean arrival at every corner (pass); clock-pin slew at
+       typical 254 ps on 10 of 8,357 pins against 150 ps (run 15: 908.9 ps on 50), the worst
+       ``u_map_manager.g_egress[1].tag_b_switch_q[3]``
+   * - electrical
+     - open
+     - At slow, 67 pins over their slew limit (worst 5.39 ns at ``place29788/A``, on that rerouted net)
+       and 56 over capacitance (worst 479 fF on a lane's SRAM read-data register); 6 and 29 at typical,
+       13 over capacitance at fast (run 15: 114 and 85 at slow)
+
 Run 15
 ------
 

@@ -113,12 +113,22 @@ proc repair_patch {label setup_margin parasitics} {
             }
         }
     }
+    # On the routed revision the base cells stay free for repair_design, which otherwise stopped on a
+    # patch net whose loads include a base cell (RSZ-3006 on _01002_, run 16's revision); any base cell
+    # that it resizes is put back to its own master, as after the ECO stage's first repair.
     set held {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $base_names [$inst getName]] && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend held $inst
+    proc hold_base_cells {} {
+        upvar held held
+        global block base_names
+        foreach inst [$block getInsts] {
+            if {[dict exists $base_names [$inst getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
         }
+    }
+    if {$parasitics eq "estimate"} {
+        hold_base_cells
     }
     foreach net [$block getNets] {
         if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
@@ -127,6 +137,17 @@ proc repair_patch {label setup_margin parasitics} {
         }
     }
     repair_design -slew_margin 10 -cap_margin 10
+    if {$parasitics ne "estimate"} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $base_names $name] && [dict exists $before $name] &&
+                [dict get $before $name] ne [[$inst getMaster] getName]} {
+                puts "eco: $name kept at [dict get $before $name], not [[$inst getMaster] getName]"
+                $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+            }
+        }
+        hold_base_cells
+    }
     repair_timing -setup -sequence "sizeup" -skip_pin_swap -skip_buffering -setup_margin $setup_margin -repair_tns 20
     foreach object $held {
         $object setDoNotTouch 0

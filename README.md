@@ -6,7 +6,7 @@ core for each add, reserves their links, keeps the connection maps and sends the
 is one flat block, `barreleye_rc`, in IHP SG13G2 at 138.24 MHz, with about 40,000 standard cells and 16
 SRAM macros on a die of 1,449 x 2,166 um.
 
-![Routed design of run 15: eight availability columns with their lane channels and the selector spine, the egress maps on the south edge and the ingress maps in the north corners; Metal5 crosses the columns](runs/images/final_layout_15.png)
+![Routed design of run 16: eight availability columns with their lane channels and the selector spine, the egress maps on the south edge and the ingress maps in the north corners; Metal5 crosses the columns](runs/images/final_layout_16.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst) (plan, floorplan and clocking) and
 [doc/interface.rst](doc/interface.rst) (ports, formats, registers, resets). The review of the plan is in
@@ -15,37 +15,43 @@ The specification is in [doc/specification.rst](doc/specification.rst) (plan, fl
 
 ## Status
 
-The block is not signed off. Run 15 takes run 14's routed layout through two new stages, each a repair
-round on the routed database with its own extraction ([runs/floorplan.rst](runs/floorplan.rst)). Run 14
-had shown that the repair stage times the nets it changes on their old parasitics and the nets it creates
-on none, which left its final layout at -5.863 ns of setup in sign-off. The first round repairs on the
-layout's own extraction; its incremental rerouting stalled at the north-west corner of lane 3's SRAM (322
-violations). The second times new and changed nets on placement estimates, the rest on the extraction,
-and reroutes from a whole global route, which took its 737 nets to zero violations in five iterations.
-Moving each clock gate's first buffer beside its gate was tried in the second round and left out: the
-moved branches came up to 1.2 ns early. An antenna round after the whole global route stopped the router
-on DRT-0352, so the second round counts antennas without repairing them.
+The block is not signed off. Run 16 rebuilds the layout from run 15's placement with a new clock tree
+stage and a shorter repair sequence ([runs/floorplan.rst](runs/floorplan.rst)). Run 15 had left its setup
+misses between gated clock branches 2.3 ns apart, for two faults of the tree it built: each clock gate
+drove the long wire to its branch's first buffer, and 379 of 1,827 leaves spread their registers over more
+than 150 um. The tree stage now puts an `sg13g2_buf_16` beside each of the 131 gates before the tree is
+built and splits spread leaves after it. On the extracted first detailed route, before any repair, the
+core skew over the flops fell from 1.317 to 0.622 ns at slow (run 15's tree at the same stage). The repair
+is now two rounds on the routed database, each on its own extraction and rerouting from a whole global
+route, and an antenna stage after them that places its own diodes.
 
-Sign-off of run 15 (`signoff run signoff/barreleye_rc.toml --record`, 54 minutes) ended SIGNOFF OPEN:
-25 checks passed, and antenna, slack, clocks and electrical are open, each under its row of
-`signoff/pending`. Setup is -1.754 ns at slow (run 14: -5.863 ns), met at typical and fast, and hold
--0.116 ns at fast on 4 endpoints (run 14: -0.536 ns at slow). No net is without wires, and
-the fanout limit is met. Routing is clean and LVS passes. The clock-pin slew is worse than run 14's (908.9
-ps on 50 pins). So is the core skew after routing (2.091 ns at slow), both on one branch: the twin leaf
-buffer that the first round added to the ingress map's clock for the fanout limit. What limits setup now
-is the spread of the gated branches. Each `sg13g2_slgcp_1` drives up to 0.34 pF of routed wire to its
-branch's first buffer, and the worst path runs between two gated branches 2.3 ns apart, which sizing
-cannot make up. The protection-reserve revision on this base routed clean with 160 cells added and none
-moved, and its final netlist is proved equal to its synthesis; its sign-off ended SIGNOFF FAIL, on two
-pending rows that its run made stale (since removed) and otherwise open as the base plus its own
-threshold-register path, which the ECO stage does not repair (-7.760 ns at slow). Details are in
-[runs/signoff.rst](runs/signoff.rst) and [eco/README.rst](eco/README.rst).
+Sign-off of run 16 (`signoff run signoff/barreleye_rc.toml --record -j 7`, 60 minutes) ended SIGNOFF
+FAIL: 25 checks passed; slack, clocks and electrical are open under their rows of `signoff/pending`; the
+antenna check failed only on its pending row, which the antenna stage had emptied, and passed once the
+row was removed (`--only antenna`). Against run 15: no antenna left (12), hold met at every corner
+(-0.116 ns at fast), clock-pin slew 254 ps on 10 pins (908.9 ps on 50), 67 slew and 56 capacitance
+violations at slow (114 and 85), core skew after routing 0.639, 0.569 and 0.500 ns (2.091, 1.597 and
+1.283), setup TNS -338.8 ns (-609.6 ns), idle power 25.3% (31.9%). Setup WNS is worse, -2.912 ns at slow
+(-1.754 ns): each repair round routes the nets it changes again from a whole global route, and some of
+them detour (68 nets grew by more than 50 fF in the first round, 44 in the second, up to fivefold); the
+worst path runs through one of them, a `sg13g2_nor3_2` whose net grew from 0.175 to 0.491 pF. That
+rerouting, not the clock tree, is now what limits setup and the electrical limits. Details are in
+[runs/signoff.rst](runs/signoff.rst).
 
-Figures in the table come from run 15: the flow at `9697587` (every stage's inputs as committed there;
-the stages up to `5_3_clean` are run 14's, made by `make gds` from an empty build folder at `096e26f`;
-the RTL is that of `5f2c2ef`, unchanged since), unless the table names another run. The documents are at
-the commit that lands them. A CI dry run of `9697587` on a clean clone with an empty HOME passed all five
-steps in 14 minutes 6 seconds. [runs/README.rst](runs/README.rst) lists every run.
+The protection-reserve revision of run 15's base had missed setup by 7.760 ns at slow in sign-off on its
+own threshold-register path, since the ECO stage repaired no timing. The stage now sizes and buffers its
+patch twice, on estimates after legalization and on the routed revision's own extraction, with every base
+cell and base net held; on run 15's base (a trial in a scratch folder) that took the revision's own
+timing from -6.699 to -1.652 ns at slow, with 198 cells added ([eco/README.rst](eco/README.rst)). Its
+sign-off on run 16's base is recorded in [runs/signoff.rst](runs/signoff.rst) and the table below names
+its run.
+
+Figures in the table come from run 16: the flow at `eed802e` (every stage's inputs as committed there;
+the tree, global route, first detailed route and antenna stage were made in a scratch folder with the same
+scripts and taken into the build folder under their stamps; run 15's placement, made by `make gds` from an
+empty build folder at `096e26f`; the RTL is that of `5f2c2ef`, unchanged since), unless the table names
+another run. The documents are at the commit that lands them.
+[runs/README.rst](runs/README.rst) lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,7 +60,7 @@ steps in 14 minutes 6 seconds. [runs/README.rst](runs/README.rst) lists every ru
 | Refused adds in a full 1,024-connection map | 0 | 0 | bench `fullmap` |
 | Lanes | 4 to 8 | 8 | runs/trial_synthesis.rst |
 | Standard cells, synthesis (no buffers or ties) | about 40,000 planned, at most 62,000 | 39,866 (8,357 flops) | run 14 |
-| Die area | 3,000,000 to 3,200,000 um2 | 3,137,667 um2 (1,448.64 x 2,165.94 um) | run 15, sign-off `goals` |
+| Die area | 3,000,000 to 3,200,000 um2 | 3,137,667 um2 (1,448.64 x 2,165.94 um) | run 16, sign-off `goals` |
 | Starting utilization | 46% | 45.98% | run 14, `make check` |
 | Placed density of lane channels and spine (R13) | at most about 65% | 59.1 to 64.6%, spine 54.5% | run 14, `make check` |
 | Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.002 ns, TNS -0.002 ns | run 14 |
@@ -64,23 +70,23 @@ steps in 14 minutes 6 seconds. [runs/README.rst](runs/README.rst) lists every ru
 | Line and branch coverage | 90% each | 99.8%, 99.8% | bench coverage, commit `ef5d9c7` |
 | Walker mutant (`walk_slot_started`) | caught or proved unreachable | proved unreachable (FORMAL PASS, 2 min) | scripts/formal/run_formal.sh |
 | Trial global route overflow before the tree | 0 | 0 at the flow's derating, and up to 0.4/0.3/0.1/0.1 (run 12: 65) | trial 13 (run 14's placement is the same), `make trial_grt` |
-| Clock-gate enables after the tree, every corner | not negative | every registered enable met; the kept intake progress gate misses at slow, -0.110 ns at a lead of 2.436 ns | run 14, scripts/check_clock_tree.tcl |
-| Core skew over the flops, clock tree | at most 0.6 ns | 0.570, 0.543, 0.497 ns (slow, typical, fast, estimated wires) | run 13 (run 14's tree is the same; 0.570 at slow measured on it), scripts/check_clock_tree.tcl |
-| Setup after the tree, slow | not negative | -0.383 ns, TNS -4.418 ns (hold met at every corner) | run 14 |
-| Global route overflow after the tree | 0 | 0 (run 12: 760) | run 14 |
-| Detailed route violations | 0 | 0 after the second repair round (737 nets from a whole global route, five iterations); none in sign-off's count; the first round's incremental rerouting stalled at 322 | run 15, runs/floorplan.rst |
-| Setup after extraction, slow, typical, fast | not negative | -1.754 ns at slow (1,003 endpoints, TNS -609.6 ns), met at typical and fast (run 14: -5.863, -0.785) | run 15, sign-off |
-| Hold after extraction, slow, typical, fast | not negative | met at slow and typical; -0.116 ns at fast on 4 endpoints (run 14: -0.536 ns at slow on 3) | run 15, sign-off |
-| Core skew over the flops after routing | at most 0.6 ns | 2.091, 1.597, 1.283 ns (run 14: 1.426, 1.003, 0.739) | run 15, scripts/check_clock_tree.tcl |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 908.9 ps on 50 of 8,357 pins (run 14: 492.6 ps on 37); the port registers lie near their mean, which passes | run 15, sign-off `clocks` |
-| Clock-gate enables after routing, slow | not negative | two kept intake progress gates miss, worst -0.180 ns at a lead of 2.931 ns; every registered enable met | run 15, scripts/check_clock_tree.tcl |
-| Electrical limits at slow | none over | 114 pins over slew, 85 over capacitance, fanout met (run 14: 117, 79, 1) | run 15, sign-off |
-| Antennas | none over | 12 nets (run 14: 13) | run 15, sign-off |
-| DRC, LVS | clean | clean: no DRC marker in the kit's deck (density not checked), LVS equal with the SRAMs as black boxes (run 12: 16,543 markers, 1,641 shorts) | run 15, sign-off |
-| Idle standard-cell power | at most 15% of sustained-add power | 31.9% (16.41 of 51.37 mW; run 14: 32.2%) | run 15, scripts/power/idle_power.py |
-| Static IR drop, each rail | at most 3% | 0.157% (1.89 mV) | run 15, sign-off |
-| Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 15, the scripts of `make check_gates` and `make check_final` |
-| Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, SPEF, GDS) | run 15, `make views` |
+| Clock-gate enables after the tree, every corner | not negative | every registered enable met; the kept intake progress gate misses at slow, -0.519 ns (estimated wires) | run 16, scripts/check_clock_tree.tcl |
+| Core skew over the flops, clock tree | at most 0.6 ns | 1.002, 0.911, 0.826 ns (slow, typical, fast, estimated wires at the flow's clock wire resistance; run 15's tree: 0.570 at slow); after routing it is lower, below | run 16, scripts/check_clock_tree.tcl |
+| Setup after the tree, slow | not negative | -0.400 ns, TNS -16.08 ns (hold met at every corner) | run 16 |
+| Global route overflow after the tree | 0 | 0 (run 12: 760) | run 16 |
+| Detailed route violations | 0 | 0 after the first route (11 iterations), the antenna stage, each repair round (2,185 and 681 nets from a whole global route) and the final antenna stage; none in sign-off's count | run 16, runs/floorplan.rst |
+| Setup after extraction, slow, typical, fast | not negative | -2.912 ns at slow (688 endpoints, TNS -338.8 ns), met at typical and fast (run 15: -1.754, TNS -609.6) | run 16, sign-off |
+| Hold after extraction, slow, typical, fast | not negative | met at every corner in both modes, worst +0.049 ns (run 15: -0.116 ns at fast) | run 16, sign-off |
+| Core skew over the flops after routing | at most 0.6 ns | 0.639, 0.569, 0.500 ns (run 15: 2.091, 1.597, 1.283) | run 16, scripts/check_clock_tree.tcl |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 254 ps on 10 of 8,357 pins (run 15: 908.9 ps on 50); the port registers lie near their mean, which passes | run 16, sign-off `clocks` |
+| Clock-gate enables after routing, slow | not negative | the kept intake progress gate of slot 0 misses, -0.378 ns at a lead of 1.416 ns; every registered enable met | run 16, scripts/check_clock_tree.tcl |
+| Electrical limits at slow | none over | 67 pins over slew, 56 over capacitance, fanout met (run 15: 114, 85) | run 16, sign-off |
+| Antennas | none over | none (run 15: 12 nets) | run 16, sign-off `--only antenna` after the row was removed |
+| DRC, LVS | clean | clean: no DRC marker in the kit's deck (density not checked), LVS equal with the SRAMs as black boxes | run 16, sign-off |
+| Idle standard-cell power | at most 15% of sustained-add power | 25.3% (12.59 of 49.84 mW; run 15: 31.9%) | run 16, scripts/power/idle_power.py |
+| Static IR drop, each rail | at most 3% | 0.126% (1.51 mV) | run 16, sign-off |
+| Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 16, the scripts of `make check_gates` and `make check_final` |
+| Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, SPEF, GDS) | run 16, `make views` |
 | Protection-reserve ECO: cells added and moved | at most 250 | 160 added, 0 moved; final netlist proved equal to the patched synthesis; routing clean | run 15, `make eco`, `make eco_equivalence`, eco/README.rst |
 | ECO revision: setup and hold after extraction | not negative | setup -7.760 ns at slow, -1.462 ns at typical on the threshold register's write path (no timing repair in the ECO stage); hold -0.155 ns at fast on 4 endpoints | run 15 ECO, sign-off |
 | ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 2.366, 1.803, 1.401 ns; two kept intake gates miss at slow (worst -0.179 ns) | run 15 ECO, scripts/check_clock_tree.tcl |
@@ -95,27 +101,26 @@ every object by query (columns in R90 and MXR90 on one bottom edge, lane channel
 stacks in the north corners, egress row, pins by the units that use them, `clk` at the north centre, Metal5
 straps on the columns' supply pins) with its check in `make check`, the lanes' and selector's bit-sliced
 registers anchored at their bits for placement, the trial global route without overflow, global routing
-after the tree without overflow, detailed routing to zero violations and sign-off's `routing`, `lvs` and
-`parasitics` clean (run 15), the fanout limit, the port registers' spread from their mean arrival, the
-protection-reserve revision's specification, RTL patch, model switch and bench (14 of 14 runs, 19 of 19
-mutants of the changed logic caught), its sign-off configuration and its frozen items, the ECO stage on
-the routed base with its cell count (160) and equivalence proof, routed clean, the hand-off view recipe
-(built and read back from run 15's base), and CI, which stops after global placement.
+after the tree without overflow, detailed routing to zero violations and sign-off's `routing`, `lvs`,
+`drc`, `parasitics` and `antenna` clean (run 16), hold at every corner in both modes (run 16), the fanout
+limit, the port registers' spread from their mean arrival, core skew after routing at typical and fast
+(run 16), the protection-reserve revision's specification, RTL patch, model switch and bench (14 of 14
+runs, 19 of 19 mutants of the changed logic caught), its sign-off configuration and its frozen items, the
+ECO stage on the routed base with its cell count and equivalence proof, the hand-off view recipe (built and
+read back from run 16's base), and CI, which stops after global placement.
 
-Open, each with its figure in `signoff/pending`: setup (-1.754 ns at slow) and hold (-0.116 ns at fast
-on 4 endpoints), limited by the spread of the gated clock branches; the electrical limits (114 slew and 85
-capacitance violations at slow); antennas (12 nets); clock-pin slew (908.9 ps on 50 pins) and core skew
-after routing (2.09, 1.60 and 1.28 ns), both worst on the ingress map's twin leaf buffer, and the clock
-gates that drive their routed wire to their branch's first buffer; the kept intake progress gates'
-enables (-0.180 ns); idle power (31.9%); setup repair after the tree, held to sizing; no repair on the
-global routes; the clock nets' non-default rules; the ECO revision's timing, which its stage does not
-repair (-7.760 ns at slow on the new threshold register's write path); and release 1.0.
+Open, each with its figure in `signoff/pending`: setup (-2.912 ns at slow, 688 endpoints), limited by the
+nets that the repair rounds route again and that detour; the electrical limits (67 slew and 56
+capacitance violations at slow); clock-pin slew (254 ps on 10 pins at typical); core skew after routing at
+slow (0.639 ns against 0.6); the kept intake progress gate's enable (-0.378 ns); idle power (25.3%);
+setup repair after the tree, held to sizing; no repair on the global routes; the clock nets' non-default
+rules; the ECO revision's timing and electrical limits, as its row says; and release 1.0.
 
-The next steps are a clock tree built with the gates' routed wires in view: each gate's first buffer
-beside its gate before the tree is balanced, so that the builder balances what routing will give, and
-leaf splits that keep a twin's registers together; setup repair by buffering in the routed rounds; an
-antenna round that works after a whole global route; and timing repair of the ECO's new cells after they
-are legalized, inside the 90 cells left of its budget.
+The next steps are rerouting that keeps a repaired net near its length: the repair rounds route their
+nets again from a whole global route whose guides do not see the wires that stay, so a fix at one end
+becomes a detour at the other; an incremental global route of the changed nets with the kept wires'
+usage, or a last round that buffers only, would break that loop. Then setup repair by buffering in the
+routed rounds, and the remaining idle power.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
