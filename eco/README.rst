@@ -266,6 +266,25 @@ ns of slew; the patch's 253 routed nets on run 15's base came out 1.7 times thei
 (96.7 against 56.9 mm), some up to seven times (``eco_54``: 261 um apart, 1,840 um routed). The trial
 added 198 cells against the base (160 before), all within the 250 of the budget.
 
+On run 16's base (``make eco eco_equivalence`` at ``637c2ec``, beside the base's sign-off) the patch added
+145 cells (132 logic cells, 8 flops, 5 fanout buffers) and reconnected 17 endpoints; 159 new cells were
+placed and 271 nets touched. The repair after
+legalization sized the patch and buffered 17 outputs over 0.06 pF (37 cells new or resized), and the
+stage routed 288 nets from a whole global route (5,769, 1,115, 1,106, 52, 2, 2 and 0 violations; one
+antenna round on one net, 32, 6 and 0; 42 minutes). Extracted, that revision timed -4.065 ns at slow.
+The repair on its extraction first stopped on ``RSZ-3006``: ``repair_design`` could not buffer a patch
+net with a held base cell among its loads (``_01002_``); base cells now stay free for that step on the
+routed revision and any that it resizes goes back to its own master (three did). That repair and its
+routing were then run by hand with the committed scripts, and the stage's stamp written under them
+(``make`` then took the revision on from the routed database): 42 cells new or resized, 18 of them
+buffers, and 86 nets routed again (2,477, 193, 160, 32 and 0). The final revision holds 66,361 cells at
+62.5%; ``eco_diff`` counts 196 cells added and none removed, resized or moved (PASS against 250), and
+``eco_equivalence`` proves its netlist equal to the patched synthesis (126 s). Its own timing of the
+extracted layout: setup -2.377 ns at slow (base: -2.342 ns), +1.126 and +1.823 ns at typical and fast;
+hold +0.043, -0.009 and -0.033 ns. The routed revision has 7 base nets over an antenna rule (the flow's
+check), which its detailed routing moved round the patch's nets; the stage repairs antennas only on the
+nets it touches.
+
 .. list-table::
    :header-rows: 1
 

@@ -52,6 +52,43 @@ skew 0.310 ns.
        and 56 over capacitance (worst 479 fF on a lane's SRAM read-data register); 6 and 29 at typical,
        13 over capacitance at fast (run 15: 114 and 85 at slow)
 
+Run 16, protection-reserve revision
+-----------------------------------
+
+``signoff run signoff/barreleye_rc_eco.toml --record -j 10 --out build/signoff/barreleye_rc_eco`` on the
+revision made from run 16's base (eco/README.rst), with the pending list of ``637c2ec`` and the row
+``barreleye_rc_eco:antenna`` added before the run. ECO_VERDICT_PLACEHOLDER
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - frozen
+     - pass
+     - 11 of 11 items of the ``[frozen]`` table against the routed base (the clock tree's exception allows
+       8 changes, the new flops)
+   * - antenna
+     - open
+     - 7 base nets over a rule, ratios 205 to 540 against 200 (``net26829`` on Metal3 and four lanes'
+       words, a walker and a selector register): the revision's detailed routing moved their wires round
+       the patch's nets, and the stage repairs antennas only on the nets it touches
+   * - slack
+     - open
+     - Setup -2.952 ns at slow (744 of 18,230 endpoints, TNS -415.6 ns), the base's own worst path
+       (``u_engine.run_drop`` to lane 7's write mask); hold -0.044 ns at fast and -0.005 ns at typical on
+       one scan path, from the new ``u_registers.threshold_pending`` to a counter register's scan input:
+       the ECO hung that flop on a clock net that drives three clock gates (``delaynet_49_clk``), whose
+       arrival is 0.8 ns earlier than the flops' mean, and its hold is not repaired
+   * - clocks
+     - open
+     - Clock-pin slew at typical 254.3 ps on 10 of 8,365 pins, as in the base
+   * - electrical
+     - open
+     - At slow, 113 pins over their slew limit (worst 5.43 ns at ``place29788/A``, the base's) and 70 over
+       capacitance (worst 503 fF on ``u_selector.g_pass[2].cover_held[44]``); the base has 67 and 56
+
 Run 15
 ------
 

@@ -38,13 +38,15 @@ worst path runs through one of them, a `sg13g2_nor3_2` whose net grew from 0.175
 rerouting, not the clock tree, is now what limits setup and the electrical limits. Details are in
 [runs/signoff.rst](runs/signoff.rst).
 
-The protection-reserve revision of run 15's base had missed setup by 7.760 ns at slow in sign-off on its
-own threshold-register path, since the ECO stage repaired no timing. The stage now sizes and buffers its
-patch twice, on estimates after legalization and on the routed revision's own extraction, with every base
-cell and base net held; on run 15's base (a trial in a scratch folder) that took the revision's own
-timing from -6.699 to -1.652 ns at slow, with 198 cells added ([eco/README.rst](eco/README.rst)). Its
-sign-off on run 16's base is recorded in [runs/signoff.rst](runs/signoff.rst) and the table below names
-its run.
+The protection-reserve revision of run 15's base had missed setup by 7.760 ns at slow on its own
+threshold-register path, since the ECO stage repaired no timing. The stage now sizes and buffers its patch
+twice, on estimates after legalization and on the routed revision's own extraction, with every base cell
+and base net held (on run 15's base, as a trial, -6.699 to -1.652 ns in the flow's timing). On run 16's
+base it added 196 cells and moved none, its netlist is proved equal to the patched synthesis, and its
+sign-off ECO_VERDICT_README; setup -2.952 ns at slow is the base's own worst path. What the revision adds
+is a new flop on a clock net that feeds three clock gates, 0.8 ns early (skew 1.204 ns, one hold miss of
+0.044 ns at fast), and 7 base nets over an antenna rule that its routing moved
+([eco/README.rst](eco/README.rst), [runs/signoff.rst](runs/signoff.rst)).
 
 Figures in the table come from run 16: the flow at `eed802e` (every stage's inputs as committed there;
 the tree, global route, first detailed route and antenna stage were made in a scratch folder with the same
@@ -87,12 +89,12 @@ another run. The documents are at the commit that lands them.
 | Static IR drop, each rail | at most 3% | 0.126% (1.51 mV) | run 16, sign-off |
 | Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 16, the scripts of `make check_gates` and `make check_final` |
 | Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, SPEF, GDS) | run 16, `make views` |
-| Protection-reserve ECO: cells added and moved | at most 250 | 160 added, 0 moved; final netlist proved equal to the patched synthesis; routing clean | run 15, `make eco`, `make eco_equivalence`, eco/README.rst |
-| ECO revision: setup and hold after extraction | not negative | setup -7.760 ns at slow, -1.462 ns at typical on the threshold register's write path (no timing repair in the ECO stage); hold -0.155 ns at fast on 4 endpoints | run 15 ECO, sign-off |
-| ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 2.366, 1.803, 1.401 ns; two kept intake gates miss at slow (worst -0.179 ns) | run 15 ECO, scripts/check_clock_tree.tcl |
-| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 32.0% | run 15 ECO, the scripts of `make signoff` |
+| Protection-reserve ECO: cells added and moved | at most 250 | 196 added, 0 removed, resized or moved; final netlist proved equal to the patched synthesis; routing clean | run 16 ECO, `make eco`, `make eco_equivalence`, eco/README.rst |
+| ECO revision: setup and hold after extraction | not negative | setup -2.952 ns at slow (744 endpoints, the base's own worst path), met at typical and fast; hold -0.044 ns at fast and -0.005 ns at typical on one scan path from the new `threshold_pending` flop (run 15 ECO: -7.760 ns at slow) | run 16 ECO, sign-off |
+| ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 1.204, 0.909, 0.719 ns, from the new `threshold_pending` flop on a clock net 0.8 ns early; the kept intake gate misses at slow, -0.383 ns | run 16 ECO, scripts/check_clock_tree.tcl |
+| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 25.3% | run 16 ECO, the scripts of `make signoff` |
 | ECO revision: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; antenna (15 nets), slack (-7.760 ns at slow, -0.155 ns hold at fast), clocks and electrical open; frozen and record failed only on stale pending rows, since removed, so the same run would now end SIGNOFF OPEN | run 15 ECO, runs/signoff.rst |
-| Hand-off views of the ECO revision | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,365 scan flops and the chains alike, SPEF, GDS) | run 15 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
+| Hand-off views of the ECO revision | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,365 scan flops and the chains alike, SPEF, GDS) | run 16 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
 with the spine moves and registered gate enables, the testbench and its port trace, the formal proof that
@@ -158,8 +160,11 @@ The first RTL release is the RTL of commit `c5272b2` (`LANES` = 8), whose trace 
 `tests/cases/release1_workload_trace.txt`, and every later RTL must match it cycle for cycle.
 
 Release 1.0 is not declared. It needs both revisions, the base and the protection-reserve ECO, to pass
-sign-off in one `make signoff` from a clean checkout. Run 15 built both revisions stage by stage (`make
-fix2`, `make gds`, `make eco eco_equivalence`, `make views` for each) and ran both sign-off configurations
-with `--record` and the own checks' scripts one by one, not as one `make signoff`; neither configuration
-is free of open items (runs/signoff.rst), so `signoff run --release` was not run. Run 12 was the last
-attempt at one `make signoff`, with stages moved on and patched by hand.
+sign-off in one `make signoff` from a clean checkout. Run 16 built both revisions stage by stage: the
+base's tree, global route, first detailed route and antenna stage in a scratch folder with the committed
+scripts, taken into the build folder under their stamps, then `make gds`; the revision by `make eco
+eco_equivalence`, with its repair on the routed revision and that repair's routing run by hand under the
+committed scripts after a fix; and both sign-off configurations ran with `--record` and the own checks'
+scripts one by one, not as one `make signoff`. Neither configuration is free of open items
+(runs/signoff.rst), so `signoff run --release` was not run. Run 12 was the last attempt at one `make
+signoff`, with stages moved on and patched by hand.
