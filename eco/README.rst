@@ -397,6 +397,10 @@ Not done here
 -------------
 
 - Hold repair of the patch's paths with the base held (``RSZ-3009``, above).
+- A leaf rule for the new flops that leaves out nets driving clock gates: on run 16's base the new
+  ``u_registers.threshold_pending`` went onto ``delaynet_49_clk``, which drives three clock gates of the
+  register block and arrives 0.8 ns before the flops' mean, so the revision's core skew is 1.204 ns at
+  slow (base 0.639 ns) and its scan path misses hold by 0.044 ns at fast.
 - Setup buffering by the resizer on the routed base; the stage buffers by its own rule (0.06 pF).
 - A placement of the patch's cells that follows timing: each goes to the mean of its connected pins, so a
   chain between the register block and a lane spreads over the distance between them.

@@ -51,8 +51,9 @@ is a new flop on a clock net that feeds three clock gates, 0.8 ns early (skew 1.
 Figures in the table come from run 16: the flow at `eed802e` (every stage's inputs as committed there;
 the tree, global route, first detailed route and antenna stage were made in a scratch folder with the same
 scripts and taken into the build folder under their stamps; run 15's placement, made by `make gds` from an
-empty build folder at `096e26f`; the RTL is that of `5f2c2ef`, unchanged since), unless the table names
-another run. The documents are at the commit that lands them.
+empty build folder at `096e26f`; the RTL is that of `5f2c2ef`, unchanged since; the ECO revision's stage
+at `637c2ec`), unless the table names another run. The documents are at the commit that lands them. A CI dry run of `637c2ec` on a clean clone
+with an empty HOME passed all five steps in 18 minutes 14 seconds, beside the revision's ECO stage and sign-off.
 [runs/README.rst](runs/README.rst) lists every run.
 
 | Target | Specification | Measured | Run |
