@@ -34,8 +34,8 @@ violations at slow (114 and 85), core skew after routing 0.639, 0.569 and 0.500 
 1.283), setup TNS -338.8 ns (-609.6 ns), idle power 25.3% (31.9%). Setup WNS is worse, -2.912 ns at slow
 (-1.754 ns): each repair round routes the nets it changes again from a whole global route, and some of
 them detour (68 nets grew by more than 50 fF in the first round, 44 in the second, up to fivefold); the
-worst path runs through one of them, a `sg13g2_nor3_2` whose net grew from 0.175 to 0.491 pF. That
-rerouting, not the clock tree, is now what limits setup and the electrical limits. Details are in
+worst path runs through one of them, a `sg13g2_nor3_2` whose net grew from 0.175 to 0.491 pF. The worst
+setup path and the worst slew are on such nets, not on the clock tree. Details are in
 [runs/signoff.rst](runs/signoff.rst).
 
 The protection-reserve revision of run 15's base had missed setup by 7.760 ns at slow on its own
