@@ -57,7 +57,10 @@ Run 16, protection-reserve revision
 
 ``signoff run signoff/barreleye_rc_eco.toml --record -j 10 --out build/signoff/barreleye_rc_eco`` on the
 revision made from run 16's base (eco/README.rst), with the pending list of ``637c2ec`` and the row
-``barreleye_rc_eco:antenna`` added before the run. ECO_VERDICT_PLACEHOLDER
+``barreleye_rc_eco:antenna`` added before the run. It took 60 minutes (the DRC deck most of it) and ended
+``SIGNOFF OPEN``: 26 checks passed, frozen, routing, DRC, LVS, equivalence and the bench among them;
+antenna, slack, clocks and electrical are open under their rows; ``record`` wrote the revision's figures
+to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

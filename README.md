@@ -43,7 +43,9 @@ threshold-register path, since the ECO stage repaired no timing. The stage now s
 twice, on estimates after legalization and on the routed revision's own extraction, with every base cell
 and base net held (on run 15's base, as a trial, -6.699 to -1.652 ns in the flow's timing). On run 16's
 base it added 196 cells and moved none, its netlist is proved equal to the patched synthesis, and its
-sign-off ECO_VERDICT_README; setup -2.952 ns at slow is the base's own worst path. What the revision adds
+sign-off (`signoff run signoff/barreleye_rc_eco.toml --record`, 60 minutes) ended SIGNOFF OPEN: 26
+checks passed, frozen, routing, DRC and LVS among them, and antenna, slack, clocks and electrical are open;
+setup -2.952 ns at slow is the base's own worst path. What the revision adds
 is a new flop on a clock net that feeds three clock gates, 0.8 ns early (skew 1.204 ns, one hold miss of
 0.044 ns at fast), and 7 base nets over an antenna rule that its routing moved
 ([eco/README.rst](eco/README.rst), [runs/signoff.rst](runs/signoff.rst)).
@@ -94,7 +96,7 @@ with an empty HOME passed all five steps in 18 minutes 14 seconds, beside the re
 | ECO revision: setup and hold after extraction | not negative | setup -2.952 ns at slow (744 endpoints, the base's own worst path), met at typical and fast; hold -0.044 ns at fast and -0.005 ns at typical on one scan path from the new `threshold_pending` flop (run 15 ECO: -7.760 ns at slow) | run 16 ECO, sign-off |
 | ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 1.204, 0.909, 0.719 ns, from the new `threshold_pending` flop on a clock net 0.8 ns early; the kept intake gate misses at slow, -0.383 ns | run 16 ECO, scripts/check_clock_tree.tcl |
 | ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 25.3% | run 16 ECO, the scripts of `make signoff` |
-| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; antenna (15 nets), slack (-7.760 ns at slow, -0.155 ns hold at fast), clocks and electrical open; frozen and record failed only on stale pending rows, since removed, so the same run would now end SIGNOFF OPEN | run 15 ECO, runs/signoff.rst |
+| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; antenna (7 base nets that its routing moved), slack (-2.952 ns at slow, -0.044 ns hold at fast on one path), clocks (254.3 ps on 10 pins) and electrical (113 slew, 70 capacitance at slow) open | run 16 ECO, runs/signoff.rst |
 | Hand-off views of the ECO revision | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,365 scan flops and the chains alike, SPEF, GDS) | run 16 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
