@@ -109,7 +109,9 @@ if {[llength $nets]} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -allow_congestion
+    # No congestion iterations: the global router does not count the kept wires, so its iterations only
+    # push these nets round gcells that their pins cannot avoid (route_fix.tcl)
+    global_route -allow_congestion -congestion_iterations 0
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {

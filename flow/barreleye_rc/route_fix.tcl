@@ -12,6 +12,17 @@
 # then rerouted incrementally, which stalled the detailed router at the north-west corner of lane 3's SRAM
 # (206 violations after 9 iterations, 322 after its antenna round); this round, run 15's second, took its
 # 737 nets to zero violations in five iterations (runs/floorplan.rst, run 15).
+#
+# The global router leaves out every net that has detailed wires and does not count their wires against its
+# capacity, so it routes the touched nets over an otherwise empty grid. Its overflow there comes only from
+# gcells whose capacity a pin cannot avoid, and its congestion iterations then push nets round them: on run
+# 16's 5_5_fix, 1,924 nets (3% of the signal nets, their wires taken out) came out at 298,094 um after 20
+# iterations, with detours of up to 1 mm, against 195,328 um and at most 34 um over the pins' spread with
+# none (393 overflows left, each one or two tracks, which the detailed router resolves where it meets them);
+# 3 iterations gave 229,953 um, 8 gave 288,360 um. Run 16's rounds had the 50 iterations of the default,
+# and the net of its worst setup path (_24984_, 682 um between its pins) was guided 360 um east in the
+# first and 540 um west in the second, from 0.175 to 0.491 pF. So the rounds route globally with no
+# congestion iterations (route_antenna_fix.tcl and the ECO's eco_route.tcl do the same).
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
@@ -286,7 +297,41 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 0
+# The spread of the touched nets' guides against their pins' spread (half-perimeters, um)
+set pin_spread 0.0
+set guide_spread 0.0
+foreach net [dict values $touched] {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set gxs {}
+    set gys {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend gxs [$box xMin] [$box xMax]
+        lappend gys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] < 2 || [llength $gxs] == 0} {
+        continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set gxs [lsort -integer $gxs]
+    set gys [lsort -integer $gys]
+    set pin_spread [expr {$pin_spread + ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+    set guide_spread [expr {$guide_spread + ([lindex $gxs end] - [lindex $gxs 0] + [lindex $gys end] - [lindex $gys 0]) / 1000.0}]
+}
+puts [format "report: touched nets' guides span %.0f um against their pins' %.0f um" $guide_spread $pin_spread]
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -304,11 +349,12 @@ if {[info exists ::env(REROUTE_ITERATIONS)]} {
 }
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $reroute_iterations -verbose 1
 
-# Antennas are counted, not repaired
+# Antennas are counted, not repaired, in the round
 # The diodes' rerouting fails after a whole global route: on the first run of this round the router took
 # the rerouted nets to zero violations in 5 iterations, then repair_antennas found 12 nets over a rule,
 # and the detailed router stopped on DRT-0352 (input route guides are congested) after its diodes, which
-# lost the session. So the nets over a rule are reported and left to sign-off's antenna check.
+# lost the session. So the round reports the nets over a rule, and the antenna stage after the second
+# round (route_antenna_fix.tcl) puts diodes on them in a session of its own.
 set antenna_nets [check_antennas -report_file $reports/antennas.txt]
 puts "report: $antenna_nets nets over an antenna rule at the end of the stage"
 
