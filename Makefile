@@ -276,15 +276,30 @@ views: $(VIEW_SOURCE)/6_final.gds
 # Builds every result from the sources to GDS, then runs the sign-off command and the own checks. A failing
 # part does not stop the others, and the target fails if any part failed.
 # The protection-reserve revision follows from the routed base: its ECO stage, equivalence, sign-off and own
-# checks on its layout. The views of both revisions are built last.
+# checks on its layout. The base's sign-off (signoff_base) and the revision's ECO stage and sign-off
+# (signoff_eco) run side by side, each sign-off on SIGNOFF_JOBS cores beside the other's work, since the
+# base's sign-off alone takes about an hour. The views of both revisions are built last.
+SIGNOFF_JOBS ?= 7
+.PHONY: signoff_base signoff_eco
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff_base signoff_eco || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_BUILD) || status=1; \
+	test $$status -eq 0
+
+signoff_base: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep -a "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory check_gates || status=1; \
+	test $$status -eq 0
+
+signoff_eco: $(BUILD)/6_final.gds
+	@status=0; \
 	$(MAKE) --no-print-directory eco eco_equivalence || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml > $(ECO_LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_eco.toml > $(ECO_LOGS)/signoff.log 2>&1 || status=1; \
 	grep -a "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(ECO_LOGS)/signoff.log; \
 	python3 scripts/check_topmetal2.py $(ECO_BUILD)/6_final.gds > $(ECO_LOGS)/check_topmetal2.log 2>&1 || status=1; \
 	tail -1 $(ECO_LOGS)/check_topmetal2.log; \
@@ -296,8 +311,6 @@ signoff: $(BUILD)/6_final.gds
 	python3 scripts/scan/scan_shift.py --netlist $(ECO_BUILD)/6_final.v --chains $(ECO_BUILD)/scan_chains.txt || status=1; \
 	python3 scripts/fourstate/four_state.py --netlist $(ECO_BUILD)/6_final.v || status=1; \
 	python3 scripts/power/idle_power.py --netlist $(ECO_BUILD)/6_final.v --spef $(ECO_BUILD)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_BUILD) || status=1; \
 	test $$status -eq 0
 
 # Protection-reserve ECO

@@ -913,10 +913,19 @@ settle(sorted(movable))
 
 
 # Clock the new flops from leaves of the base tree
-# A leaf is a net of the flop's clock that drives only flops and clock gates. The nearest leaf below the fanout
-# limit is taken, and the flop moves beside that leaf's loads, so that its clock stub stays short and the
-# new logic settles around it.
+# A leaf is a net of the flop's clock that drives only flops: no clock gate, latch or macro. The nearest leaf
+# below the fanout limit is taken, and the flop moves beside that leaf's loads, so that its clock stub stays
+# short and the new logic settles around it. Run 16's revision took nets that drive clock gates too, and its
+# new u_registers.threshold_pending landed on delaynet_49_clk, a net of the tree that drives three clock
+# gates 0.8 ns ahead of the flops' mean arrival: core skew rose from 0.639 to 1.204 ns at slow, and its scan
+# path missed hold by 0.044 ns at fast (eco/README.rst).
 connections = []
+
+
+def is_flop(name):
+    master = base.instances[name]["master"]
+    return base.kind(name) == "stop" and not master.startswith("RM_") and "lgcp" not in master and \
+        "dll" not in master and "dlh" not in master
 
 
 def clock_port(net):
@@ -937,7 +946,7 @@ for key, flop in sorted(new_flops.items()):
     for net, value in base_values.items():
         if value != clock_value or not base.loads.get(net) or load_count.get(net, 0) >= arguments.max_fanout:
             continue
-        if all(kind == "inst" and base.kind(name) == "stop" for kind, name, pin in base.loads[net]):
+        if all(kind == "inst" and is_flop(name) for kind, name, pin in base.loads[net]):
             leaves.append((distance(nearest(net_points(net), position[flop["name"]]), position[flop["name"]]), net))
     if not leaves:
         fail(f"no clock leaf with a free load for {flop['name']}")

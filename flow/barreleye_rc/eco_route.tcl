@@ -56,7 +56,10 @@ proc route_nets {nets} {
         }
     }
     global_layers
-    global_route -allow_congestion
+    # No congestion iterations: the global router does not count the base's wires, so its iterations only
+    # push these nets round gcells that their pins cannot avoid (route_fix.tcl; run 15's patch nets came out
+    # 1.7 times their pins' spread with them)
+    global_route -allow_congestion -congestion_iterations 0
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -217,62 +220,90 @@ proc repair_patch {label setup_margin parasitics} {
     return $changed
 }
 
-# Repair antennas on the given nets
-# A diode goes beside the load farthest from the driver of each net that breaks a rule, and those nets are
-# routed again, for up to ECO_ANTENNA_ROUNDS rounds (default 2). Diodes on base nets that break a rule would
-# add hundreds of cells, so only the nets that the ECO touches are given. New diodes join the dictionary of
-# new cells named by new_insts_name.
+# Repair antennas on every net that breaks a rule
+# The detailed router moves the wires of base nets round the nets it routes, and in run 16's revision 7 base
+# nets came out over a rule (cumulative ratios 205 to 540) while this repair looked only at the nets that the
+# ECO touched. So each round checks the whole design (the routed base has none over a rule), puts a diode
+# beside each gate pin over a rule, as the base's antenna stage does (route_antenna_fix.tcl), and routes those
+# nets again, for up to ECO_ANTENNA_ROUNDS rounds (default 2). NETS, the nets the ECO touched, are counted
+# apart in the report. New diodes join the dictionary of new cells named by new_insts_name.
 proc repair_antennas_on {nets new_insts_name} {
     upvar $new_insts_name new_insts
-    global block
+    global block build_dir
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
     set antenna_rounds 2
     if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
         set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
     }
+    set touched [dict create]
+    foreach net $nets {
+        dict set touched [$net getName] 1
+    }
     for {set round 1} {1} {incr round} {
-        set violating {}
-        foreach net $nets {
-            if {[check_antennas -net [$net getName]]} {
-                lappend violating $net
+        set report $build_dir/reports/eco_antennas_$round.txt
+        set count [check_antennas -report_file $report]
+        set pins [dict create]
+        set net_name ""
+        set pin ""
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^Net: (\S+)} $line match name]} {
+                set net_name $name
+                set pin ""
+            } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line match inst_name pin_name]} {
+                if {$net_name eq ""} {
+                    error "antenna report: pin $inst_name/$pin_name before any net"
+                }
+                set pin [list $inst_name $pin_name]
+            } elseif {[string match *(VIOLATED)* $line]} {
+                if {$pin eq ""} {
+                    error "antenna report: a ratio over its rule before any pin"
+                }
+                if {![dict exists $pins $net_name] || [lsearch -exact [dict get $pins $net_name] $pin] < 0} {
+                    dict lappend pins $net_name $pin
+                }
             }
         }
-        puts "report: antenna round $round, [llength $violating] of [llength $nets] touched nets break a rule"
-        if {![llength $violating] || $round > $antenna_rounds} {
+        close $file
+        if {[dict size $pins] != $count} {
+            error "antenna report: [dict size $pins] nets with a pin over a rule read, $count nets over a rule"
+        }
+        set of_touched 0
+        foreach name [dict keys $pins] {
+            if {[dict exists $touched $name]} {
+                incr of_touched
+            }
+        }
+        puts "report: antenna round $round, $count nets break a rule, $of_touched of them among the\
+            [llength $nets] nets the ECO touched"
+        if {$count == 0 || $round > $antenna_rounds} {
             break
         }
         remove_fillers
-        foreach net $violating {
-            set driver ""
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                } else {
-                    lappend loads [$iterm getInst]
+        set violating {}
+        dict for {name net_pins} $pins {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "antenna report: net $name is not in the design"
+            }
+            lappend violating $net
+            foreach item $net_pins {
+                lassign $item inst_name pin_name
+                set gate [$block findInst $inst_name]
+                if {$gate eq "NULL"} {
+                    error "antenna report: cell $inst_name is not in the design"
                 }
-            }
-            lassign [$driver getLocation] driver_x driver_y
-            set farthest ""
-            set distance -1
-            foreach load $loads {
-                lassign [$load getLocation] x y
-                set away [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-                if {$away > $distance} {
-                    set farthest $load
-                    set distance $away
+                set name "eco_diode_[dict size $new_insts]"
+                while {[$block findInst $name] ne "NULL"} {
+                    append name _
                 }
+                set inst [odb::dbInst_create $block $diode $name]
+                $inst setOrient R0
+                $inst setLocation {*}[$gate getLocation]
+                $inst setPlacementStatus PLACED
+                [$inst findITerm A] connect $net
+                dict set new_insts $name $inst
             }
-            set name "eco_diode_[dict size $new_insts]"
-            while {[$block findInst $name] ne "NULL"} {
-                append name _
-            }
-            set inst [odb::dbInst_create $block $diode $name]
-            $inst setOrient R0
-            $inst setLocation {*}[$farthest getLocation]
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect $net
-            dict set new_insts $name $inst
         }
         global_connect
         place_new $new_insts
