@@ -124,7 +124,7 @@ $(BUILD)/5_route.spef: $(STAMPS)/extract
 # routes their nets and the nets that its source left with violations from a whole global route
 # (route_fix.tcl). The first starts from the antenna stage, the second from the first.
 $(STAMPS)/fix: $(BUILD)/5_route.spef FORCE
-	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/reports/route_drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/spef_filter.py)
+	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/reports/route_drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/5_4_fix.odb: export FIX_SOURCE := 5_route
 $(BUILD)/5_4_fix.odb: export FIX_STAGE := 5_4_fix
@@ -141,7 +141,7 @@ $(BUILD)/5_4_fix.spef: $(STAMPS)/fix2_extract
 	$(call run_stage,5_4_fix_extract,$(FLOW)/extract_stage.tcl)
 
 $(STAMPS)/fix2: $(BUILD)/5_4_fix.spef FORCE
-	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/spef_filter.py)
+	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/5_5_fix.odb: export FIX_SOURCE := 5_4_fix
 $(BUILD)/5_5_fix.odb: export FIX_STAGE := 5_5_fix
@@ -150,7 +150,7 @@ $(BUILD)/5_5_fix.odb: $(STAMPS)/fix2
 
 # Antenna diodes on the nets that the repair rounds leave over a rule, placed and routed by the stage itself
 $(STAMPS)/antenna: $(BUILD)/5_5_fix.odb FORCE
-	$(call stamp,$(BUILD)/5_5_fix.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl)
+	$(call stamp,$(BUILD)/5_5_fix.odb $(BUILD)/reports/5_5_fix/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
 
 $(BUILD)/5_6_antenna.odb: $(STAMPS)/antenna
 	$(call run_stage,5_6_antenna,$(FLOW)/route_antenna_fix.tcl)
@@ -349,7 +349,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
 # Patch, place and route the changed logic on the routed base, then repair the patch on the routed
 # revision's own extraction and route its resized cells' nets again
 $(ECO_STAMPS)/eco: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb FORCE
-	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/eco_fix.tcl $(FLOW)/eco_fix_route.tcl $(FLOW)/extract_stage.tcl $(FLOW)/eco_patch.py)
+	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_fix.tcl $(FLOW)/eco_fix_route.tcl $(FLOW)/extract_stage.tcl $(FLOW)/eco_patch.py)
 
 $(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/eco
 	@echo "eco: running, log in $(ECO_LOGS)/5_1_route.log and $(ECO_LOGS)/5_route.log"

@@ -1,6 +1,8 @@
 # barreleye_rc ECO: procedures shared by the ECO stage (eco.tcl) and its repair on the routed revision's
 # own parasitics (eco_fix.tcl)
 
+source flow/barreleye_rc/reroute.tcl
+
 # Report a step with the minutes since the start
 proc eco_step {message} {
     puts [format "eco: %s (%.1f min)" $message [expr {([clock seconds] - $::eco_start) / 60.0}]]
@@ -55,17 +57,10 @@ proc route_nets {nets} {
             odb::dbWire_destroy $wire
         }
     }
-    global_layers
-    # No congestion iterations: the global router does not count the base's wires, so its iterations only
-    # push these nets round gcells that their pins cannot avoid (route_fix.tcl; run 15's patch nets came out
-    # 1.7 times their pins' spread with them)
-    global_route -allow_congestion -congestion_iterations 0
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    # With no congestion iterations and the macros closed below Metal5 (reroute.tcl); the second pass for
+    # nets left over a macro is left out, since the router would route only those nets in every later call
+    # of the session
+    reroute_globally $nets 0
     eco_step "[llength $nets] nets routed globally"
     # The detailed router until no violation is left or after 12 iterations. A trial of this routing on run
     # 14's base, on 8 threads beside another stage, went 4,628, 1,371, 1,222, 207, 71, 65, 65 and 40 in its

@@ -12,6 +12,7 @@
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
+source flow/barreleye_rc/reroute.tcl
 set_thread_count 14
 
 set reports $build_dir/reports/5_6_antenna
@@ -96,28 +97,34 @@ check_placement -verbose
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
+# Add the nets that the second round left with violations
+# Its detailed router stops after 8 iterations; run 17's first try left 18 shorts on one net there, which
+# this stage's routing did not touch. Those nets are routed again here with the diodes' nets.
+set report $build_dir/reports/5_5_fix/drc.rpt
+if {![file exists $report]} {
+    error "$report not found"
+}
+set file [open $report]
+set violating {}
+foreach line [split [read $file] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of $report is not in the design"
+        }
+        if {[$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0 &&
+            [lsearch -exact $violating $net] < 0} {
+            lappend violating $net
+        }
+    }
+}
+close $file
+puts "report: [llength $violating] more nets with violations left by 5_5_fix"
+set nets [concat $nets $violating]
+
 # Route the nets again from a whole global route
 if {[llength $nets]} {
-    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-    set_global_routing_layer_adjustment TopMetal1 1.0
-    foreach {layer adjustment} $grt_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    # No congestion iterations: the global router does not count the kept wires, so its iterations only
-    # push these nets round gcells that their pins cannot avoid (route_fix.tcl)
-    global_route -allow_congestion -congestion_iterations 0
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    reroute_globally $nets
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     detailed_route -output_drc $reports/drc.rpt -droute_end_iter 8 -verbose 1
 }

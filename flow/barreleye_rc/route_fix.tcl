@@ -13,20 +13,13 @@
 # (206 violations after 9 iterations, 322 after its antenna round); this round, run 15's second, took its
 # 737 nets to zero violations in five iterations (runs/floorplan.rst, run 15).
 #
-# The global router leaves out every net that has detailed wires and does not count their wires against its
-# capacity, so it routes the touched nets over an otherwise empty grid. Its overflow there comes only from
-# gcells whose capacity a pin cannot avoid, and its congestion iterations then push nets round them: on run
-# 16's 5_5_fix, 1,924 nets (3% of the signal nets, their wires taken out) came out at 298,094 um after 20
-# iterations, with detours of up to 1 mm, against 195,328 um and at most 34 um over the pins' spread with
-# none (393 overflows left, each one or two tracks, which the detailed router resolves where it meets them);
-# 3 iterations gave 229,953 um, 8 gave 288,360 um. Run 16's rounds had the 50 iterations of the default,
-# and the net of its worst setup path (_24984_, 682 um between its pins) was guided 360 um east in the
-# first and 540 um west in the second, from 0.175 to 0.491 pF. So the rounds route globally with no
-# congestion iterations (route_antenna_fix.tcl and the ECO's eco_route.tcl do the same).
+# The touched nets are routed globally by reroute.tcl, with no congestion iterations and the macros closed
+# below Metal5 (its header gives the reasons).
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
+source flow/barreleye_rc/reroute.tcl
 set_thread_count 14
 
 foreach {variable name} {fix_source FIX_SOURCE fix_stage FIX_STAGE} {
@@ -286,58 +279,7 @@ puts "report: $violating nets with violations left by $fix_source"
 
 # Route the touched nets again from a whole global route
 # Their wires are taken out before and after it; the detailed router keeps every other wire.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-foreach {layer adjustment} $grt_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -allow_congestion -congestion_iterations 0
-# The spread of the touched nets' guides against their pins' spread (half-perimeters, um)
-set pin_spread 0.0
-set guide_spread 0.0
-foreach net [dict values $touched] {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] ok x y
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-    }
-    set gxs {}
-    set gys {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend gxs [$box xMin] [$box xMax]
-        lappend gys [$box yMin] [$box yMax]
-    }
-    if {[llength $xs] < 2 || [llength $gxs] == 0} {
-        continue
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set gxs [lsort -integer $gxs]
-    set gys [lsort -integer $gys]
-    set pin_spread [expr {$pin_spread + ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
-    set guide_spread [expr {$guide_spread + ([lindex $gxs end] - [lindex $gxs 0] + [lindex $gys end] - [lindex $gys 0]) / 1000.0}]
-}
-puts [format "report: touched nets' guides span %.0f um against their pins' %.0f um" $guide_spread $pin_spread]
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+reroute_globally [dict values $touched]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 puts "report: [dict size $touched] nets routed again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
