@@ -128,7 +128,9 @@ floorplan added R11 to R14.
        enable meets setup at every corner; only kept R14 gates miss (``scripts/check_clock_tree.tcl``).
        Run 16's tree puts a driver beside each gate, so the gate drives a few microns: after routing the
        largest lead is 1.519 ns at slow (run 15: 2.931 ns) and the gated branches' arrivals spread over
-       1.19 ns (run 15, first detailed route: 2.38 ns).
+       1.19 ns (run 15, first detailed route: 2.38 ns). Run 17 (run 16's tree, repair rounds that no
+       longer lengthen the nets they reroute): every enable meets setup at every corner after routing,
+       the worst +0.056 ns at slow, the largest lead 1.521 ns (``scripts/check_clock_tree.tcl``).
    * - R12
      - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
        bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
@@ -169,8 +171,9 @@ floorplan added R11 to R14.
        a lead of 2.436 ns after the tree and -0.164 ns at 2.821 ns after routing (run 14), since its loads
        now lie out in the lanes; after run 15's repair rounds two progress gates miss at slow, the worst
        -0.180 ns at a lead of 2.931 ns. Run 16, with a driver beside each gate: one progress gate misses
-       at slow, -0.378 ns at a lead of 1.416 ns after routing; it stays open in ``signoff/pending``
-       (runs/floorplan.rst).
+       at slow, -0.378 ns at a lead of 1.416 ns after routing. Run 17, the same tree with repair rounds
+       that no longer lengthen the nets they route again: every kept gate meets setup at every corner
+       after routing, the worst enable +0.056 ns at slow (runs/floorplan.rst).
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,

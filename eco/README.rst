@@ -306,7 +306,8 @@ nets it touches.
    * - Connect
      - Base nets at the fanout limit of 8 get a buffer that takes over one of their loads. New flops
        become ``sg13g2_sdfrbpq_1`` on the nearest leaf of their own clock (found by function, so the
-       threshold register lands on an ungated ``clk`` leaf) that has fewer than 8 loads, and are stitched
+       threshold register lands on an ungated ``clk`` leaf) that drives flops alone, no clock gate, latch
+       or macro, and has fewer than 8 loads, and are stitched
        after the nearest chain flop of that clock. ``build/barreleye_rc_eco/scan_chains.txt`` is the new
        chain list
    * - Place
@@ -315,9 +316,11 @@ nets it touches.
        sized on estimates with a setup margin and its outputs over 0.06 pF are buffered, and the changed
        cells are legalized again. The rows are filled again
    * - Route
-     - The touched nets lose their wires before and after a whole global route, and the detailed router
-       routes them keeping every other wire. A touched net that breaks an antenna rule gets a diode
-       beside its farthest load and is routed again (``ECO_ANTENNA_ROUNDS``, default 2)
+     - The touched nets lose their wires before and after a whole global route with no congestion
+       iterations and the macros closed below Metal5 (``reroute.tcl``), and the detailed router routes
+       them keeping every other wire. Every net of the design that then breaks an antenna rule, base nets
+       too, gets a diode beside each gate pin over the rule and is routed again
+       (``ECO_ANTENNA_ROUNDS``, default 2)
    * - Repair on the routed revision
      - An extraction session, then ``eco_fix.tcl`` sizes and buffers the patch on the routed parasitics,
        and ``eco_fix_route.tcl`` legalizes the changed cells and routes their nets as above
@@ -397,13 +400,10 @@ Not done here
 -------------
 
 - Hold repair of the patch's paths with the base held (``RSZ-3009``, above).
-- A leaf rule for the new flops that leaves out nets driving clock gates: on run 16's base the new
-  ``u_registers.threshold_pending`` went onto ``delaynet_49_clk``, which drives three clock gates of the
-  register block and arrives 0.8 ns before the flops' mean, so the revision's core skew is 1.204 ns at
-  slow (base 0.639 ns) and its scan path misses hold by 0.044 ns at fast.
 - Setup buffering by the resizer on the routed base; the stage buffers by its own rule (0.06 pF).
 - A placement of the patch's cells that follows timing: each goes to the mean of its connected pins, so a
   chain between the register block and a lane spreads over the distance between them.
-- Routing that keeps a rerouted net near its guide: the whole global route gives guides in a layout whose
-  wires it does not see, and the routed patch nets came out 1.7 times their pins' spread.
+- The second global-routing pass for nets left over a closed macro, which the base's rounds run: the router
+  keeps the list of nets given to that pass for the rest of the session and would route only them in the
+  stage's later calls (``reroute.tcl``).
 - A map in which an unflagged multicast add meets the worst case of the nonblocking bound.

@@ -298,3 +298,21 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 0
      - 0
      - 1,195,180
+   * - :doc:`floorplan` 17, first try
+     - 5f2c2ef
+     - run 16's tree and first routes; repair rounds and antenna stage rerouted with no congestion iterations (2,185 and 583 nets); 18 shorts left on one net guided over an ingress map; sign-off's timing group alone
+     - -0.779
+     - -88.1
+     - +0.045
+     - 393 in a 3% sample, local
+     - 18
+     - 1,194,984
+   * - :doc:`floorplan` 17, final
+     - 5f2c2ef
+     - as the first try, with the macros closed below Metal5 to the rerouting global route and a second pass for the nets still guided over one (2,185 and 557 nets, none grown by over 50 fF), antenna stage (60 diodes, one net left); sign-off's timing of the final layout
+     - -0.615
+     - -71.8
+     - +0.046
+     - local, not counted
+     - 0
+     - 1,194,931

@@ -1,6 +1,58 @@
 Sign-off runs
 =============
 
+Run 17
+------
+
+``signoff run signoff/barreleye_rc.toml --record -j 7`` (``build/signoff/barreleye_rc``) on run 17's
+final layout (:doc:`floorplan`; ``make gds`` at ``0f718b7`` from run 16's antenna stage, whose inputs are
+unchanged), in modes ``func`` and ``shift`` at the slow, typical and fast corners with extracted
+parasitics, beside the protection-reserve revision's ECO stage. The pending list had the row
+``barreleye_rc:antenna`` added and ``barreleye_rc_eco:antenna`` removed before the run. The run took 72
+minutes (the DRC deck most of it, its result at 67 minutes) and ended ``SIGNOFF OPEN``: 25 checks passed; antenna, slack, clocks
+and electrical are open under their rows. ``record`` wrote run 17's figures to ``runs/signoff.csv``:
+setup -0.615 ns, hold +0.046 ns, power 55.87 mW of which clock 34.85 mW, wire 6.16 m (run 16: 6.33 m),
+509,459 vias, 66,167 placed cells, static drop 0.123%, sign-off's clock skew 0.689 ns, port skew 0.300 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - lock, design, size, bench, coverage, mutants, rtl, gatesim, equiv
+     - pass
+     - As in run 16
+   * - structure, placement, macros, grid, parasitics, corners, crossings, sdc, constrained, exceptions,
+       routing, lvs, power, ir, drc, goals
+     - pass
+     - No routing violation by sign-off's count, the layout matches the netlist (the SRAMs as the kit's
+       black boxes), no DRC marker, static drop 0.123%
+   * - antenna
+     - open
+     - One net over a rule, ``g_lane[2].u_lane.g_quarter[0].word[57]``, ratio 403 against 200 on Metal3
+       at ``_63344_/A1``, the net the antenna stage's own check left (the stage repairs once)
+   * - slack
+     - open
+     - Setup -0.615 ns at slow (402 of 18,213 endpoints, TNS -71.8 ns; run 16: -2.912 ns, 688, -338.8
+       ns), from ``u_registers.debug_bank[1]`` to ``u_registers.debug_read_held[31]``, the debug read
+       path; met at typical (+1.032) and fast (+1.765), and in mode ``shift`` at every corner (+0.676 at
+       slow). Hold met at every corner in both modes, worst +0.046 ns at fast. The flow's own timing of
+       the same layout read -0.297 ns: sign-off's slow corner takes the extraction's capacitance times
+       1.12, which the flow's repair does not
+   * - clocks
+     - open
+     - The registers at ports lie near their mean arrival at every corner (pass); clock-pin slew at
+       typical 230.3 ps on 10 of 8,357 pins against 150 ps (run 16: 254 ps on the same 10). Their leaf,
+       ``clknet_5_22_0_clkdrv_net_83``, is driven by a ``sg13g2_buf_16`` at y = 1,087 um that the tree
+       builder placed 800 um south of its 5 egress-map tag registers at y = 1,865 to 1,903 um
+   * - electrical
+     - open
+     - At slow, 10 pins over their slew limit (worst 2.93 ns against 2.51 at ``place30669/A``) and 33 over
+       capacitance (worst 404.5 fF against 300 at ``place33028/X``, then a lane's SRAM read-data register
+       ``g_lane[2].u_lane.u_bank.read_data[27]`` at 378 fF); 15 over capacitance at typical and 2 at
+       fast (run 16: 67 and 56 at slow)
+
 Run 16
 ------
 
