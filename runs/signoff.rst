@@ -43,7 +43,7 @@ setup -0.615 ns, hold +0.046 ns, power 55.87 mW of which clock 34.85 mW, wire 6.
    * - clocks
      - open
      - The registers at ports lie near their mean arrival at every corner (pass); clock-pin slew at
-       typical 230.3 ps on 10 of 8,357 pins against 150 ps (run 16: 254 ps on the same 10). Their leaf,
+       typical 230.3 ps on 10 of 8,357 pins against 150 ps (run 16: 254 ps on 10, the worst on the same register). Their leaf,
        ``clknet_5_22_0_clkdrv_net_83``, is driven by a ``sg13g2_buf_16`` at y = 1,087 um that the tree
        builder placed 800 um south of its 5 egress-map tag registers at y = 1,865 to 1,903 um
    * - electrical

@@ -31,10 +31,10 @@ OPEN: 25 checks passed, DRC, LVS and routing among them; antenna, slack, clocks 
 under their rows of `signoff/pending`. Against run 16: setup -0.615 ns at slow (402 endpoints, TNS -71.8
 ns; run 16: -2.912 ns, 688, -338.8 ns), on the debug read path `u_registers.debug_bank[1]` to
 `debug_read_held[31]`, met at typical and fast and in mode `shift`; hold met at every corner (+0.046 ns);
-10 slew and 33 capacitance violations at slow (67 and 56); clock-pin slew 230 ps on the same 10 pins at
-typical (254 ps), whose leaf buffer the tree builder placed 800 um from its registers; one net over an
+10 slew and 33 capacitance violations at slow (67 and 56); clock-pin slew 230 ps on 10 pins at typical
+(254 ps, worst on the same register), all on one leaf whose buffer the tree builder placed 800 um from its registers; one net over an
 antenna rule (none), which the single antenna stage left. The own clock check on the final layout meets
-every clock-gate enable at every corner for the first time, the kept intake progress gate included
+every clock-gate enable at every corner, for the first time after routing, the kept intake progress gate included
 (+0.056 ns at slow; run 16: -0.378 ns); core skew is 0.646, 0.573 and 0.503 ns at slow, typical and fast
 (0.6 ns at most; run 16: 0.639, 0.569, 0.500). Idle power is 25.3%. Details are in
 [runs/signoff.rst](runs/signoff.rst).
@@ -77,7 +77,7 @@ them. [runs/README.rst](runs/README.rst) lists every run.
 | Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` (run 16: -2.912, TNS -338.8) | run 17, sign-off |
 | Hold after extraction, slow, typical, fast | not negative | met at every corner in both modes, worst +0.046 ns | run 17, sign-off |
 | Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns (run 16: 0.639, 0.569, 0.500) | run 17, scripts/check_clock_tree.tcl |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers (run 16: 254 ps on the same pins); the port registers lie near their mean, which passes | run 17, sign-off `clocks` |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers (run 16: 254 ps on 10, the worst on the same register); the port registers lie near their mean, which passes | run 17, sign-off `clocks` |
 | Clock-gate enables after routing, every corner | not negative | every enable met, the kept intake progress gate of slot 0 the worst, +0.056 ns at slow at a lead of 1.416 ns (run 16: -0.378 ns) | run 17, scripts/check_clock_tree.tcl |
 | Electrical limits at slow | none over | 10 pins over slew, 33 over capacitance, fanout met (run 16: 67, 56) | run 17, sign-off |
 | Antennas | none over | one net, ratio 403 against 200 on Metal3, left by the single antenna stage (run 16: none) | run 17, sign-off |
