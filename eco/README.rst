@@ -285,6 +285,30 @@ hold +0.043, -0.009 and -0.033 ns. The routed revision has 7 base nets over an a
 check), which its detailed routing moved round the patch's nets; the stage repairs antennas only on the
 nets it touches.
 
+On run 17's base (``make eco eco_equivalence`` at ``0f718b7``, beside the base's sign-off) the patch is
+the same 145 cells and 17 endpoints. The new flops now take only leaves that drive flops alone:
+``threshold_pending`` went onto ``clknet_leaf_7_clk_regs`` with three of the threshold bits, where run 16's
+revision had hung it on the clock-gate net ``delaynet_49_clk``. The stage placed 159 cells, touched 269
+nets, sized and buffered 38 after legalization, and routed 286 nets from guides spanning 64,828 um against
+their pins' 60,809 um (run 15's base, with the default congestion iterations: 1.7 times), 5,859 to 0
+violations in 8 iterations. The antenna check over the whole design then found 9 nets over a rule, one of
+the ECO's and 8 of the base's (the base's own ``g_lane[2].u_lane.g_quarter[0].word[57]`` among them, and
+wires the ECO's routing had moved): the first round put a diode beside each pin over a rule and routed
+the 9 nets again (468 to 0 violations), which left one net over a rule; the second round took it to none. Extracted, the revision timed -0.617 ns at slow (base: -0.297 ns in
+the flow's timing); the repair on that extraction resized or added 8 cells and the stage routed their 19
+nets again (245 to 0), with no antenna left. The stage took about 100 minutes to the routed database on 8 threads,
+most of it the detailed router's four passes over the routed design. The final revision holds 66,358 cells at 62.4%;
+``eco_diff`` counts 191 cells added and none removed, resized or moved (PASS against 250), and
+``eco_equivalence`` proves its netlist equal to the patched synthesis (121 s).
+
+Its own timing of the final layout is worse than the base's: setup -1.343 ns at slow (TNS -32.3 ns;
+base -0.297 ns), met at typical and fast; hold +0.120, +0.079 and +0.042 ns. The worst path is the base's
+debug read path, ``u_registers.debug_bank[1]`` to ``u_registers.debug_read_held[25]``, through
+``fanout37831``, an ``sg13g2_buf_1`` that ``repair_design`` put on the base net ``net30726`` in the repair
+on the routed revision, since the patch's loads took that net over the fanout limit of 8. Timed on
+placement estimates there, it drove 0.350 pF at 2.2 ns of slew once routed (1.53 ns of delay), and no later
+step sizes it.
+
 .. list-table::
    :header-rows: 1
 

@@ -42,7 +42,12 @@ every clock-gate enable at every corner, for the first time after routing, the k
 The protection-reserve revision's stage now hangs its new flops only on clock leaves that drive flops
 alone (run 16's `threshold_pending` had gone onto a net that feeds three clock gates, 0.8 ns early), and
 puts diodes on every net over an antenna rule after its routing, base nets too (on run 16's revision, 7
-base nets to 1 in one round). The revision's figures in the table are still those of run 16's revision ([eco/README.rst](eco/README.rst)).
+base nets to 1 in one round). On run 17's base the revision added 191 cells and moved none,
+its netlist is proved equal to the patched synthesis, no antenna is left, and its skew and clock-gate
+enables are the base's (the new flops now sit on an ordinary leaf); its own timing is worse than the
+base's, -1.343 ns at slow in the flow's reading, on the base's debug read path through a fanout buffer
+that the ECO's repair put on a base net and that drives 0.388 pF once routed
+([eco/README.rst](eco/README.rst)).
 
 Figures in the table come from run 17 unless the table names another run: the flow at `0f718b7`, made by
 `make gds` from run 16's antenna stage `5_route`, whose inputs are unchanged since run 16 (run 16's tree,
@@ -85,13 +90,13 @@ them. [runs/README.rst](runs/README.rst) lists every run.
 | Idle standard-cell power | at most 15% of sustained-add power | 25.3% (12.58 of 49.74 mW; run 16: 25.3%) | run 17, scripts/power/idle_power.py |
 | Static IR drop, each rail | at most 3% | 0.123% (1.48 mV) | run 17, sign-off |
 | Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 17, the scripts of `make check_gates` and `make check_final` |
-| Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, SPEF, GDS) | run 16, `make views` |
-| Protection-reserve ECO: cells added and moved | at most 250 | 196 added, 0 removed, resized or moved; final netlist proved equal to the patched synthesis; routing clean | run 16 ECO, `make eco`, `make eco_equivalence`, eco/README.rst |
-| ECO revision: setup and hold after extraction | not negative | setup -2.952 ns at slow (744 endpoints, the base's own worst path), met at typical and fast; hold -0.044 ns at fast and -0.005 ns at typical on one scan path from the new `threshold_pending` flop (run 15 ECO: -7.760 ns at slow) | run 16 ECO, sign-off |
-| ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 1.204, 0.909, 0.719 ns, from the new `threshold_pending` flop on a clock net 0.8 ns early; the kept intake gate misses at slow, -0.383 ns | run 16 ECO, scripts/check_clock_tree.tcl |
-| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 25.3% | run 16 ECO, the scripts of `make signoff` |
+| Hand-off views of the base | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, SPEF, GDS) | run 17, `make views` |
+| Protection-reserve ECO: cells added and moved | at most 250 | 191 added, 0 removed, resized or moved; final netlist proved equal to the patched synthesis; routing clean, no antenna left | run 17 ECO, `make eco`, `make eco_equivalence`, eco/README.rst |
+| ECO revision: setup and hold after extraction | not negative | setup -1.931 ns at slow (481 endpoints), on the base's debug read path through a fanout buffer that the ECO's repair added on a base net (0.388 pF); recovery -0.048 ns at slow on 12 reset pins; met at typical and fast; hold met at every corner (run 16 ECO: -2.952 ns, hold -0.044 ns) | run 17 ECO, sign-off |
+| ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 0.646, 0.573, 0.503 ns, as the base (run 16 ECO: 1.204 at slow, its new flop on a clock-gate net); every enable met, worst +0.057 ns at slow | run 17 ECO, scripts/check_clock_tree.tcl |
+| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 25.4% | run 17 ECO, the commands of `make signoff_eco` |
 | ECO revision: sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; antenna (7 base nets that its routing moved), slack (-2.952 ns at slow, -0.044 ns hold at fast on one path), clocks (254.3 ps on 10 pins) and electrical (113 slew, 70 capacitance at slow) open | run 16 ECO, runs/signoff.rst |
-| Hand-off views of the ECO revision | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,365 scan flops and the chains alike, SPEF, GDS) | run 16 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
+| Hand-off views of the ECO revision | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,365 scan flops and the chains alike, SPEF, GDS) | run 17 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
 with the spine moves and registered gate enables, the testbench and its port trace, the formal proof that
@@ -107,7 +112,7 @@ after the tree without overflow, detailed routing to zero violations and sign-of
 typical and fast, the protection-reserve revision's specification, RTL patch, model switch and bench (14
 of 14 runs, 19 of 19 mutants of the changed logic caught), its sign-off configuration and its frozen
 items, the ECO stage on the routed base with its cell count and equivalence proof, the hand-off view
-recipe (built and read back from run 16's base and revision), and CI, which stops after global placement.
+recipe (built and read back from run 17's base and revision), and CI, which stops after global placement.
 
 Open, each with its figure in `signoff/pending`: setup (-0.615 ns at slow, 402 endpoints), where
 sign-off's slow corner takes the extraction's capacitance times 1.12 and the flow's repair does not (the
