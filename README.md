@@ -55,7 +55,8 @@ global route, first detailed route and antenna stage were made in a scratch fold
 `eed802e` and taken into the build folder under their stamps; run 15's placement, made by `make gds` from
 an empty build folder at `096e26f`, which a clean checkout of `9a6497d` rebuilt byte for byte through
 placement); the RTL is that of `5f2c2ef`, unchanged since. The documents are at the commit that lands
-them. [runs/README.rst](runs/README.rst) lists every run.
+them. A CI dry run of `d9654c8` on a clean clone with an empty HOME passed all five steps in 19 minutes
+26 seconds, beside the revision's ECO stage. [runs/README.rst](runs/README.rst) lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -125,7 +126,7 @@ on the global routes; the clock nets' non-default rules; the ECO revision, as it
 The next steps: repair on parasitics at sign-off's corners (the slow corner's capacitance times 1.12 and
 the fast corner's times 0.88, in place of the nominal extraction at all three), which the setup miss and
 most capacitance violations follow; the one leaf buffer that stands 800 um from its registers, for the
-clock-pin slew; a second round in the antenna stage; the remaining idle power; and release 1.0, one `make
+clock-pin slew; a second round in the antenna stage; in the ECO, fanout repair of a base net that moves only the patch's loads, so that no new buffer lands on a base path; the remaining idle power; and release 1.0, one `make
 signoff` from a clean checkout, which takes about five and a half hours with the two sign-offs side by
 side.
 
