@@ -309,6 +309,12 @@ on the routed revision, since the patch's loads took that net over the fanout li
 placement estimates there, it drove 0.350 pF at 2.2 ns of slew once routed (1.53 ns of delay), and no later
 step sizes it.
 
+The revision's sign-off (runs/signoff.rst, run 17) ended ``SIGNOFF OPEN`` with 27 checks passed, antenna and
+frozen among them, and slack (setup -1.931 ns at slow on that path, recovery -0.048 ns on 12 reset pins of
+a counter register), clocks and electrical open. The own checks on its layout: core skew 0.646, 0.573
+and 0.503 ns (as the base; run 16's revision 1.204 ns at slow), every clock-gate enable met (worst
++0.057 ns), the scan flush of 8,365 flops, the four-state run and TopMetal2 pass, idle power 25.4%.
+
 .. list-table::
    :header-rows: 1
 

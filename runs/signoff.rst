@@ -53,6 +53,52 @@ setup -0.615 ns, hold +0.046 ns, power 55.87 mW of which clock 34.85 mW, wire 6.
        ``g_lane[2].u_lane.u_bank.read_data[27]`` at 378 fF); 15 over capacitance at typical and 2 at
        fast (run 16: 67 and 56 at slow)
 
+Run 17, protection-reserve revision
+-----------------------------------
+
+``signoff run signoff/barreleye_rc_eco.toml --record -j 12`` (``build/signoff/barreleye_rc_eco``) on the
+revision made from run 17's base (``make eco eco_equivalence`` at ``0f718b7``, eco/README.rst), with the
+pending list holding run 17's base rows (the project's own rows ``clock_gate_enables`` and
+``eco_revision``, and the texts of the base's rows, were edited during the run; no key of a check). It took 63 minutes
+(the DRC deck most of it) and ended ``SIGNOFF OPEN``: 27 checks passed, frozen, antenna, routing, DRC, LVS,
+equivalence and the bench among them; slack, clocks and electrical are open under their rows.
+``record`` wrote the revision's figures to ``runs/signoff.csv``: setup -1.931 ns, hold +0.045 ns, power
+55.98 mW of which clock 34.87 mW, wire 6.21 m, 514,064 vias, 66,358 placed cells, static drop 0.120%,
+sign-off's clock skew 0.689 ns, port skew 0.298 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - frozen
+     - pass
+     - 11 of 11 items of the ``[frozen]`` table against the routed base (the clock tree's exception allows
+       8 changes, the new flops)
+   * - antenna
+     - pass
+     - No net over a rule: the stage's repair over the whole design took the base's one net and the 8
+       that its routing broke to none (run 16's revision: 7 base nets open)
+   * - slack
+     - open
+     - Setup -1.931 ns at slow (481 of 18,230 endpoints, TNS -119.4 ns) on the base's debug read path,
+       ``u_registers.debug_bank[1]`` to ``u_registers.debug_read_held[25]``, through ``fanout37831``, the
+       ``sg13g2_buf_1`` that the ECO's repair put on the base net ``net30726`` for the fanout limit
+       (0.388 pF); recovery -0.048 ns at slow on 12 reset pins of ``u_registers.counter[1]`` from the reset
+       synchronizer (the base: +0.304 ns on that path; the cause is not traced); met at typical and fast;
+       hold met at every corner in both modes (run 16's revision: -0.044 ns at fast)
+   * - clocks
+     - open
+     - Clock-pin slew at typical 323.3 ps on 14 of 8,365 pins, the worst
+       ``u_map_manager.g_egress[1].tag_a_switch_q[4]``, registers of the base's long leaf (base: 230.3 ps
+       on 10)
+   * - electrical
+     - open
+     - At slow, 12 pins over their slew limit (worst 2.93 ns at ``place30669/A``, the base's) and 34 over
+       capacitance (worst 403 fF at ``place33028/X``, the base's, then ``fanout37831/X`` at 388 fF); 15
+       over capacitance at typical
+
 Run 16
 ------
 

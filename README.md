@@ -47,7 +47,10 @@ its netlist is proved equal to the patched synthesis, no antenna is left, and it
 enables are the base's (the new flops now sit on an ordinary leaf); its own timing is worse than the
 base's, -1.343 ns at slow in the flow's reading, on the base's debug read path through a fanout buffer
 that the ECO's repair put on a base net and that drives 0.388 pF once routed
-([eco/README.rst](eco/README.rst)).
+([eco/README.rst](eco/README.rst)). Its sign-off (`signoff run signoff/barreleye_rc_eco.toml --record
+-j 12`, 63 minutes) ended SIGNOFF OPEN: 27 checks passed, antenna and frozen among them; slack (setup
+-1.931 ns and recovery -0.048 ns at slow), clocks (323 ps on 14 pins) and electrical (12 slew, 34
+capacitance at slow) are open ([runs/signoff.rst](runs/signoff.rst)).
 
 Figures in the table come from run 17 unless the table names another run: the flow at `0f718b7`, made by
 `make gds` from run 16's antenna stage `5_route`, whose inputs are unchanged since run 16 (run 16's tree,
@@ -96,7 +99,7 @@ them. A CI dry run of `d9654c8` on a clean clone with an empty HOME passed all f
 | ECO revision: setup and hold after extraction | not negative | setup -1.931 ns at slow (481 endpoints), on the base's debug read path through a fanout buffer that the ECO's repair added on a base net (0.388 pF); recovery -0.048 ns at slow on 12 reset pins; met at typical and fast; hold met at every corner (run 16 ECO: -2.952 ns, hold -0.044 ns) | run 17 ECO, sign-off |
 | ECO revision: skew over the flops, enables after routing | at most 0.6 ns, not negative | 0.646, 0.573, 0.503 ns, as the base (run 16 ECO: 1.204 at slow, its new flop on a clock-gate net); every enable met, worst +0.057 ns at slow | run 17 ECO, scripts/check_clock_tree.tcl |
 | ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 25.4% | run 17 ECO, the commands of `make signoff_eco` |
-| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; antenna (7 base nets that its routing moved), slack (-2.952 ns at slow, -0.044 ns hold at fast on one path), clocks (254.3 ps on 10 pins) and electrical (113 slew, 70 capacitance at slow) open | run 16 ECO, runs/signoff.rst |
+| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, antenna among them (run 16 ECO: open); slack (-1.931 ns setup, -0.048 ns recovery at slow), clocks (323.3 ps on 14 pins) and electrical (12 slew, 34 capacitance at slow) open | run 17 ECO, runs/signoff.rst |
 | Hand-off views of the ECO revision | build and read back | PASS (LEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,365 scan flops and the chains alike, SPEF, GDS) | run 17 ECO, `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size
