@@ -277,9 +277,12 @@ views: $(VIEW_SOURCE)/6_final.gds
 # part does not stop the others, and the target fails if any part failed.
 # The protection-reserve revision follows from the routed base: its ECO stage, equivalence, sign-off and own
 # checks on its layout. The base's sign-off (signoff_base) and the revision's ECO stage and sign-off
-# (signoff_eco) run side by side, each sign-off on SIGNOFF_JOBS cores beside the other's work, since the
-# base's sign-off alone takes about an hour. The views of both revisions are built last.
+# (signoff_eco) run side by side, since the base's sign-off alone takes about an hour. The base's sign-off runs
+# on SIGNOFF_JOBS cores beside the ECO stage; the revision's sign-off starts after the base's has ended (run 17:
+# 72 minutes against the ECO stage's 100) and takes ECO_SIGNOFF_JOBS. Both write their figures to
+# runs/signoff.csv. The views of both revisions are built last.
 SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_JOBS ?= 12
 .PHONY: signoff_base signoff_eco
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
@@ -290,7 +293,7 @@ signoff: $(BUILD)/6_final.gds
 
 signoff_base: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run --record -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep -a "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory check_gates || status=1; \
@@ -299,7 +302,7 @@ signoff_base: $(BUILD)/6_final.gds
 signoff_eco: $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco eco_equivalence || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_eco.toml > $(ECO_LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run --record -j $(ECO_SIGNOFF_JOBS) signoff/$(DESIGN)_eco.toml > $(ECO_LOGS)/signoff.log 2>&1 || status=1; \
 	grep -a "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(ECO_LOGS)/signoff.log; \
 	python3 scripts/check_topmetal2.py $(ECO_BUILD)/6_final.gds > $(ECO_LOGS)/check_topmetal2.log 2>&1 || status=1; \
 	tail -1 $(ECO_LOGS)/check_topmetal2.log; \

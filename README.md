@@ -153,7 +153,7 @@ every sign-off check. Only SIGNOFF PASS counts as signed off.
 | `eco/run_bench.sh` | The protection-reserve revision's bench on a patched copy of the RTL |
 | `scripts/formal/run_formal.sh` | The proof that the walker mutant cannot be reached |
 | `make image_final` | Picture of the routed design |
-| `make signoff` | Builds every result from the sources to GDS; then, side by side, `signoff run signoff/barreleye_rc.toml` with the base's own checks (`signoff_base`) and the ECO revision's stage, sign-off and own checks (`signoff_eco`), each sign-off on `SIGNOFF_JOBS` cores (7); then the views of both revisions |
+| `make signoff` | Builds every result from the sources to GDS; then, side by side, `signoff run signoff/barreleye_rc.toml` with the base's own checks (`signoff_base`) and the ECO revision's stage, sign-off and own checks (`signoff_eco`), the base's sign-off on `SIGNOFF_JOBS` cores (7) beside the ECO stage and the revision's on `ECO_SIGNOFF_JOBS` (12) after it, both with `--record`; then the views of both revisions |
 | `make check_final` | Own checks of the layout: TopMetal2 empty, skew over the flops, the SRAMs' clock lead, insertion delay and clock-pin slew at each corner |
 | `make check_gates` | Own checks of the final netlist: scan-shift flush, four-state reset run, idle against sustained-add power |
 | `signoff run signoff/barreleye_rc.toml --only design,bench --out build/bench` | The testbench alone |
