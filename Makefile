@@ -32,7 +32,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 fix: $(BUILD)/5_4_fix.odb
 fix2: $(BUILD)/5_5_fix.odb
-antenna: $(BUILD)/5_6_antenna.odb
+antenna: $(BUILD)/5_7_antenna.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -124,7 +124,7 @@ $(BUILD)/5_route.spef: $(STAMPS)/extract
 # routes their nets and the nets that its source left with violations from a whole global route
 # (route_fix.tcl). The first starts from the antenna stage, the second from the first.
 $(STAMPS)/fix: $(BUILD)/5_route.spef FORCE
-	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/reports/route_drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/spef_filter.py)
+	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/reports/route_drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/5_4_fix.odb: export FIX_SOURCE := 5_route
 $(BUILD)/5_4_fix.odb: export FIX_STAGE := 5_4_fix
@@ -141,23 +141,34 @@ $(BUILD)/5_4_fix.spef: $(STAMPS)/fix2_extract
 	$(call run_stage,5_4_fix_extract,$(FLOW)/extract_stage.tcl)
 
 $(STAMPS)/fix2: $(BUILD)/5_4_fix.spef FORCE
-	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/spef_filter.py)
+	$(call stamp,$(BUILD)/5_4_fix.odb $(BUILD)/5_4_fix.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/5_5_fix.odb: export FIX_SOURCE := 5_4_fix
 $(BUILD)/5_5_fix.odb: export FIX_STAGE := 5_5_fix
 $(BUILD)/5_5_fix.odb: $(STAMPS)/fix2
 	$(call run_stage,5_5_fix,$(FLOW)/route_fix.tcl)
 
-# Antenna diodes on the nets that the repair rounds leave over a rule, placed and routed by the stage itself
+# Antenna diodes on the nets that the repair rounds leave over a rule, placed and routed by the stage itself,
+# in two rounds, each in a session of its own (route_antenna_fix.tcl gives the reason)
 $(STAMPS)/antenna: $(BUILD)/5_5_fix.odb FORCE
 	$(call stamp,$(BUILD)/5_5_fix.odb $(BUILD)/reports/5_5_fix/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
 
+$(BUILD)/5_6_antenna.odb: export ANTENNA_SOURCE := 5_5_fix
+$(BUILD)/5_6_antenna.odb: export ANTENNA_STAGE := 5_6_antenna
 $(BUILD)/5_6_antenna.odb: $(STAMPS)/antenna
 	$(call run_stage,5_6_antenna,$(FLOW)/route_antenna_fix.tcl)
 
+$(STAMPS)/antenna2: $(BUILD)/5_6_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_6_antenna.odb $(BUILD)/reports/5_6_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+
+$(BUILD)/5_7_antenna.odb: export ANTENNA_SOURCE := 5_6_antenna
+$(BUILD)/5_7_antenna.odb: export ANTENNA_STAGE := 5_7_antenna
+$(BUILD)/5_7_antenna.odb: $(STAMPS)/antenna2
+	$(call run_stage,5_7_antenna,$(FLOW)/route_antenna_fix.tcl)
+
 # Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_6_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_6_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
+$(STAMPS)/final: $(BUILD)/5_7_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_7_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)
@@ -261,9 +272,9 @@ views: $(VIEW_SOURCE)/6_final.gds
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	@cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	@cp $(VIEW_SOURCE)/6_final.v $(VIEWS)/$(DESIGN).v
-	@cp $(VIEW_SOURCE)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	@cp $(BUILD)/pin_order.txt $(VIEW_SOURCE)/scan_chains.txt $(VIEWS)/
 	$(call run_view,abstract,VIEW_STEP=abstract)
+	$(call run_view,spef,VIEW_STEP=spef)
 	$(call run_view,sdc_func,VIEW_STEP=sdc VIEW_MODE=func)
 	$(call run_view,sdc_shift,VIEW_STEP=sdc VIEW_MODE=shift)
 	$(call run_view,model_slow,VIEW_STEP=model VIEW_CORNER=slow)
@@ -352,7 +363,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
 # Patch, place and route the changed logic on the routed base, then repair the patch on the routed
 # revision's own extraction and route its resized cells' nets again
 $(ECO_STAMPS)/eco: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb FORCE
-	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_fix.tcl $(FLOW)/eco_fix_route.tcl $(FLOW)/extract_stage.tcl $(FLOW)/eco_patch.py)
+	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_fix.tcl $(FLOW)/eco_fix_route.tcl $(FLOW)/extract_stage.tcl $(FLOW)/eco_patch.py $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
 $(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/eco
 	@echo "eco: running, log in $(ECO_LOGS)/5_1_route.log and $(ECO_LOGS)/5_route.log"
@@ -372,7 +383,7 @@ $(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/eco
 
 # Final database, netlist and parasitics of the revision, by the base's own final stage
 $(ECO_STAMPS)/final: $(ECO_BUILD)/5_route.odb FORCE
-	$(call eco_stamp,$(ECO_BUILD)/5_route.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl)
+	$(call eco_stamp,$(ECO_BUILD)/5_route.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final
 	@echo "eco_final: running, log in $(ECO_LOGS)/6_final.log"

@@ -2,6 +2,7 @@
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
+source flow/barreleye_rc/parasitics.tcl
 
 set failures 0
 set skew_limit 0.6
@@ -71,12 +72,18 @@ if {[catch {
     }
 
     # Read or estimate parasitics
+    # An extraction is read at the corner's capacitance, as sign-off times the corner (parasitics.tcl).
     if {$parasitics eq "estimate"} {
         set_parasitics
         set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
         estimate_parasitics -placement
     } else {
-        read_spef $parasitics
+        set channel [file tempfile copy check_clock_tree_$corner.spef]
+        close $channel
+        write_corner_spef $parasitics $corner $copy
+        read_spef $copy
+        file delete $copy
+        puts "check_clock_tree: capacitance times [dict get $corner_cap_scale $corner] at $corner"
     }
 
     # Read the constraints with the tree built

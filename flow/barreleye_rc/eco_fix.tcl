@@ -5,16 +5,18 @@
 # -5.477 ns at slow on the lanes' eligibility registers, where four patch gates in a row each drove a single
 # routed net of 0.17 to 0.26 pF at up to 2.8 ns of slew, and -2.66 ns on the threshold register's write
 # path (trial in a scratch folder). This stage reads the routed revision with the SPEF that an extraction
-# session wrote beside it (extract_stage.tcl), sizes the patch's cells on those parasitics with every base
-# cell and base net held, buffers what sizing cannot drive, and saves the result with the names of the
-# cells it changed. A session of its own (eco_fix_route.tcl) legalizes those cells alone and routes their
-# nets again: in this session, with the extraction read, the whole global route after the repair ran on one
+# session wrote beside it (extract_stage.tcl), at each corner's capacitance (parasitics.tcl), sizes the
+# patch's cells on those parasitics with every base cell and base net held, buffers what sizing cannot
+# drive, and saves the result with the names of the cells it changed. A session of its own
+# (eco_fix_route.tcl) legalizes those cells alone and routes their nets again: in this session, with the
+# extraction read, the whole global route after the repair ran on one
 # thread for over 30 minutes without an end (trial on run 15's base).
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
+source flow/barreleye_rc/parasitics.tcl
 set_thread_count $threads
 set eco_start [clock seconds]
 
@@ -31,7 +33,7 @@ foreach file [list $build_dir/5_1_route.spef $build_dir/eco/new_cells.txt] {
         error "eco_fix: $file not found"
     }
 }
-read_spef $build_dir/5_1_route.spef
+read_corner_parasitics $build_dir/5_1_route.spef
 report_timing_summary $build_dir/reports/eco_timing_extracted.txt
 eco_step "opened $build_dir/5_1_route.odb with its parasitics"
 

@@ -74,6 +74,81 @@ proc route_nets {nets} {
     eco_step "detailed routing done"
 }
 
+# Move the patch's loads of a base net over the fanout limit to a buffer of their own
+# A base net that the patch's loads take over the library's fanout limit of 8 was left to repair_design,
+# which put an sg13g2_buf_1 on it that served base and patch loads alike: in run 17's revision,
+# fanout37831 on the base net net30726 drove 0.388 pF once routed, on the base's debug read path, and
+# setup at slow went from -0.615 ns in the base to -1.931 ns. Here each such net, driven by a base cell or
+# an input port, gets an sg13g2_buf_4 at the centre of the patch's loads, which take its output, so that
+# the base's own loads keep their driver and see one input pin in place of the patch's. Returns the number
+# of nets split.
+set eco_fanout_limit 8
+proc split_patch_loads {} {
+    global block base_names
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        set patch_loads {}
+        set clock_pins 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                # A clock leaf: new flops join those that have a free load (eco_patch.py)
+                incr clock_pins
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+                if {![dict exists $base_names [[$iterm getInst] getName]]} {
+                    lappend patch_loads $iterm
+                }
+            }
+        }
+        set from_port 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set from_port 1
+            } else {
+                incr loads
+            }
+        }
+        if {$clock_pins || $loads <= $::eco_fanout_limit || [llength $patch_loads] == 0 ||
+            [llength $patch_loads] == $loads} {
+            continue
+        }
+        if {!$from_port && ($driver eq "" || ![dict exists $base_names [$driver getName]])} {
+            continue
+        }
+        set index 0
+        while {[$block findInst eco_split_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $master eco_split_$index]
+        set driven [odb::dbNet_create $block eco_split_net_$index]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $patch_loads {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $driven
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $driven
+        $buffer setLocation [expr {$sum_x / [llength $patch_loads]}] [expr {$sum_y / [llength $patch_loads]}]
+        $buffer setPlacementStatus PLACED
+        puts "eco: base net [$net getName] has $loads loads, [llength $patch_loads] of the patch moved to eco_split_$index"
+        incr split
+    }
+    return $split
+}
+
 # Repair the patch's cells and nets
 # PARASITICS is estimate (the placement's estimates, made here) or spef (those read before the call).
 # Every base cell and every base net that no patch cell touches is held, so that only the patch's cells are
@@ -96,6 +171,7 @@ proc repair_patch {label setup_margin parasitics} {
     remove_fillers
     global_layers
     global_route -start_incremental
+    split_patch_loads
     if {$parasitics eq "estimate"} {
         estimate_parasitics -placement
     }

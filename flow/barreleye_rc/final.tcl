@@ -3,12 +3,13 @@
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
+source flow/barreleye_rc/parasitics.tcl
 set_thread_count $threads
 
 # Open the routed design
-# The base comes from the antenna stage after the repair rounds (route_antenna_fix.tcl); the ECO revision
-# names its own routed stage (FINAL_SOURCE=5_route).
-set final_source 5_6_antenna
+# The base comes from the antenna stage's second round after the repair rounds (route_antenna_fix.tcl); the
+# ECO revision names its own routed stage (FINAL_SOURCE=5_route).
+set final_source 5_7_antenna
 if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
     set final_source $::env(FINAL_SOURCE)
 }
@@ -26,7 +27,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-# Report timing with the extracted parasitics
-read_spef $build_dir/6_final.spef
+# Report timing with the extracted parasitics at each corner's capacitance (parasitics.tcl)
+read_corner_parasitics $build_dir/6_final.spef
 report_timing_summary $build_dir/reports/final_timing_free.txt
 report_area $build_dir/reports/final_cells.txt

@@ -8,6 +8,13 @@
 # over a rule, legalized with every other cell locked, and the nets routed again from a whole global route
 # with their old wires taken out before and after it. The ECO on run 15's base took its 2 nets over a rule
 # to none this way.
+#
+# The flow runs the stage twice, each in a session of its own: ANTENNA_SOURCE=5_5_fix, ANTENNA_STAGE=
+# 5_6_antenna, then ANTENNA_SOURCE=5_6_antenna, ANTENNA_STAGE=5_7_antenna. In run 17 one round took 50 nets
+# to 1, g_lane[2].u_lane.g_quarter[0].word[57], which came out over the rule (ratio 403 on Metal3) once routed
+# again with its diode. A second round in the same session cannot route globally what the first did not, since
+# the global router keeps the nets of a second pass (reroute.tcl) for the rest of the session. A round with no
+# net over a rule and no violation left by its source saves its source unchanged.
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
@@ -15,12 +22,18 @@ source flow/lib/report.tcl
 source flow/barreleye_rc/reroute.tcl
 set_thread_count 14
 
-set reports $build_dir/reports/5_6_antenna
+foreach {variable name} {antenna_source ANTENNA_SOURCE antenna_stage ANTENNA_STAGE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "set $name"
+    }
+    set $variable $::env($name)
+}
+set reports $build_dir/reports/$antenna_stage
 file mkdir $reports
 
-# Open the second repair round's layout
+# Open the source layout
 set ::clock_tree_built 1
-open_stage $build_dir/5_5_fix.odb free
+open_stage $build_dir/$antenna_source.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
@@ -71,7 +84,7 @@ dict for {name entries} $pins {
         if {$inst eq "NULL"} {
             error "antenna report: cell $inst_name is not in the design"
         }
-        set cell [odb::dbInst_create $block $diode antenna_fix_[llength $diodes]]
+        set cell [odb::dbInst_create $block $diode antenna_diode_${antenna_stage}_[llength $diodes]]
         $cell setOrient R0
         $cell setLocation {*}[$inst getLocation]
         $cell setPlacementStatus PLACED
@@ -97,10 +110,11 @@ check_placement -verbose
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-# Add the nets that the second round left with violations
-# Its detailed router stops after 8 iterations; run 17's first try left 18 shorts on one net there, which
-# this stage's routing did not touch. Those nets are routed again here with the diodes' nets.
-set report $build_dir/reports/5_5_fix/drc.rpt
+# Add the nets that the source left with violations
+# The detailed router stops after 8 iterations; run 17's first try left 18 shorts on one net in the second
+# repair round, which this stage's routing did not touch. Those nets are routed again here with the diodes'
+# nets.
+set report $build_dir/reports/$antenna_source/drc.rpt
 if {![file exists $report]} {
     error "$report not found"
 }
@@ -119,7 +133,7 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
-puts "report: [llength $violating] more nets with violations left by 5_5_fix"
+puts "report: [llength $violating] more nets with violations left by $antenna_source"
 set nets [concat $nets $violating]
 
 # Route the nets again from a whole global route
@@ -127,6 +141,9 @@ if {[llength $nets]} {
     reroute_globally $nets
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     detailed_route -output_drc $reports/drc.rpt -droute_end_iter 8 -verbose 1
+} else {
+    # Nothing to route: the stage's report of violations is empty, as the router's would be
+    close [open $reports/drc.rpt w]
 }
 set antenna_nets [check_antennas -report_file $reports/antennas.txt]
 puts "report: $antenna_nets nets over an antenna rule at the end of the stage"
@@ -141,4 +158,4 @@ foreach net [$block getNets] {
     }
 }
 puts "report: $unrouted signal nets without wires at the end of the stage"
-save_stage 5_6_antenna
+save_stage $antenna_stage

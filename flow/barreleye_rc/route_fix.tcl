@@ -20,6 +20,7 @@ source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/barreleye_rc/reroute.tcl
+source flow/barreleye_rc/parasitics.tcl
 set_thread_count 14
 
 foreach {variable name} {fix_source FIX_SOURCE fix_stage FIX_STAGE} {
@@ -36,14 +37,14 @@ set reports $build_dir/reports/$fix_stage
 file mkdir $reports
 
 # Open the routed design and read its parasitics
+# Each corner reads the extraction with its own capacitance factor (parasitics.tcl), as
+# sign-off times its corners: up to run 17 the rounds read the nominal extraction at every corner, and the
+# final layout timed -0.297 ns in the flow against -0.615 ns at sign-off's slow corner.
 set ::clock_tree_built 1
 open_stage $build_dir/$fix_source.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
-if {![file exists $build_dir/$fix_source.spef]} {
-    error "$build_dir/$fix_source.spef not found"
-}
-read_spef $build_dir/$fix_source.spef
+read_corner_parasitics $build_dir/$fix_source.spef
 report_timing_summary $reports/timing_start.txt
 
 # Record each cell's master and the net on each of its pins before any change
@@ -166,12 +167,9 @@ close $file
 puts "report: [dict size $estimated] nets of moved or new cells timed on placement estimates"
 estimate_parasitics -placement
 if {[dict size $estimated] > 0} {
-    exec python3 flow/barreleye_rc/spef_filter.py --spef $build_dir/$fix_source.spef \
-        --exclude $reports/estimated_nets.txt --out $reports/filtered.spef >@ stdout 2>@ stderr
-    read_spef $reports/filtered.spef
-    file delete $reports/filtered.spef
+    read_corner_parasitics $build_dir/$fix_source.spef $reports/estimated_nets.txt
 } else {
-    read_spef $build_dir/$fix_source.spef
+    read_corner_parasitics $build_dir/$fix_source.spef
 }
 report_timing_summary $reports/timing_moved.txt
 

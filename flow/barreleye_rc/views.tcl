@@ -2,6 +2,7 @@
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
+source flow/barreleye_rc/parasitics.tcl
 
 # Find the revision's stage folder
 # VIEW_SOURCE selects the revision, so the ECO build gets its views from its own folder.
@@ -12,7 +13,7 @@ if {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) ne ""} {
 set view_dir $source_dir/views
 file mkdir $view_dir
 set step $::env(VIEW_STEP)
-if {$step ni {abstract sdc model check}} {
+if {$step ni {abstract spef sdc model check}} {
     error "views: unknown step $step"
 }
 
@@ -25,13 +26,25 @@ if {$step eq "abstract"} {
     puts "views: wrote $view_dir/$design.lef"
 }
 
+# Write the parasitics of each corner
+# The extraction is nominal; each corner's copy has its capacitances scaled as the flow and sign-off time that
+# corner (parasitics.tcl): 1.12 at slow, 1.0 at typical, 0.88 at fast.
+if {$step eq "spef"} {
+    foreach {name cell_corner sram_corner} $corners {
+        write_corner_spef $source_dir/6_final.spef $name $view_dir/${design}_$name.spef
+        puts "views: wrote $view_dir/${design}_$name.spef"
+    }
+}
+
 # Write the constraints of one mode
 # Every corner is loaded, so that the port registers chosen as reference pins suit all three.
 if {$step eq "sdc"} {
     set mode $::env(VIEW_MODE)
     read_db $source_dir/6_final.odb
     load_corners
-    read_spef $source_dir/6_final.spef
+    foreach {name cell_corner sram_corner} $corners {
+        read_spef -corner $name $view_dir/${design}_$name.spef
+    }
     set ::clock_tree_built 1
     read_constraints $mode
     write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
@@ -59,9 +72,8 @@ if {$step eq "model"} {
     }
     read_db $source_dir/6_final.odb
 
-    # Read the single extraction
-    # The extraction rules hold one nominal model, so every corner reads the same parasitics.
-    read_spef $source_dir/6_final.spef
+    # Read this corner's parasitics
+    read_spef $view_dir/${design}_$corner.spef
 
     # Drop the input drivers from a copy of the constraints
     # write_timing_model counts the clock port's driving cell into every arc, so the model is written from
@@ -282,6 +294,39 @@ if {$step eq "check"} {
     }
     if {[llength $misordered]} {
         fail "[llength $misordered] clock-to-output delays do not fall from [join $corner_names { to }], first at [lindex $misordered 0]"
+    }
+
+    # Check each corner's parasitics against the typical copy
+    # The first 100 nets' totals must stand to the typical corner's as the corners' factors do.
+    proc net_totals {file} {
+        set totals {}
+        set channel [open $file]
+        while {[gets $channel line] >= 0 && [llength $totals] < 100} {
+            if {[string match "*D_NET *" $line]} {
+                lappend totals [lindex $line 2]
+            }
+        }
+        close $channel
+        return $totals
+    }
+    set typical [net_totals $view_dir/${design}_typ.spef]
+    foreach corner $corner_names {
+        set totals [net_totals $view_dir/${design}_$corner.spef]
+        set factor [dict get $corner_cap_scale $corner]
+        if {[llength $totals] != 100 || [llength $typical] != 100} {
+            fail "${design}_$corner.spef has [llength $totals] nets among its first, typical [llength $typical]"
+            continue
+        }
+        set worst 0.0
+        foreach value $totals base $typical {
+            if {$base > 0} {
+                set worst [expr {max($worst, abs($value / ($base * [dict get $corner_cap_scale typ]) - $factor))}]
+            }
+        }
+        puts [format "views: %s.spef, net totals within %.4f of %.2f times the typical copy's" ${design}_$corner $worst $factor]
+        if {$worst > 0.001} {
+            fail "${design}_$corner.spef is not the typical copy times $factor"
+        }
     }
 
     # Read each mode's constraints on the netlist
