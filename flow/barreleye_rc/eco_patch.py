@@ -512,8 +512,12 @@ def base_match(net):
 
 # Cut the revised cone of an endpoint
 # The cone stops at stop points and constants, and with reuse also at nets that the base already has.
-# These are its leaves.
-def revised_cone(net, reuse):
+# These are its leaves. With root, the endpoint's own net may be a base net too: a new flop's input that the
+# base already computes, such as its reset, is taken from the base. Run 17's revision built the threshold
+# register's reset again, a copy of the base's test-mode reset multiplexer on the synchronizer's output
+# (eco_cell_100), which loaded that output with a third pin and 30 fF more and left recovery at -0.048 ns
+# on the reset pins of u_registers.counter[1] at slow (base +0.304 ns).
+def revised_cone(net, reuse, root=False):
     leaves = {}
     seen = set()
     stack = [net]
@@ -530,7 +534,7 @@ def revised_cone(net, reuse):
         entry = library[instance["master"]]
         if entry["kind"] == "tie":
             continue
-        if reuse and current != net and not entry["buffer"]:
+        if reuse and (current != net or root) and not entry["buffer"]:
             root = base_match(current)
             if root is not None:
                 leaves[current] = ("base", root)
@@ -617,7 +621,7 @@ plans = []
 for endpoint in changed + [(key, pin) for key in new_stops for pin in revised.instances[revised.by_key[key]]["pins"]
                            if revised.instances[revised.by_key[key]]["directions"][pin] != "OUTPUT" and pin != "CLK"]:
     net = revised_endpoints[endpoint]
-    leaves = revised_cone(net, True)
+    leaves = revised_cone(net, True, root=endpoint[0] in new_stops)
     plan = {"endpoint": endpoint, "net": net, "leaves": leaves, "form": "replace", "substitute": {}}
     plans.append(plan)
     if endpoint[0] in new_stops:
