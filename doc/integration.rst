@@ -48,9 +48,9 @@ both nets, since the block's own drop is measured with each strap fed.
 The static IR drop limit is 3% of the supply on each rail. In a hierarchy the drops of the levels add, so
 this 3% is the block's share: it covers the drop from the block's TopMetal1 pins down to its cells, with
 every pin held at the supply. The drop in your grid from the pads to those pins comes on top of it, and
-your budget for the chip's grid is whatever your total leaves after the block's 3%. The sign-off of run 7
-measured 0.21% on ``VDD`` and 0.18% on ``VSS`` at the workload's power of 49.73 mW, fed at the 19 TopMetal1
-shapes of each net that the grid of that run had.
+your budget for the chip's grid is whatever your total leaves after the block's 3%. The sign-off of run
+17 measured 0.123% (1.48 mV) at the workload's power of 55.87 mW, fed at the TopMetal1 pin shapes of each
+net.
 
 Clocks and resets
 -----------------
@@ -103,8 +103,9 @@ by flop from the scan input, to ``build/barreleye_rc/scan_chains.txt``, and the 
 The SRAM enables are held low during shift, so the SRAMs are not tested by scan, and their BIST ports are
 tied off inside the block.
 
-Placement cuts each clock's flops into chains of equal length. The lengths below are those of run 7 and
-change with the netlist, so take them from the ``scan_chains.txt`` of the views that you use.
+Placement cuts each clock's flops into chains of equal length. The lengths below are those of run 17 and
+change with the netlist, so take them from the ``scan_chains.txt`` of the views that you use. The
+protection-reserve revision stitches its eight new flops into chain 6.
 
 .. list-table::
    :header-rows: 1
@@ -112,21 +113,31 @@ change with the netlist, so take them from the ``scan_chains.txt`` of the views 
    * - Chain
      - Ports
      - Clock
-     - Flops in run 7
-   * - 0 to 5
-     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+     - Flops, run 17 base
+     - Flops, run 17 revision
+   * - 0 to 2, 4, 5
+     - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 1,168 each
+     - 1,181 each
+     - 1,181 each
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 1,182
+     - 1,182
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 1,169
+     - 1,182
+     - 1,190
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
      - 88
+     - 88
 
-The longest chain sets the shift length, 1,169 cycles at 40 ns in run 7. In mode ``shift`` the scan ports
+The longest chain sets the shift length, 1,182 cycles at 40 ns in run 17's base and 1,190 in its
+revision. In mode ``shift`` the scan ports
 have budgets of 25% of the period. In ``func`` each ``scan_out`` only follows its chain's last flop and is
 bounded to 7 ns.
 
@@ -152,8 +163,9 @@ loaded, and a last session reads every view back and fails on any difference.
      - Timing models in mode ``func``, one a corner
    * - ``barreleye_rc.v``
      - The scan-inserted netlist, without fill cells and without supply connections
-   * - ``barreleye_rc.spef``
-     - Parasitics of the routed block, one nominal extraction
+   * - ``barreleye_rc_slow.spef``, ``barreleye_rc_typ.spef``, ``barreleye_rc_fast.spef``
+     - Parasitics of the routed block at each corner: the kit's nominal extraction (typ) and copies with
+       every capacitance times 1.12 (slow) and 0.88 (fast), as the flow and the sign-off time those corners
    * - ``barreleye_rc_func.sdc``, ``barreleye_rc_shift.sdc``
      - The constraints of each mode as the timer read them on the final layout, with propagated clocks and
        the port registers that the port budgets count from
@@ -163,7 +175,7 @@ loaded, and a last session reads every view back and fails on any difference.
      - Each chain's clock, length, ports and flops in shift order
 
 Use the abstract and the models to place and time the chip with the block as one cell. For flat timing of
-the chip, read the netlist, the SPEF and the SDC of each mode in place of the model.
+the chip, read the netlist, each corner's SPEF and the SDC of each mode in place of the model.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -204,9 +216,10 @@ The models leave out the following, which you must allow for yourself:
   of run 7 the model came out the same with and without them. Derate the block's cell at the chip.
 - Crosstalk. The timer reads the SPEF's coupling capacitance as capacitance to ground, and no model
   carries a crosstalk delay.
-- RC corners. The kit's extraction rules hold one nominal model, so every corner uses the one SPEF. The
-  sign-off times the slow corner with 1.12 times that capacitance and the fast corner with 0.88 times it,
-  so the models are slightly fast on wires at slow and slightly slow at fast.
+- RC corners beyond capacitance. The kit's extraction rules hold one nominal model. Each corner's model
+  and SPEF take that extraction's capacitance times 1.12 at slow and 0.88 at fast
+  (``flow/barreleye_rc/parasitics.tcl``), no nearer nominal than the sign-off's corners; wire resistance
+  stays nominal at every corner.
 - Paths inside the block, including the crossings between ``clk`` and ``pclk``. These are signed off at
   the block's level.
 - Reset removal. ``rst_n`` and ``presetn`` have a setup arc against their own clock, from the SDC's bound of
@@ -221,35 +234,50 @@ or check the merged GDS with the kit's antenna deck.
 What was measured
 ~~~~~~~~~~~~~~~~~
 
-The views have been built and read back from a copy of the database of run 7 (runs/route.rst), the
-first floorplan, whose routing still has violations. The figures below show what the views hold, not the
-block's final timing: that layout misses setup by 11.89 ns at slow and its core skew is 2.89 ns.
+The views of run 17's base were built and read back from its final database with the recipe of
+``make views`` at ``52bb36a``, whose SPEF and models are per corner, in a scratch folder; those of its
+protection-reserve revision with the recipe of ``d9654c8``, which wrote one nominal SPEF. Run 17 misses
+setup by 0.615 ns at slow in sign-off (README), so the models' figures show what the views hold, not a
+signed-off block.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Run 7
+     - Run 17, base
+     - Run 17, protection-reserve revision
    * - Abstract
-     - 1,446.24 x 2,162.16 um, 240 signal pins, 19 TopMetal1 straps of each supply, 41 kB
+     - 1,448.64 x 2,165.94 um, 240 signal pins, 48 supply shapes on TopMetal1, Metal1 to TopMetal1
+       blocked, 41 kB
+     - the same
    * - Netlist
-     - 240 ports, 62,840 cells, 8,265 scan flops, as many as the chains list, 8.8 MB
+     - 240 ports, 66,183 cells, 8,357 scan flops, as many as the chains list, 8.7 MB
+     - 240 ports, 66,374 cells, 8,365 scan flops, as many as the chains list, 8.8 MB
    * - Each model
      - 240 signal pins, 341 arcs: 111 clock-to-output, 114 setup, 112 hold and 4 insertion delays, 182 kB
-   * - Clock-to-output, 1 fF load
-     - 1.39 to 8.02 ns at slow, 0.89 to 5.70 ns at typ, 0.61 to 4.29 ns at fast
-   * - ``clk`` insertion delay, maximum
-     - 6.72 ns at slow, 4.91 ns at typ, 3.79 ns at fast
+     - the same counts
+   * - Clock-to-output
+     - 1.38 to 4.75 ns at slow, 0.87 to 3.02 ns at typ, 0.59 to 2.02 ns at fast
+     - 1.37 to 4.51 ns at slow, 0.87 to 3.02 ns at typ, 0.59 to 2.13 ns at fast (nominal SPEF)
+   * - ``clk`` insertion delay on port paths, maximum
+     - 3.05 ns at slow, 2.08 ns at typ, 1.48 ns at fast
+     -
    * - SDC
-     - 99 kB for ``func`` and 104 kB for ``shift``, each with two clocks, read back without a warning
-   * - SPEF and GDS
-     - 89 MB and 99 MB. The GDS has nothing on TopMetal2
+     - 101 kB for ``func`` and 106 kB for ``shift``, each with two clocks, read back without a warning
+     - 101 kB and 106 kB, read back without a warning
+   * - SPEF
+     - 80 MB at each corner; the first 100 nets' totals at 1.12, 1.00 and 0.88 times the typical copy's
+     - one nominal SPEF, 81 MB
+   * - GDS
+     - 88 MB, nothing on TopMetal2
+     - 88 MB, nothing on TopMetal2
 
 The read-back session compares the abstract's signal pins and every model's pins with the netlist's ports,
 name and direction, and checks that the supply pins are only on TopMetal1 and that TopMetal2 is not
 blocked. It compares the netlist's scan flops with the chains, counts each model's arcs, which must agree
-between corners, and requires every output's clock-to-output delay to fall from slow to typ to fast. It
-reads each SDC onto the netlist and fails on an error or a warning. Each of these was seen to fail once:
+between corners, requires every output's clock-to-output delay to fall from slow to typ to fast, and
+requires the first 100 nets of each corner's SPEF to stand to the typical copy's as the corners' factors.
+It reads each SDC onto the netlist and fails on an error or a warning. Each of these was seen to fail once:
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +293,8 @@ reads each SDC onto the netlist and fails on an error or a warning. Each of thes
      - 3 warnings, port not found
    * - ``barreleye_rc_shift.sdc`` missing
      - The SDC does not read
+   * - The typical SPEF copied over the fast one (run 17's base, ``52bb36a``)
+     - ``barreleye_rc_fast.spef is not the typical copy times 0.88``, net totals 0.12 off
 
 Revisions
 ---------
@@ -277,4 +307,5 @@ supply pins are therefore the same in both revisions. The netlist, the parasitic
 chains are not: the revision adds eight flops in ``clk`` to existing chains. Take every view of a revision
 from that revision's folder.
 
-The protection-reserve revision has not been built yet, so it has no views.
+Both revisions' views are built by ``make signoff``, the revision's from its own folder
+(``make views VIEW_SOURCE=build/barreleye_rc_eco``).
