@@ -5,14 +5,12 @@
 # change here reruns the routed stages only.
 
 # Capacitance factor of each corner's parasitics
-# The kit's extraction rules are nominal only. Sign-off times its slow corner with maximum and its fast corner
-# with minimum RC, about 11% from nominal, while up to run 17 the flow read the nominal extraction at every
-# corner: run 17's final layout timed -0.297 ns in the flow and -0.615 ns at sign-off's slow corner. The wire
-# capacitance that sign-off's slow corner gave two nets of that layout was 1.109 and 1.118 times the
-# extraction's (clk: 244.6 fF against 224.0 fF nominal and 246.7 fF at 1.12; the net of place30991: 387.9,
-# 347.8 and 388.5 fF), and the whole layout read -0.721 ns at slow with 1.12 (runs/floorplan.rst, run 17).
-# The flow times and repairs with 1.12 at slow and 0.88 at fast, no nearer nominal than sign-off on either
-# side; resistance stays nominal.
+# The kit's extraction rules are nominal only. Sign-off extracts the layout once and writes each corner's
+# SPEF from it with the capacitance unit changed, 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast
+# (run 17's sign-off parasitics), while up to run 17 the flow read the nominal extraction at every corner:
+# run 17's final layout timed -0.297 ns in the flow and -0.615 ns at sign-off's slow corner, and -0.721 ns
+# in the flow's timing with every capacitance times 1.12 (runs/floorplan.rst, run 18). The flow times and
+# repairs with sign-off's factors; resistance stays nominal, as in sign-off's files.
 set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Write a copy of an extraction for one corner
