@@ -316,3 +316,12 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - local, not counted
      - 0
      - 1,194,931
+   * - :doc:`floorplan` 18
+     - 5f2c2ef
+     - run 17's first routes; repair rounds and final report at sign-off's corner capacitance (1.12 at slow, 0.88 at fast), 3,240 and 1,089 nets rerouted, antenna stage in two rounds (69 diodes, none left); sign-off's timing and antenna checks alone
+     - -0.469
+     - -3.41
+     - -0.022
+     - local, not counted
+     - 0
+     - 1,197,865

@@ -1,6 +1,41 @@
 Sign-off runs
 =============
 
+Run 18, timing and antenna checks alone
+---------------------------------------
+
+``signoff run signoff/barreleye_rc.toml --only slack,clocks,electrical,antenna -j 4 --out
+build/signoff/run18_timing`` on run 18's final layout (:doc:`floorplan`; ``make gds`` at ``52bb36a`` from
+run 17's ``5_route``), at a lower priority beside the release run; 19 minutes. A run with ``--only`` is no
+sign-off. Its antenna check found no net over a rule and failed only on the pending row
+``barreleye_rc:antenna``, which run 17 needed and which is now removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - antenna
+     - no net over a rule
+     - run 17: one net, ratio 403
+   * - slack
+     - open
+     - Setup -0.469 ns at slow on 33 of 18,213 endpoints, TNS -3.41 ns, from ``u_selector.best_count[5]`` to
+       ``u_selector.g_pass[2].cover_held[44]`` (run 17: -0.615 ns, 402, -71.8 ns); +1.113 at typical, +1.814
+       at fast, +0.637 in ``shift`` at slow. Hold -0.022 ns at fast on one endpoint in both modes,
+       ``u_intake.beat_data[19]`` to ``u_intake.g_slot[1].g_beat[9].group_held[15]`` (run 17: +0.046 ns);
+       +0.166 at slow, +0.082 at typical. Recovery +0.261 ns, output hold +0.043 ns at fast
+   * - electrical
+     - open
+     - 6 pins over slew and 30 over capacitance at slow (run 17: 10, 33), worst
+       ``u_selector.g_pass[2].cover_held[21]`` at 369.4 fF; 10 over capacitance at typical (15); none at
+       fast (2); fanout met
+   * - clocks
+     - open
+     - Clock-pin slew 234.6 ps at typical on the same 10 pins as run 17; port registers within 0.261 ns of
+       their mean at slow; sign-off's clock skew 0.702 ns (run 17: 0.689)
+
 Run 17
 ------
 
