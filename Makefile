@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna fix3 antenna2 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -33,6 +33,8 @@ route: $(BUILD)/5_route.odb
 fix: $(BUILD)/5_4_fix.odb
 fix2: $(BUILD)/5_5_fix.odb
 antenna: $(BUILD)/5_7_antenna.odb
+fix3: $(BUILD)/5_8_fix.odb
+antenna2: $(BUILD)/5_10_antenna.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -129,6 +131,8 @@ $(STAMPS)/fix: $(BUILD)/5_route.spef FORCE
 $(BUILD)/5_4_fix.odb: export FIX_SOURCE := 5_route
 $(BUILD)/5_4_fix.odb: export FIX_STAGE := 5_4_fix
 $(BUILD)/5_4_fix.odb: export FIX_DRC := $(BUILD)/reports/route_drc.rpt
+$(BUILD)/5_4_fix.odb: export FIX_SETUP_SEQUENCE := sizeup,swap
+$(BUILD)/5_4_fix.odb: export FIX_SETUP_SHARE := 20
 $(BUILD)/5_4_fix.odb: $(STAMPS)/fix
 	$(call run_stage,5_4_fix,$(FLOW)/route_fix.tcl)
 
@@ -145,6 +149,9 @@ $(STAMPS)/fix2: $(BUILD)/5_4_fix.spef FORCE
 
 $(BUILD)/5_5_fix.odb: export FIX_SOURCE := 5_4_fix
 $(BUILD)/5_5_fix.odb: export FIX_STAGE := 5_5_fix
+$(BUILD)/5_5_fix.odb: export FIX_DRC := $(BUILD)/reports/5_4_fix/drc.rpt
+$(BUILD)/5_5_fix.odb: export FIX_SETUP_SEQUENCE := sizeup,swap
+$(BUILD)/5_5_fix.odb: export FIX_SETUP_SHARE := 20
 $(BUILD)/5_5_fix.odb: $(STAMPS)/fix2
 	$(call run_stage,5_5_fix,$(FLOW)/route_fix.tcl)
 
@@ -166,9 +173,48 @@ $(BUILD)/5_7_antenna.odb: export ANTENNA_STAGE := 5_7_antenna
 $(BUILD)/5_7_antenna.odb: $(STAMPS)/antenna2
 	$(call run_stage,5_7_antenna,$(FLOW)/route_antenna_fix.tcl)
 
+# Third repair round on the antenna stage's layout, with buffering on every violating endpoint, then two
+# more antenna rounds
+# Run 18's two rounds of sizing left setup at -0.469 ns at slow on 33 endpoints, through single-drive gates
+# on long routed nets that no sizing drives faster, a hold miss of -0.022 ns at fast and 30 capacitance
+# misses on nets that the last rerouting lengthened (runs/floorplan.rst, run 18).
+$(STAMPS)/fix3_extract: $(BUILD)/5_7_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_7_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
+
+$(BUILD)/5_7_antenna.spef: export EXTRACT_STAGE := 5_7_antenna
+$(BUILD)/5_7_antenna.spef: $(STAMPS)/fix3_extract
+	$(call run_stage,5_7_antenna_extract,$(FLOW)/extract_stage.tcl)
+
+$(STAMPS)/fix3: $(BUILD)/5_7_antenna.spef FORCE
+	$(call stamp,$(BUILD)/5_7_antenna.odb $(BUILD)/5_7_antenna.spef $(BUILD)/reports/5_7_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/5_8_fix.odb: export FIX_SOURCE := 5_7_antenna
+$(BUILD)/5_8_fix.odb: export FIX_STAGE := 5_8_fix
+$(BUILD)/5_8_fix.odb: export FIX_DRC := $(BUILD)/reports/5_7_antenna/drc.rpt
+$(BUILD)/5_8_fix.odb: export FIX_SETUP_SEQUENCE := sizeup,swap,buffer
+$(BUILD)/5_8_fix.odb: export FIX_SETUP_SHARE := 100
+$(BUILD)/5_8_fix.odb: $(STAMPS)/fix3
+	$(call run_stage,5_8_fix,$(FLOW)/route_fix.tcl)
+
+$(STAMPS)/antenna3: $(BUILD)/5_8_fix.odb FORCE
+	$(call stamp,$(BUILD)/5_8_fix.odb $(BUILD)/reports/5_8_fix/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+
+$(BUILD)/5_9_antenna.odb: export ANTENNA_SOURCE := 5_8_fix
+$(BUILD)/5_9_antenna.odb: export ANTENNA_STAGE := 5_9_antenna
+$(BUILD)/5_9_antenna.odb: $(STAMPS)/antenna3
+	$(call run_stage,5_9_antenna,$(FLOW)/route_antenna_fix.tcl)
+
+$(STAMPS)/antenna4: $(BUILD)/5_9_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_9_antenna.odb $(BUILD)/reports/5_9_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+
+$(BUILD)/5_10_antenna.odb: export ANTENNA_SOURCE := 5_9_antenna
+$(BUILD)/5_10_antenna.odb: export ANTENNA_STAGE := 5_10_antenna
+$(BUILD)/5_10_antenna.odb: $(STAMPS)/antenna4
+	$(call run_stage,5_10_antenna,$(FLOW)/route_antenna_fix.tcl)
+
 # Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_7_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_7_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+$(STAMPS)/final: $(BUILD)/5_10_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_10_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)

@@ -7,9 +7,9 @@ source flow/barreleye_rc/parasitics.tcl
 set_thread_count $threads
 
 # Open the routed design
-# The base comes from the antenna stage's second round after the repair rounds (route_antenna_fix.tcl); the
-# ECO revision names its own routed stage (FINAL_SOURCE=5_route).
-set final_source 5_7_antenna
+# The base comes from the last antenna round after the third repair round (route_antenna_fix.tcl); the ECO
+# revision names its own routed stage (FINAL_SOURCE=5_route).
+set final_source 5_10_antenna
 if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
     set final_source $::env(FINAL_SOURCE)
 }

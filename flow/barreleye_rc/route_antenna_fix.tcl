@@ -9,10 +9,11 @@
 # with their old wires taken out before and after it. The ECO on run 15's base took its 2 nets over a rule
 # to none this way.
 #
-# The flow runs the stage twice, each in a session of its own: ANTENNA_SOURCE=5_5_fix, ANTENNA_STAGE=
-# 5_6_antenna, then ANTENNA_SOURCE=5_6_antenna, ANTENNA_STAGE=5_7_antenna. In run 17 one round took 50 nets
-# to 1, g_lane[2].u_lane.g_quarter[0].word[57], which came out over the rule (ratio 403 on Metal3) once routed
-# again with its diode. A second round in the same session cannot route globally what the first did not, since
+# The flow runs the stage twice after the second repair round, each in a session of its own:
+# ANTENNA_SOURCE=5_5_fix, ANTENNA_STAGE=5_6_antenna, then ANTENNA_SOURCE=5_6_antenna, ANTENNA_STAGE=
+# 5_7_antenna; and twice again after the third (5_8_fix to 5_9_antenna, then 5_10_antenna). In run 17 one
+# round took 50 nets to 1, g_lane[2].u_lane.g_quarter[0].word[57], which came out over the rule (ratio 403
+# on Metal3) once routed again with its diode. A second round in the same session cannot route globally what the first did not, since
 # the global router keeps the nets of a second pass (reroute.tcl) for the rest of the session. A round with no
 # net over a rule and no violation left by its source saves its source unchanged.
 

@@ -1,8 +1,12 @@
 # barreleye_rc repair round on the routed database, rerouted from a whole global route
 # FIX_SOURCE names the routed database, whose SPEF an extraction stage wrote beside it; FIX_DRC names the
 # detailed router's report of that database (default reports/FIX_SOURCE/drc.rpt); FIX_STAGE names the
-# database saved. The flow runs two rounds: the first from the antenna stage's 5_route (with its
-# route_extract SPEF and reports/route_drc.rpt) to 5_4_fix, the second from 5_4_fix to 5_5_fix.
+# database saved. FIX_SETUP_SEQUENCE and FIX_SETUP_SHARE give the setup repair's moves and the share of the
+# violating endpoints it works on (default sizeup,swap and 20%). The flow runs three rounds: the first from
+# the antenna stage's 5_route (with its route_extract SPEF and reports/route_drc.rpt) to 5_4_fix, the second
+# from 5_4_fix to 5_5_fix, both by sizing and pin swaps on a fifth of the endpoints, and the third, after
+# the antenna stage's two rounds, from 5_7_antenna to 5_8_fix with buffering on every violating endpoint
+# (run 18's two rounds left single-drive gates on long nets that sizing cannot speed up).
 #
 # A round repairs slew, capacitance, setup (sizing and pin swaps) and hold on the routed layout's own
 # extraction, legalizes only the cells it adds or resizes, and routes again the nets it changes and those
@@ -174,11 +178,20 @@ if {[dict size $estimated] > 0} {
 report_timing_summary $reports/timing_moved.txt
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
-# The order and settings are the repair stage's: slew and capacitance first, then setup by sizing and pin
-# swaps on the worst fifth of the violating endpoints, then hold, which keeps the setup slack it finds.
+# The order and settings are the repair stage's: slew and capacitance first, then setup with the round's
+# moves on its share of the violating endpoints, then hold, which keeps the setup slack it finds.
 repair_design -slew_margin 5 -cap_margin 5
 report_timing_summary $reports/timing_design.txt
-repair_timing -setup -sequence "sizeup,swap" -repair_tns 20
+set setup_sequence "sizeup,swap"
+set setup_share 20
+if {[info exists ::env(FIX_SETUP_SEQUENCE)] && $::env(FIX_SETUP_SEQUENCE) ne ""} {
+    set setup_sequence $::env(FIX_SETUP_SEQUENCE)
+}
+if {[info exists ::env(FIX_SETUP_SHARE)] && $::env(FIX_SETUP_SHARE) ne ""} {
+    set setup_share $::env(FIX_SETUP_SHARE)
+}
+puts "report: setup repair with $setup_sequence on $setup_share% of the violating endpoints"
+repair_timing -setup -sequence $setup_sequence -repair_tns $setup_share
 report_timing_summary $reports/timing_setup.txt
 repair_timing -hold -hold_margin 0.05
 report_timing_summary $reports/timing_hold.txt
