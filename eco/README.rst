@@ -315,6 +315,31 @@ a counter register), clocks and electrical open. The own checks on its layout: c
 and 0.503 ns (as the base; run 16's revision 1.204 ns at slow), every clock-gate enable met (worst
 +0.057 ns), the scan flush of 8,365 flops, the four-state run and TopMetal2 pass, idle power 25.4%.
 
+Two causes of run 17's misses are removed at ``5013fee`` and ``52bb36a``. The recovery miss came from the
+patch itself: the threshold register's reset was built again as a copy of the base's test-mode reset
+multiplexer (``eco_cell_100``) on the reset synchronizer's output, which took a third load and 30 fF more;
+``eco_patch.py`` now lets a new flop's input be a base net where z3 proves the two equal, and the register's
+resets join the base's reset buffers. The setup miss came from ``repair_design`` putting an
+``sg13g2_buf_1`` in front of every load of a base net that the patch had taken over the fanout limit (an
+antenna diode of the ECO was the ninth load); ``split_patch_loads`` (``eco_route.tcl``) now moves the
+patch's loads of such a net to an ``sg13g2_buf_4`` of their own before that repair. The repair on the
+routed revision also reads each corner at sign-off's capacitance, as the base's rounds do.
+
+On run 18's base (``make eco eco_equivalence`` at ``52bb36a`` with ``5013fee``'s patch rule, at a lower
+priority beside the release run) the patch is 146 cells; the stage placed 160, touched 275 nets, routed
+290 (4,659 to 0 violations in 10 iterations), found 5 base nets over an antenna rule and took them to none
+in its second round, and the routed repair sized or added 16 cells and routed their 36 nets again (0
+violations, no antenna). No base net went over the fanout limit, so ``split_patch_loads`` moved nothing
+and is not yet exercised on a layout. ``eco_diff`` counts 188 cells added and none removed, resized or
+moved (PASS); ``eco_equivalence`` proves the netlist equal to the patched synthesis (101 s). The flow's
+timing at sign-off's capacitance: setup -0.600 ns at slow (base run 18: -0.580 ns), hold -0.066 ns at fast
+(base -0.065 ns). Sign-off's timing, antenna and frozen checks alone (``--only``, no sign-off;
+runs/signoff.rst, run 18): setup -0.496 ns at slow on 45 endpoints, TNS -7.98 ns (run 17's revision:
+-1.931 ns on 481), recovery met (+0.147 ns; run 17's revision -0.048 ns), hold -0.023 ns at fast on the
+base's own miss, no antenna, frozen items unchanged, 6 slew and 33 capacitance misses at slow, clock-pin
+slew 229 ps on 14 pins. Own clock check at each corner's capacitance: core skew 0.732, 0.572 and 0.445 ns,
+the kept intake progress gate -0.148 ns at slow, as in the base.
+
 .. list-table::
    :header-rows: 1
 

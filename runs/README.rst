@@ -325,3 +325,12 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - local, not counted
      - 0
      - 1,197,865
+   * - :doc:`floorplan` 18, protection-reserve revision
+     - 5f2c2ef
+     - ECO stage on run 18's base with a new flop's input taken from the base (188 cells added, proved equal to its synthesis); sign-off's timing, antenna and frozen checks alone
+     - -0.496
+     - -7.98
+     - -0.023
+     - local, not counted
+     - 0
+     - 1,200,342

@@ -36,6 +36,34 @@ sign-off. Its antenna check found no net over a rule and failed only on the pend
      - Clock-pin slew 234.6 ps at typical on the same 10 pins as run 17; port registers within 0.261 ns of
        their mean at slow; sign-off's clock skew 0.702 ns (run 17: 0.689)
 
+Run 18, protection-reserve revision, timing, antenna and frozen checks alone
+---------------------------------------------------------------------------
+
+``signoff run signoff/barreleye_rc_eco.toml --only slack,clocks,electrical,antenna,frozen -j 4 --out
+build/signoff/run18_eco_timing`` on the revision built on run 18's base (eco/README.rst), at a lower
+priority beside the release run; 7 minutes. No sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - antenna, frozen
+     - pass
+     - No net over a rule; the frozen items of the base unchanged
+   * - slack
+     - open
+     - Setup -0.496 ns at slow on 45 of 18,229 endpoints, TNS -7.98 ns, from ``u_registers.debug_write`` to
+       ``u_registers.bridge_rdata[2]`` (run 17's revision: -1.931 ns, 481); recovery +0.147 ns (-0.048 ns);
+       hold -0.023 ns at fast on the base's endpoint ``u_intake.g_slot[1].g_beat[9].group_held[15]``
+   * - electrical
+     - open
+     - 6 slew and 33 capacitance misses at slow, 10 capacitance at typical, none at fast
+   * - clocks
+     - open
+     - Clock-pin slew 229.4 ps at typical on 14 pins of the same leaf; sign-off's clock skew 0.700 ns
+
 Run 17
 ------
 
