@@ -320,8 +320,8 @@ patch itself: the threshold register's reset was built again as a copy of the ba
 multiplexer (``eco_cell_100``) on the reset synchronizer's output, which took a third load and 30 fF more;
 ``eco_patch.py`` now lets a new flop's input be a base net where z3 proves the two equal, and the register's
 resets join the base's reset buffers. The setup miss came from ``repair_design`` putting an
-``sg13g2_buf_1`` in front of every load of a base net that the patch had taken over the fanout limit (an
-antenna diode of the ECO was the ninth load); ``split_patch_loads`` (``eco_route.tcl``) now moves the
+``sg13g2_buf_1`` in front of the base's own loads of a base net that the ECO's loads, two of its antenna
+diodes among them, had taken over the fanout limit; ``split_patch_loads`` (``eco_route.tcl``) now moves the
 patch's loads of such a net to an ``sg13g2_buf_4`` of their own before that repair. The repair on the
 routed revision also reads each corner at sign-off's capacitance, as the base's rounds do.
 
