@@ -334,3 +334,12 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - local, not counted
      - 0
      - 1,200,342
+   * - Release 1.0
+     - 5f2c2ef
+     - ``make signoff`` on a clean clone of ``68e1569``: both revisions from the sources, both sign-offs, every own check, the views of both (5 h 42 min); every recorded figure equal to run 17's
+     - -0.615
+     - -71.8
+     - +0.046
+     - local, not counted
+     - 0
+     - 1,194,931

@@ -1,6 +1,18 @@
 Sign-off runs
 =============
 
+Release 1.0
+-----------
+
+``make signoff`` on a clean clone of ``68e1569`` with an empty build folder, 07:52 to 13:35: the base's
+sign-off (``signoff run --record -j 7 signoff/barreleye_rc.toml``, 72 minutes, the DRC deck 61 of them)
+beside the revision's ECO stage, then the revision's (``-j 12``). Both ended ``SIGNOFF OPEN``, the base with
+24 checks passed and antenna, slack, clocks and electrical open, the revision with 26 passed and slack,
+clocks and electrical open. ``lock`` was not applicable in the clone, which has no ``../shared/lock``
+beside it (run 17 counted it among its passes). Every figure that the two runs recorded in
+``runs/signoff.csv`` equals run 17's, and every item's text below is run 17's; the sections on run 17 give
+them.
+
 Run 18, timing and antenna checks alone
 ---------------------------------------
 
