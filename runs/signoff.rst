@@ -5,8 +5,9 @@ Release 1.0
 -----------
 
 ``make signoff`` on a clean clone of ``68e1569`` with an empty build folder, 07:52 to 13:35: the base's
-sign-off (``signoff run --record -j 7 signoff/barreleye_rc.toml``, 72 minutes, the DRC deck 61 of them)
-beside the revision's ECO stage, then the revision's (``-j 12``). Both ended ``SIGNOFF OPEN``, the base with
+flow to GDS (3 hours), then its sign-off (``signoff run --record -j 7 signoff/barreleye_rc.toml``, 62
+minutes, the DRC deck 61 of them) beside the revision's ECO stage (90 minutes to its equivalence proof),
+then the revision's sign-off (``-j 12``, 51 minutes), the own checks and the views of both. Both ended ``SIGNOFF OPEN``, the base with
 24 checks passed and antenna, slack, clocks and electrical open, the revision with 26 passed and slack,
 clocks and electrical open. ``lock`` was not applicable in the clone, which has no ``../shared/lock``
 beside it (run 17 counted it among its passes). Every figure that the two runs recorded in
