@@ -121,11 +121,11 @@ slew, core skew at slow, the kept intake progress gate's enable at sign-off's sl
 power, the ECO revision's timing, setup repair after the tree (held to sizing), no repair on the global
 routes, and the clock nets' non-default rules.
 
-The next steps: run the third repair round through `make signoff` (it starts from run 18's antenna stage,
-so `make signoff` in a build folder that holds run 18 reruns only the stages after it); tree buffers of
-lower drive and delay cells in place of the `sg13g2_buf_16` delay buffers, for idle power, with the leaf
-buffers of the far gated branch moved to their registers, both of which rerun the tree; and release 1.1
-from a clean checkout once they are in.
+The next steps: run the third repair round through `make signoff` (in a build folder that holds run 18 it
+reruns from the first repair round, whose script changed only in form, so rounds 1 and 2 come out as run
+18's); tree buffers of lower drive and delay cells in place of the `sg13g2_buf_16` delay buffers, for idle
+power, with the leaf buffers of the far gated branch moved to their registers, both of which rerun the
+tree; and release 1.1 from a clean checkout once they are in.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -168,7 +168,8 @@ The first RTL release is the RTL of commit `c5272b2` (`LANES` = 8), whose trace 
 
 Release 1.0 is commit `68e1569`. One `make signoff` on a clean clone of it, with an empty build folder,
 built both revisions from the sources, ran both sign-off configurations (`--record`) and every own check,
-and built the views of both revisions, in 5 hours 42 minutes (07:52 to 13:35, the two sign-offs side by side with the revision's ECO stage). Neither revision is signed off:
+and built the views of both revisions, in 5 hours 42 minutes (07:52 to 13:35, the two sign-offs side by
+side with the revision's ECO stage). Neither revision is signed off:
 
 | Revision | Sign-off | Open in sign-off | Own checks |
 |---|---|---|---|
@@ -176,8 +177,9 @@ and built the views of both revisions, in 5 hours 42 minutes (07:52 to 13:35, th
 | Protection-reserve revision | SIGNOFF OPEN, 26 passed | slack (setup -1.931 ns, recovery -0.048 ns at slow), clocks (323 ps on 14 pins), electrical (12 slew, 34 capacitance at slow) | core skew 0.646, 0.573 and 0.503 ns, every clock-gate enable met (+0.057 ns); scan flush of 8,365 flops, four-state run and TopMetal2 pass; idle power 25.4%; 191 cells added against the limit of 250, netlist proved equal to the patched synthesis |
 
 In the clone, sign-off's `lock` check had no `../shared/lock` beside it and was not applicable; in the
-working checkout it passes. `make signoff` exited with status 2, since own checks and sign-off items
-fail. `signoff run --release` was not run: both configurations have open items. Every figure that the two
-sign-offs recorded equals run 17's, and the hand-off views of both revisions built and read back
-(each PASS: LEF, SPEF, Liberty at three corners, SDC of both modes, netlist and chains, GDS). The flow changes after the release (runs 18 and the third repair round) are in
-[Status](#status); they will go into release 1.1.
+working checkout it passes. `make signoff` exited with status 2, since own checks and sign-off items fail.
+`signoff run --release` was not run: both configurations have open items. Every figure that the two
+sign-offs recorded equals run 17's, and the hand-off views of both revisions built and read back (each
+PASS: LEF, SPEF, Liberty at three corners, SDC of both modes, netlist and chains, GDS). The flow changes
+after the release (run 18 and the third repair round) are in [Status](#status); they will go into release
+1.1.
