@@ -130,7 +130,10 @@ floorplan added R11 to R14.
        largest lead is 1.519 ns at slow (run 15: 2.931 ns) and the gated branches' arrivals spread over
        1.19 ns (run 15, first detailed route: 2.38 ns). Run 17 (run 16's tree, repair rounds that no
        longer lengthen the nets they reroute): every enable meets setup at every corner after routing,
-       the worst +0.056 ns at slow, the largest lead 1.521 ns (``scripts/check_clock_tree.tcl``).
+       the worst +0.056 ns at slow, the largest lead 1.521 ns (``scripts/check_clock_tree.tcl``); release
+       1.0 reproduced it. Run 18, timed as sign-off times its corners (the extraction's capacitance times
+       1.12 at slow): every registered enable meets setup at every corner; only the kept R14 progress gate
+       of slot 0 misses (below).
    * - R12
      - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
        bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
@@ -173,7 +176,10 @@ floorplan added R11 to R14.
        -0.180 ns at a lead of 2.931 ns. Run 16, with a driver beside each gate: one progress gate misses
        at slow, -0.378 ns at a lead of 1.416 ns after routing. Run 17, the same tree with repair rounds
        that no longer lengthen the nets they route again: every kept gate meets setup at every corner
-       after routing, the worst enable +0.056 ns at slow (runs/floorplan.rst).
+       after routing, the worst enable +0.056 ns at slow (runs/floorplan.rst); release 1.0 reproduced it.
+       Run 18, timed at sign-off's capacitance (1.12 times the extraction's at slow): the progress gate of
+       slot 0 misses by 0.146 ns at slow at a lead of 1.45 ns, met at typical and fast; it stays open in
+       ``signoff/pending`` (``clock_tree``).
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,
