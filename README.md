@@ -125,7 +125,9 @@ The next steps: run the third repair round through `make signoff` (in a build fo
 reruns from the first repair round, whose script changed only in form, so rounds 1 and 2 come out as run
 18's); tree buffers of lower drive and delay cells in place of the `sg13g2_buf_16` delay buffers, for idle
 power, with the leaf buffers of the far gated branch moved to their registers, both of which rerun the
-tree; and release 1.1 from a clean checkout once they are in.
+tree; and release 1.1 from a clean checkout once they are in. With the third round and its antenna rounds,
+`make signoff` from a clean checkout is estimated at about 6 hours 45 minutes (release 1.0's 5 hours 42
+minutes and the trial's 65 minutes), so it has to start at the beginning of a session.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
