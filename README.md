@@ -45,7 +45,8 @@ yet through sign-off. Details are in [runs/floorplan.rst](runs/floorplan.rst) an
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
 unchanged since) unless a row names another run. Run 18 is `make gds` at `52bb36a` from run 17's antenna
 stage `5_route`, whose inputs are those of the release; its own checks read each corner at sign-off's
-capacitance, where the release's read nominal. The documents are at the commit that lands them.
+capacitance, where the release's read nominal. The documents are at the commit that lands them. A CI dry
+run of `1efa6a8` on a clean clone with an empty HOME passed all five steps (980 s in its steps).
 [runs/README.rst](runs/README.rst) lists every run.
 
 | Target | Specification | Release 1.0 | Run 18, after the release | Source |
