@@ -88,7 +88,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 
 # Clock tree, setup and hold repair
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/clock.tcl)
+	$(call stamp,$(BUILD)/3_place.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/clock.tcl $(FLOW)/clock_delay.tcl)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,4_cts,$(FLOW)/clock.tcl)

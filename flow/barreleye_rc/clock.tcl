@@ -276,6 +276,15 @@ foreach inst [sram_instances] {
     incr moved
 }
 puts "report: $moved SRAM clock pins moved $sram_clock_lead ns up the tree"
+
+# Move the delay buffers that delay only clock gates below the gates, and remove those that drive nothing
+# (clock_delay.tcl gives the reasons). From run 17's tree, on placement estimates and without parasitics,
+# idle power went from 25.5% to 18.2% of busy power, and the register clock pins' arrivals moved by -0.033
+# to +0.025 ns at slow (trial in a scratch folder, runs/floorplan.rst).
+source flow/barreleye_rc/clock_delay.tcl
+set delay_min_enable_slack 1.0
+remove_idle_delay_buffers
+move_delay_groups_below_gates $delay_min_enable_slack $fanout_limit
 estimate_parasitics -placement
 report_clock_arrivals $build_dir/reports/cts_arrivals_srams.txt
 report_timing_summary $build_dir/reports/cts_timing_built.txt

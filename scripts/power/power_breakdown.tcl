@@ -35,7 +35,7 @@ foreach inst [get_cells *] {
     set master [get_property [get_lib_cells -of_objects $inst] name]
     if {[string match RM_* $master]} {
         set class sram
-    } elseif {[string match delaybuf_* $name]} {
+    } elseif {[string match delaybuf_* $name] || [string match clkdly_* $name]} {
         set class tree_delay_buffer
     } elseif {[string match *clkbuf* $name] || [string match clkdrv_* $name]} {
         set class tree_buffer
