@@ -362,7 +362,9 @@ with the clock gates held where placement put them, beside their loads and their
 sit behind ``rc_clock_gate`` for each lane, the selector, the intake buffer, the map contexts, the result
 FIFO and each counter group, and cover at least 90% of the flops. Leaves have at most seven loads, so that
 an ECO flop can join one. The SRAM clock pins hang on their branches about 1 ns early at the slow corner.
-Core skew over the flops is at most 0.6 ns at every corner, and the clock check reports each gate's lead
+The delay that balances a clock gate's branch against the registers is placed below the gate, after the
+driver beside it, where it stops with the gate's clock in the idle window; only gates whose enable has less
+than 1 ns to spare keep it above (``flow/barreleye_rc/clock_delay.tcl``). Core skew over the flops is at most 0.6 ns at every corner, and the clock check reports each gate's lead
 over its loads and the setup slack of its enable.
 
 A gate's enable comes straight from a flop, with no logic between them, so a gate that the tree clocks
