@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna fix3 antenna2 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna fix3 antenna2 hold final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -35,6 +35,7 @@ fix2: $(BUILD)/5_5_fix.odb
 antenna: $(BUILD)/5_7_antenna.odb
 fix3: $(BUILD)/5_8_fix.odb
 antenna2: $(BUILD)/5_10_antenna.odb
+hold: $(BUILD)/5_12_antenna.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -212,10 +213,37 @@ $(BUILD)/5_10_antenna.odb: export ANTENNA_STAGE := 5_10_antenna
 $(BUILD)/5_10_antenna.odb: $(STAMPS)/antenna4
 	$(call run_stage,5_10_antenna,$(FLOW)/route_antenna_fix.tcl)
 
-# Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_10_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_10_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+# Last hold repair, checked on the extraction after each pass, then one more antenna round
+# Each round's hold repair gave nets it had touched placement estimates and took a hidden miss for a mended
+# one, so the same hold miss came back after every round (route_hold.tcl gives the case).
+$(STAMPS)/hold_extract: $(BUILD)/5_10_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_10_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
 
+$(BUILD)/5_10_antenna.spef: export EXTRACT_STAGE := 5_10_antenna
+$(BUILD)/5_10_antenna.spef: $(STAMPS)/hold_extract
+	$(call run_stage,5_10_antenna_extract,$(FLOW)/extract_stage.tcl)
+
+$(STAMPS)/hold: $(BUILD)/5_10_antenna.spef FORCE
+	$(call stamp,$(BUILD)/5_10_antenna.odb $(BUILD)/5_10_antenna.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_hold.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/5_11_hold.odb: export HOLD_SOURCE := 5_10_antenna
+$(BUILD)/5_11_hold.odb: export HOLD_STAGE := 5_11_hold
+$(BUILD)/5_11_hold.odb: $(STAMPS)/hold
+	$(call run_stage,5_11_hold,$(FLOW)/route_hold.tcl)
+
+$(STAMPS)/antenna5: $(BUILD)/5_11_hold.odb FORCE
+	$(call stamp,$(BUILD)/5_11_hold.odb $(BUILD)/reports/5_11_hold/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+
+$(BUILD)/5_12_antenna.odb: export ANTENNA_SOURCE := 5_11_hold
+$(BUILD)/5_12_antenna.odb: export ANTENNA_STAGE := 5_12_antenna
+$(BUILD)/5_12_antenna.odb: $(STAMPS)/antenna5
+	$(call run_stage,5_12_antenna,$(FLOW)/route_antenna_fix.tcl)
+
+# Final database, netlist and parasitics
+$(STAMPS)/final: $(BUILD)/5_12_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_12_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_12_antenna
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)
 
