@@ -343,3 +343,30 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - local, not counted
      - 0
      - 1,194,931
+   * - :doc:`floorplan` 18, third round (trial)
+     - 5f2c2ef
+     - run 18's antenna stage; third repair round with buffering on every violating endpoint (681 nets rerouted), two antenna rounds (6 diodes); sign-off's timing and electrical checks alone, scratch folder
+     - -0.235
+     - -2.16
+     - -0.018
+     - local, not counted
+     - 0
+     - 1,199,933
+   * - :doc:`floorplan` 18, fourth round (trial)
+     - 5f2c2ef
+     - the third round's layout; a fourth round of its kind (301 nets rerouted), two antenna rounds; the flow's final timing (rejected)
+     - -0.772
+     - -9.6
+     - -0.061
+     - local, not counted
+     - 0
+     - 1,200,910
+   * - :doc:`floorplan` 18, hold stage (trial)
+     - 5f2c2ef
+     - the third round's layout; the last hold stage (6 hold buffers, 2 delay cells before endpoints, 54 nets rerouted), an antenna round; sign-off's timing and electrical checks alone, scratch folder
+     - -0.235
+     - -2.17
+     - +0.043
+     - local, not counted
+     - 0
+     - 1,200,062
