@@ -370,3 +370,12 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - local, not counted
      - 0
      - 1,200,062
+   * - :doc:`floorplan` 19 (not finished)
+     - 5f2c2ef
+     - run 18's placement; the tree with the delay buffers that delayed only clock gates moved below them and those without loads removed (``c2b2ea1``); through the second repair round (``5_5_fix``), own checks on its extraction: idle power 18.6%, skew 0.780, 0.641, 0.529 ns, every enable met; the flow's timing after round 2's repair
+     - -0.519
+     - -9.1
+     - +0.050
+     - 0
+     - 0
+     - not read

@@ -14,6 +14,35 @@ beside it (run 17 counted it among its passes). Every figure that the two runs r
 ``runs/signoff.csv`` equals run 17's, and every item's text below is run 17's; the sections on run 17 give
 them.
 
+Trials after run 18: the third repair round and the last hold stage, timing and electrical checks alone
+--------------------------------------------------------------------------------------------------------
+
+``signoff run signoff/barreleye_rc.toml --only slack,clocks,electrical -j 3 --out ...`` in scratch
+checkouts (of ``5facd23``, and of the working tree that ``8b20fec`` commits, which differs from it in
+comments only) whose build folders hold the trial's ``6_final.odb`` and run 18's
+``1_synth.v``, at a lower priority beside run 19; about 12 minutes each. There is no GDS in either, so no
+antenna check, and a run with ``--only`` is no sign-off (:doc:`floorplan`, run 18 and run 19 sections).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third round (on run 18's ``5_7_antenna``)
+     - Hold stage (on the third round's ``5_10_antenna``)
+   * - slack
+     - open: setup -0.235 ns at slow on 34 of 18,213 endpoints, TNS -2.16 ns, from
+       ``u_map_manager.g_egress[0].entry_value_q[3]`` to ``u_map_manager.g_egress[0].u_egress.write_data[0]``;
+       hold -0.018 ns at fast on ``u_intake.g_slot[1].g_beat[9].group_held[15]``, both modes
+     - open: setup -0.235 ns at slow on 34 endpoints, TNS -2.17 ns, the same path; hold met in both modes at
+       every corner, worst +0.043 ns at fast (36 and 38 of 39 items passed)
+   * - electrical
+     - open: 6 pins over slew and 29 over capacitance at slow, 9 over capacitance at typical, worst
+       ``u_selector.g_pass[2].cover_held[21]`` at 364.6 fF
+     - open: the same
+   * - clocks
+     - open: clock-pin slew 233.7 ps at typical on the same 10 pins as run 18
+     - open: the same
+
 Run 18, timing and antenna checks alone
 ---------------------------------------
 
