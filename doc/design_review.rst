@@ -133,7 +133,11 @@ floorplan added R11 to R14.
        the worst +0.056 ns at slow, the largest lead 1.521 ns (``scripts/check_clock_tree.tcl``); release
        1.0 reproduced it. Run 18, timed as sign-off times its corners (the extraction's capacitance times
        1.12 at slow): every registered enable meets setup at every corner; only the kept R14 progress gate
-       of slot 0 misses (below).
+       of slot 0 misses (below). Run 19 moves the delay that balances 57 gates below them, so those gates
+       are clocked earlier, by up to about 1 ns; a gate keeps the delay above when its enable would keep
+       less than 1 ns of slack (two kept, among them the header gate of slot 1). On run 19's second repair
+       round, at sign-off's capacitance, every enable meets setup at every corner, the worst +0.011 ns at
+       slow, the largest lead 1.648 ns; run 19 has not reached its final layout.
    * - R12
      - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
        bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
@@ -179,7 +183,8 @@ floorplan added R11 to R14.
        after routing, the worst enable +0.056 ns at slow (runs/floorplan.rst); release 1.0 reproduced it.
        Run 18, timed at sign-off's capacitance (1.12 times the extraction's at slow): the progress gate of
        slot 0 misses by 0.146 ns at slow at a lead of 1.45 ns, met at typical and fast; it stays open in
-       ``signoff/pending`` (``clock_tree``).
+       ``signoff/pending`` (``clock_tree``). Run 19's second repair round: every kept gate meets setup at
+       every corner (worst enable +0.011 ns at slow), not yet on a final layout.
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,

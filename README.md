@@ -141,7 +141,7 @@ after the tree (held to sizing), no repair on the global routes, and the clock n
 
 The next steps: finish run 19 (`make gds` in its build folder reruns from the stage it stopped in, then
 the third round, the hold stage and the final stage) and read its sign-off timing, skew and idle power on
-the final layout; find which registers set run 19's wider skew; a repair round that times its result on the
+the final layout; find what widens run 19's skew (its latest registers, `u_selector.best_count[*]`, sit behind the selector's gate, its moved delay buffers and a 0.44 ns leaf buffer); a repair round that times its result on the
 extraction read again before it routes, with a margin for the rerouted nets, for setup; the rest of the
 ungated tree's power; and release 1.1 from a clean checkout once these are in. `make signoff` from a clean
 checkout, with the third round, its antenna rounds and the hold stage, is estimated at about 7 hours
