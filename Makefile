@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna fix3 antenna2 hold final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna skew fix3 antenna2 hold final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -33,6 +33,7 @@ route: $(BUILD)/5_route.odb
 fix: $(BUILD)/5_4_fix.odb
 fix2: $(BUILD)/5_5_fix.odb
 antenna: $(BUILD)/5_7_antenna.odb
+skew: $(BUILD)/5_7_skew.odb
 fix3: $(BUILD)/5_8_fix.odb
 antenna2: $(BUILD)/5_10_antenna.odb
 hold: $(BUILD)/5_12_antenna.odb
@@ -186,12 +187,29 @@ $(BUILD)/5_7_antenna.spef: export EXTRACT_STAGE := 5_7_antenna
 $(BUILD)/5_7_antenna.spef: $(STAMPS)/fix3_extract
 	$(call run_stage,5_7_antenna_extract,$(FLOW)/extract_stage.tcl)
 
-$(STAMPS)/fix3: $(BUILD)/5_7_antenna.spef FORCE
-	$(call stamp,$(BUILD)/5_7_antenna.odb $(BUILD)/5_7_antenna.spef $(BUILD)/reports/5_7_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+# Clock skew trim on the extraction: delay cells on the branches whose flops arrive early (route_skew.tcl gives
+# the cause), before the third round, which repairs what the shifted clocks change
+$(STAMPS)/skew: $(BUILD)/5_7_antenna.spef FORCE
+	$(call stamp,$(BUILD)/5_7_antenna.odb $(BUILD)/5_7_antenna.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_skew.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
-$(BUILD)/5_8_fix.odb: export FIX_SOURCE := 5_7_antenna
+$(BUILD)/5_7_skew.odb: export SKEW_SOURCE := 5_7_antenna
+$(BUILD)/5_7_skew.odb: export SKEW_STAGE := 5_7_skew
+$(BUILD)/5_7_skew.odb: $(STAMPS)/skew
+	$(call run_stage,5_7_skew,$(FLOW)/route_skew.tcl)
+
+$(STAMPS)/skew_extract: $(BUILD)/5_7_skew.odb FORCE
+	$(call stamp,$(BUILD)/5_7_skew.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
+
+$(BUILD)/5_7_skew.spef: export EXTRACT_STAGE := 5_7_skew
+$(BUILD)/5_7_skew.spef: $(STAMPS)/skew_extract
+	$(call run_stage,5_7_skew_extract,$(FLOW)/extract_stage.tcl)
+
+$(STAMPS)/fix3: $(BUILD)/5_7_skew.spef FORCE
+	$(call stamp,$(BUILD)/5_7_skew.odb $(BUILD)/5_7_skew.spef $(BUILD)/reports/5_7_skew/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/5_8_fix.odb: export FIX_SOURCE := 5_7_skew
 $(BUILD)/5_8_fix.odb: export FIX_STAGE := 5_8_fix
-$(BUILD)/5_8_fix.odb: export FIX_DRC := $(BUILD)/reports/5_7_antenna/drc.rpt
+$(BUILD)/5_8_fix.odb: export FIX_DRC := $(BUILD)/reports/5_7_skew/drc.rpt
 $(BUILD)/5_8_fix.odb: export FIX_SETUP_SEQUENCE := sizeup,swap,buffer
 $(BUILD)/5_8_fix.odb: export FIX_SETUP_SHARE := 100
 $(BUILD)/5_8_fix.odb: $(STAMPS)/fix3
