@@ -190,7 +190,7 @@ $(BUILD)/5_7_antenna.spef: $(STAMPS)/fix3_extract
 # Clock skew trim on the extraction: delay cells on the branches whose flops arrive early (route_skew.tcl gives
 # the cause), before the third round, which repairs what the shifted clocks change
 $(STAMPS)/skew: $(BUILD)/5_7_antenna.spef FORCE
-	$(call stamp,$(BUILD)/5_7_antenna.odb $(BUILD)/5_7_antenna.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_skew.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+	$(call stamp,$(BUILD)/5_7_antenna.odb $(BUILD)/5_7_antenna.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_skew.tcl $(FLOW)/spef_rename.py $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
 $(BUILD)/5_7_skew.odb: export SKEW_SOURCE := 5_7_antenna
 $(BUILD)/5_7_skew.odb: export SKEW_STAGE := 5_7_skew

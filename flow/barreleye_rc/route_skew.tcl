@@ -12,21 +12,25 @@
 # run 19). The earliest flops were then the register tree's (2.918 ns) and the output gate's of the result
 # FIFO (3.057 ns), the latest 3.697 ns.
 #
-# The stage first puts a root driver beside the clock pin, so that the port drives one cell and the wire to
-# the centre has a driver of its own. It then measures every flop's clock arrival of clk on the extraction,
-# groups the flops by the clock gate above them (the register tree is the group of flops under no gate), and
-# delays the flops that arrive more than skew_target before the latest flop of the design. The delay is a
-# chain of delay_cell, the tree builder's own delay buffer, after a tree cell whose branch drives the
-# group's flops and no other clock gate or flop, planned from the deepest tree cell common to the group down:
-# a branch takes as many cells as bring its earliest flop into the window, as long as its latest flop stays
-# at or before the design's latest and no flop below it loses launch slack below the smaller of launch_keep
-# and what it has (delaying a register delays the paths it starts: the reset synchronizer's recovery paths
-# have 0.05 ns at slow); what a branch cannot take is planned again at the cells below it, and early flops
-# on its own net get a chain of their own hung from it. The result is timed with every net but the new
-# ones and those whose pins changed on the extraction, and a chain that overshoots loses cells. Below a
-# clock gate a chain stops with the gate's clock, so it costs idle power only on the register tree. The new
+# The stage measures every flop's clock arrival of clk on the extraction, groups the flops by the clock gate
+# above them (the register tree is the group of flops under no gate), and delays the flops that arrive
+# more than skew_target before the latest flop of the design. The delay is a chain of buffers (the tree
+# builder's own delay buffer, delay_cell, where the chain drives a branch), after a tree cell whose branch
+# drives the group's flops and no other clock gate or flop, planned from the deepest tree cell common to the
+# group down: a branch takes as many cells as bring its earliest flop into the window, as long as its latest
+# flop stays at or before the design's latest and no flop below it loses launch slack below the smaller of
+# launch_keep and what it has (delaying a register delays the paths it starts: the reset synchronizer's
+# recovery paths have 0.05 ns at slow); what a branch cannot take is planned again at the cells below it,
+# and early flops on its own net get a chain of their own hung from it. The result is timed on the
+# extraction, the new short nets alone estimated, and a chain that overshoots loses cells. Below a clock
+# gate a chain stops with the gate's clock, so it costs idle power only on the register tree. The new
 # cells are legalized alone and their nets routed again as in a repair round (route_fix.tcl, reroute.tcl);
 # the third repair round and the hold stage after it repair what the shifted clocks change.
+#
+# A root driver beside the pin was tried first, in the same stage, and left out: on run 19's 5_7_antenna it
+# took both trunks 0.23 ns earlier alike in the extraction after routing (the root buffer's input slew from
+# 0.65 to 0.32 ns), so it left the skew as it was, while the session's estimate of its 1,100 um net had
+# promised -0.58 ns and misled the plan; every long net of this stage therefore keeps its extraction.
 
 source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
@@ -46,7 +50,10 @@ set reports $build_dir/reports/$skew_stage
 file mkdir $reports
 set skew_limit 0.6
 set skew_target 0.55
+# A chain's cell that drives a branch is the tree builder's own buffer; the cells before it, and a chain that
+# drives a few flops, take a smaller one, since on the register tree every cell toggles in the idle window
 set delay_cell sg13g2_buf_16
+set small_delay_cell sg13g2_buf_4
 set max_cells_per_group 4
 set core_clock clk
 
@@ -241,17 +248,44 @@ proc launch_slack {name} {
     return $worst
 }
 
-# Nets of the trim, estimated from the placement; every other net keeps its extraction
+# Nets of the trim
+# trim_nets are routed again: the new nets, and the tree nets whose pins changed. Only the new nets, all
+# short (a chain's cells stand beside the tree cell or the flops they drive), are estimated from the
+# placement. A branch that a chain takes over keeps its extraction, with the chain's last cell, beside the
+# tree cell, named as its driver (spef_rename.py); a tree net that gave flops to a chain keeps its
+# extraction as it was.
 set trim_nets [dict create]
+set estimated_nets [dict create]
 proc time_again {} {
-    global trim_nets reports spef
+    global estimated_nets reports spef chains
     set channel [open $reports/estimated_nets.txt w]
-    foreach name [dict keys $trim_nets] {
+    foreach name [dict keys $estimated_nets] {
         puts $channel $name
     }
     close $channel
+    set renames {}
+    dict for {id chain} $chains {
+        lassign $chain node cells out flop_names
+        if {![llength $flop_names] && [llength $cells]} {
+            lappend renames "[$out getName] [$node getName]:[output_pin $node] [[lindex $cells end] getName]:X"
+        }
+    }
+    set source $spef
+    if {[llength $renames]} {
+        set channel [open $reports/renames.txt w]
+        puts $channel [join $renames "\n"]
+        close $channel
+        set source $reports/renamed.spef
+        exec python3 flow/barreleye_rc/spef_rename.py --spef $spef --renames $reports/renames.txt \
+            --out $source >@ stdout 2>@ stderr
+    }
+    # The new nets are not in the extraction, so they keep the estimate (spef_filter.py refuses a list of
+    # which it finds no net)
     estimate_parasitics -placement
-    read_corner_parasitics $spef $reports/estimated_nets.txt
+    read_corner_parasitics $source
+    if {[llength $renames]} {
+        file delete $source
+    }
 }
 
 # Chains of delay cells, by number: the tree cell they hang from, their cells from first to last, the net
@@ -259,8 +293,8 @@ proc time_again {} {
 set chains [dict create]
 set serial 0
 proc new_delay_cell {x y} {
-    global block delay_cell serial
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] skewdly_$serial]
+    global block small_delay_cell serial
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $small_delay_cell] skewdly_$serial]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     incr serial
@@ -270,7 +304,7 @@ proc new_delay_cell {x y} {
 # k cells right after a tree cell, driving its whole branch
 set branch_nets [dict create]
 proc add_branch_chain {id node count} {
-    global block trim_nets chains branch_nets
+    global block trim_nets estimated_nets chains branch_nets
     set out [$node findITerm [output_pin $node]]
     set branch [$out getNet]
     dict set trim_nets [$branch getName] 1
@@ -286,16 +320,18 @@ proc add_branch_chain {id node count} {
         [$cell findITerm A] connect $input
         [$cell findITerm X] connect $branch
         dict set trim_nets [$input getName] 1
+        dict set estimated_nets [$input getName] 1
         lappend cells $cell
         set driver_iterm [$cell findITerm X]
     }
+    [lindex $cells end] swapMaster [[ord::get_db] findMaster $::delay_cell]
     dict set chains $id [list $node $cells $branch {}]
     dict set branch_nets [$node getName] $branch
 }
 
 # k cells hung from a tree cell's net, driving some of the flops on that net, placed at their centre
 proc add_split_chain {id node flop_names count} {
-    global block trim_nets chains branch_nets
+    global block trim_nets estimated_nets chains branch_nets
     # Below a chain of the tree cell's own, when it has one
     if {[dict exists $branch_nets [$node getName]]} {
         set branch [dict get $branch_nets [$node getName]]
@@ -321,6 +357,7 @@ proc add_split_chain {id node flop_names count} {
         $input setSigType CLOCK
         [$cell findITerm X] connect $input
         dict set trim_nets [$input getName] 1
+        dict set estimated_nets [$input getName] 1
         lappend cells $cell
     }
     foreach name $flop_names {
@@ -333,7 +370,7 @@ proc add_split_chain {id node flop_names count} {
 
 # Take a chain's last cell out again; a chain left without cells gives its flops back to the branch
 proc remove_delay_cell {id} {
-    global block trim_nets chains
+    global block trim_nets estimated_nets chains
     lassign [dict get $chains $id] node cells out flop_names
     set cell [lindex $cells end]
     set input [[$cell findITerm A] getNet]
@@ -347,7 +384,11 @@ proc remove_delay_cell {id} {
         set driver [net_driver $input]
         $driver disconnect
         $driver connect $output
+        if {[llength $cells]} {
+            [lindex $cells end] swapMaster [[ord::get_db] findMaster $::delay_cell]
+        }
         dict unset trim_nets [$input getName]
+        dict unset estimated_nets [$input getName]
         odb::dbNet_destroy $input
     } elseif {[llength $cells]} {
         # The previous cell drives the moved flops
@@ -355,6 +396,7 @@ proc remove_delay_cell {id} {
         [$previous findITerm X] disconnect
         [$previous findITerm X] connect $output
         dict unset trim_nets [$input getName]
+        dict unset estimated_nets [$input getName]
         odb::dbNet_destroy $input
     } else {
         # The flops go back to the tree cell's net
@@ -364,6 +406,7 @@ proc remove_delay_cell {id} {
             $iterm connect $input
         }
         dict unset trim_nets [$output getName]
+        dict unset estimated_nets [$output getName]
         odb::dbNet_destroy $output
     }
     dict set chains $id [list $node $cells $output $flop_names]
@@ -386,53 +429,11 @@ proc chain_flops {id} {
     return $found
 }
 
-# A root driver beside the clock pin
-# The port drives the tree's two trunks itself: the register tree's delay chain beside the pin and, over
-# about 1,100 um of wire, the root buffer clkbuf_0_clk at the centre, whose input slew (0.65 ns at slow in
-# run 19) then sets the whole gated tree's arrival and moves with that wire's route. A root_cell beside the
-# pin drives both; on run 19's 5_7_antenna, with its two nets on estimates, core skew went from 0.800 to 0.647
-# ns at slow and the latest flop from 3.716 to 3.137 ns (scratch probe, runs/floorplan.rst).
-set root_cell sg13g2_buf_16
-set port [$block findBTerm $core_clock]
-if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    error "route_skew: no port $core_clock"
-}
-set port_net [$port getNet]
-set port_loads [$port_net getITerms]
-if {[llength $port_loads] > 1 || ([llength $port_loads] == 1 &&
-    [[[lindex $port_loads 0] getInst] getName] ne "clkroot")} {
-    set arrival [arrivals]
-    lassign [design_range $arrival] first last
-    puts [format "report: before the root driver: flops' clock arrival at slow %.3f to %.3f ns, skew %.3f ns" \
-        $first $last [expr {$last - $first}]]
-    set box [$port getBBox]
-    set core [$block getCoreArea]
-    set master [[ord::get_db] findMaster $root_cell]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2, [$core xMin]),
-                     [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2, [$core yMin]),
-                     [$core yMax] - [$master getHeight])}]
-    set root [odb::dbInst_create $block $master clkroot]
-    $root setLocation $x $y
-    $root setPlacementStatus PLACED
-    set root_net [odb::dbNet_create $block clkroot_net]
-    $root_net setSigType CLOCK
-    foreach iterm $port_loads {
-        $iterm disconnect
-        $iterm connect $root_net
-    }
-    [$root findITerm A] connect $port_net
-    [$root findITerm X] connect $root_net
-    dict set trim_nets [$port_net getName] 1
-    dict set trim_nets clkroot_net 1
-    time_again
-    puts "report: root driver clkroot ($root_cell) beside the $core_clock pin, driving [llength $port_loads] tree cells"
-}
-
 # Measure the design
 set arrival [arrivals]
 lassign [design_range $arrival] first last
-puts [format "report: flops' clock arrival at slow %.3f to %.3f ns, skew %.3f ns" $first $last [expr {$last - $first}]]
+puts [format "report: flops' clock arrival at slow %.3f to %.3f ns, skew %.3f ns" $first $last \
+    [expr {$last - $first}]]
 set window [expr {$last - $skew_target}]
 set launch [dict create]
 dict for {name entry} $flops {
@@ -615,7 +616,8 @@ foreach entry $plan {
     lassign [flop_limits [chain_flops $id]] new_low new_high allowed
     puts $file [format "%s: %d of %d planned delay cells %s %s, flops %.3f to %.3f ns, now %.3f to %.3f ns%s" \
         $group $cells $count [expr {$kind eq "branch" ? "after" : "for [llength $names] flops on the net of"}] \
-        [$node getName] $low $high $new_low $new_high [expr {$macros ? ", $macros macro clock pins below" : ""}]]
+        [$node getName] $low $high $new_low $new_high \
+        [expr {$macros ? ", $macros macro clock pins below" : ""}]]
     incr id
 }
 lassign [design_range $arrival] new_first new_last
@@ -638,12 +640,11 @@ foreach name [dict keys $trim_nets] {
         lappend touched $net
     }
 }
-if {$added || [dict exists $trim_nets clkroot_net]} {
+if {$added} {
     # Fillers go first: a locked filler stays
     remove_fillers
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] && ![string match skewdly_* [$inst getName]] &&
-            [$inst getName] ne "clkroot" &&
             [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
