@@ -370,12 +370,21 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - local, not counted
      - 0
      - 1,200,062
-   * - :doc:`floorplan` 19 (not finished)
+   * - :doc:`floorplan` 19
      - 5f2c2ef
-     - run 18's placement; the tree with the delay buffers that delayed only clock gates moved below them and those without loads removed (``c2b2ea1``); through the second repair round (``5_5_fix``), own checks on its extraction: idle power 18.6%, skew 0.780, 0.641, 0.529 ns, every enable met; the flow's timing after round 2's repair
-     - -0.519
-     - -9.1
-     - +0.050
+     - run 18's placement; the tree with the delay buffers that delayed only clock gates moved below them and those without loads removed (``c2b2ea1``), then every stage to the GDS, the third round and the hold stage included (resumed at ``ce235b9``); sign-off's timing, electrical and antenna checks alone: one net over an antenna rule, 4 slew and 31 capacitance misses at slow; own checks: idle power 18.6%, skew 0.802, 0.662, 0.546 ns, the four kept intake gates miss their enables (worst -0.282 ns)
+     - -0.317
+     - -7.27
+     - +0.044
      - 0
      - 0
-     - not read
+     - 1,197,382
+   * - :doc:`floorplan` 19, skew stage (trial)
+     - 5f2c2ef
+     - run 19's antenna stage ``5_7_antenna``; the skew stage (``route_skew.tcl``) planned and timed on the extraction, scratch folder, not routed: skew 0.800 to 0.679 ns at slow with 48 cells (44 on the register tree); a root driver beside the clk pin, routed and extracted, 0.800 to 0.780 ns (left out)
+     -
+     -
+     -
+     -
+     -
+     -

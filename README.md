@@ -23,48 +23,44 @@ open. Every figure of that run equals run 17's, which had been built stage by st
 the figures that the two sign-offs record (19 for the base, 20 for the revision) are the same to the last
 digit.
 
-After the release, run 18 changed how the flow reads its corners. Sign-off writes each corner's SPEF from
+After the release, run 18 changed how the flow reads its corners: sign-off writes each corner's SPEF from
 one extraction with the capacitance unit set to 1.12 pF at slow and 0.88 pF at fast, while the flow had
-timed all three at nominal: run 17's final layout read -0.297 ns at slow in the flow and -0.615 ns in
-sign-off. The repair rounds, the final report, the ECO's repair, the clock-tree check and the views now
-read each corner at sign-off's capacitance (`flow/barreleye_rc/parasitics.tcl`), the antenna stage runs a
-second round, and the ECO takes a new flop's input from the base where the base computes it (run 17's
-revision had copied the test-mode reset multiplexer onto the reset synchronizer's output, the cause of its
-recovery miss). Run 18, from run 17's first routes, reads in sign-off's timing and antenna checks
-(`--only`, no sign-off): setup -0.469 ns at slow on 33 endpoints, TNS -3.41 ns (release 1.0: -0.615 ns on
-402, TNS -71.8 ns), no net over an antenna rule (one), 6 slew and 30 capacitance misses at slow (10, 33),
-but hold -0.022 ns at fast on one endpoint (+0.046 ns). Its protection-reserve revision added 188 cells, is
-proved equal to its synthesis and reads in sign-off's timing checks setup -0.496 ns at slow on 45 endpoints
-(release 1.0's revision: -1.931 ns on 481) with recovery met (release 1.0's revision: -0.048 ns), no
-antenna and its frozen items unchanged. Three trials on run 18's layout and on the third round's, in
-scratch folders with the committed scripts, then decided the flow's last stages. The third repair round
-(`8131dbf`) reads in sign-off's timing and electrical checks setup -0.235 ns at slow on 34 endpoints, TNS
--2.16 ns, hold -0.018 ns at fast on run 18's endpoint, 6 slew and 29 capacitance misses at slow. A fourth
-round of its kind made the final layout worse (-0.772 ns in the flow's timing) and is not in the flow. The
-hold miss came back after every round because the round's hold repair left the nets it had tried on
-placement estimates, which hid the miss; a last hold stage (`route_hold.tcl`, `8b20fec`) times each pass on
-the extraction read again and puts a delay cell before each endpoint still missing, and on the third
-round's layout sign-off then finds hold met in both modes at every corner (worst +0.043 ns) with setup
-unchanged. For idle power, 80 of the tree's 224 delay buffers turned out to drive nothing (they had
-balanced the SRAMs, whose clock pins move 1 ns up the tree) and 72 more delayed only clock gates;
-`clock_delay.tcl` (`c2b2ea1`) removes the first and moves the second below their gates, where they stop
-with the gate's clock, which on run 17's tree, on estimates and without parasitics, took idle power from
-25.5% to 18.2% of busy power. Run 19 (`make gds` at `c2b2ea1` from run 18's placement) builds the tree that
-way and reads -0.193 ns at slow after it (run 17's tree: -0.400 ns); it did not reach its final stage in
-this session. On its second repair round's layout and extraction idle power is 18.6% (8.72 of 46.80 mW) and
-every clock-gate enable meets setup, the kept progress gate of slot 0 included, but core skew is 0.780,
-0.641 and 0.529 ns, worse than run 18's 0.734, 0.573 and 0.446 ns. Details are in
-[runs/floorplan.rst](runs/floorplan.rst) and [runs/signoff.rst](runs/signoff.rst).
+timed all three at nominal (run 17's final layout read -0.297 ns at slow in the flow and -0.615 ns in
+sign-off). The repair rounds, the final report, the ECO's repair, the clock-tree check and the views now
+read each corner at sign-off's capacitance (`flow/barreleye_rc/parasitics.tcl`). Trials on run 18's layout
+then decided the flow's last stages: a third repair round with buffering on every violating endpoint
+(`8131dbf`), and a last hold stage (`route_hold.tcl`, `8b20fec`) that times each pass on the extraction
+read again and puts a delay cell before each endpoint still missing, since the rounds' hold repair had left
+the nets it tried on placement estimates and hidden the miss. For idle power, `clock_delay.tcl`
+(`c2b2ea1`) removes the tree's delay buffers that drive nothing and moves those that delay only clock
+gates below the gates, where they stop with the gate's clock.
+
+Run 19 (`make gds` from run 18's placement: the tree at `c2b2ea1`, resumed at `ce235b9` from its antenna
+stage to the GDS) is the first full run with all of these. Sign-off's timing, electrical and antenna checks
+on its final layout (`--only`, no sign-off) read setup -0.317 ns at slow on 56 endpoints (run 18: -0.469 ns
+on 33; release 1.0: -0.615 ns on 402), led by a `req_valid` path, hold met in both modes at every corner
+(+0.044 ns), 4 slew and 31 capacitance misses at slow, clock-pin slew 245.9 ps at typical on 19 pins, and
+one net over an antenna rule (each antenna round took one net below the rule and left another over it).
+Its own checks: idle power 18.6% (8.72 of 46.80 mW; release 1.0: 25.3%), scan flush, four-state run and
+TopMetal2 pass, core skew 0.802, 0.662 and 0.546 ns, and the kept same-cycle intake gates (R14) miss their
+enables at slow by up to 0.282 ns. The skew is wider than run 18's (0.734 ns) on the same tree because the
+clk port drives the register tree near the pin and, over 1,100 um of unbuffered wire, the root buffer of
+the gated tree at the centre: that wire was routed to 0.29 pF in run 19 against 0.21 pF, and every gated
+flop came 0.19 ns later. A skew stage on the routed database (`route_skew.tcl`, `make skew`, before the
+third round) delays the branches whose flops arrive early, without taking launch slack from the registers
+below them; on run 19's antenna stage, timed on the extraction, it reads 0.800 to 0.679 ns at slow with 48
+cells, the floor being the reset synchronizer and a timer register whose launch paths have no slack to
+give. Run 20 (`make gds` at `e482d9e` from run 19's antenna stage) takes the stage through the third round,
+the hold stage and the final stage. Details are in [runs/floorplan.rst](runs/floorplan.rst) and
+[runs/signoff.rst](runs/signoff.rst).
 
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
 unchanged since) unless a row names another run. Run 18 is `make gds` at `52bb36a` from run 17's antenna
-stage `5_route`, whose inputs are those of the release; its own checks read each corner at sign-off's
-capacitance, where the release's read nominal. The trials of the third round (`8131dbf`) and of the hold
-stage (`8b20fec`) ran those commits' scripts by hand in scratch folders on run 18's layout, and sign-off's
-timing and electrical checks ran on their final layouts with `--only` (no sign-off, no GDS, so no antenna
-check). Run 19's figures are from its second repair round (`5_5_fix`), extracted in a scratch folder. The
-documents are at the commit that lands them. A CI dry run of `1efa6a8` on a clean clone with an empty HOME
-passed all five steps (980 s in its steps). [runs/README.rst](runs/README.rst) lists every run.
+stage. Run 19's figures are those of its final layout: sign-off's checks with `--only` in their own output
+folder, and the own checks by their recipe commands on the same files, each corner at sign-off's
+capacitance. The documents are at the commit that lands them. A CI dry run of `1efa6a8` on a clean clone
+with an empty HOME passed all five steps (980 s in its steps). [runs/README.rst](runs/README.rst) lists
+every run.
 
 | Target | Specification | Release 1.0 | After the release (run named) | Source |
 |---|---|---|---|---|
@@ -85,18 +81,18 @@ passed all five steps (980 s in its steps). [runs/README.rst](runs/README.rst) l
 | Trial global route overflow before the tree | 0 | 0 at the flow's derating (trial 13; not part of `make signoff`) | | `make trial_grt` |
 | Setup after the tree, slow | not negative | -0.400 ns, TNS -16.08 ns (hold met at every corner) | run 19: -0.193 ns, TNS -7.34 ns (hold met) | `make cts` |
 | Global route overflow after the tree | 0 | 0 | | `make grt` |
-| Detailed route violations | 0 | 0 after every routing stage | run 18: 0 after every routing stage | logs of `make gds` |
-| Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` | run 18: -0.469 ns at slow (33 endpoints, TNS -3.41 ns), met elsewhere; third-round trial: -0.235 ns (34 endpoints, TNS -2.16 ns) | sign-off `slack` |
-| Hold after extraction, every corner | not negative | met in both modes, worst +0.046 ns | run 18: -0.022 ns at fast on one endpoint; third-round trial -0.018 ns; hold-stage trial: met in both modes at every corner, worst +0.043 ns | sign-off `slack` |
-| Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 18: 0.734, 0.573, 0.446 ns at sign-off's capacitance; run 19 (`5_5_fix`): 0.780, 0.641, 0.529 ns | scripts/check_clock_tree.tcl |
-| Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 18: the kept intake progress gate of slot 0 -0.146 ns at slow (sign-off's capacitance), met at typical and fast; run 19 (`5_5_fix`): every enable met, worst +0.011 ns at slow | scripts/check_clock_tree.tcl |
-| Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 18: 235 ps on the same 10; third-round trial: 234 ps on the same 10 | sign-off `clocks` |
-| Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 18: 6 slew and 30 capacitance at slow, 10 at typical, none at fast; third-round trial: 6, 29 and 9 | sign-off `electrical` |
-| Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 18: none | sign-off `antenna` |
+| Detailed route violations | 0 | 0 after every routing stage | run 19: 0 after every routing stage | logs of `make gds` |
+| Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` | run 19: -0.317 ns at slow (56 endpoints, TNS -7.27 ns), met elsewhere; run 18: -0.469 ns (33 endpoints) | sign-off `slack` |
+| Hold after extraction, every corner | not negative | met in both modes, worst +0.046 ns | run 19: met in both modes at every corner, worst +0.044 ns; run 18: -0.022 ns at fast on one endpoint | sign-off `slack` |
+| Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 19: 0.802, 0.662, 0.546 ns at sign-off's capacitance (run 18: 0.734, 0.573, 0.446 ns); the skew stage on run 19's antenna stage: 0.800 to 0.679 ns at slow (trial) | scripts/check_clock_tree.tcl |
+| Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 19: the four kept intake gates (R14) miss at slow, worst -0.282 ns (progress gate of slot 0), met on its second round's layout; every registered enable met; run 18: the progress gate of slot 0 -0.146 ns | scripts/check_clock_tree.tcl |
+| Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 19: 245.9 ps on 19 pins of the same branch; run 18: 235 ps on 10 | sign-off `clocks` |
+| Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 19: 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast; run 18: 6 and 30, 10, none | sign-off `electrical` |
+| Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 19: one net, ratio 264 against 200 on Metal3; run 18: none | sign-off `antenna` |
 | DRC, LVS | clean | clean (the kit's deck; density not checked), LVS equal with the SRAMs as black boxes | not run | sign-off |
-| Idle standard-cell power | at most 15% of sustained-add power | 25.3% (12.58 of 49.74 mW) | run 19 (`5_5_fix`, delay buffers below the gates): 18.6% (8.72 of 46.80 mW) | scripts/power/idle_power.py |
+| Idle standard-cell power | at most 15% of sustained-add power | 25.3% (12.58 of 49.74 mW) | run 19: 18.6% (8.72 of 46.80 mW) | scripts/power/idle_power.py |
 | Static IR drop, each rail | at most 3% | 0.123% (1.48 mV) | not run | sign-off `ir` |
-| Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 18: TopMetal2 pass; others not run | `make check_gates`, `make check_final` |
+| Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 19: pass (8 chains, 8,357 flops), pass, pass | `make check_gates`, `make check_final` |
 | Hand-off views of the base | build and read back | PASS: LEF, SPEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, GDS | run 18: per-corner SPEF built and checked on run 17's layout (scratch) | `make views` |
 | Protection-reserve ECO: cells added and moved | at most 250 | 191 added, none removed, resized or moved; netlist proved equal to the patched synthesis | run 18: 188 added, none moved; proved equal | `make eco eco_equivalence` |
 | ECO revision: setup and hold | not negative | setup -1.931 ns at slow (481 endpoints) through a fanout buffer that the ECO's repair put before a base net's loads, recovery -0.048 ns on 12 reset pins; met at typical and fast; hold met | run 18: setup -0.496 ns at slow (45 endpoints), recovery +0.147 ns, hold -0.023 ns at fast on the base's endpoint | sign-off `slack` |
@@ -112,13 +108,13 @@ cause read from the layout, not by sweeping settings.
 
 | Item | Best figure | Attempts | What limits it |
 |---|---|---|---|
-| Setup at slow | -0.235 ns on 34 endpoints, TNS -2.16 ns (third-round trial on run 18's layout); run 18 -0.469 ns | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (-0.235 ns, 34); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
-| Electrical limits at slow and typical | 6 slew and 30 capacitance at slow, 10 at typical (run 18) | runs 16, 17 and 18, as above (67 and 56; 10 and 33; 6 and 30 at slow) | Nets that the last rerouting lengthens after the last repair |
-| Hold at fast | met, +0.043 ns (hold-stage trial on the third round's layout); run 18 -0.022 ns on one endpoint | hold repair with 0.05 ns of margin in every round; the last hold stage (`route_hold.tcl`), timed on the extraction read again after each pass, with delay cells before the endpoints it leaves | The rounds' hold repair left the nets it tried on placement estimates, which hid the miss; the stage is in the flow (`make hold`) but no full run has reached it yet |
+| Setup at slow | -0.317 ns on 56 endpoints, TNS -7.27 ns (run 19's final layout); -0.235 ns in the third-round trial on run 18's layout | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (run 19: -0.317 ns, 56); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, the request-port paths that now lead (`req_valid` to `u_result.entry_enable[3]`), and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
+| Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow) | Nets that the last rerouting lengthens after the last repair; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF) |
+| Antennas | one net over a rule in run 19 (ratio 264 against 200 on Metal3); none in run 18 | two antenna rounds after the second repair round, two after the third, one after the hold stage, each a diode beside each gate pin over a rule and its net rerouted | Each of run 19's last three rounds took its net below the rule and left another net over it (`word[39]`, `word[56]`, `net36900`); the round that moves the miss has not been read yet |
 | Clock-pin slew at typical | 230 ps on 10 pins (release 1.0) | run 14: leaf buffers moved, copied or inserted after the tree; run 15: each gate's first buffer moved beside it; run 16: a driver beside each clock gate and spread leaves split | The tree builder places the leaf buffers of one gated branch (`clknet_5_22_0_clkdrv_net_83` and its three siblings) 800 um from their registers; moving them needs the tree rerun |
-| Core skew at slow | 0.646 ns at nominal capacitance (release 1.0); 0.734 ns at sign-off's (run 18); 0.780 ns, and 0.641 at typical, in run 19 | the four in the row `clock_tree` of `signoff/pending` | Gated branches balanced against free ones by the tree builder; run 19's move of the delay below the gates made it worse, for reasons not yet read |
-| Clock-gate enable of the kept intake progress gate | met in run 19 (`5_5_fix`, every enable, worst +0.011 ns at slow); -0.146 ns at sign-off's slow capacitance in run 18 | R14 keeps it beside the `req_` pins; runs 16 and 17 repaired its enable logic | Its enable follows a port in the same cycle, so its lead of 1.45 ns over its loads is all it has; met in run 19 but not yet on a final layout |
-| Idle power | 18.6% (run 19, `5_5_fix`); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go |
+| Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`; 0.800 to 0.679 ns at slow on run 19's antenna stage, trial) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
+| Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
+| Idle power | 18.6% (run 19's final layout); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go. The skew stage adds cells on the register tree, which toggle in the idle window |
 | ECO revision | setup -0.496 ns at slow on 45 endpoints, hold -0.023 ns, recovery met (run 18) | run 16: new flops on the nearest leaf; run 17: only on leaves that drive flops alone (skew back to the base's); run 18: a new flop's input taken from the base, and a base net's patch loads moved to a buffer of their own above the fanout limit | The base's own misses, which the revision inherits; the fanout rule moved nothing in run 18, so it is not yet exercised on a layout |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size with
@@ -128,25 +124,26 @@ every object by query with its check in `make check`, the trial global route wit
 routing after the tree without overflow, detailed routing to zero violations and sign-off's `routing`,
 `lvs`, `drc` and `parasitics` clean, rerouting in the repair rounds that keeps nets at their length, the
 fanout limit, the port registers' spread from their mean arrival, core skew after routing at typical and
-fast, antennas (run 18), the protection-reserve revision's specification, RTL patch, model switch and
+fast (run 18), hold in both modes at every corner (run 19), the protection-reserve revision's specification, RTL patch, model switch and
 bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), its sign-off configuration and its
 frozen items, the ECO stage on the routed base with its cell count and equivalence proof, the hand-off
 views of both revisions (built and read back by `make signoff`), release 1.0, and CI, which stops after
 global placement.
 
-Open, each in `signoff/pending`: setup at slow, the electrical limits, hold at fast (met in the hold
-stage's trial, not yet in a full run), clock-pin slew, core skew at slow (and at typical in run 19), the
-kept intake progress gate's enable on a final layout, idle power, the ECO revision's timing, setup repair
-after the tree (held to sizing), no repair on the global routes, and the clock nets' non-default rules.
+Open, each in `signoff/pending`: setup at slow, the electrical limits, antennas (one net in run 19),
+clock-pin slew, core skew at slow and typical, the kept intake gates' enables, idle power, the ECO
+revision's timing, setup repair after the tree (held to sizing), no repair on the global routes, and the
+clock nets' non-default rules.
 
-The next steps: finish run 19 (`make gds` in its build folder reruns from the stage it stopped in, then
-the third round, the hold stage and the final stage) and read its sign-off timing, skew and idle power on
-the final layout; find what widens run 19's skew (its latest registers, `u_selector.best_count[*]`, sit behind the selector's gate, its moved delay buffers and a 0.44 ns leaf buffer); a repair round that times its result on the
-extraction read again before it routes, with a margin for the rerouted nets, for setup; the rest of the
-ungated tree's power; and release 1.1 from a clean checkout once these are in. `make signoff` from a clean
-checkout, with the third round, its antenna rounds and the hold stage, is estimated at about 7 hours
-(release 1.0's 5 hours 42 minutes, the third round's 65 minutes and the hold stage's 30), so it has to
-start at the beginning of a session.
+The next steps: read run 20 (the skew stage through the third round, the hold stage and the final stage)
+against run 19 for skew, setup and idle power; read why each antenna round leaves a new net over a rule;
+a repair round that times its result on the extraction read again before it routes, with a margin for the
+rerouted nets, for setup and the kept intake gates; the rest of the ungated tree's power; and release 1.1
+from a clean checkout once these are in. `make signoff` from a clean checkout, with the third round, its
+antenna rounds, the skew stage and the hold stage, is estimated at about 7 hours (release 1.0's 5 hours 42
+minutes, the third round's 65 minutes, the hold stage's 30 and the skew stage's 25), more than a working
+session holds, so release 1.1 has to run in two sessions, the second resuming the first's build folder by
+its stamps, or the flow has to get shorter.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -162,7 +159,7 @@ every sign-off check. Only SIGNOFF PASS counts as signed off.
 | `make global_place`, `make place` | Synthesis, floorplan with scan flops and grid, global placement with scan chains, then placement repair |
 | `make trial_grt` | Trial global route of the placed design with overflow by layer and the nets across each column and channel edge, failing on any overflow |
 | `make check` | The flow's own checks of the placed design (constraints, macros, supplies, floorplan and scan targets) |
-| `make cts`, `make grt`, `make route`, `make fix`, `make fix2`, `make antenna`, `make fix3`, `make antenna2`, `make hold`, `make final`, `make gds` | Clock tree with a driver beside each clock gate, spread leaves split, the SRAMs clocked early and the delay that balances each clock gate moved below it, then setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; two repair rounds on the routed database, each on its own extraction read at sign-off's capacitance for each corner (slew, capacitance, setup by sizing and pin swaps, hold), with the changed nets and the nets left with violations rerouted from a global route with no congestion iterations and the macros closed below Metal5 (`reroute.tcl`); two antenna rounds, each a diode beside each gate pin over a rule and its net rerouted the same way; a third repair round with buffering on every violating endpoint and two more antenna rounds; a last hold stage timed on the extraction read again after each pass, with delay cells before the endpoints it leaves, and one more antenna round (`make hold`); the final database, DEF, netlist and parasitics; and the GDS |
+| `make cts`, `make grt`, `make route`, `make fix`, `make fix2`, `make antenna`, `make skew`, `make fix3`, `make antenna2`, `make hold`, `make final`, `make gds` | Clock tree with a driver beside each clock gate, spread leaves split, the SRAMs clocked early and the delay that balances each clock gate moved below it, then setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; two repair rounds on the routed database, each on its own extraction read at sign-off's capacitance for each corner (slew, capacitance, setup by sizing and pin swaps, hold), with the changed nets and the nets left with violations rerouted from a global route with no congestion iterations and the macros closed below Metal5 (`reroute.tcl`); two antenna rounds, each a diode beside each gate pin over a rule and its net rerouted the same way; the skew stage, which delays the clock branches whose flops arrive more than 0.55 ns before the latest, timed on the extraction and guarded by the registers' launch slack (`route_skew.tcl`); a third repair round with buffering on every violating endpoint and two more antenna rounds; a last hold stage timed on the extraction read again after each pass, with delay cells before the endpoints it leaves, and one more antenna round (`make hold`); the final database, DEF, netlist and parasitics; and the GDS |
 | `make eco`, `make eco_equivalence` | The protection-reserve revision: the patch applied to a copy of the RTL, synthesized, copied into the routed base database by script (new flops on clock leaves that drive flops alone), routed, antennas repaired on every net over a rule, its cells counted against the base, and its final netlist proved equal to its synthesis |
 | `make views` | Hand-off views from the final database: LEF abstract, SPEF at each corner (the extraction's capacitance times 1.12, 1.0 and 0.88), Liberty at each corner (one session each, on its corner's SPEF), SDC of each mode, netlist, GDS, pin order and scan chains |
 | `eco/run_bench.sh` | The protection-reserve revision's bench on a patched copy of the RTL |
