@@ -137,7 +137,8 @@ floorplan added R11 to R14.
        are clocked earlier, by up to about 1 ns; a gate keeps the delay above when its enable would keep
        less than 1 ns of slack (two kept, among them the header gate of slot 1). On run 19's second repair
        round, at sign-off's capacitance, every enable meets setup at every corner, the worst +0.011 ns at
-       slow, the largest lead 1.648 ns; run 19 has not reached its final layout.
+       slow, the largest lead 1.648 ns; on its final layout every registered enable still meets it and
+       only the four kept R14 gates miss (below).
    * - R12
      - The frozen RTL sends about 620 nets between the selector and the south band and 512 debug read
        bits from the lanes, all through the foot of a 220 um spine shared with the selector's pins.
@@ -184,7 +185,10 @@ floorplan added R11 to R14.
        Run 18, timed at sign-off's capacitance (1.12 times the extraction's at slow): the progress gate of
        slot 0 misses by 0.146 ns at slow at a lead of 1.45 ns, met at typical and fast; it stays open in
        ``signoff/pending`` (``clock_tree``). Run 19's second repair round: every kept gate meets setup at
-       every corner (worst enable +0.011 ns at slow), not yet on a final layout.
+       every corner (worst enable +0.011 ns at slow); on its final layout, after the third round, all four
+       kept intake gates miss at slow (progress gates -0.282 and -0.162 ns at leads of 1.44 ns, header
+       gates -0.066 and -0.057 ns at 0.75 ns), met at typical and fast; their enables follow
+       ``req_valid``, which also leads the setup misses (runs/floorplan.rst, run 19).
 
 Also checked and found sound: the schedule arithmetic (last write at 3M + 17, next start at 3M + 18,
 passes M + 3 apart), the word layouts and the egress-map hash, the masked reservation and release writes,
