@@ -14,6 +14,38 @@ beside it (run 17 counted it among its passes). Every figure that the two runs r
 ``runs/signoff.csv`` equals run 17's, and every item's text below is run 17's; the sections on run 17 give
 them.
 
+Run 19, timing, electrical and antenna checks alone
+---------------------------------------------------
+
+``signoff run signoff/barreleye_rc.toml --only slack,clocks,electrical,antenna -j 4 --out
+build/signoff/run19_timing`` on run 19's final layout (:doc:`floorplan`, run 19), from the working
+checkout at ``79ed1e0``, whose ``signoff/pending`` still held run 18's rows; about 10 minutes. A run with
+``--only`` is no sign-off. It ended ``SIGNOFF FAIL``: antenna failed, since ``signoff/pending`` had no
+antenna row then (one was added after it); slack, clocks and electrical were open on their rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - antenna
+     - fail
+     - one net over a rule: ``net36900`` on Metal3 at ``place33034/A``, ratio 263.96 against 200
+   * - slack
+     - open (38 of 39 items passed)
+     - setup -0.317 ns at slow in mode ``func`` on 56 of 18,213 endpoints, 7.267 ns in all, ``req_valid`` to
+       ``u_result.entry_enable[3]``; hold met in both modes at every corner, worst +0.044 ns
+   * - electrical
+     - open (11 of 19 items passed)
+     - at slow 4 pins over their slew limit (worst ``u_map_manager.g_ingress[1].u_ingress.u_macro/A_REN``,
+       0.638 ns against 0.595 ns) and 31 over capacitance (worst ``g_lane[3].u_lane.u_bank.read_data[56]/Q``,
+       394.8 fF against 300 fF); 6 over capacitance at typical, 1 at fast; the same in mode ``shift``
+   * - clocks
+     - open (14 of 16 items passed)
+     - clock-pin slew at typical 245.9 ps on 19 of 8,357 pins, worst
+       ``u_map_manager.g_egress[2].tag_b_switch_q[4]/CLK``, in both modes; the port registers' spread met
+
 Trials after run 18: the third repair round and the last hold stage, timing and electrical checks alone
 --------------------------------------------------------------------------------------------------------
 
