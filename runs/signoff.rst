@@ -19,7 +19,7 @@ Run 19, timing, electrical and antenna checks alone
 
 ``signoff run signoff/barreleye_rc.toml --only slack,clocks,electrical,antenna -j 4 --out
 build/signoff/run19_timing`` on run 19's final layout (:doc:`floorplan`, run 19), from the working
-checkout at ``79ed1e0``, whose ``signoff/pending`` still held run 18's rows; about 10 minutes. A run with
+checkout at ``ce235b9``, whose ``signoff/pending`` held run 18's rows; 8 minutes. A run with
 ``--only`` is no sign-off. It ended ``SIGNOFF FAIL``: antenna failed, since ``signoff/pending`` had no
 antenna row then (one was added after it); slack, clocks and electrical were open on their rows.
 
