@@ -110,7 +110,7 @@ cause read from the layout, not by sweeping settings.
 |---|---|---|---|
 | Setup at slow | -0.317 ns on 56 endpoints, TNS -7.27 ns (run 19's final layout); -0.235 ns in the third-round trial on run 18's layout | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (run 19: -0.317 ns, 56); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, the request-port paths that now lead (`req_valid` to `u_result.entry_enable[3]`), and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
 | Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow) | Nets that the last rerouting lengthens after the last repair; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF) |
-| Antennas | one net over a rule in run 19 (ratio 264 against 200 on Metal3); none in run 18 | two antenna rounds after the second repair round, two after the third, one after the hold stage, each a diode beside each gate pin over a rule and its net rerouted | Each of run 19's last three rounds took its net below the rule and left another net over it (`word[39]`, `word[56]`, `net36900`); the round that moves the miss has not been read yet |
+| Antennas | one net over a rule in run 19 (ratio 264 against 200 on Metal3); none in run 18 | two antenna rounds after the second repair round, two after the third, one after the hold stage, each a diode beside each gate pin over a rule and its net rerouted | Each of run 19's last three rounds took its net below the rule and left another net over it (`word[39]`, `word[56]`, `net36900`). The new net was not among those the round routed again (one net each) but lies beside it, where the lanes' read-data nets cross the spine at y = 1,500 um, so the detailed router's repair of its own violations around the rerouted net likely changed its wires (read from the logs and the nets' pins, not traced wire by wire) |
 | Clock-pin slew at typical | 230 ps on 10 pins (release 1.0) | run 14: leaf buffers moved, copied or inserted after the tree; run 15: each gate's first buffer moved beside it; run 16: a driver beside each clock gate and spread leaves split | The tree builder places the leaf buffers of one gated branch (`clknet_5_22_0_clkdrv_net_83` and its three siblings) 800 um from their registers; moving them needs the tree rerun |
 | Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`; 0.800 to 0.679 ns at slow on run 19's antenna stage, trial) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
 | Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
