@@ -188,7 +188,10 @@ $(BUILD)/5_7_antenna.spef: $(STAMPS)/fix3_extract
 	$(call run_stage,5_7_antenna_extract,$(FLOW)/extract_stage.tcl)
 
 # Clock skew trim on the extraction: delay cells on the branches whose flops arrive early (route_skew.tcl gives
-# the cause), before the third round, which repairs what the shifted clocks change
+# the cause). Not in the chain: run 20 put it before the third round, and the third round and the antenna
+# rounds after it read setup at -0.689 ns (TNS -109.3 ns) in mode free where run 19 read -0.478 ns (TNS
+# -12.9 ns) without it (runs/floorplan.rst, run 20). make skew builds it from the second antenna round's
+# layout, for trials.
 $(STAMPS)/skew: $(BUILD)/5_7_antenna.spef FORCE
 	$(call stamp,$(BUILD)/5_7_antenna.odb $(BUILD)/5_7_antenna.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_skew.tcl $(FLOW)/spef_rename.py $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
@@ -204,12 +207,12 @@ $(BUILD)/5_7_skew.spef: export EXTRACT_STAGE := 5_7_skew
 $(BUILD)/5_7_skew.spef: $(STAMPS)/skew_extract
 	$(call run_stage,5_7_skew_extract,$(FLOW)/extract_stage.tcl)
 
-$(STAMPS)/fix3: $(BUILD)/5_7_skew.spef FORCE
-	$(call stamp,$(BUILD)/5_7_skew.odb $(BUILD)/5_7_skew.spef $(BUILD)/reports/5_7_skew/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+$(STAMPS)/fix3: $(BUILD)/5_7_antenna.spef FORCE
+	$(call stamp,$(BUILD)/5_7_antenna.odb $(BUILD)/5_7_antenna.spef $(BUILD)/reports/5_7_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_fix.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
-$(BUILD)/5_8_fix.odb: export FIX_SOURCE := 5_7_skew
+$(BUILD)/5_8_fix.odb: export FIX_SOURCE := 5_7_antenna
 $(BUILD)/5_8_fix.odb: export FIX_STAGE := 5_8_fix
-$(BUILD)/5_8_fix.odb: export FIX_DRC := $(BUILD)/reports/5_7_skew/drc.rpt
+$(BUILD)/5_8_fix.odb: export FIX_DRC := $(BUILD)/reports/5_7_antenna/drc.rpt
 $(BUILD)/5_8_fix.odb: export FIX_SETUP_SEQUENCE := sizeup,swap,buffer
 $(BUILD)/5_8_fix.odb: export FIX_SETUP_SHARE := 100
 $(BUILD)/5_8_fix.odb: $(STAMPS)/fix3

@@ -156,7 +156,13 @@ if {$worst < 0} {
         lappend ends [get_full_name [get_property $path endpoint]]
     }
     foreach end [lsort -unique $ends] {
-        set pin [get_pins $end]
+        # An output port's hold (run 20: frame_ack) is left to the repair passes and reported
+        set pin [get_pins -quiet $end]
+        if {$pin eq ""} {
+            puts [format "report: %s left: a port, which takes no delay cell here" $end]
+            incr left
+            continue
+        }
         set db_pin [sta::sta_to_db_pin $pin]
         set inst [$db_pin getInst]
         lassign [$inst getLocation] x y
