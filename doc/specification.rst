@@ -366,11 +366,9 @@ The delay that balances a clock gate's branch against the registers is placed be
 driver beside it, where it stops with the gate's clock in the idle window; only gates whose enable has less
 than 1 ns to spare keep it above (``flow/barreleye_rc/clock_delay.tcl``). Core skew over the flops is at
 most 0.6 ns at every corner, and the clock check reports each gate's lead over its loads and the setup
-slack of its enable. Routing moves the branches apart (the clk port's own net to the root buffer at the
-centre runs 1,100 um with no driver but the port), so the routed tree is balanced again on the extraction
-before the third repair round: the branches whose flops arrive more than 0.55 ns before the latest get
-buffers after the tree cell where they begin, as long as no register below them gives up launch slack it
-does not have to spare (``flow/barreleye_rc/route_skew.tcl``).
+slack of its enable. Routing moves the branches apart: the clk port's own net to the root buffer at the
+centre runs 1,100 um with no driver but the port, and its routed length sets the gated tree against the
+register tree beside the pin.
 
 A gate's enable comes straight from a flop, with no logic between them, so a gate that the tree clocks
 early still gets its enable in time. The flop runs on an ungated leaf, or on the leaf of a gate further up
