@@ -188,10 +188,11 @@ $(BUILD)/5_7_antenna.spef: $(STAMPS)/fix3_extract
 	$(call run_stage,5_7_antenna_extract,$(FLOW)/extract_stage.tcl)
 
 # Clock skew trim on the extraction: delay cells on the branches whose flops arrive early (route_skew.tcl gives
-# the cause). Not in the chain: run 20 put it before the third round, and the third round and the antenna
-# rounds after it read setup at -0.689 ns (TNS -109.3 ns) in mode free where run 19 read -0.478 ns (TNS
-# -12.9 ns) without it (runs/floorplan.rst, run 20). make skew builds it from the second antenna round's
-# layout, for trials.
+# the cause). Not in the chain: run 20 put it before the third round, and its final layout read core skew
+# 0.689, 0.592 and 0.494 ns (run 19: 0.802, 0.662, 0.546) but setup -0.508 ns at slow in sign-off's checks
+# (run 19: -0.317 ns) and idle power 19.6% (18.6%), while the repair rounds' own view in mode free had gone
+# from TNS -12.9 to -109.3 ns at the hold stage (runs/floorplan.rst, run 20). make skew builds it from the
+# second antenna round's layout, for trials.
 $(STAMPS)/skew: $(BUILD)/5_7_antenna.spef FORCE
 	$(call stamp,$(BUILD)/5_7_antenna.odb $(BUILD)/5_7_antenna.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_skew.tcl $(FLOW)/spef_rename.py $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 

@@ -388,3 +388,12 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      -
      -
      -
+   * - :doc:`floorplan` 20
+     - 5f2c2ef
+     - run 19's antenna stage; the skew stage (48 delay cells on the early clock branches, ``e482d9e``) before the third round, the antenna rounds, the hold stage (finished by recipe commands after the port fix of ``37e0119``) and the final stage; sign-off's timing, electrical and antenna checks alone: no antenna, 1 slew and 31 capacitance misses at slow; own checks: skew 0.689, 0.592, 0.494 ns, three kept intake gates miss (worst -0.168 ns), idle power 19.6%; the stage left out of the flow
+     - -0.508
+     - -8.03
+     - +0.068
+     - 0
+     - 0
+     - 1,200,779

@@ -14,6 +14,40 @@ beside it (run 17 counted it among its passes). Every figure that the two runs r
 ``runs/signoff.csv`` equals run 17's, and every item's text below is run 17's; the sections on run 17 give
 them.
 
+Run 20, timing, electrical and antenna checks alone
+---------------------------------------------------
+
+``signoff run signoff/barreleye_rc.toml --only slack,clocks,electrical,antenna -j 4 --out
+build/signoff/run20_timing`` in a scratch checkout of ``beebebe`` whose build folder links run 20's final
+files (:doc:`floorplan`, run 20: the skew stage before the third round, not in the flow); 7 minutes. A run
+with ``--only`` is no sign-off. It ended ``SIGNOFF FAIL``: antenna failed only because the pending row
+``barreleye_rc*:antenna``, written for run 19's one net, had nothing under it; slack, clocks and electrical
+were open on their rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - antenna
+     - fail on the pending row only
+     - no net over a rule
+   * - slack
+     - open (38 of 39 items passed)
+     - setup -0.508 ns at slow in mode ``func`` on 79 of 18,213 endpoints, 8.034 ns in all,
+       ``u_selector.g_pass[1].middle_held[2]`` to ``u_engine.debug_delay[0]``; hold met in both modes at every
+       corner, worst +0.068 ns
+   * - electrical
+     - open (13 of 19 items passed)
+     - at slow 1 pin over its slew limit (``u_map_manager.g_ingress[1].u_ingress.u_macro/A_REN``, 0.637 ns
+       against 0.595 ns) and 31 over capacitance (worst ``g_lane[4].u_lane.u_bank.read_data[10]/Q``, 370.1 fF);
+       5 over capacitance at typical; the same in mode ``shift``
+   * - clocks
+     - open (14 of 16 items passed)
+     - clock-pin slew at typical 246.6 ps on 19 of 8,357 pins, worst
+       ``u_map_manager.g_egress[2].tag_b_switch_q[4]/CLK``, in both modes
+
 Run 19, timing, electrical and antenna checks alone
 ---------------------------------------------------
 

@@ -48,20 +48,22 @@ clk port drives the register tree near the pin and, over 1,100 um of unbuffered 
 the gated tree at the centre: that wire was routed to 0.29 pF in run 19 against 0.21 pF, and every gated
 flop came 0.19 ns later. A skew stage on the routed database (`route_skew.tcl`) delays the branches whose flops
 arrive early, without taking launch slack from the registers below them. Run 20 (`make gds` at `e482d9e`
-from run 19's antenna stage) ran it before the third round: on its own extraction core skew went from
-0.800, 0.661 and 0.545 ns to 0.686, 0.590 and 0.492 ns (met at typical and fast), with 48 cells; but the
-repair rounds' timing of the layout after it was far worse than the stage's session had read (TNS -55 ns
-against -16 ns in mode `free` at slow), and the hold stage started from -0.689 ns, TNS -109 ns, where run
-19's had -0.478 ns, TNS -12.9 ns. The stage is out of the chain (`make skew` builds it for trials), and the
-cause of the loss is not traced yet. Details are in [runs/floorplan.rst](runs/floorplan.rst) and
+from run 19's antenna stage, finished from its hold stage by recipe commands after a fix to the hold
+stage) ran it before the third round, with 48 cells. On its final layout core skew is 0.689, 0.592 and
+0.494 ns (met at typical and fast), only three kept intake gates miss (worst -0.168 ns), no net is over an
+antenna rule and the electrical misses are 1 slew and 31 capacitance at slow; but sign-off's setup at slow
+is -0.508 ns on 79 endpoints (TNS -8.03 ns) and idle power 19.6%. The repair rounds, which time mode `free`
+(`func` with the test inputs open), read TNS -109.6 ns after it against -12.8 ns in run 19, and spent
+their repair there. The stage is out of the chain (`make skew` builds it for trials). Details are in [runs/floorplan.rst](runs/floorplan.rst) and
 [runs/signoff.rst](runs/signoff.rst).
 
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
 unchanged since) unless a row names another run. Run 18 is `make gds` at `52bb36a` from run 17's antenna
 stage. Run 19's figures are those of its final layout: sign-off's checks with `--only` in their own output
 folder, and the own checks by their recipe commands on the same files, each corner at sign-off's
-capacitance. The documents are at the commit that lands them. A CI dry run of `1efa6a8` on a clean clone
-with an empty HOME passed all five steps (980 s in its steps). [runs/README.rst](runs/README.rst) lists
+capacitance; run 20's likewise, its sign-off checks from a scratch checkout of `beebebe` whose build folder
+links run 20's files. The documents are at the commit that lands them. A CI dry run of `beebebe` on a clean
+clone with an empty HOME passed all five steps (986 s in its steps). [runs/README.rst](runs/README.rst) lists
 every run.
 
 | Target | Specification | Release 1.0 | After the release (run named) | Source |
@@ -84,15 +86,15 @@ every run.
 | Setup after the tree, slow | not negative | -0.400 ns, TNS -16.08 ns (hold met at every corner) | run 19: -0.193 ns, TNS -7.34 ns (hold met) | `make cts` |
 | Global route overflow after the tree | 0 | 0 | | `make grt` |
 | Detailed route violations | 0 | 0 after every routing stage | run 19: 0 after every routing stage | logs of `make gds` |
-| Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` | run 19: -0.317 ns at slow (56 endpoints, TNS -7.27 ns), met elsewhere; run 18: -0.469 ns (33 endpoints) | sign-off `slack` |
+| Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` | run 19: -0.317 ns at slow (56 endpoints, TNS -7.27 ns), met elsewhere; run 18: -0.469 ns (33 endpoints); run 20 (skew stage, not in the flow): -0.508 ns (79 endpoints, TNS -8.03 ns) | sign-off `slack` |
 | Hold after extraction, every corner | not negative | met in both modes, worst +0.046 ns | run 19: met in both modes at every corner, worst +0.044 ns; run 18: -0.022 ns at fast on one endpoint | sign-off `slack` |
-| Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 19: 0.802, 0.662, 0.546 ns at sign-off's capacitance (run 18: 0.734, 0.573, 0.446 ns); run 20's skew stage (not in the flow): 0.686, 0.590, 0.492 ns on its own extraction | scripts/check_clock_tree.tcl |
-| Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 19: the four kept intake gates (R14) miss at slow, worst -0.282 ns (progress gate of slot 0), met on its second round's layout; every registered enable met; run 18: the progress gate of slot 0 -0.146 ns | scripts/check_clock_tree.tcl |
+| Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 19: 0.802, 0.662, 0.546 ns at sign-off's capacitance (run 18: 0.734, 0.573, 0.446 ns); run 20 (skew stage, not in the flow): 0.689, 0.592, 0.494 ns on its final layout | scripts/check_clock_tree.tcl |
+| Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 19: the four kept intake gates (R14) miss at slow, worst -0.282 ns (progress gate of slot 0), met on its second round's layout; every registered enable met; run 18: the progress gate of slot 0 -0.146 ns; run 20: three kept intake gates miss at slow, worst -0.168 ns | scripts/check_clock_tree.tcl |
 | Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 19: 245.9 ps on 19 pins of the same branch; run 18: 235 ps on 10 | sign-off `clocks` |
 | Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 19: 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast; run 18: 6 and 30, 10, none | sign-off `electrical` |
-| Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 19: one net, ratio 264 against 200 on Metal3; run 18: none | sign-off `antenna` |
+| Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 19: one net, ratio 264 against 200 on Metal3; run 18: none; run 20: none | sign-off `antenna` |
 | DRC, LVS | clean | clean (the kit's deck; density not checked), LVS equal with the SRAMs as black boxes | not run | sign-off |
-| Idle standard-cell power | at most 15% of sustained-add power | 25.3% (12.58 of 49.74 mW) | run 19: 18.6% (8.72 of 46.80 mW) | scripts/power/idle_power.py |
+| Idle standard-cell power | at most 15% of sustained-add power | 25.3% (12.58 of 49.74 mW) | run 19: 18.6% (8.72 of 46.80 mW); run 20: 19.6% (9.31 of 47.43 mW) | scripts/power/idle_power.py |
 | Static IR drop, each rail | at most 3% | 0.123% (1.48 mV) | not run | sign-off `ir` |
 | Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 19: pass (8 chains, 8,357 flops), pass, pass | `make check_gates`, `make check_final` |
 | Hand-off views of the base | build and read back | PASS: LEF, SPEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, GDS | run 18: per-corner SPEF built and checked on run 17's layout (scratch) | `make views` |
@@ -114,7 +116,7 @@ cause read from the layout, not by sweeping settings.
 | Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow) | Nets that the last rerouting lengthens after the last repair; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF) |
 | Antennas | one net over a rule in run 19 (ratio 264 against 200 on Metal3); none in run 18 | two antenna rounds after the second repair round, two after the third, one after the hold stage, each a diode beside each gate pin over a rule and its net rerouted | Each of run 19's last three rounds took its net below the rule and left another net over it (`word[39]`, `word[56]`, `net36900`). The new net was not among those the round routed again (one net each) but lies beside it, where the lanes' read-data nets cross the spine at y = 1,500 um, so the detailed router's repair of its own violations around the rerouted net likely changed its wires (read from the logs and the nets' pins, not traced wire by wire) |
 | Clock-pin slew at typical | 230 ps on 10 pins (release 1.0) | run 14: leaf buffers moved, copied or inserted after the tree; run 15: each gate's first buffer moved beside it; run 16: a driver beside each clock gate and spread leaves split | The tree builder places the leaf buffers of one gated branch (`clknet_5_22_0_clkdrv_net_83` and its three siblings) 800 um from their registers; moving them needs the tree rerun |
-| Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`, run 20: 0.800, 0.661, 0.545 to 0.686, 0.590, 0.492 ns on its own extraction, but setup much worse after it, so out of the chain) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
+| Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`, run 20: 0.689, 0.592, 0.494 ns on its final layout, but setup -0.508 ns at slow and idle power 19.6%, so out of the chain) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
 | Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
 | Idle power | 18.6% (run 19's final layout); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go. The skew stage (not in the flow) would add 44 cells on the register tree, which toggle in the idle window |
 | ECO revision | setup -0.496 ns at slow on 45 endpoints, hold -0.023 ns, recovery met (run 18) | run 16: new flops on the nearest leaf; run 17: only on leaves that drive flops alone (skew back to the base's); run 18: a new flop's input taken from the base, and a base net's patch loads moved to a buffer of their own above the fanout limit | The base's own misses, which the revision inherits; the fanout rule moved nothing in run 18, so it is not yet exercised on a layout |
