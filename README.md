@@ -35,26 +35,26 @@ the nets it tried on placement estimates and hidden the miss. For idle power, `c
 (`c2b2ea1`) removes the tree's delay buffers that drive nothing and moves those that delay only clock
 gates below the gates, where they stop with the gate's clock.
 
-Run 19 (`make gds` from run 18's placement: the tree at `c2b2ea1`, resumed at `ce235b9` from its antenna
-stage to the GDS) is the first full run with all of these. Sign-off's timing, electrical and antenna checks
-on its final layout (`--only`, no sign-off) read setup -0.317 ns at slow on 56 endpoints (run 18: -0.469 ns
-on 33; release 1.0: -0.615 ns on 402), led by a `req_valid` path, hold met in both modes at every corner
-(+0.044 ns), 4 slew and 31 capacitance misses at slow, clock-pin slew 245.9 ps at typical on 19 pins, and
-one net over an antenna rule (each antenna round took one net below the rule and left another over it).
-Its own checks: idle power 18.6% (8.72 of 46.80 mW; release 1.0: 25.3%), scan flush, four-state run and
-TopMetal2 pass, core skew 0.802, 0.662 and 0.546 ns, and the kept same-cycle intake gates (R14) miss their
-enables at slow by up to 0.282 ns. The skew is wider than run 18's (0.734 ns) on the same tree because the
-clk port drives the register tree near the pin and, over 1,100 um of unbuffered wire, the root buffer of
-the gated tree at the centre: that wire was routed to 0.29 pF in run 19 against 0.21 pF, and every gated
-flop came 0.19 ns later. A skew stage on the routed database (`route_skew.tcl`) delays the branches whose flops
-arrive early, without taking launch slack from the registers below them. Run 20 (`make gds` at `e482d9e`
-from run 19's antenna stage, finished from its hold stage by recipe commands after a fix to the hold
-stage) ran it before the third round, with 48 cells. On its final layout core skew is 0.689, 0.592 and
-0.494 ns (met at typical and fast), only three kept intake gates miss (worst -0.168 ns), no net is over an
-antenna rule and the electrical misses are 1 slew and 31 capacitance at slow; but sign-off's setup at slow
-is -0.508 ns on 79 endpoints (TNS -8.03 ns) and idle power 19.6%. The repair rounds, which time mode `free`
-(`func` with the test inputs open), read TNS -109.6 ns after it against -12.8 ns in run 19, and spent
-their repair there. The stage is out of the chain (`make skew` builds it for trials). Details are in [runs/floorplan.rst](runs/floorplan.rst) and
+Run 19 (`make gds` from run 18's placement: the tree at `c2b2ea1`, resumed at `ce235b9` from its antenna stage
+to the GDS) is the first full run with all of these. Sign-off's timing, electrical and antenna checks on its
+final layout (`--only`, no sign-off) read setup -0.317 ns at slow on 56 endpoints (run 18: -0.469 ns on 33;
+release 1.0: -0.615 ns on 402), led by a `req_valid` path, hold met in both modes at every corner (+0.044 ns),
+4 slew and 31 capacitance misses at slow, clock-pin slew 245.9 ps at typical on 19 pins, and one net over an
+antenna rule (each antenna round took one net below the rule and left another over it). Its own checks: idle
+power 18.6% (8.72 of 46.80 mW; release 1.0: 25.3%), scan flush, four-state run and TopMetal2 pass, core skew
+0.802, 0.662 and 0.546 ns, and the kept same-cycle intake gates (R14) miss their enables at slow by up to
+0.282 ns. The skew is wider than run 18's (0.734 ns) on the same tree because the clk port drives the register
+tree near the pin and, over 1,100 um of unbuffered wire, the root buffer of the gated tree at the centre: that
+wire was routed to 0.29 pF in run 19 against 0.21 pF, and every gated flop came 0.19 ns later. A skew stage on
+the routed database (`route_skew.tcl`) delays the branches whose flops arrive early, without taking launch
+slack from the registers below them. Run 20 (`make gds` at `e482d9e` from run 19's antenna stage, finished
+from its hold stage by recipe commands after a fix to the hold stage) ran it before the third round, with 48
+cells. On its final layout core skew is 0.689, 0.592 and 0.494 ns (met at typical and fast), only three kept
+intake gates miss (worst -0.168 ns), no net is over an antenna rule and the electrical misses are 1 slew and
+31 capacitance at slow; but sign-off's setup at slow is -0.508 ns on 79 endpoints (TNS -8.03 ns) and idle
+power 19.6%. The repair rounds, which time mode `free` (`func` with the test inputs open), read TNS -109.6 ns
+after it against -12.8 ns in run 19, and spent their repair there. The stage is out of the chain (`make skew`
+builds it for trials). Details are in [runs/floorplan.rst](runs/floorplan.rst) and
 [runs/signoff.rst](runs/signoff.rst).
 
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
@@ -121,33 +121,34 @@ cause read from the layout, not by sweeping settings.
 | Idle power | 18.6% (run 19's final layout); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go. The skew stage (not in the flow) would add 44 cells on the register tree, which toggle in the idle window |
 | ECO revision | setup -0.496 ns at slow on 45 endpoints, hold -0.023 ns, recovery met (run 18) | run 16: new flops on the nearest leaf; run 17: only on leaves that drive flops alone (skew back to the base's); run 18: a new flop's input taken from the base, and a base net's patch loads moved to a buffer of their own above the fanout limit | The base's own misses, which the revision inherits; the fanout rule moved nothing in run 18, so it is not yet exercised on a layout |
 
-Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size with
-the spine moves and registered gate enables, the testbench and its port trace, the formal proof that the
-walker mutant cannot be reached, the constraints by mode, the second floorplan as a script that finds
-every object by query with its check in `make check`, the trial global route without overflow, global
-routing after the tree without overflow, detailed routing to zero violations and sign-off's `routing`,
-`lvs`, `drc` and `parasitics` clean, rerouting in the repair rounds that keeps nets at their length, the
-fanout limit, the port registers' spread from their mean arrival, core skew after routing at typical and
-fast (run 18), hold in both modes at every corner (run 19), the protection-reserve revision's specification, RTL patch, model switch and
-bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), its sign-off configuration and its
-frozen items, the ECO stage on the routed base with its cell count and equivalence proof, the hand-off
-views of both revisions (built and read back by `make signoff`), release 1.0, and CI, which stops after
-global placement.
+Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size with the
+spine moves and registered gate enables, the testbench and its port trace, the formal proof that the walker
+mutant cannot be reached, the constraints by mode, the second floorplan as a script that finds every object by
+query with its check in `make check`, the trial global route without overflow, global routing after the tree
+without overflow, detailed routing to zero violations and sign-off's `routing`, `lvs`, `drc` and `parasitics`
+clean, rerouting in the repair rounds that keeps nets at their length, the fanout limit, the port registers'
+spread from their mean arrival, core skew after routing at fast (run 19; typical met in run 18, not in run
+19), hold in both modes at every corner (run 19), the protection-reserve revision's specification, RTL patch,
+model switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), its sign-off
+configuration and its frozen items, the ECO stage on the routed base with its cell count and equivalence
+proof, the hand-off views of both revisions (built and read back by `make signoff`), release 1.0, and CI,
+which stops after global placement.
 
 Open, each in `signoff/pending`: setup at slow, the electrical limits, antennas (one net in run 19),
 clock-pin slew, core skew at slow and typical, the kept intake gates' enables, idle power, the ECO
 revision's timing, setup repair after the tree (held to sizing), no repair on the global routes, and the
 clock nets' non-default rules.
 
-The next steps: trace why the layout after the skew stage times so much worse than the stage's own session
-read it, and bring the stage back if that is mended; read why each antenna round leaves a new net over a rule;
-a repair round that times its result on the extraction read again before it routes, with a margin for the
-rerouted nets, for setup and the kept intake gates; the rest of the ungated tree's power; and release 1.1
-from a clean checkout once these are in. `make signoff` from a clean checkout, with the third round, its
-antenna rounds and the hold stage, is estimated at about 7 hours (release 1.0's 5 hours 42 minutes, the
-third round's 65 minutes and the hold stage's 30), more than a working
-session holds, so release 1.1 has to run in two sessions, the second resuming the first's build folder by
-its stamps, or the flow has to get shorter.
+The next steps: the repair rounds in modes `func` and `shift` in turn rather than `free`, whose extra paths
+took the rounds' repair after the skew stage, and the skew stage with fewer or smaller cells on the register
+tree, then the stage back in the chain if setup and idle power hold; read why each antenna round leaves a new
+net over a rule; a repair round that times its result on the extraction read again before it routes, with a
+margin for the rerouted nets, for setup and the kept intake gates; the rest of the ungated tree's power; and
+release 1.1 from a clean checkout once these are in. `make signoff` from a clean checkout, with the third
+round, its antenna rounds and the hold stage, is estimated at about 7 hours (release 1.0's 5 hours 42 minutes,
+the third round's 65 minutes and the hold stage's 30), more than a working session holds, so release 1.1 has
+to run in two sessions, the second resuming the first's build folder by its stamps, or the flow has to get
+shorter.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
