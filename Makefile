@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna skew fix3 antenna2 hold final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna skew fix3 antenna2 hold slew final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -37,6 +37,7 @@ skew: $(BUILD)/5_7_skew.odb
 fix3: $(BUILD)/5_8_fix.odb
 antenna2: $(BUILD)/5_10_antenna.odb
 hold: $(BUILD)/5_12_antenna.odb
+slew: $(BUILD)/5_13_slew.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -261,11 +262,28 @@ $(BUILD)/5_12_antenna.odb: export ANTENNA_STAGE := 5_12_antenna
 $(BUILD)/5_12_antenna.odb: $(STAMPS)/antenna5
 	$(call run_stage,5_12_antenna,$(FLOW)/route_antenna_fix.tcl)
 
-# Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_12_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_12_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+# Clock-pin slew: a leaf buffer beside the registers that a far leaf drives (route_clock_slew.tcl gives the
+# case), on the last antenna round's extraction
+$(STAMPS)/slew_extract: $(BUILD)/5_12_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_12_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
 
-$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_12_antenna
+$(BUILD)/5_12_antenna.spef: export EXTRACT_STAGE := 5_12_antenna
+$(BUILD)/5_12_antenna.spef: $(STAMPS)/slew_extract
+	$(call run_stage,5_12_antenna_extract,$(FLOW)/extract_stage.tcl)
+
+$(STAMPS)/slew: $(BUILD)/5_12_antenna.spef FORCE
+	$(call stamp,$(BUILD)/5_12_antenna.odb $(BUILD)/5_12_antenna.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_clock_slew.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/5_13_slew.odb: export SLEW_SOURCE := 5_12_antenna
+$(BUILD)/5_13_slew.odb: export SLEW_STAGE := 5_13_slew
+$(BUILD)/5_13_slew.odb: $(STAMPS)/slew
+	$(call run_stage,5_13_slew,$(FLOW)/route_clock_slew.tcl)
+
+# Final database, netlist and parasitics
+$(STAMPS)/final: $(BUILD)/5_13_slew.odb FORCE
+	$(call stamp,$(BUILD)/5_13_slew.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_13_slew
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)
 
