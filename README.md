@@ -90,7 +90,7 @@ every run.
 | Hold after extraction, every corner | not negative | met in both modes, worst +0.046 ns | run 19: met in both modes at every corner, worst +0.044 ns; run 18: -0.022 ns at fast on one endpoint | sign-off `slack` |
 | Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 19: 0.802, 0.662, 0.546 ns at sign-off's capacitance (run 18: 0.734, 0.573, 0.446 ns); run 20 (skew stage, not in the flow): 0.689, 0.592, 0.494 ns on its final layout | scripts/check_clock_tree.tcl |
 | Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 19: the four kept intake gates (R14) miss at slow, worst -0.282 ns (progress gate of slot 0), met on its second round's layout; every registered enable met; run 18: the progress gate of slot 0 -0.146 ns; run 20: three kept intake gates miss at slow, worst -0.168 ns | scripts/check_clock_tree.tcl |
-| Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 19: 245.9 ps on 19 pins of the same branch; run 18: 235 ps on 10 | sign-off `clocks` |
+| Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 19: 245.9 ps on 19 pins of the same branch; run 18: 235 ps on 10; clock-slew trial on run 19's final layout: every pin within its limit, worst 133 ps | sign-off `clocks` |
 | Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 19: 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast; run 18: 6 and 30, 10, none | sign-off `electrical` |
 | Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 19: one net, ratio 264 against 200 on Metal3; run 18: none; run 20: none | sign-off `antenna` |
 | DRC, LVS | clean | clean (the kit's deck; density not checked), LVS equal with the SRAMs as black boxes | not run | sign-off |
@@ -115,7 +115,7 @@ cause read from the layout, not by sweeping settings.
 | Setup at slow | -0.317 ns on 56 endpoints, TNS -7.27 ns (run 19's final layout); -0.235 ns in the third-round trial on run 18's layout | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (run 19: -0.317 ns, 56); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, the request-port paths that now lead (`req_valid` to `u_result.entry_enable[3]`), and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
 | Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow) | Nets that the last rerouting lengthens after the last repair; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF) |
 | Antennas | one net over a rule in run 19 (ratio 264 against 200 on Metal3); none in run 18 | two antenna rounds after the second repair round, two after the third, one after the hold stage, each a diode beside each gate pin over a rule and its net rerouted | Each of run 19's last three rounds took its net below the rule and left another net over it (`word[39]`, `word[56]`, `net36900`). The new net was not among those the round routed again (one net each) but lies beside it, where the lanes' read-data nets cross the spine at y = 1,500 um, so the detailed router's repair of its own violations around the rerouted net likely changed its wires (read from the logs and the nets' pins, not traced wire by wire) |
-| Clock-pin slew at typical | 230 ps on 10 pins (release 1.0) | run 14: leaf buffers moved, copied or inserted after the tree; run 15: each gate's first buffer moved beside it; run 16: a driver beside each clock gate and spread leaves split | The tree builder places the leaf buffers of one gated branch (`clknet_5_22_0_clkdrv_net_83` and its three siblings) 800 um from their registers; moving them needs the tree rerun |
+| Clock-pin slew at typical | 245.9 ps on 19 pins (run 19's final layout); every pin within its limit, worst 133 ps, in the clock-slew trial on that layout | run 14: leaf buffers moved, copied or inserted after the tree; run 15: each gate's first buffer moved beside it; run 16: a driver beside each clock gate and spread leaves split; on the routed database, a buffer at the far registers' centre (`route_clock_slew.tcl`, trial: met) | The tree builder places the leaf buffers of two egress walkers' branches 400 to 800 um from their registers; the stage that mends it on the routed database is in the flow (`make slew`) but no make run has gone through it yet |
 | Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`, run 20: 0.689, 0.592, 0.494 ns on its final layout, but setup -0.508 ns at slow and idle power 19.6%, so out of the chain) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
 | Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
 | Idle power | 18.6% (run 19's final layout); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go. The skew stage (not in the flow) would add 44 cells on the register tree, which toggle in the idle window |
@@ -139,16 +139,17 @@ clock-pin slew, core skew at slow and typical, the kept intake gates' enables, i
 revision's timing, setup repair after the tree (held to sizing), no repair on the global routes, and the
 clock nets' non-default rules.
 
-The next steps: the repair rounds in modes `func` and `shift` in turn rather than `free`, whose extra paths
-took the rounds' repair after the skew stage, and the skew stage with fewer or smaller cells on the register
-tree, then the stage back in the chain if setup and idle power hold; read why each antenna round leaves a new
-net over a rule; a repair round that times its result on the extraction read again before it routes, with a
-margin for the rerouted nets, for setup and the kept intake gates; the rest of the ungated tree's power; and
-release 1.1 from a clean checkout once these are in. `make signoff` from a clean checkout, with the third
-round, its antenna rounds and the hold stage, is estimated at about 7 hours (release 1.0's 5 hours 42 minutes,
-the third round's 65 minutes and the hold stage's 30), more than a working session holds, so release 1.1 has
-to run in two sessions, the second resuming the first's build folder by its stamps, or the flow has to get
-shorter.
+The next steps: `make gds` in the build folder to take run 19 through the clock-slew stage (its extraction,
+the stage, the final stage and the GDS, about 30 minutes) and sign-off's checks on the result; the repair
+rounds in modes `func` and `shift` in turn rather than `free`, whose extra paths took the rounds' repair after
+the skew stage, and the skew stage with fewer or smaller cells on the register tree, then the stage back in
+the chain if setup and idle power hold; read why each antenna round leaves a new net over a rule; a repair
+round that times its result on the extraction read again before it routes, with a margin for the rerouted
+nets, for setup and the kept intake gates; the rest of the ungated tree's power; and release 1.1 from a clean
+checkout once these are in. `make signoff` from a clean checkout, with the third round, its antenna rounds and
+the hold stage, is estimated at about 7 hours (release 1.0's 5 hours 42 minutes, the third round's 65 minutes
+and the hold stage's 30), more than a working session holds, so release 1.1 has to run in two sessions, the
+second resuming the first's build folder by its stamps, or the flow has to get shorter.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -164,7 +165,7 @@ every sign-off check. Only SIGNOFF PASS counts as signed off.
 | `make global_place`, `make place` | Synthesis, floorplan with scan flops and grid, global placement with scan chains, then placement repair |
 | `make trial_grt` | Trial global route of the placed design with overflow by layer and the nets across each column and channel edge, failing on any overflow |
 | `make check` | The flow's own checks of the placed design (constraints, macros, supplies, floorplan and scan targets) |
-| `make cts`, `make grt`, `make route`, `make fix`, `make fix2`, `make antenna`, `make fix3`, `make antenna2`, `make hold`, `make final`, `make gds` | Clock tree with a driver beside each clock gate, spread leaves split, the SRAMs clocked early and the delay that balances each clock gate moved below it, then setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; two repair rounds on the routed database, each on its own extraction read at sign-off's capacitance for each corner (slew, capacitance, setup by sizing and pin swaps, hold), with the changed nets and the nets left with violations rerouted from a global route with no congestion iterations and the macros closed below Metal5 (`reroute.tcl`); two antenna rounds, each a diode beside each gate pin over a rule and its net rerouted the same way; a third repair round with buffering on every violating endpoint and two more antenna rounds; a last hold stage timed on the extraction read again after each pass, with delay cells before the endpoints it leaves, and one more antenna round (`make hold`); the final database, DEF, netlist and parasitics; and the GDS |
+| `make cts`, `make grt`, `make route`, `make fix`, `make fix2`, `make antenna`, `make fix3`, `make antenna2`, `make hold`, `make slew`, `make final`, `make gds` | Clock tree with a driver beside each clock gate, spread leaves split, the SRAMs clocked early and the delay that balances each clock gate moved below it, then setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; two repair rounds on the routed database, each on its own extraction read at sign-off's capacitance for each corner (slew, capacitance, setup by sizing and pin swaps, hold), with the changed nets and the nets left with violations rerouted from a global route with no congestion iterations and the macros closed below Metal5 (`reroute.tcl`); two antenna rounds, each a diode beside each gate pin over a rule and its net rerouted the same way; a third repair round with buffering on every violating endpoint and two more antenna rounds; a last hold stage timed on the extraction read again after each pass, with delay cells before the endpoints it leaves, and one more antenna round (`make hold`); a buffer at the centre of registers whose far leaf leaves their clock pins over 0.17 ns of slew at slow (`make slew`, `route_clock_slew.tcl`); the final database, DEF, netlist and parasitics; and the GDS |
 | `make skew` | Trial stage, not in the chain: the skew stage on the second antenna round's layout, which delays the clock branches whose flops arrive more than 0.55 ns before the latest, timed on the extraction and guarded by the registers' launch slack (`route_skew.tcl`, `spef_rename.py`) |
 | `make eco`, `make eco_equivalence` | The protection-reserve revision: the patch applied to a copy of the RTL, synthesized, copied into the routed base database by script (new flops on clock leaves that drive flops alone), routed, antennas repaired on every net over a rule, its cells counted against the base, and its final netlist proved equal to its synthesis |
 | `make views` | Hand-off views from the final database: LEF abstract, SPEF at each corner (the extraction's capacitance times 1.12, 1.0 and 0.88), Liberty at each corner (one session each, on its corner's SPEF), SDC of each mode, netlist, GDS, pin order and scan chains |
