@@ -397,3 +397,12 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 0
      - 0
      - 1,200,779
+   * - :doc:`floorplan` 19, clock-pin slew (trial)
+     - 5f2c2ef
+     - run 19's final layout; a buffer at the centre of the registers whose far leaf leaves them over 0.17 ns of clock slew at slow (4 nets, 19 registers, 74 nets routed again), then the final stage, scratch folder; sign-off's timing, clocks and electrical checks alone: every clock pin within its limit (worst 133 ps at typical), 4 slew and 30 capacitance misses at slow
+     - -0.317
+     - -7.34
+     - +0.042
+     - local, not counted
+     - 0
+     - 1,197,477

@@ -54,8 +54,11 @@ intake gates miss (worst -0.168 ns), no net is over an antenna rule and the elec
 31 capacitance at slow; but sign-off's setup at slow is -0.508 ns on 79 endpoints (TNS -8.03 ns) and idle
 power 19.6%. The repair rounds, which time mode `free` (`func` with the test inputs open), read TNS -109.6 ns
 after it against -12.8 ns in run 19, and spent their repair there. The stage is out of the chain (`make skew`
-builds it for trials). Details are in [runs/floorplan.rst](runs/floorplan.rst) and
-[runs/signoff.rst](runs/signoff.rst).
+builds it for trials). A last stage before the final one puts a buffer at the centre of the registers that a
+far leaf drives (`route_clock_slew.tcl`, `make slew`); as a trial on run 19's final layout it took sign-off's
+clock-pin slew at typical from 246 ps on 19 pins to within the limit everywhere (worst 133 ps), setup and hold
+as before. It is in the flow; no make run has gone through it yet. Details are in
+[runs/floorplan.rst](runs/floorplan.rst) and [runs/signoff.rst](runs/signoff.rst).
 
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
 unchanged since) unless a row names another run. Run 18 is `make gds` at `52bb36a` from run 17's antenna
