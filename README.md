@@ -57,7 +57,8 @@ after it against -12.8 ns in run 19, and spent their repair there. The stage is 
 builds it for trials). A last stage before the final one puts a buffer at the centre of the registers that a
 far leaf drives (`route_clock_slew.tcl`, `make slew`); as a trial on run 19's final layout it took sign-off's
 clock-pin slew at typical from 246 ps on 19 pins to within the limit everywhere (worst 133 ps), setup and hold
-as before. It is in the flow; no make run has gone through it yet. Details are in
+as before. `make gds` at `dca0c44` then ran it in run 19's build folder with the same result, and sign-off's
+clocks check passed on every item (its pending row is removed). Details are in
 [runs/floorplan.rst](runs/floorplan.rst) and [runs/signoff.rst](runs/signoff.rst).
 
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
@@ -93,7 +94,7 @@ every run.
 | Hold after extraction, every corner | not negative | met in both modes, worst +0.046 ns | run 19: met in both modes at every corner, worst +0.044 ns; run 18: -0.022 ns at fast on one endpoint | sign-off `slack` |
 | Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 19: 0.802, 0.662, 0.546 ns at sign-off's capacitance (run 18: 0.734, 0.573, 0.446 ns); run 20 (skew stage, not in the flow): 0.689, 0.592, 0.494 ns on its final layout | scripts/check_clock_tree.tcl |
 | Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 19: the four kept intake gates (R14) miss at slow, worst -0.282 ns (progress gate of slot 0), met on its second round's layout; every registered enable met; run 18: the progress gate of slot 0 -0.146 ns; run 20: three kept intake gates miss at slow, worst -0.168 ns | scripts/check_clock_tree.tcl |
-| Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 19: 245.9 ps on 19 pins of the same branch; run 18: 235 ps on 10; clock-slew trial on run 19's final layout: every pin within its limit, worst 133 ps | sign-off `clocks` |
+| Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 19 with the clock-slew stage (`make gds` at `dca0c44`): every pin within its limit, worst 133 ps; run 19 without it: 245.9 ps on 19 pins | sign-off `clocks` |
 | Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 19: 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast; run 18: 6 and 30, 10, none | sign-off `electrical` |
 | Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 19: one net, ratio 264 against 200 on Metal3; run 18: none; run 20: none | sign-off `antenna` |
 | DRC, LVS | clean | clean (the kit's deck; density not checked), LVS equal with the SRAMs as black boxes | not run | sign-off |
@@ -118,7 +119,6 @@ cause read from the layout, not by sweeping settings.
 | Setup at slow | -0.317 ns on 56 endpoints, TNS -7.27 ns (run 19's final layout); -0.235 ns in the third-round trial on run 18's layout | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (run 19: -0.317 ns, 56); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, the request-port paths that now lead (`req_valid` to `u_result.entry_enable[3]`), and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
 | Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow) | Nets that the last rerouting lengthens after the last repair; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF) |
 | Antennas | one net over a rule in run 19 (ratio 264 against 200 on Metal3); none in run 18 | two antenna rounds after the second repair round, two after the third, one after the hold stage, each a diode beside each gate pin over a rule and its net rerouted | Each of run 19's last three rounds took its net below the rule and left another net over it (`word[39]`, `word[56]`, `net36900`). The new net was not among those the round routed again (one net each) but lies beside it, where the lanes' read-data nets cross the spine at y = 1,500 um, so the detailed router's repair of its own violations around the rerouted net likely changed its wires (read from the logs and the nets' pins, not traced wire by wire) |
-| Clock-pin slew at typical | 245.9 ps on 19 pins (run 19's final layout); every pin within its limit, worst 133 ps, in the clock-slew trial on that layout | run 14: leaf buffers moved, copied or inserted after the tree; run 15: each gate's first buffer moved beside it; run 16: a driver beside each clock gate and spread leaves split; on the routed database, a buffer at the far registers' centre (`route_clock_slew.tcl`, trial: met) | The tree builder places the leaf buffers of two egress walkers' branches 400 to 800 um from their registers; the stage that mends it on the routed database is in the flow (`make slew`) but no make run has gone through it yet |
 | Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`, run 20: 0.689, 0.592, 0.494 ns on its final layout, but setup -0.508 ns at slow and idle power 19.6%, so out of the chain) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
 | Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
 | Idle power | 18.6% (run 19's final layout); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go. The skew stage (not in the flow) would add 44 cells on the register tree, which toggle in the idle window |
@@ -131,28 +131,27 @@ query with its check in `make check`, the trial global route without overflow, g
 without overflow, detailed routing to zero violations and sign-off's `routing`, `lvs`, `drc` and `parasitics`
 clean, rerouting in the repair rounds that keeps nets at their length, the fanout limit, the port registers'
 spread from their mean arrival, core skew after routing at fast (run 19; typical met in run 18, not in run
-19), hold in both modes at every corner (run 19), the protection-reserve revision's specification, RTL patch,
-model switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), its sign-off
-configuration and its frozen items, the ECO stage on the routed base with its cell count and equivalence
-proof, the hand-off views of both revisions (built and read back by `make signoff`), release 1.0, and CI,
-which stops after global placement.
+19), hold in both modes at every corner (run 19), clock-pin slew at typical (run 19 with the clock-slew stage;
+the ECO revision not yet rebuilt on it), the protection-reserve revision's specification, RTL patch, model
+switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), its sign-off configuration and
+its frozen items, the ECO stage on the routed base with its cell count and equivalence proof, the hand-off
+views of both revisions (built and read back by `make signoff`), release 1.0, and CI, which stops after global
+placement.
 
-Open, each in `signoff/pending`: setup at slow, the electrical limits, antennas (one net in run 19),
-clock-pin slew, core skew at slow and typical, the kept intake gates' enables, idle power, the ECO
-revision's timing, setup repair after the tree (held to sizing), no repair on the global routes, and the
-clock nets' non-default rules.
+Open, each in `signoff/pending`: setup at slow, the electrical limits, antennas (one net in run 19), core skew
+at slow and typical, the kept intake gates' enables, idle power, the ECO revision's timing, setup repair after
+the tree (held to sizing), no repair on the global routes, and the clock nets' non-default rules.
 
-The next steps: `make gds` in the build folder to take run 19 through the clock-slew stage (its extraction,
-the stage, the final stage and the GDS, about 30 minutes) and sign-off's checks on the result; the repair
-rounds in modes `func` and `shift` in turn rather than `free`, whose extra paths took the rounds' repair after
-the skew stage, and the skew stage with fewer or smaller cells on the register tree, then the stage back in
-the chain if setup and idle power hold; read why each antenna round leaves a new net over a rule; a repair
-round that times its result on the extraction read again before it routes, with a margin for the rerouted
-nets, for setup and the kept intake gates; the rest of the ungated tree's power; and release 1.1 from a clean
-checkout once these are in. `make signoff` from a clean checkout, with the third round, its antenna rounds and
-the hold stage, is estimated at about 7 hours (release 1.0's 5 hours 42 minutes, the third round's 65 minutes
-and the hold stage's 30), more than a working session holds, so release 1.1 has to run in two sessions, the
-second resuming the first's build folder by its stamps, or the flow has to get shorter.
+The next steps: the ECO revision rebuilt on the new base; the repair rounds in modes `func` and `shift` in
+turn rather than `free`, whose extra paths took the rounds' repair after the skew stage, and the skew stage
+with fewer or smaller cells on the register tree, then the stage back in the chain if setup and idle power
+hold; read why each antenna round leaves a new net over a rule; a repair round that times its result on the
+extraction read again before it routes, with a margin for the rerouted nets, for setup and the kept intake
+gates; the rest of the ungated tree's power; and release 1.1 from a clean checkout once these are in. `make
+signoff` from a clean checkout, with the third round, its antenna rounds and the hold stage, is estimated at
+about 7 hours (release 1.0's 5 hours 42 minutes, the third round's 65 minutes and the hold stage's 30), more
+than a working session holds, so release 1.1 has to run in two sessions, the second resuming the first's build
+folder by its stamps, or the flow has to get shorter.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
