@@ -24,7 +24,9 @@ floorplan added R11 to R14.
      - Busy checks start with the first destination beat and queue behind earlier map writes in each bank.
        An add starts only when every bank's queue empties by its cycle 60, and a request's first
        availability read waits for the previous request's last availability write. The 66-cycle cadence
-       holds for at most 64 accesses a bank across two adds, and ``STALL_CYCLES`` counts the excess.
+       holds while the previous request's map writes and the add's map reads number at most 64 in each
+       bank and its reads at most 62. Else the start waits by the larger excess, and ``STALL_CYCLES``
+       counts the wait.
      - Bench run ``bank``: 64 destinations in one bank from idle, back-to-back 32 + 32 (cadence 66),
        64 + 64 (start waits by the excess), the drop of that add and an add that reuses its links, all
        against the model. RTL assertion on the 65-cycle write bound.

@@ -8,12 +8,13 @@ the chip needs to place, connect, clock and time it. The ports and their protoco
 Outline and pins
 ----------------
 
-The block is a portrait rectangle of about 1,443 x 2,158 um (die), with the core 10 um inside it. Pins
-are on three sides. The request port (``req_``) is on the west edge at mid-height, the result port and the
-frame handshake (``res_``, ``frame_``) on the east edge at mid-height, and everything else on the north
-edge: the APB port and ``irq`` above the opening in the ingress-map band, the clocks at the north centre,
-and the resets and test ports beside them. No pin is on the south edge. The flow writes the pin order to
-``build/barreleye_rc/pin_order.txt`` in the floorplan stage.
+The block is a portrait rectangle of 1,448.64 x 2,165.94 um (die), with the core 10 um inside it. Pins are
+on three sides. The request port (``req_``) is on the west edge and the result port and the frame
+handshake (``res_``, ``frame_``) on the east edge, both centred on the south band about 415 um above the
+south edge of the die (304 to 526 um on the west, 301 to 529 um on the east), and everything else on the
+north edge: the APB port and ``irq`` above the opening in the ingress-map band, the clocks at the north
+centre, and the resets and test ports beside them. No pin is on the south edge. The flow writes the pin
+order to ``build/barreleye_rc/pin_order.txt`` in the floorplan stage.
 
 Signals use Metal2 to Metal5. The pins are on Metal2 on the north edge and on Metal3 on the west and east
 edges.

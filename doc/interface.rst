@@ -123,8 +123,9 @@ Ports
 
 Both handshakes on the west and east ports follow the usual valid and ready rules. Once ``res_valid`` is
 high it stays high, with ``res_data`` and ``res_last`` unchanged, until the beat transfers. The block
-never waits for ``res_ready`` before it raises ``res_valid``. Your connection manager may raise and lower
-``req_valid`` freely between beats.
+never waits for ``res_ready`` before it raises ``res_valid``. Your connection manager may leave
+``req_valid`` low for any time between beats. A beat once offered stays, with ``req_data`` and
+``req_last`` unchanged, until it transfers.
 
 Requests
 --------
@@ -310,8 +311,10 @@ starts, and the next add starts 66 cycles after it, provided these start conditi
 
 - the previous request's last availability write is done;
 - in each egress-map bank, the previous request's map writes plus this add's map reads number at most 64,
-  else the start waits by the excess and ``STALL_CYCLES`` counts each waiting cycle. The previous request
-  may be an add or a drop;
+  and this add's map reads at most 62. Else the start waits by the larger excess after the cycle in which
+  it could otherwise start, and an add whose last beat transfers later starts in the later of its cycle 0
+  and that cycle. ``STALL_CYCLES`` counts each cycle after the add's last beat in which only this condition
+  holds its start. The previous request may be an add or a drop;
 - the result FIFO has room for this request's largest result: the beats waiting in the FIFO plus four
   for a request that has started and not yet given its result number at most four;
 - no frame realignment is pending, and ``CONTROL.halt`` is clear.
@@ -322,7 +325,7 @@ result. The block then stops taking requests once its intake buffer is full. How
 while ``res_ready`` stays low depends on the lengths of their results.
 
 A destination ``d`` lives in egress-map bank ``d[1:0] ^ d[5:4]``. One slot on every port spreads evenly
-over the four banks, so only a contrived destination list reaches the 64-access bound. A source lives in
+over the four banks, so only a contrived destination list reaches the egress-map bounds. A source lives in
 ingress-map bank ``source[1:0] ^ source[5:4]``.
 
 A drop reads the source's ingress entry and the egress entry of every destination, checks them all, and
@@ -336,16 +339,17 @@ cycles, and at least 256 adds start between two frame boundaries.
 The result of an add leaves on a fixed schedule when the result FIFO is empty and ``res_ready`` is high:
 the header in cycle 62 and the bitmaps in cycles 63 to 65. A request whose header is a format error (bad
 opcode or count) gives its result in cycle 2 and the next request can start in cycle 6. Any other format
-error of an add is reported in cycle 62, and nothing is written. A drop from idle decides in cycle
-``D = 5 + b``, where ``b`` is the largest number of its destinations in one egress-map bank, gives its
-header in cycle ``D + 2``, and the next request can start in cycle ``D + 6``. A request of one beat, with
-``req_last`` on its header, is decoded in the cycle after its header transfers, so each of its cycles is
-one later (3 for a bad header, 63 for an add cut short at its header). A drop that sends more beats than its
-count calls for still decides in cycle ``D``.
+error of an add is reported in cycle 62, and nothing is written. Every drop with a well-formed header
+decides from idle in cycle ``D = 5 + b``, whatever its status, where ``b`` is the largest number of the
+destinations that it sent in one egress-map bank. It gives its header in cycle ``D + 2``, and the next
+request can start in cycle ``D + 6``. A request of one beat, with ``req_last`` on its header, is decoded
+in the cycle after its header transfers, so from idle each of its cycles is one later (3 for a bad header,
+63 for an add cut short at its header). One that waits behind another request keeps the usual cycles from
+its start.
 
 An add that puts 59 or more destinations into one egress-map bank can also delay the request two places
-behind it by a few cycles, because the intake holds only two requests. Legal traffic within the 64-access
-bound is unaffected.
+behind it by a few cycles, because the intake holds only two requests. Legal traffic within the egress-map
+bounds is unaffected.
 
 Frame boundary
 --------------
@@ -355,14 +359,16 @@ in progress and starts no new one. It then copies the next page of the availabil
 unless nothing changed since the previous copy, waits until every earlier result has left the east port,
 and raises ``frame_ack``. It starts requests again in the first cycle in which ``frame_ack`` is high. A
 request that can start in the cycle in which ``frame_req`` rises may start before the boundary, so the
-order of that request and the boundary is free.
-From an idle engine and an empty result port, ``frame_ack`` rises 69 cycles after ``frame_req`` when the
-page is copied and 3 cycles after it when the copy is skipped. The copy also runs while the engine is
-halted, and ``STATUS.halted`` is low during it. A debug write to either availability page counts as a
-change, so the next boundary copies. You lower
-``frame_req`` after you see ``frame_ack``, and the block lowers ``frame_ack`` after it sees ``frame_req``
-low. Raise ``frame_req`` again only after ``frame_ack`` is low. You must keep accepting results while
-``frame_req`` is high. ``FRAMES`` counts each ``frame_ack`` rise.
+order of that request and the boundary is free. From an idle engine and an empty result port,
+``frame_ack`` rises 69 cycles after ``frame_req`` when the page is copied and 3 cycles after it when the
+copy is skipped. The copy also runs while the engine is halted, and ``STATUS.halted`` is low during it. A
+debug write to either availability page counts as a change, so the next boundary copies.
+
+You lower ``frame_req`` after you see ``frame_ack``, and the block lowers ``frame_ack`` two cycles after
+``frame_req`` falls. Raise ``frame_req`` again only after ``frame_ack`` is low. ``res_ready`` may still
+fall while ``frame_req`` is high, and ``frame_ack`` then waits for the results. A ``frame_req`` that is
+still high when initialization ends is answered as a new boundary. ``FRAMES`` counts each ``frame_ack``
+rise.
 
 Where requests meet
 -------------------
@@ -389,13 +395,20 @@ Where requests meet
      - Refused with ``apb_pslverr`` unless the engine is halted (``STATUS.halted``)
    * - A refused or rejected add
      - Writes nothing and gives its result in order. Later requests are unaffected
+   * - A write of 1 to an ``IRQ_STATUS`` bit in the cycle of the event that sets it
+     - The order is free. The bit ends set or clear, and ``irq`` follows it
 
 Registers
 ---------
 
-The registers are 32 bits wide, in the ``clk`` domain, reached from APB through a bridge. Every APB access
-therefore takes several ``pclk`` cycles. Unmapped addresses read zero and end with ``apb_pslverr``, and
-writes to them change nothing. Address 0x040 is reserved, reads zero and ends without error.
+The registers are 32 bits wide, in the ``clk`` domain, reached from APB through a bridge. At the rated
+clocks an access ends at most 10 ``pclk`` cycles after its setup phase begins, counting the setup phase
+and the wait for the previous access's handshake to return. A lone access takes 6 or 7 cycles. The bound
+allows each synchronizer of the bridge one more cycle for a sample taken as its input changes. A write to
+``DEBUG_COMMAND`` takes longer (see Debug window), as does a held ``THRESHOLD`` write in the
+protection-reserve revision. Unmapped addresses read zero and end with ``apb_pslverr``, and writes to them
+change nothing. A write to a read-only register changes nothing and ends without ``apb_pslverr``. Address
+0x040 is reserved, reads zero and ends without error.
 
 .. list-table::
    :header-rows: 1
@@ -500,23 +513,28 @@ writes to them change nothing. Address 0x040 is reserved, reads zero and ends wi
 
 Counters are 32 bits, wrap, and clear only on a core reset. Reserved bits read zero and ignore writes.
 ``STATUS.busy`` stays set until a request's map writes are done, which can be after its result has left.
+An add's last map write is in cycle ``59 + w``, where ``w`` is the largest number of its destinations in
+one egress-map bank, and a done drop's is in cycle ``D + b - 1``.
 
 Debug window
 ~~~~~~~~~~~~
 
 A write to ``DEBUG_COMMAND`` starts one SRAM access and its APB transfer ends when the access is done. A
 read uses only SRAM cycles that the engine leaves free, so it never moves a request's schedule. An
-availability access is issued within 17 ``clk`` cycles and its data returns 3 cycles later. A map access
-waits for an idle cycle in its bank, at most 128 ``clk`` cycles, which is one request's map writes and the
-next request's map reads. A debug write to a map makes a waiting add read its entries again. A write is accepted only while ``STATUS.halted`` is set, else the
-transfer ends with ``apb_pslverr`` and nothing is written. A memory code of 3, a bank above 7 for the
-availability or above 3 for a map, or a word above 63 for the availability make the ``DEBUG_COMMAND``
-write end with ``apb_pslverr``. Writing such a value to ``DEBUG_ADDRESS`` itself is not an error.
-A read fills both data registers, with zeros above the word's width. A write to ``DEBUG_COMMAND`` with
-both bits set ends with ``apb_pslverr`` and does nothing, and one with neither bit set ends without error
-and does nothing. A debug read that the core has not yet done when an APB reset falls is dropped and does not load the data
-registers. One that the core has already done loads them. A debug write that has reached the core is done
-even if an APB reset follows.
+availability access is issued at most 17 ``clk`` cycles after the cycle in which an idle engine would
+issue it, and its data returns 3 cycles after issue. A map access waits for an idle cycle in its bank, at
+most 128 ``clk`` cycles after that same cycle, which is one request's map writes and the next request's
+map reads. At the rated clocks a ``DEBUG_COMMAND`` transfer therefore ends at most 18 ``pclk`` cycles
+after its setup phase begins for the availability and 58 for a map, counted as for the other registers. A
+debug write to a map makes a waiting add or drop read its entries again. A write is accepted only while
+``STATUS.halted`` is set, else the transfer ends with ``apb_pslverr`` and nothing is written. A memory
+code of 3, a bank above 7 for the availability or above 3 for a map, or a word above 63 for the
+availability make the ``DEBUG_COMMAND`` write end with ``apb_pslverr``. Writing such a value to
+``DEBUG_ADDRESS`` itself is not an error. A read fills both data registers, with zeros above the word's
+width. A write to ``DEBUG_COMMAND`` with both bits set ends with ``apb_pslverr`` and does nothing, and one
+with neither bit set ends without error and does nothing. A debug read that the core has not yet done when
+an APB reset falls is dropped and does not load the data registers. One that the core has already done
+loads them. A debug write that has reached the core is done even if an APB reset follows.
 
 .. list-table:: SRAM words
    :header-rows: 1
@@ -533,7 +551,7 @@ even if an APB reset follows.
    * - Ingress map, source ``s`` in bank ``s[1:0] ^ s[5:4]``
      - ``s[9:2]``
      - [31] valid, [30:29] k, [28:22] middle 0, [21:15] middle 1, [14:8] middle 2, [7] zero,
-       [6:0] destination count
+       [6:0] destination count. Middles beyond ``k`` are zero
    * - Egress map, destination ``d`` in bank ``d[1:0] ^ d[5:4]``
      - ``d[9:2]``
      - [15] valid, [14:8] middle, [7:2] source edge switch, [1] zero, [0] parity, so that bits [15:0]
@@ -570,7 +588,9 @@ two-stage synchronizers on the other side and one phase of the APB bridge handsh
      - Every core register clears. ``req_ready``, ``res_valid`` and ``frame_ack`` are low. Requests,
        results and connections in the maps are lost. An APB access in progress that the core has not yet
        acknowledged ends with ``apb_pslverr``, one already acknowledged ends normally, and every later
-       APB access ends with ``apb_pslverr`` until initialization is done
+       APB access ends with ``apb_pslverr`` until initialization is done. A request cut by the reset is
+       lost whole, and the first beat taken after initialization is a header, so you send the request
+       again from its header
    * - ``rst_n`` released
      - The block writes every SRAM word in 256 cycles (availability all free, maps invalid), then sets
        ``STATUS.init_done`` and raises ``req_ready``, 259 cycles after the first ``clk`` edge that sees
@@ -582,7 +602,9 @@ two-stage synchronizers on the other side and one phase of the APB bridge handsh
    * - ``presetn`` released
      - The APB side waits until its synchronizers have refilled from the core side and takes no access
        before then. A late acknowledge of an abandoned access never completes a new one. ``irq`` returns
-       on the fourth rising ``pclk`` edge after the release if an enabled status bit is still set
+       on the fourth rising ``pclk`` edge after the release if an enabled status bit is still set. The
+       first access after the release can wait until the core has finished or dropped a debug access that
+       the reset abandoned, at most as long as a debug access
 
 No port accepts a transfer while the logic behind it is in reset or initializing. The held address and
 data of the APB bridge have no functional reset and are not loaded while their side is in reset, so a

@@ -430,10 +430,12 @@ class Model:
 
     @staticmethod
     def stall_excess(previous_destinations, destinations):
-        """Cycles an add start waits behind the previous add's map writes"""
+        """Cycles an add start waits behind the previous request's map writes"""
+        # A bank's walker reaches this add's reads only after the previous request's decision, so at
+        # most 62 reads fit before the read deadline, however few writes came before them.
         previous = Model.bank_counts(previous_destinations)
         current = Model.bank_counts(destinations)
-        return max(0, max(p + c for p, c in zip(previous, current)) - 64)
+        return max(0, max(max(p + c - 64, c - 62) for p, c in zip(previous, current)))
 
 
 def self_check():
