@@ -406,3 +406,12 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - local, not counted
      - 0
      - 1,197,477
+   * - :doc:`signoff`, run 19 rebuilt
+     - 5f2c2ef
+     - ``make gds`` at ``f666394`` from an empty build folder, the clock-slew stage in the chain: the same final layout as run 19 with the clock-slew stage; sign-off's timing, clocks, electrical and antenna checks alone, with ``signoff/pending`` keyed by the failing items
+     - -0.317
+     - -7.34
+     - +0.042
+     - 0
+     - 0
+     - 1,197,477

@@ -14,6 +14,48 @@ beside it (run 17 counted it among its passes). Every figure that the two runs r
 ``runs/signoff.csv`` equals run 17's, and every item's text below is run 17's; the sections on run 17 give
 them.
 
+Run 19 rebuilt, timing, electrical and antenna checks with rows keyed by item
+-----------------------------------------------------------------------------
+
+``make gds`` at ``f666394`` from an empty build folder (08:24 to 12:45) rebuilt run 19's final layout
+with the clock-slew stage: the tree's report (setup -0.193 ns, TNS -7.342 ns, hold +0.043 ns), the
+second round's (176 cells, 659 nets routed again), the slew stage's (4 buffers for 19 registers) and the
+final stage's (-0.478 ns, TNS -12.838 ns in the flow's own timing; 66,176 cells, 1,197,477 um2) equal
+those recorded for run 19. ``signoff run signoff/barreleye_rc.toml --only slack,clocks,electrical,antenna
+-j 12`` (own ``--out``, 4 minutes) then gave the same figures as the run on run 19's build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Items
+     - Failing items
+   * - slack
+     - 38 of 39 pass
+     - ``setup/func/slow_1p08V_125C``: -0.3172 ns, ``req_valid`` to ``u_result.entry_enable[3]``, 56 of
+       18,213 endpoints, 7.338 ns in all. Hold +0.042 ns
+   * - electrical
+     - 11 of 19 pass
+     - ``slew/MODE/slow_1p08V_125C`` (4 pins, worst 0.6375 ns against 0.5952 at an ingress macro's
+       ``A_REN``), ``capacitance/MODE/slow_1p08V_125C`` (30 pins, worst 394.6 fF),
+       ``capacitance/MODE/typ_1p20V_25C`` (6, 354.9 fF), ``capacitance/MODE/fast_1p32V_m40C`` (1, 315.3
+       fF), each in modes ``func`` and ``shift`` alike
+   * - antenna
+     - 0 of 1 pass
+     - ``nets``: ``net36900`` on Metal3 at ``place33034/A``, ratio 263.96 against 200
+   * - clocks
+     - 16 of 16 pass
+     -
+
+``signoff/pending`` then replaced its rows ``barreleye_rc*:slack``, ``barreleye_rc*:electrical`` and
+``barreleye_rc*:antenna``, which covered every item of both revisions, with one row for each failing item
+above and one for each item that the revision's latest layout (run 18's base) missed, whose record gives
+no mode for the hold and electrical misses, so those rows cover both modes. The same command with the
+keyed rows, in its own ``--out``, ended with each failing item under its row and nothing else failing. The
+revision's rows were not checked against a layout: the revision is not yet rebuilt on run 19's base (its
+ECO stage takes about 90 minutes and did not fit in the time left), and run 18's revision, whose figures
+they carry, was built on a machine whose build folder is no longer available.
+
 Run 20, timing, electrical and antenna checks alone
 ---------------------------------------------------
 

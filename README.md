@@ -58,7 +58,11 @@ builds it for trials). A last stage before the final one puts a buffer at the ce
 far leaf drives (`route_clock_slew.tcl`, `make slew`); as a trial on run 19's final layout it took sign-off's
 clock-pin slew at typical from 246 ps on 19 pins to within the limit everywhere (worst 133 ps), setup and hold
 as before. `make gds` at `dca0c44` then ran it in run 19's build folder with the same result, and sign-off's
-clocks check passed on every item (its pending row is removed). Details are in
+clocks check passed on every item (its pending row is removed). A `make gds` at `f666394` from an empty build folder rebuilt
+the same final layout in 4 hours 21 minutes: the tree's, the second round's and the final stage's report
+lines equal run 19's record, and sign-off's timing, clocks, electrical and antenna checks give the same
+figures (setup -0.317 ns on 56 endpoints, TNS -7.34 ns, hold +0.042 ns, 4 slew and 30 capacitance misses
+at slow, net36900), read with `signoff/pending` keyed by the items that miss. Details are in
 [runs/floorplan.rst](runs/floorplan.rst) and [runs/signoff.rst](runs/signoff.rst).
 
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
@@ -138,9 +142,14 @@ its frozen items, the ECO stage on the routed base with its cell count and equiv
 views of both revisions (built and read back by `make signoff`), release 1.0, and CI, which stops after global
 placement.
 
-Open, each in `signoff/pending`: setup at slow, the electrical limits, antennas (one net in run 19), core skew
-at slow and typical, the kept intake gates' enables, idle power, the ECO revision's timing, setup repair after
-the tree (held to sizing), no repair on the global routes, and the clock nets' non-default rules.
+Open, each in `signoff/pending` under the sign-off items that miss: the base's setup in mode `func` at slow,
+its slew at slow and capacitance at every corner in both modes, and one net over an antenna rule; the
+revision's setup in `func` at slow, hold at fast, slew at slow and capacitance at slow and typical (run 18's
+layout; the revision is not yet rebuilt on run 19's base); and as own rows core skew at slow and typical, the
+kept intake gates' enables, idle power, the ECO revision, setup repair after the tree (held to sizing), no
+repair on the global routes, and the clock nets' non-default rules. Every other item of the slack,
+electrical and antenna checks passes and is not waived: hold, recovery, removal, gating and pulse width in
+both modes at every corner, fanout, and the base's slew at typical and fast.
 
 The next steps: the ECO revision rebuilt on the new base; the repair rounds in modes `func` and `shift` in
 turn rather than `free`, whose extra paths took the rounds' repair after the skew stage, and the skew stage
