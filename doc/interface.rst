@@ -405,10 +405,10 @@ The registers are 32 bits wide, in the ``clk`` domain, reached from APB through 
 clocks an access ends at most 10 ``pclk`` cycles after its setup phase begins, counting the setup phase
 and the wait for the previous access's handshake to return. A lone access takes 6 or 7 cycles. The bound
 allows each synchronizer of the bridge one more cycle for a sample taken as its input changes. A write to
-``DEBUG_COMMAND`` takes longer (see Debug window), as does a held ``THRESHOLD`` write in the
-protection-reserve revision. Unmapped addresses read zero and end with ``apb_pslverr``, and writes to them
-change nothing. A write to a read-only register changes nothing and ends without ``apb_pslverr``. Address
-0x040 is reserved, reads zero and ends without error.
+``DEBUG_COMMAND`` takes longer (see Debug window), as does the next access after a held ``THRESHOLD``
+write in the protection-reserve revision (see Threshold writes). Unmapped addresses read zero and end with
+``apb_pslverr``, and writes to them change nothing. A write to a read-only register changes nothing and
+ends without ``apb_pslverr``. Address 0x040 is reserved, reads zero and ends without error.
 
 .. list-table::
    :header-rows: 1
