@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna skew fix3 antenna2 hold slew final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna skew fix3 antenna2 hold slew electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -38,6 +38,8 @@ fix3: $(BUILD)/5_8_fix.odb
 antenna2: $(BUILD)/5_10_antenna.odb
 hold: $(BUILD)/5_12_antenna.odb
 slew: $(BUILD)/5_13_slew.odb
+electrical: $(BUILD)/5_14_electrical.odb
+antenna3: $(BUILD)/5_16_antenna.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -278,6 +280,43 @@ $(BUILD)/5_13_slew.odb: export SLEW_SOURCE := 5_12_antenna
 $(BUILD)/5_13_slew.odb: export SLEW_STAGE := 5_13_slew
 $(BUILD)/5_13_slew.odb: $(STAMPS)/slew
 	$(call run_stage,5_13_slew,$(FLOW)/route_clock_slew.tcl)
+
+# Capacitance and slew: a stronger driver, or a buffer part-way, on each net near its limit (route_electrical.tcl
+# gives the case), on the clock-slew stage's extraction, then two antenna rounds. Not in the chain: run 21 ran
+# them before the final stage, and sign-off then found every slew and capacitance item met and setup at slow
+# -0.265 ns, but 107 shorts left by the detailed router where lane 4's read-data nets cross the spine, 3 nets
+# over an antenna rule and hold -0.031 ns at fast (runs/floorplan.rst, run 21). make antenna3 builds them
+# from the clock-slew stage's layout, for trials.
+$(STAMPS)/electrical_extract: $(BUILD)/5_13_slew.odb FORCE
+	$(call stamp,$(BUILD)/5_13_slew.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
+
+$(BUILD)/5_13_slew.spef: export EXTRACT_STAGE := 5_13_slew
+$(BUILD)/5_13_slew.spef: $(STAMPS)/electrical_extract
+	$(call run_stage,5_13_slew_extract,$(FLOW)/extract_stage.tcl)
+
+$(STAMPS)/electrical: $(BUILD)/5_13_slew.spef FORCE
+	$(call stamp,$(BUILD)/5_13_slew.odb $(BUILD)/5_13_slew.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_electrical.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/5_14_electrical.odb: export ELECTRICAL_SOURCE := 5_13_slew
+$(BUILD)/5_14_electrical.odb: export ELECTRICAL_STAGE := 5_14_electrical
+$(BUILD)/5_14_electrical.odb: $(STAMPS)/electrical
+	$(call run_stage,5_14_electrical,$(FLOW)/route_electrical.tcl)
+
+$(STAMPS)/antenna6: $(BUILD)/5_14_electrical.odb FORCE
+	$(call stamp,$(BUILD)/5_14_electrical.odb $(BUILD)/reports/5_14_electrical/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+
+$(BUILD)/5_15_antenna.odb: export ANTENNA_SOURCE := 5_14_electrical
+$(BUILD)/5_15_antenna.odb: export ANTENNA_STAGE := 5_15_antenna
+$(BUILD)/5_15_antenna.odb: $(STAMPS)/antenna6
+	$(call run_stage,5_15_antenna,$(FLOW)/route_antenna_fix.tcl)
+
+$(STAMPS)/antenna7: $(BUILD)/5_15_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_15_antenna.odb $(BUILD)/reports/5_15_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+
+$(BUILD)/5_16_antenna.odb: export ANTENNA_SOURCE := 5_15_antenna
+$(BUILD)/5_16_antenna.odb: export ANTENNA_STAGE := 5_16_antenna
+$(BUILD)/5_16_antenna.odb: $(STAMPS)/antenna7
+	$(call run_stage,5_16_antenna,$(FLOW)/route_antenna_fix.tcl)
 
 # Final database, netlist and parasitics
 $(STAMPS)/final: $(BUILD)/5_13_slew.odb FORCE

@@ -415,3 +415,30 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 0
      - 0
      - 1,197,477
+   * - :doc:`signoff`, run 19 whole sign-off and its revision
+     - 5f2c2ef
+     - ``signoff run --record -j 7 signoff/barreleye_rc.toml`` at ``9f437fb`` on the build folder of the ``make gds`` at ``f666394``: ``SIGNOFF OPEN``, 26 checks passed, antenna, slack and electrical open; ``make eco eco_equivalence`` on that base (193 cells added, proved equal) and the revision's timing, clocks, electrical, antenna and frozen checks alone: setup -0.397 ns at slow on 68 endpoints, 4 slew and 32 capacitance misses at slow, antenna, frozen and clocks pass
+     - -0.317
+     - -7.34
+     - +0.042
+     - 0
+     - 0
+     - 1,197,477
+   * - :doc:`floorplan` 21, electrical stage (trial)
+     - 5f2c2ef
+     - run 19's ``5_13_slew``; the first form of ``route_electrical.tcl`` (102 drivers of drive 1 resized, 377 nets routed again), one antenna round and the final stage, scratch folder; sign-off's timing, clocks, electrical and antenna checks alone: every slew and capacitance item met, hold -0.023 ns at fast, 6 nets over an antenna rule
+     - -0.323
+     - -8.19
+     - -0.023
+     - local, not counted
+     - 7
+     - 1,197,776
+   * - :doc:`floorplan` 21
+     - 5f2c2ef
+     - ``make gds`` at ``9f437fb`` in run 19's build folder, with the stage and Makefile targets that the next commit lands (then uncommitted; the stage's comments and the chain's end changed since): the second form of the stage (hold repair on estimates, 17 delay cells) and two antenna rounds before the final stage; sign-off's checks alone: every slew and capacitance item met, 3 nets over an antenna rule, 107 shorts and 33 spacing violations where lane 4's read-data nets cross the spine; out of the chain, the final stage rebuilt from ``5_13_slew``
+     - -0.265
+     - -5.31
+     - -0.031
+     - local, not counted
+     - 202
+     - 1,198,135

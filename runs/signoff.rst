@@ -14,6 +14,51 @@ beside it (run 17 counted it among its passes). Every figure that the two runs r
 ``runs/signoff.csv`` equals run 17's, and every item's text below is run 17's; the sections on run 17 give
 them.
 
+Run 19, whole sign-off; its revision, timing, electrical, antenna and frozen checks
+--------------------------------------------------------------------------------------
+
+``signoff run --record -j 7 signoff/barreleye_rc.toml`` at ``9f437fb`` on the build folder of the ``make
+gds`` at ``f666394`` (run 19 with the clock-slew stage), 32 minutes (``drc`` the last to end), beside
+the revision's ECO stage: ``SIGNOFF OPEN``, 26 checks passed, and antenna, slack and electrical open with
+the items and figures of the section below, each under its row. ``drc`` (3 of 3), ``lvs`` (12 of 12),
+``ir`` (2 of 2), ``routing``, ``parasitics``, ``gatesim``, ``equiv``, ``mutants`` and the others pass. The
+figures it wrote to ``runs/signoff.csv`` for the base are run 19's: setup -0.3172 ns, hold +0.0421 ns,
+power 52.96 mW, wire 6,167,800 um, cell area 1,197,480 um2. Its own checks (``make check_final
+check_gates``) were not run in this session; their run 19 figures stand (``runs/floorplan.rst``).
+
+``make eco eco_equivalence`` at ``9f437fb`` built the revision on that base in 90 minutes: 193 cells added,
+none removed, resized or moved (``eco_diff`` PASS against 250), the final netlist proved equal to the
+patched synthesis. ``signoff run signoff/barreleye_rc_eco.toml --only
+slack,clocks,electrical,antenna,frozen -j 6 --out build/signoff/eco_keyed``, 4 minutes, no sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Items
+     - Failing items
+   * - antenna, frozen, clocks
+     - 1 of 1, 11 of 11, 16 of 16 pass
+     - None. No net over a rule, the base's frozen items unchanged, every clock pin within its slew limit
+   * - slack
+     - 38 of 40 pass
+     - ``setup/func/slow_1p08V_125C``: -0.3967 ns from ``u_registers.debug_write`` to
+       ``u_registers.bridge_rdata[5]``, 68 of 18,229 endpoints, 9.344 ns in all (on run 18's base -0.496
+       ns, 45). Hold met in both modes at every corner; its pending row, from run 18's revision, had
+       nothing under it and is removed
+   * - electrical
+     - 11 of 19 pass
+     - The base's: ``slew/MODE/slow_1p08V_125C`` (4 pins, worst ``_80803_/A2`` 2.554 ns against 2.507),
+       ``capacitance/MODE/slow_1p08V_125C`` (32 pins, worst 396.0 fF), ``typ`` (6, 356.1 fF), ``fast``
+       (1, 316.4 fF), modes ``func`` and ``shift`` alike
+
+The revision's own checks, by the recipe commands of ``signoff_eco`` on the same files: TopMetal2 empty
+(PASS), scan flush of 8 chains and 8,365 flops (PASS), four-state run (PASS), idle power 18.7% (8.78 of
+46.94 mW, FAIL against 15%), and the clock-tree check at slow, typical and fast: core skew 0.787, 0.647
+and 0.534 ns, the four kept intake gates miss their enables at slow (worst -0.284 ns), as the base's; the
+check also lists the 3 drivers without parasitics that the base's SPEF shares. ``signoff/pending`` now
+keys the revision's rows to these items.
+
 Run 19 rebuilt, timing, electrical and antenna checks with rows keyed by item
 -----------------------------------------------------------------------------
 

@@ -62,15 +62,32 @@ clocks check passed on every item (its pending row is removed). A `make gds` at 
 the same final layout in 4 hours 21 minutes: the tree's, the second round's and the final stage's report
 lines equal run 19's record, and sign-off's timing, clocks, electrical and antenna checks give the same
 figures (setup -0.317 ns on 56 endpoints, TNS -7.34 ns, hold +0.042 ns, 4 slew and 30 capacitance misses
-at slow, net36900), read with `signoff/pending` keyed by the items that miss. Details are in
-[runs/floorplan.rst](runs/floorplan.rst) and [runs/signoff.rst](runs/signoff.rst).
+at slow, net36900), read with `signoff/pending` keyed by the items that miss. The whole base sign-off
+(`signoff run --record -j 7`, at `9f437fb`, 32 minutes) on that build folder ended SIGNOFF OPEN with 26 checks
+passed (DRC, LVS, IR and the rest) and antenna, slack and electrical open, each failing item under its row.
+The protection-reserve revision, rebuilt on that base (`make eco eco_equivalence` at `9f437fb`, 193 cells added,
+proved equal), passes sign-off's antenna, frozen and clocks checks and keeps setup -0.397 ns at slow on 68
+endpoints and the base's slew and capacitance misses; its own checks give the base's skew and enables and idle
+power 18.7%.
+
+Run 21 tried a stage after the clock-slew stage for the slew and capacitance misses
+(`route_electrical.tcl`): they lie on nets that the router took round a macro, longer than the Steiner
+estimate that `repair_design` buffers along, and mostly on drivers of drive 1, whose Liberty limit is half
+that of drive 2. The stage gave 102 such drivers the stronger master. Sign-off then met every slew and
+capacitance item in both modes at every corner, and setup at slow came to -0.265 ns on 45 endpoints; but the
+detailed router left 107 shorts where lane 4's read-data nets cross the spine, 3 nets came out over an
+antenna rule and a scan input missed hold by 0.031 ns at fast. The stage is out of the chain (`make antenna3`
+builds it for trials), and the final stage reads the clock-slew stage again; `make gds` rebuilt run 19's final
+layout from it with the same report. Details are in [runs/floorplan.rst](runs/floorplan.rst) and
+[runs/signoff.rst](runs/signoff.rst).
 
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
 unchanged since) unless a row names another run. Run 18 is `make gds` at `52bb36a` from run 17's antenna
 stage. Run 19's figures are those of its final layout: sign-off's checks with `--only` in their own output
 folder, and the own checks by their recipe commands on the same files, each corner at sign-off's
 capacitance; run 20's likewise, its sign-off checks from a scratch checkout of `beebebe` whose build folder
-links run 20's files. The documents are at the commit that lands them. A CI dry run of `beebebe` on a clean
+links run 20's files. Run 21's and the revision's on run 19's base likewise, in own output folders, at
+`9f437fb`. The documents are at the commit that lands them. A CI dry run of `beebebe` on a clean
 clone with an empty HOME passed all five steps (986 s in its steps). [runs/README.rst](runs/README.rst) lists
 every run.
 
@@ -94,23 +111,23 @@ every run.
 | Setup after the tree, slow | not negative | -0.400 ns, TNS -16.08 ns (hold met at every corner) | run 19: -0.193 ns, TNS -7.34 ns (hold met) | `make cts` |
 | Global route overflow after the tree | 0 | 0 | | `make grt` |
 | Detailed route violations | 0 | 0 after every routing stage | run 19: 0 after every routing stage | logs of `make gds` |
-| Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` | run 19: -0.317 ns at slow (56 endpoints, TNS -7.27 ns), met elsewhere; run 18: -0.469 ns (33 endpoints); run 20 (skew stage, not in the flow): -0.508 ns (79 endpoints, TNS -8.03 ns) | sign-off `slack` |
-| Hold after extraction, every corner | not negative | met in both modes, worst +0.046 ns | run 19: met in both modes at every corner, worst +0.044 ns; run 18: -0.022 ns at fast on one endpoint | sign-off `slack` |
+| Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` | run 19: -0.317 ns at slow (56 endpoints, TNS -7.27 ns), met elsewhere; run 21 (electrical stage, not in the flow): -0.265 ns (45 endpoints, TNS -5.31 ns); run 18: -0.469 ns (33 endpoints); run 20 (skew stage, not in the flow): -0.508 ns (79 endpoints, TNS -8.03 ns) | sign-off `slack` |
+| Hold after extraction, every corner | not negative | met in both modes, worst +0.046 ns | run 19: met in both modes at every corner, worst +0.044 ns; run 18: -0.022 ns at fast on one endpoint; run 21 (not in the flow): -0.031 ns at fast on 3 scan inputs | sign-off `slack` |
 | Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 19: 0.802, 0.662, 0.546 ns at sign-off's capacitance (run 18: 0.734, 0.573, 0.446 ns); run 20 (skew stage, not in the flow): 0.689, 0.592, 0.494 ns on its final layout | scripts/check_clock_tree.tcl |
 | Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 19: the four kept intake gates (R14) miss at slow, worst -0.282 ns (progress gate of slot 0), met on its second round's layout; every registered enable met; run 18: the progress gate of slot 0 -0.146 ns; run 20: three kept intake gates miss at slow, worst -0.168 ns | scripts/check_clock_tree.tcl |
 | Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 19 with the clock-slew stage (`make gds` at `dca0c44`): every pin within its limit, worst 133 ps; run 19 without it: 245.9 ps on 19 pins | sign-off `clocks` |
-| Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 19: 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast; run 18: 6 and 30, 10, none | sign-off `electrical` |
-| Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 19: one net, ratio 264 against 200 on Metal3; run 18: none; run 20: none | sign-off `antenna` |
-| DRC, LVS | clean | clean (the kit's deck; density not checked), LVS equal with the SRAMs as black boxes | not run | sign-off |
+| Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 19: 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (30 at slow rebuilt at `f666394`); run 18: 6 and 30, 10, none; run 21 (electrical stage, not in the flow): none over, but 107 shorts and 33 spacing violations left by the router | sign-off `electrical`, `routing` |
+| Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 19: one net, ratio 264 against 200 on Metal3; run 18: none; run 20: none; run 21: 3 nets | sign-off `antenna` |
+| DRC, LVS | clean | clean (the kit's deck; density not checked), LVS equal with the SRAMs as black boxes | run 19 (whole sign-off at `9f437fb`): clean, LVS equal | sign-off |
 | Idle standard-cell power | at most 15% of sustained-add power | 25.3% (12.58 of 49.74 mW) | run 19: 18.6% (8.72 of 46.80 mW); run 20: 19.6% (9.31 of 47.43 mW) | scripts/power/idle_power.py |
-| Static IR drop, each rail | at most 3% | 0.123% (1.48 mV) | not run | sign-off `ir` |
+| Static IR drop, each rail | at most 3% | 0.123% (1.48 mV) | run 19: pass (whole sign-off at `9f437fb`) | sign-off `ir` |
 | Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 19: pass (8 chains, 8,357 flops), pass, pass | `make check_gates`, `make check_final` |
 | Hand-off views of the base | build and read back | PASS: LEF, SPEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, GDS | run 18: per-corner SPEF built and checked on run 17's layout (scratch) | `make views` |
-| Protection-reserve ECO: cells added and moved | at most 250 | 191 added, none removed, resized or moved; netlist proved equal to the patched synthesis | run 18: 188 added, none moved; proved equal | `make eco eco_equivalence` |
-| ECO revision: setup and hold | not negative | setup -1.931 ns at slow (481 endpoints) through a fanout buffer that the ECO's repair put before a base net's loads, recovery -0.048 ns on 12 reset pins; met at typical and fast; hold met | run 18: setup -0.496 ns at slow (45 endpoints), recovery +0.147 ns, hold -0.023 ns at fast on the base's endpoint | sign-off `slack` |
-| ECO revision: skew, enables after routing | at most 0.6 ns, not negative | 0.646, 0.573, 0.503 ns at nominal capacitance, as the base; every enable met, worst +0.057 ns | run 18: 0.732, 0.572, 0.445 ns at sign-off's capacitance; the kept intake progress gate -0.148 ns at slow | scripts/check_clock_tree.tcl |
-| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 25.4% | not run | `make signoff_eco` |
-| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks (323 ps on 14 pins) and electrical (12 slew, 34 capacitance at slow) open | run 18: timing, antenna and frozen checks alone: antenna and frozen pass; slack, clocks and electrical open | runs/signoff.rst |
+| Protection-reserve ECO: cells added and moved | at most 250 | 191 added, none removed, resized or moved; netlist proved equal to the patched synthesis | run 19's base: 193 added, none moved; proved equal (run 18: 188) | `make eco eco_equivalence` |
+| ECO revision: setup and hold | not negative | setup -1.931 ns at slow (481 endpoints) through a fanout buffer that the ECO's repair put before a base net's loads, recovery -0.048 ns on 12 reset pins; met at typical and fast; hold met | run 19's base: setup -0.397 ns at slow (68 endpoints, TNS -9.34 ns), hold met; run 18: setup -0.496 ns at slow (45 endpoints), recovery +0.147 ns, hold -0.023 ns at fast on the base's endpoint | sign-off `slack` |
+| ECO revision: skew, enables after routing | at most 0.6 ns, not negative | 0.646, 0.573, 0.503 ns at nominal capacitance, as the base; every enable met, worst +0.057 ns | run 19's base: 0.787, 0.647, 0.534 ns, the four kept intake gates miss at slow (worst -0.284 ns); run 18: 0.732, 0.572, 0.445 ns at sign-off's capacitance; the kept intake progress gate -0.148 ns at slow | scripts/check_clock_tree.tcl |
+| ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 25.4% | run 19's base: pass (8,365 flops), pass, pass, 18.7% | `make signoff_eco` |
+| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks (323 ps on 14 pins) and electrical (12 slew, 34 capacitance at slow) open | run 19's base: timing, clocks, electrical, antenna and frozen checks alone: antenna, frozen and clocks pass; slack (setup) and electrical (4 slew, 32, 6 and 1 capacitance) open; run 18: antenna and frozen pass, slack, clocks and electrical open | runs/signoff.rst |
 | Hand-off views of the ECO revision | build and read back | PASS: as the base's, 8,365 scan flops | | `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 ### Open items and the attempts at each
@@ -121,12 +138,12 @@ cause read from the layout, not by sweeping settings.
 | Item | Best figure | Attempts | What limits it |
 |---|---|---|---|
 | Setup at slow | -0.317 ns on 56 endpoints, TNS -7.27 ns (run 19's final layout); -0.235 ns in the third-round trial on run 18's layout | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (run 19: -0.317 ns, 56); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, the request-port paths that now lead (`req_valid` to `u_result.entry_enable[3]`), and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
-| Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow) | Nets that the last rerouting lengthens after the last repair; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF) |
+| Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow); the electrical stage (run 21: a stronger master for 102 drivers near their limit; every item met, but 107 shorts and 33 spacing violations left by the router, 3 nets over an antenna rule and a hold miss, so out of the chain) | Nets that the router took round a macro, longer than the Steiner estimate that `repair_design` buffers along; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF). Run 21's stage fixed them; its rerouting of 389 nets did not converge where the read-data nets cross the spine (202 violations after two antenna rounds) |
 | Antennas | one net over a rule in run 19 (ratio 264 against 200 on Metal3); none in run 18 | two antenna rounds after the second repair round, two after the third, one after the hold stage, each a diode beside each gate pin over a rule and its net rerouted | Each of run 19's last three rounds took its net below the rule and left another net over it (`word[39]`, `word[56]`, `net36900`). The new net was not among those the round routed again (one net each) but lies beside it, where the lanes' read-data nets cross the spine at y = 1,500 um, so the detailed router's repair of its own violations around the rerouted net likely changed its wires (read from the logs and the nets' pins, not traced wire by wire) |
 | Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`, run 20: 0.689, 0.592, 0.494 ns on its final layout, but setup -0.508 ns at slow and idle power 19.6%, so out of the chain) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
 | Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
 | Idle power | 18.6% (run 19's final layout); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go. The skew stage (not in the flow) would add 44 cells on the register tree, which toggle in the idle window |
-| ECO revision | setup -0.496 ns at slow on 45 endpoints, hold -0.023 ns, recovery met (run 18) | run 16: new flops on the nearest leaf; run 17: only on leaves that drive flops alone (skew back to the base's); run 18: a new flop's input taken from the base, and a base net's patch loads moved to a buffer of their own above the fanout limit | The base's own misses, which the revision inherits; the fanout rule moved nothing in run 18, so it is not yet exercised on a layout |
+| ECO revision | setup -0.397 ns at slow on 68 endpoints, hold met (run 19's base) | run 16: new flops on the nearest leaf; run 17: only on leaves that drive flops alone (skew back to the base's); run 18: a new flop's input taken from the base, and a base net's patch loads moved to a buffer of their own above the fanout limit | The base's own misses, which the revision inherits, and its own paths on the debug read (`u_registers.debug_write` to `bridge_rdata`) |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size with the
 spine moves and registered gate enables, the testbench and its port trace, the formal proof that the walker
@@ -135,8 +152,8 @@ query with its check in `make check`, the trial global route without overflow, g
 without overflow, detailed routing to zero violations and sign-off's `routing`, `lvs`, `drc` and `parasitics`
 clean, rerouting in the repair rounds that keeps nets at their length, the fanout limit, the port registers'
 spread from their mean arrival, core skew after routing at fast (run 19; typical met in run 18, not in run
-19), hold in both modes at every corner (run 19), clock-pin slew at typical (run 19 with the clock-slew stage;
-the ECO revision not yet rebuilt on it), the protection-reserve revision's specification, RTL patch, model
+19), hold in both modes at every corner (run 19), clock-pin slew at typical (run 19 with the clock-slew stage,
+and the ECO revision on it), the protection-reserve revision's specification, RTL patch, model
 switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), its sign-off configuration and
 its frozen items, the ECO stage on the routed base with its cell count and equivalence proof, the hand-off
 views of both revisions (built and read back by `make signoff`), release 1.0, and CI, which stops after global
@@ -144,14 +161,17 @@ placement.
 
 Open, each in `signoff/pending` under the sign-off items that miss: the base's setup in mode `func` at slow,
 its slew at slow and capacitance at every corner in both modes, and one net over an antenna rule; the
-revision's setup in `func` at slow, hold at fast, slew at slow and capacitance at slow and typical (run 18's
-layout; the revision is not yet rebuilt on run 19's base); and as own rows core skew at slow and typical, the
+revision's setup in `func` at slow, slew at slow and capacitance at every corner in both modes (its build on
+run 19's base); and as own rows core skew at slow and typical, the
 kept intake gates' enables, idle power, the ECO revision, setup repair after the tree (held to sizing), no
 repair on the global routes, and the clock nets' non-default rules. Every other item of the slack,
 electrical and antenna checks passes and is not waived: hold, recovery, removal, gating and pulse width in
 both modes at every corner, fanout, and the base's slew at typical and fast.
 
-The next steps: the ECO revision rebuilt on the new base; the repair rounds in modes `func` and `shift` in
+The next steps: the electrical stage in a third form, with the first form's routing of every net of a
+resized cell, hold checked on the extraction after routing rather than repaired on estimates, and
+legalization kept out of the spine crossing's crowding, then back in the chain with the ECO revision rebuilt
+on it; the repair rounds in modes `func` and `shift` in
 turn rather than `free`, whose extra paths took the rounds' repair after the skew stage, and the skew stage
 with fewer or smaller cells on the register tree, then the stage back in the chain if setup and idle power
 hold; read why each antenna round leaves a new net over a rule; a repair round that times its result on the
@@ -161,6 +181,10 @@ signoff` from a clean checkout, with the third round, its antenna rounds and the
 about 7 hours (release 1.0's 5 hours 42 minutes, the third round's 65 minutes and the hold stage's 30), more
 than a working session holds, so release 1.1 has to run in two sessions, the second resuming the first's build
 folder by its stamps, or the flow has to get shorter.
+
+The stages on the routed database (`route_*.tcl`) repeat their opening, their legalization of the changed
+cells and their closing counts (the `duplicates` tool lists the pairs); moving them into one sourced file
+changes every routed stage's stamp, so it waits for the next rebuild from an empty folder.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
