@@ -340,6 +340,17 @@ base's own miss, no antenna, frozen items unchanged, 6 slew and 33 capacitance m
 slew 229 ps on 14 pins. Own clock check at each corner's capacitance: core skew 0.732, 0.572 and 0.445 ns,
 the kept intake progress gate -0.148 ns at slow, as in the base.
 
+On run 19's base with the clock-slew stage (``make eco eco_equivalence`` at ``9f437fb``, 90 minutes) the stage
+touched 291 nets, routed them from 4,405 violations to none, found 6 base nets over an antenna rule and took
+them to 1 and then to none in its second and third rounds, and the routed repair sized or added 16 cells.
+``eco_diff`` counts 193 cells added and none removed, resized or moved (PASS); ``eco_equivalence`` proves the
+netlist equal to the patched synthesis (98 s). The flow's timing: setup -0.519 ns at slow, TNS -17.31 ns,
+hold -0.031 ns at fast. Sign-off's timing, clocks, electrical, antenna and frozen checks alone
+(runs/signoff.rst): setup -0.397 ns at slow on 68 endpoints, hold met, no antenna, frozen items unchanged,
+every clock pin within its slew limit, and the base's 4 slew and 32 capacitance misses at slow. Own checks:
+core skew 0.787, 0.647 and 0.534 ns, the four kept intake gates miss at slow (worst -0.284 ns), scan flush,
+four-state run and TopMetal2 pass, idle power 18.7%.
+
 .. list-table::
    :header-rows: 1
 
