@@ -30,7 +30,9 @@
 #   drivers resized, no buffer; 377 nets routed again, 101 router violations left after 8 iterations and 16
 #   nets over an antenna rule, then 7 violations and 6 nets after the antenna round. Sign-off met every slew
 #   and capacitance item; setup -0.323 ns at slow, hold -0.023 ns at fast on the resized
-#   u_engine.debug_state[4] into its scan neighbour's SCD.
+#   u_engine.debug_state[4] into its scan neighbour's SCD. A second antenna round took the 6 nets and 7
+#   violations to none: routing clean, every slew and capacitance item met, setup -0.308 ns, hold -0.012 ns
+#   on the same path.
 # - This form, run 21 by make with two antenna rounds: the timer read -0.144 and -0.203 ns of hold at slow
 #   and fast on the estimates before repair, while the first form's layout read -0.023 ns in sign-off: the
 #   estimate of a resized register's output is far shorter than its routed wire. repair_timing put 17 delay
