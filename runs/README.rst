@@ -426,7 +426,7 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 1,197,477
    * - :doc:`floorplan` 21, electrical stage (trial)
      - 5f2c2ef
-     - run 19's ``5_13_slew``; the first form of ``route_electrical.tcl`` (102 drivers of drive 1 resized, 377 nets routed again), one antenna round and the final stage, scratch folder; sign-off's timing, clocks, electrical and antenna checks alone: every slew and capacitance item met, hold -0.023 ns at fast, 6 nets over an antenna rule (figures in this row); a second antenna round and the final stage: no net over a rule, no router violation, routing clean, setup -0.308 ns (57 endpoints, TNS -7.68 ns), hold -0.012 ns at fast on 2 endpoints, every slew and capacitance item met
+     - run 19's ``5_13_slew``; the first form of ``route_electrical.tcl`` (102 drivers of drive 1 resized, 377 nets routed again), one antenna round and the final stage, scratch folder; sign-off's timing, clocks, electrical and antenna checks alone: every slew and capacitance item met, hold -0.023 ns at fast, 6 nets over an antenna rule (figures in this row); a second antenna round and the final stage: no net over a rule, no router violation, routing clean, setup -0.308 ns (57 endpoints, TNS -7.68 ns), hold -0.012 ns at fast on 2 endpoints, every slew and capacitance item met; the hold stage and the final stage after that: hold met (+0.058 ns), every slew and capacitance item met, routing clean, setup -0.308 ns (57 endpoints, TNS -7.64 ns), one net over an antenna rule
      - -0.323
      - -8.19
      - -0.023

@@ -32,7 +32,8 @@
 #   and capacitance item; setup -0.323 ns at slow, hold -0.023 ns at fast on the resized
 #   u_engine.debug_state[4] into its scan neighbour's SCD. A second antenna round took the 6 nets and 7
 #   violations to none: routing clean, every slew and capacitance item met, setup -0.308 ns, hold -0.012 ns
-#   on the same path.
+#   on the same path. The hold stage (route_hold.tcl) then met hold everywhere (+0.058 ns), with setup as
+#   before and one net over an antenna rule.
 # - This form, run 21 by make with two antenna rounds: the timer read -0.144 and -0.203 ns of hold at slow
 #   and fast on the estimates before repair, while the first form's layout read -0.023 ns in sign-off: the
 #   estimate of a resized register's output is far shorter than its routed wire. repair_timing put 17 delay

@@ -80,7 +80,8 @@ antenna rule and a scan input missed hold by 0.031 ns at fast. The stage's first
 cell routed again, no hold repair on estimates), tried in a scratch folder with two antenna rounds, left
 none of that: sign-off met every slew and capacitance item, found no net over an antenna rule and clean
 routing, setup -0.308 ns at slow, and one scan input 0.012 ns short of hold at fast behind a register that
-had to be resized. The stage is out of the chain for now (`make antenna3` builds run 21's form for trials),
+had to be resized; the hold stage after it met hold everywhere (+0.058 ns) and left setup as it was and one
+net over an antenna rule, so on that layout only setup and that net stay open. The stage is out of the chain for now (`make antenna3` builds run 21's form for trials),
 and the final stage reads the clock-slew stage again; `make gds` rebuilt run 19's final
 layout from it with the same report. Details are in [runs/floorplan.rst](runs/floorplan.rst) and
 [runs/signoff.rst](runs/signoff.rst).
@@ -142,7 +143,7 @@ cause read from the layout, not by sweeping settings.
 | Item | Best figure | Attempts | What limits it |
 |---|---|---|---|
 | Setup at slow | -0.317 ns on 56 endpoints, TNS -7.27 ns (run 19's final layout); -0.235 ns in the third-round trial on run 18's layout | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (run 19: -0.317 ns, 56); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, the request-port paths that now lead (`req_valid` to `u_result.entry_enable[3]`), and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
-| Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow); the electrical stage (run 21: a stronger master for 102 drivers near their limit; every item met, but 107 shorts and 33 spacing violations left by the router, 3 nets over an antenna rule and a hold miss, so out of the chain); its first form with two antenna rounds (trial): every item met, routing clean, no antenna, hold -0.012 ns at fast | Nets that the router took round a macro, longer than the Steiner estimate that `repair_design` buffers along; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF). Run 21's stage fixed them; its rerouting of 389 nets did not converge where the read-data nets cross the spine (202 violations after two antenna rounds) |
+| Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow); the electrical stage (run 21: a stronger master for 102 drivers near their limit; every item met, but 107 shorts and 33 spacing violations left by the router, 3 nets over an antenna rule and a hold miss, so out of the chain); its first form with two antenna rounds (trial): every item met, routing clean, no antenna, hold -0.012 ns at fast; with the hold stage after them: hold met, one net over an antenna rule | Nets that the router took round a macro, longer than the Steiner estimate that `repair_design` buffers along; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF). Run 21's stage fixed them; its rerouting of 389 nets did not converge where the read-data nets cross the spine (202 violations after two antenna rounds) |
 | Antennas | one net over a rule in run 19 (ratio 264 against 200 on Metal3); none in run 18 | two antenna rounds after the second repair round, two after the third, one after the hold stage, each a diode beside each gate pin over a rule and its net rerouted | Each of run 19's last three rounds took its net below the rule and left another net over it (`word[39]`, `word[56]`, `net36900`). The new net was not among those the round routed again (one net each) but lies beside it, where the lanes' read-data nets cross the spine at y = 1,500 um, so the detailed router's repair of its own violations around the rerouted net likely changed its wires (read from the logs and the nets' pins, not traced wire by wire) |
 | Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`, run 20: 0.689, 0.592, 0.494 ns on its final layout, but setup -0.508 ns at slow and idle power 19.6%, so out of the chain) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
 | Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
@@ -173,8 +174,8 @@ electrical and antenna checks passes and is not waived: hold, recovery, removal,
 both modes at every corner, fanout, and the base's slew at typical and fast.
 
 The next steps: the electrical stage back in the chain in its first form (every net of a resized cell
-routed again, no hold repair on estimates), with two antenna rounds and the hold stage after it, and the ECO
-revision rebuilt on that base; the repair rounds in modes `func` and `shift` in
+routed again, no hold repair on estimates), with two antenna rounds, the hold stage and an antenna round
+after it, as the trial ran them, and the ECO revision rebuilt on that base; the repair rounds in modes `func` and `shift` in
 turn rather than `free`, whose extra paths took the rounds' repair after the skew stage, and the skew stage
 with fewer or smaller cells on the register tree, then the stage back in the chain if setup and idle power
 hold; read why each antenna round leaves a new net over a rule; a repair round that times its result on the
