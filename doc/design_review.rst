@@ -28,8 +28,9 @@ floorplan added R11 to R14.
        bank and its reads at most 62. Else the start waits by the larger excess, and ``STALL_CYCLES``
        counts the wait.
      - Bench run ``bank``: 64 destinations in one bank from idle, back-to-back 32 + 32 (cadence 66),
-       64 + 64 (start waits by the excess), the drop of that add and an add that reuses its links, all
-       against the model. RTL assertion on the 65-cycle write bound.
+       64 + 64 (start waits by the excess), the drop of that add and an add that reuses its links,
+       64 + 20 and 20 + 64 with the later add in intake slot 0 (each waits by the excess of 20),
+       all against the model. RTL assertion on the 65-cycle write bound.
    * - R2
      - A drop listing {A, A} for a connection to {A, B} passes a count check, frees the link that B still
        uses and orphans B's entry. An add listing A twice is taken with a count of 2 and no drop can remove

@@ -19,6 +19,13 @@ FRAME_CYCLES = 17280
 # clk cycles from a debug read's setup edge to the release of an add
 START_OFFSETS = range(0, 16)
 
+# pclk cycles from a fixed-phase edge to a debug read and clk cycles from it to the release of an add,
+# and the clk cycles from the edge that samples the read's setup phase to the add's result header that
+# they must cover; at 10 the read's data returns in the add's decision cycle
+DECISION_LEADS = range(16, 21)
+DECISION_DELAYS = range(0, 3)
+DECISION_DISTANCES = range(3, 17)
+
 # command opcodes, shared with tb/barreleye_rc_tb.sv
 OP_END = 0x00
 OP_PRINT = 0x01
@@ -58,6 +65,8 @@ OP_CHECK_LATENCY = 0x22
 OP_TEST_MODE = 0x23
 OP_DEBUG_READ_AT_START = 0x24
 OP_CHECK_START_SWEEP = 0x25
+OP_DEBUG_READ_AT_DECISION = 0x26
+OP_CHECK_DECISION_SWEEP = 0x27
 
 # result port modes
 READY_HIGH = 0
@@ -578,7 +587,22 @@ def make_cover():
         if found[k] < 2:
             case.debug_read(rc.MEMORY_AVAILABILITY, added[0] >> 16 & 7, rc.availability_address(0, 1, ingress // 4))
         found[k] += 1
+        second_middle = (added[0] >> 23) & 0x7F
     assert found[2] >= 8 and found[3] >= 8, found
+
+    # a one-middle add right behind them writes zero for middles 1 and 2 of its ingress entry
+    # The selector still holds the second middle of the last add, which is not zero, so a write
+    # that took it unmasked would show in the read-back.
+    case.print("one middle")
+    assert second_middle != 0
+    source = min(s for s in sources if s not in case.connections)
+    destinations = case.free_destinations()[:1]
+    _, _, added = case.add(source, destinations, expect=rc.ADD_DONE)
+    assert len(added) == 2
+    case.send_and_wait()
+    case.check_add_writes(source, destinations, added)
+    case.drop(source, destinations, expect=rc.DROP_DONE)
+    case.send_and_wait()
 
     # a cover that three passes cannot finish is refused and writes nothing
     case.print("refused")
@@ -967,10 +991,34 @@ def make_bank():
     case.command(OP_CHECK_INTERVAL, first, second, 66 + excess_add)
     case.model.counters[rc.REG_STALL_CYCLES] += excess_drop + excess_add
     case.apb_read(rc.REG_STALL_CYCLES, case.model.register(rc.REG_STALL_CYCLES))
+    unequal_pairs(case)
     debug_read_at_start(case)
     debug_write_then_add(case)
+    debug_read_at_decision(case)
     case.read_counters(stall=False)
     return case
+
+
+# an add in intake slot 0 behind one in slot 1, with unequal counts in one bank
+# The later add of each pair waits by the model's excess, 20 cycles in both pairs. The bound
+# counts the later add's own destinations, so after 64 then 20 it must not wait 64 cycles, and
+# after 20 then 64 it must not start at once.
+def unequal_pairs(case):
+    case.print("unequal pairs")
+    all_ports = list(range(64))
+    blocks = [one_bank_destinations(3, all_ports, slot_high) for slot_high in range(1, 4)]
+    pairs = [(blocks[0], blocks[1][:20]), (blocks[1][20:40], blocks[2])]
+    for number, (earlier, later) in enumerate(pairs):
+        case.wait_cycles(200)
+        excess = rc.Model.stall_excess(earlier, later)
+        assert excess == 20
+        first, _, _ = case.add(source_on(8, 2 * number), earlier, expect=rc.ADD_DONE)
+        second, _, _ = case.add(source_on(8, 2 * number + 1), later, expect=rc.ADD_DONE)
+        assert first % 2 == 1 and second % 2 == 0
+        case.send_and_wait()
+        case.command(OP_CHECK_INTERVAL, first, second, 66 + excess)
+        case.model.counters[rc.REG_STALL_CYCLES] += excess
+        case.apb_read(rc.REG_STALL_CYCLES, case.model.register(rc.REG_STALL_CYCLES))
 
 
 # ingress switches that no connection uses
@@ -1003,6 +1051,34 @@ def debug_read_at_start(case):
         case.apb_read(rc.REG_DEBUG_DATA_HIGH, pattern >> 32)
     case.model.debug_data = pattern
     case.command(OP_CHECK_START_SWEEP)
+
+
+# a debug read of the ingress map whose data returns in the cycle of an add's decision
+# The word read is a connected source's entry, with its valid bit set, and the add's own source is
+# idle, so the add is done whatever the read returns. The reads step one clk cycle at a time over
+# the decision, and the bench checks that every distance in the range was swept.
+def debug_read_at_decision(case):
+    case.print("debug at decision")
+    ingress = unused_ingress(case)
+    free = case.free_destinations()
+    source = min(case.connections)
+    bank = rc.ingress_bank(source)
+    word = rc.map_address(source)
+    value = case.model.ingress_entry(source)
+    assert value >> 31
+    case.apb_write(rc.REG_DEBUG_ADDRESS, debug_address(rc.MEMORY_INGRESS, bank, word))
+    case.model.debug_address = debug_address(rc.MEMORY_INGRESS, bank, word)
+    case.model.debug_data = value
+    number = 0
+    for lead in DECISION_LEADS:
+        for delay in DECISION_DELAYS:
+            case.add(source_on(ingress[number % len(ingress)], 8 + number // len(ingress)), [free[5 * number]],
+                     expect=rc.ADD_DONE)
+            case.command(OP_DEBUG_READ_AT_DECISION, lead, delay, len(case.requests))
+            case.wait_results()
+            case.apb_read(rc.REG_DEBUG_DATA_LOW, value)
+            number += 1
+    case.command(OP_CHECK_DECISION_SWEEP, DECISION_DISTANCES[0], DECISION_DISTANCES[-1])
 
 
 # a debug write leaves the engine's later bank commands on their own words

@@ -260,3 +260,79 @@ holds the lane's enable high. A probe in a copy of the RTL, with lane 6's gate d
 run, the first one included. It found that copy at 0 at every release, and the run passed.
 
 The port trace was not rerun, since neither the RTL nor the ``workload`` run changed.
+
+Map manager faults at the ports
+-------------------------------
+
+Three one-line faults in ``rtl/rc_map_manager.sv`` change what the block shows at its ports. Two sections
+of the ``bank`` run and one of the ``cover`` run catch them. Each fault was written into a copy of the RTL
+outside the checkout, and the bench was built from that copy with Verilator (``--binary --timing``) and
+run with every entry of ``design.json``, as sign-off runs it; each copy fails the run named below, and the
+unchanged RTL passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+     - First failure
+   * - Line 1073, ``response_source_busy`` with ``ingress_tag_b_valid |`` in place of ``&``
+     - ``test=bank``, section ``debug at decision``
+     - Result 44 has status ``SOURCE_BUSY`` in place of ``ADD_DONE``, and every later result is one beat
+       off
+   * - Line 508, ``run_total`` taking slot 1's bank total for both slots
+     - ``test=bank``, section ``unequal pairs``
+     - The later add of the first pair starts 123 cycles after the earlier one in place of 86,
+       ``STALL_CYCLES`` reads 0x139 in place of 0x114, and the second pair's add starts early, which
+       fails the engine's assertion ``add_reads_in_time``
+   * - Line 957, the middle 1 field of an add's ingress entry enabled by ``pass_valid[0]`` in place of
+       ``pass_valid[1]``
+     - ``test=cover``, section ``one middle``
+     - The read-back of the one-middle add's ingress entry has middle 20 in bits [21:15] in place of 0
+
+The failing lines, one run each::
+
+    line 1073, bank:  ERROR [59048025] cycle 8162 result 44: beat 0: got last 1 data 4001e8000000010d, expected last 0 data 0401e8000009010d
+    line 508, bank:   ERROR [27399275] cycle 3787: headers 123 cycles apart, expected 86
+                      ERROR [27533100] cycle 3806: APB read 03c: got 00000139, expected 00000114 mask ffffffff
+                      %Error: rc_engine.sv:797: Assertion failed in barreleye_rc_tb.dut.u_engine.add_reads_in_time
+    line 957, cover:  ERROR [202533100] cycle 27997: APB read 088: got a24a0001, expected a2400001 mask ffffffff
+
+The fault of line 1073 makes every ingress-map read whose data returns in an add's decision cycle count as
+a busy source. Only a debug read can return there, since the running add's own ingress read is made near
+its start and the next request's after the decision. The section ``debug at decision`` makes 15
+single-destination adds, each with a debug read of a connected source's ingress entry, whose valid bit is
+set. The add is released 0 to 2 clk cycles after a pclk edge at a fixed phase, and the read is started 16
+to 20 pclk cycles after that edge. The bench logs the clk cycles from the pclk edge that samples each
+read's setup phase to the add's result header, and fails unless every count from 3 to 16 is seen. A probe
+in a copy of the bench, which printed the cycles of the read's data and of the decision, showed that at a
+count of 10 the data returns in the decision cycle. Over the section the data returns in every cycle from
+6 before to 7 after the decision, except 3 after, because a read whose grant would fall in the decision
+cycle waits one cycle.
+
+The fault of line 508 changes the add start bound while the running slot is 0 and a walker still writes
+the entries of slot 1: the bound then counts slot 1's destinations in that bank in place of the waiting
+add's own, which shows only when the two totals differ. The section ``unequal pairs`` adds two pairs in
+egress-map bank 3, with the later add in slot 0: 64 then 20 destinations, and 20 then 64. The later add's
+result header must follow the earlier one's by 86 cycles (66 plus the model's excess of 20), and
+``STALL_CYCLES`` is read after each pair.
+
+The fault of line 957 writes the selector's held second middle into the ingress entry of a one-middle
+add, where the interface specifies zero; it shows only on a one-middle add made after an add with a
+second middle. The section ``one middle`` of the ``cover`` run makes a one-middle add from the restricted
+ingress switch right after the run's two- and three-middle adds and reads back its availability words, its
+egress entry and its ingress entry. The generator checks that the last two-middle add's second middle is
+not zero.
+
+``signoff run signoff/barreleye_rc.toml --only design,bench,coverage,mutants -j 2`` passed all four
+checks in 5 minutes with these runs: lines 99.84%, branches 99.82%, mutants 30 of 30 and 18 of 20 in
+control logic (survivors 97 and 110, as above). Its bench check gives 2.97 s of simulation for the twelve
+runs together; ``bank`` simulates 66 us and ``cover`` 245 us. Mutants 22 and 31 of the section above are
+still caught by ``test=cover``.
+
+The protection-reserve revision's bench was run as ``eco/README.rst`` describes, on a copy of the sources
+patched by ``eco/apply.sh`` outside the checkout, and passed all twelve runs. ``gen_cases.py --reserve``
+leaves the base cases as they are, apart from the two reads of 0x040 in ``apb_commands.hex``.
+``signoff/barreleye_rc_eco.toml`` reads the bench from the copy in ``build/barreleye_rc_eco/src``, which
+``make eco_synth`` lays again from the checkout. The port trace was not rerun, since neither the RTL nor
+the ``workload`` run changed. Gate-level simulation of the new sections was not run.

@@ -42,6 +42,8 @@ module barreleye_rc_tb;
   localparam logic [7:0] OP_TEST_MODE = 8'h23;
   localparam logic [7:0] OP_DEBUG_READ_AT_START = 8'h24;
   localparam logic [7:0] OP_CHECK_START_SWEEP = 8'h25;
+  localparam logic [7:0] OP_DEBUG_READ_AT_DECISION = 8'h26;
+  localparam logic [7:0] OP_CHECK_DECISION_SWEEP = 8'h27;
 
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_FRAMES = 64;
@@ -575,6 +577,72 @@ module barreleye_rc_tb;
       fail("the debug reads did not cross the add start exactly once");
   endtask
 
+  // debug read of the ingress map against an add's decision
+  // The add is released delay clk cycles after a pclk edge at the fixed
+  // phase, and the read starts lead pclk cycles after that edge. Each read is
+  // logged by the clk cycles from the pclk edge that samples its setup phase
+  // to the add's result header. The bridge raises its request on that edge,
+  // so the count fixes the cycle in which the read's data returns.
+  logic [255:0] decision_sweep_seen = '0;
+
+  task automatic debug_read_at_decision(input int lead, input int delay, input int release_to);
+    logic [31:0] read_data;
+    logic error;
+    int cycles;
+    logic aborted;
+    logic timed_out;
+    longint sample_cycle;
+    int distance;
+    realtime phase;
+
+    // find a pclk edge at the fixed phase
+    do begin
+      @(posedge pclk);
+      phase = $realtime - clk_edge_time;
+    end while (phase < SETUP_PHASE_NS || phase >= SETUP_PHASE_NS + SETUP_PHASE_WIDTH_NS);
+
+    // release the add clear of a clk edge, then start the read
+    sample_cycle = 0;
+    fork
+      begin
+        repeat (delay) @(posedge clk);
+        #(1.0);
+        release_count = release_to;
+      end
+      begin
+        repeat (lead) @(posedge pclk);
+        apb.access(1'b1, REG_DEBUG_COMMAND, 32'h1, read_data, error, cycles, aborted, timed_out);
+      end
+      begin
+        @(apb.setup_edge);
+        @(posedge pclk);
+        sample_cycle = cycle;
+      end
+    join
+    if (timed_out || aborted || error) fail($sformatf("debug read at add decision, lead %0d, failed", lead));
+
+    // log where the read fell against the add
+    wait_header(release_to - 1);
+    distance = int'(results.header_cycle[release_to - 1] - sample_cycle);
+    if (distance >= 0 && distance < 256) decision_sweep_seen[distance] = 1'b1;
+    $display("[%0t] debug read sampled %0d cycles before the add's result header (lead %0d, delay %0d)",
+             $realtime, distance, lead, delay);
+  endtask
+
+  // every distance in the range must have been swept
+  task automatic check_decision_sweep(input int first, input int last);
+    int missing;
+    missing = 0;
+    for (int distance = first; distance <= last; distance++) begin
+      if (!decision_sweep_seen[distance]) begin
+        fail($sformatf("no debug read sampled %0d cycles before an add's result header", distance));
+        missing++;
+      end
+    end
+    $display("[%0t] debug reads against an add decision: %0d of %0d distances from %0d to %0d", $realtime,
+             last - first + 1 - missing, last - first + 1, first, last);
+  endtask
+
   // core reset in one cycle of an APB transfer to the core
   task automatic reset_in_transfer(input int offset, input logic [11:0] address, input logic [31:0] data,
                                    input logic write);
@@ -997,6 +1065,12 @@ module barreleye_rc_tb;
         OP_DEBUG_READ_AT_START: debug_read_at_start(a, int'(b));
 
         OP_CHECK_START_SWEEP: check_start_sweep();
+
+        // a: pclk cycles from the fixed-phase edge to the read, b: clk cycles to the add's release,
+        // c: requests released
+        OP_DEBUG_READ_AT_DECISION: debug_read_at_decision(a, int'(b), int'(c));
+
+        OP_CHECK_DECISION_SWEEP: check_decision_sweep(a, int'(b));
 
         default: fail($sformatf("unknown command %h", opcode));
       endcase
