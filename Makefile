@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place cts grt route fix fix2 antenna skew fix3 antenna2 hold slew electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place diodes cts diodes_tree grt route fix fix2 antenna skew fix3 antenna2 hold slew electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -27,7 +27,9 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
+diodes: $(BUILD)/3_2_diodes.odb
 cts: $(BUILD)/4_cts.odb
+diodes_tree: $(BUILD)/4_1_diodes.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 fix: $(BUILD)/5_4_fix.odb
@@ -91,16 +93,32 @@ $(STAMPS)/place: $(BUILD)/3_1_global_place.odb FORCE
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(call run_stage,3_place,$(FLOW)/place.tcl)
 
+# Antenna diodes at the memories (macro_diodes.tcl gives the case)
+$(STAMPS)/diodes: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/diodes.tcl $(FLOW)/macro_diodes.tcl)
+
+$(BUILD)/3_2_diodes.odb: export DIODES_STEP := place
+$(BUILD)/3_2_diodes.odb: $(STAMPS)/diodes
+	$(call run_stage,3_2_diodes,$(FLOW)/diodes.tcl)
+
 # Clock tree, setup and hold repair
-$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/clock.tcl $(FLOW)/clock_delay.tcl)
+$(STAMPS)/cts: $(BUILD)/3_2_diodes.odb FORCE
+	$(call stamp,$(BUILD)/3_2_diodes.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/clock.tcl $(FLOW)/clock_delay.tcl)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,4_cts,$(FLOW)/clock.tcl)
 
+# Antenna diodes of the SRAM inputs behind the tree's new cells, and of the SRAM clock pins
+$(STAMPS)/diodes_tree: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/diodes.tcl $(FLOW)/macro_diodes.tcl)
+
+$(BUILD)/4_1_diodes.odb: export DIODES_STEP := tree
+$(BUILD)/4_1_diodes.odb: $(STAMPS)/diodes_tree
+	$(call run_stage,4_1_diodes,$(FLOW)/diodes.tcl)
+
 # Global route and fill
-$(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/global_route.tcl)
+$(STAMPS)/grt: $(BUILD)/4_1_diodes.odb FORCE
+	$(call stamp,$(BUILD)/4_1_diodes.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/global_route.tcl)
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run_stage,5_1_grt,$(FLOW)/global_route.tcl)
@@ -163,7 +181,7 @@ $(BUILD)/5_5_fix.odb: $(STAMPS)/fix2
 # Antenna diodes on the nets that the repair rounds leave over a rule, placed and routed by the stage itself,
 # in two rounds, each in a session of its own (route_antenna_fix.tcl gives the reason)
 $(STAMPS)/antenna: $(BUILD)/5_5_fix.odb FORCE
-	$(call stamp,$(BUILD)/5_5_fix.odb $(BUILD)/reports/5_5_fix/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+	$(call stamp,$(BUILD)/5_5_fix.odb $(BUILD)/reports/5_5_fix/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
 $(BUILD)/5_6_antenna.odb: export ANTENNA_SOURCE := 5_5_fix
 $(BUILD)/5_6_antenna.odb: export ANTENNA_STAGE := 5_6_antenna
@@ -171,7 +189,7 @@ $(BUILD)/5_6_antenna.odb: $(STAMPS)/antenna
 	$(call run_stage,5_6_antenna,$(FLOW)/route_antenna_fix.tcl)
 
 $(STAMPS)/antenna2: $(BUILD)/5_6_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_6_antenna.odb $(BUILD)/reports/5_6_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+	$(call stamp,$(BUILD)/5_6_antenna.odb $(BUILD)/reports/5_6_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
 $(BUILD)/5_7_antenna.odb: export ANTENNA_SOURCE := 5_6_antenna
 $(BUILD)/5_7_antenna.odb: export ANTENNA_STAGE := 5_7_antenna
@@ -223,7 +241,7 @@ $(BUILD)/5_8_fix.odb: $(STAMPS)/fix3
 	$(call run_stage,5_8_fix,$(FLOW)/route_fix.tcl)
 
 $(STAMPS)/antenna3: $(BUILD)/5_8_fix.odb FORCE
-	$(call stamp,$(BUILD)/5_8_fix.odb $(BUILD)/reports/5_8_fix/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+	$(call stamp,$(BUILD)/5_8_fix.odb $(BUILD)/reports/5_8_fix/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
 $(BUILD)/5_9_antenna.odb: export ANTENNA_SOURCE := 5_8_fix
 $(BUILD)/5_9_antenna.odb: export ANTENNA_STAGE := 5_9_antenna
@@ -231,7 +249,7 @@ $(BUILD)/5_9_antenna.odb: $(STAMPS)/antenna3
 	$(call run_stage,5_9_antenna,$(FLOW)/route_antenna_fix.tcl)
 
 $(STAMPS)/antenna4: $(BUILD)/5_9_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_9_antenna.odb $(BUILD)/reports/5_9_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+	$(call stamp,$(BUILD)/5_9_antenna.odb $(BUILD)/reports/5_9_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
 $(BUILD)/5_10_antenna.odb: export ANTENNA_SOURCE := 5_9_antenna
 $(BUILD)/5_10_antenna.odb: export ANTENNA_STAGE := 5_10_antenna
@@ -257,7 +275,7 @@ $(BUILD)/5_11_hold.odb: $(STAMPS)/hold
 	$(call run_stage,5_11_hold,$(FLOW)/route_hold.tcl)
 
 $(STAMPS)/antenna5: $(BUILD)/5_11_hold.odb FORCE
-	$(call stamp,$(BUILD)/5_11_hold.odb $(BUILD)/reports/5_11_hold/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+	$(call stamp,$(BUILD)/5_11_hold.odb $(BUILD)/reports/5_11_hold/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
 $(BUILD)/5_12_antenna.odb: export ANTENNA_SOURCE := 5_11_hold
 $(BUILD)/5_12_antenna.odb: export ANTENNA_STAGE := 5_12_antenna
@@ -303,7 +321,7 @@ $(BUILD)/5_14_electrical.odb: $(STAMPS)/electrical
 	$(call run_stage,5_14_electrical,$(FLOW)/route_electrical.tcl)
 
 $(STAMPS)/antenna6: $(BUILD)/5_14_electrical.odb FORCE
-	$(call stamp,$(BUILD)/5_14_electrical.odb $(BUILD)/reports/5_14_electrical/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+	$(call stamp,$(BUILD)/5_14_electrical.odb $(BUILD)/reports/5_14_electrical/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
 $(BUILD)/5_15_antenna.odb: export ANTENNA_SOURCE := 5_14_electrical
 $(BUILD)/5_15_antenna.odb: export ANTENNA_STAGE := 5_15_antenna
@@ -311,7 +329,7 @@ $(BUILD)/5_15_antenna.odb: $(STAMPS)/antenna6
 	$(call run_stage,5_15_antenna,$(FLOW)/route_antenna_fix.tcl)
 
 $(STAMPS)/antenna7: $(BUILD)/5_15_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_15_antenna.odb $(BUILD)/reports/5_15_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/reroute.tcl)
+	$(call stamp,$(BUILD)/5_15_antenna.odb $(BUILD)/reports/5_15_antenna/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
 $(BUILD)/5_16_antenna.odb: export ANTENNA_SOURCE := 5_15_antenna
 $(BUILD)/5_16_antenna.odb: export ANTENNA_STAGE := 5_16_antenna
@@ -383,11 +401,27 @@ image_final: $(BUILD)/6_final.odb
 		> $(LOGS)/images_6_final.log 2>&1 || (tail -20 $(LOGS)/images_6_final.log; exit 1)
 	@ls $(BUILD)/images/6_final_layout.png
 
+# Antenna ratios on the GDS, with the metal inside the SRAMs, and the memories' diodes on the database
+# CHECK_SOURCE is the stage folder of the revision, build/barreleye_rc_eco for the ECO. The GDS check takes
+# about half an hour on four threads.
+CHECK_SOURCE ?= $(BUILD)
+.PHONY: check_antenna
+check_antenna: $(CHECK_SOURCE)/6_final.gds
+	@mkdir -p $(CHECK_SOURCE)/logs
+	@status=0; \
+	CHECK_ODB=$(CHECK_SOURCE)/6_final.odb $(OPENROAD) scripts/check_memory_diodes.tcl > $(CHECK_SOURCE)/logs/check_memory_diodes.log 2>&1 || status=1; \
+	grep -ah "^FIGURE\|FAIL\|PASS$$" $(CHECK_SOURCE)/logs/check_memory_diodes.log; \
+	scripts/antenna/check_antenna_gds.sh $(CHECK_SOURCE)/6_final.gds $(CHECK_SOURCE)/reports/antenna_gds $(DESIGN) 4 \
+		> $(CHECK_SOURCE)/logs/check_antenna_gds.log 2>&1 || status=1; \
+	grep -a "^FIGURE\|FAIL\|PASS$$" $(CHECK_SOURCE)/logs/check_antenna_gds.log; \
+	test $$status -eq 0
+
 # Own checks of the final layout
 # The clock tree is judged one corner a session, since several corners loaded together mix their latencies.
 check_final: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
+	$(MAKE) --no-print-directory check_antenna || status=1; \
 	python3 scripts/check_topmetal2.py $(BUILD)/6_final.gds > $(LOGS)/check_topmetal2.log 2>&1 || status=1; \
 	tail -1 $(LOGS)/check_topmetal2.log; \
 	for corner in slow typ fast; do \
@@ -468,6 +502,7 @@ signoff_eco: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory eco eco_equivalence || status=1; \
 	signoff run --record -j $(ECO_SIGNOFF_JOBS) signoff/$(DESIGN)_eco.toml > $(ECO_LOGS)/signoff.log 2>&1 || status=1; \
 	grep -a "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(ECO_LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory check_antenna CHECK_SOURCE=$(ECO_BUILD) || status=1; \
 	python3 scripts/check_topmetal2.py $(ECO_BUILD)/6_final.gds > $(ECO_LOGS)/check_topmetal2.log 2>&1 || status=1; \
 	tail -1 $(ECO_LOGS)/check_topmetal2.log; \
 	for corner in slow typ fast; do \
@@ -516,7 +551,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
 # Patch, place and route the changed logic on the routed base, then repair the patch on the routed
 # revision's own extraction and route its resized cells' nets again
 $(ECO_STAMPS)/eco: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb FORCE
-	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_fix.tcl $(FLOW)/eco_fix_route.tcl $(FLOW)/extract_stage.tcl $(FLOW)/eco_patch.py $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+	$(call eco_stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(FLOW)/setup.tcl $(LIBRARY) flow/lib/eco.tcl $(SDC) $(FLOW)/eco_netlist.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl $(FLOW)/eco_fix.tcl $(FLOW)/eco_fix_route.tcl $(FLOW)/extract_stage.tcl $(FLOW)/eco_patch.py $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
 
 $(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/eco
 	@echo "eco: running, log in $(ECO_LOGS)/5_1_route.log and $(ECO_LOGS)/5_route.log"

@@ -53,6 +53,13 @@ step trace scripts/trace/run_trace.sh
 step global_place make global_place
 step flow_checks make check CHECK_STAGE=3_1_global_place
 
+# The antenna check of the GDS on three small layouts (pass, fail, pass), and the check of the memories'
+# diodes on the placed database, which has none yet and must fail
+step antenna_gds_test scripts/antenna/test_check_antenna_gds.sh "$out/antenna_cases"
+step memory_diodes_fails bash -c "! CHECK_ODB=build/barreleye_rc/3_1_global_place.odb openroad -no_init -exit \
+    scripts/check_memory_diodes.tcl > $out/memory_diodes_placed.txt 2>&1 && \
+    grep 'check_memory_diodes: FAIL .* without a diode' $out/memory_diodes_placed.txt"
+
 # Constraints and taps on the placed database
 step signoff_early signoff_step "$out/signoff_early.txt" signoff/barreleye_rc.toml \
     --early build/barreleye_rc/3_1_global_place.odb

@@ -24,8 +24,8 @@ source flow/lib/kit.tcl
 source flow/lib/report.tcl
 set_thread_count $threads
 
-# Open the placement
-open_stage $build_dir/3_place.odb free
+# Open the placement with the memories' diodes
+open_stage $build_dir/3_2_diodes.odb free
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Time clock wires on the upper layers

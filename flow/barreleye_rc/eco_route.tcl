@@ -2,6 +2,7 @@
 # own parasitics (eco_fix.tcl)
 
 source flow/barreleye_rc/reroute.tcl
+source flow/barreleye_rc/macro_diodes.tcl
 
 # Report a step with the minutes since the start
 proc eco_step {message} {
@@ -297,7 +298,10 @@ proc repair_patch {label setup_margin parasitics} {
 # ECO touched. So each round checks the whole design (the routed base has none over a rule), puts a diode
 # beside each gate pin over a rule, as the base's antenna stage does (route_antenna_fix.tcl), and routes those
 # nets again, for up to ECO_ANTENNA_ROUNDS rounds (default 2). NETS, the nets the ECO touched, are counted
-# apart in the report. New diodes join the dictionary of new cells named by new_insts_name.
+# apart in the report. Each round also puts a diode beside each gate at a memory without one (an SRAM input,
+# or a load of an SRAM output: macro_diodes.tcl), since the kit's rules on the GDS count the wire inside the
+# SRAM, which check_antennas does not see. New diodes join the dictionary of new cells named by
+# new_insts_name.
 proc repair_antennas_on {nets new_insts_name} {
     upvar $new_insts_name new_insts
     global block build_dir
@@ -347,17 +351,31 @@ proc repair_antennas_on {nets new_insts_name} {
         }
         puts "report: antenna round $round, $count nets break a rule, $of_touched of them among the\
             [llength $nets] nets the ECO touched"
-        if {$count == 0 || $round > $antenna_rounds} {
+        set bare [macro_diode_bare $block]
+        puts "report: antenna round $round, [llength $bare] gates at the memories without a diode beside them:\
+            [macro_diode_count $bare]"
+        if {($count == 0 && [llength $bare] == 0) || $round > $antenna_rounds} {
             break
         }
         remove_fillers
         set violating {}
+        foreach diode [macro_diode_insert $block $bare eco_memory_diode] {
+            dict set new_insts [$diode getName] $diode
+        }
+        foreach gate $bare {
+            set net [lindex $gate 1]
+            if {[lsearch -exact $violating $net] < 0} {
+                lappend violating $net
+            }
+        }
         dict for {name net_pins} $pins {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 error "antenna report: net $name is not in the design"
             }
-            lappend violating $net
+            if {[lsearch -exact $violating $net] < 0} {
+                lappend violating $net
+            }
             foreach item $net_pins {
                 lassign $item inst_name pin_name
                 set gate [$block findInst $inst_name]

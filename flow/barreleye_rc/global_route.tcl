@@ -5,9 +5,9 @@ source flow/lib/kit.tcl
 source flow/lib/report.tcl
 set_thread_count $threads
 
-# Open the clock tree
+# Open the clock tree with the memories' diodes
 set ::clock_tree_built 1
-open_stage $build_dir/4_cts.odb free
+open_stage $build_dir/4_1_diodes.odb free
 set_router_default_vias
 
 # Derate the routing layers

@@ -7,7 +7,9 @@
 # This stage places the diodes itself, as the ECO stage does: an sg13g2_antennanp beside each gate pin
 # over a rule, legalized with every other cell locked, and the nets routed again from a whole global route
 # with their old wires taken out before and after it. The ECO on run 15's base took its 2 nets over a rule
-# to none this way.
+# to none this way. The stage also puts a diode beside each gate at a memory that a repair left without one
+# (an SRAM input, or a load of an SRAM output: macro_diodes.tcl), since the kit's rules on the GDS count the
+# wire inside the SRAM, which check_antennas does not see.
 #
 # The flow runs the stage twice after the second repair round, each in a session of its own:
 # ANTENNA_SOURCE=5_5_fix, ANTENNA_STAGE=5_6_antenna, then ANTENNA_SOURCE=5_6_antenna, ANTENNA_STAGE=
@@ -21,6 +23,7 @@ source flow/barreleye_rc/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/barreleye_rc/reroute.tcl
+source flow/barreleye_rc/macro_diodes.tcl
 set_thread_count 14
 
 foreach {variable name} {antenna_source ANTENNA_SOURCE antenna_stage ANTENNA_STAGE} {
@@ -94,6 +97,19 @@ dict for {name entries} $pins {
     }
 }
 puts "report: [llength $diodes] diodes on [llength $nets] nets"
+
+# Put a diode beside each gate at a memory that a repair left without one (macro_diodes.tcl)
+set bare [macro_diode_bare $block]
+foreach cell [macro_diode_insert $block $bare antenna_diode_${antenna_stage}_memory] {
+    lappend diodes [$cell getName]
+}
+foreach gate $bare {
+    set net [lindex $gate 1]
+    if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+    }
+}
+puts "report: [llength $bare] gates at the memories without a diode beside them: [macro_diode_count $bare]"
 
 # Legalize the diodes only
 set locked {}
