@@ -336,3 +336,34 @@ leaves the base cases as they are, apart from the two reads of 0x040 in ``apb_co
 ``signoff/barreleye_rc_eco.toml`` reads the bench from the copy in ``build/barreleye_rc_eco/src``, which
 ``make eco_synth`` lays again from the checkout. The port trace was not rerun, since neither the RTL nor
 the ``workload`` run changed. Gate-level simulation of the new sections was not run.
+
+Antenna diodes at the memories and antennas on the GDS
+------------------------------------------------------
+
+The kit's antenna rules, measured on the GDS, add the wire inside an SRAM to the nets at its pins and count
+a driver's or a diode's diffusion only from the metal layer that joins it; ``check_antennas`` in the flow
+sees neither. Two own checks cover this.
+
+``scripts/check_memory_diodes.tcl`` reads a layout and fails on each SRAM input, and each input that an
+SRAM output drives, without an ``sg13g2_antennanp`` on its net or a tie cell driving it within 50 um of
+the pin (the flow's reach, ``flow/barreleye_rc/macro_diodes.tcl``). On run 22's global placement, which
+has no diodes yet, it fails, as CI checks on every landing::
+
+    FIGURE memory_gate_pins 3200 SRAM inputs, 704 loads of SRAM outputs
+    FIGURE memory_gate_pins_without_diode 2096
+    check_memory_diodes: FAIL 2096 gate pins at the memories without a diode beside them
+
+``scripts/antenna/check_antenna_gds.sh`` writes a copy of the kit's antenna deck at run time, outside the
+checkout, in which no net counts as protected as a whole and each layer's metal counts as zero only where
+diffusion is already joined at that layer, with the unprotected limit of 200 throughout, and runs it with
+KLayout on a GDS. It fails on any marker, on a deck edit that did not take, on a run that did not finish and
+on a report it cannot read. ``scripts/antenna/test_check_antenna_gds.sh``, in CI, runs it on three small
+layouts that ``antenna_cases.py`` writes: one gate of 0.13 um2 with a 2 x 2 um Metal1 pad (passes), the
+same with a 1 x 100 um Metal1 wire (fails), and that wire with a contacted n diffusion of 1.2 um2 at its
+far end (passes)::
+
+    test_check_antenna_gds: ok   good.gds: check_antenna_gds: PASS
+    test_check_antenna_gds: ok   bad.gds: check_antenna_gds: FAIL 1 gates over a cumulative rule, 0 other markers
+    test_check_antenna_gds: ok   diode.gds: check_antenna_gds: PASS
+
+The bad layout's marker reads ``over Ant.b_Metal1 (Metal1), largest cumulative ratio 800.0``.

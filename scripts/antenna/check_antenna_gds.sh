@@ -32,6 +32,9 @@ deck_dir=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || fail "$gds not found"
 command -v klayout > /dev/null || fail "klayout not found"
 mkdir -p "$out"
+# KLayout takes a relative report or log path from the folder of the rule deck, so both paths are made absolute
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$out/antenna.lyrdb"
 
 # The strict copy: no net counts as protected as a whole; each layer's ratio is zero where diffusion is joined

@@ -200,10 +200,11 @@ every sign-off check. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs what CI runs: lock, design, bench, coverage and mutants through `signoff`, the port trace, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command. Runs what CI runs: lock, design, bench, coverage and mutants through `signoff`, the port trace, the flow through global placement with its own checks, the GDS antenna check's test, the memory-diode check failing on the placed database (which has no diodes yet), and `signoff run --early` on the placed database |
 | `make global_place`, `make place` | Synthesis, floorplan with scan flops and grid, global placement with scan chains, then placement repair |
 | `make trial_grt` | Trial global route of the placed design with overflow by layer and the nets across each column and channel edge, failing on any overflow |
 | `make check` | The flow's own checks of the placed design (constraints, macros, supplies, floorplan and scan targets) |
+| `make diodes`, `make diodes_tree` | A diode beside every SRAM input and every input that an SRAM output drives, within 50 um of the pin, legalized after placement and held there (`diodes.tcl`, `macro_diodes.tcl`; the SRAM clock pins wait for the tree); after the tree, the diodes of SRAM inputs that its hold repair put behind delay cells moved to their new nets, and the SRAM clock pins given theirs. Either stage fails if a gate it serves is left without a diode within reach |
 | `make cts`, `make grt`, `make route`, `make fix`, `make fix2`, `make antenna`, `make fix3`, `make antenna2`, `make hold`, `make slew`, `make final`, `make gds` | Clock tree with a driver beside each clock gate, spread leaves split, the SRAMs clocked early and the delay that balances each clock gate moved below it, then setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; two repair rounds on the routed database, each on its own extraction read at sign-off's capacitance for each corner (slew, capacitance, setup by sizing and pin swaps, hold), with the changed nets and the nets left with violations rerouted from a global route with no congestion iterations and the macros closed below Metal5 (`reroute.tcl`); two antenna rounds, each a diode beside each gate pin over a rule and its net rerouted the same way; a third repair round with buffering on every violating endpoint and two more antenna rounds; a last hold stage timed on the extraction read again after each pass, with delay cells before the endpoints it leaves, and one more antenna round (`make hold`); a buffer at the centre of registers whose far leaf leaves their clock pins over 0.17 ns of slew at slow (`make slew`, `route_clock_slew.tcl`); the final database, DEF, netlist and parasitics; and the GDS |
 | `make skew` | Trial stage, not in the chain: the skew stage on the second antenna round's layout, which delays the clock branches whose flops arrive more than 0.55 ns before the latest, timed on the extraction and guarded by the registers' launch slack (`route_skew.tcl`, `spef_rename.py`) |
 | `make eco`, `make eco_equivalence` | The protection-reserve revision: the patch applied to a copy of the RTL, synthesized, copied into the routed base database by script (new flops on clock leaves that drive flops alone), routed, antennas repaired on every net over a rule, its cells counted against the base, and its final netlist proved equal to its synthesis |
@@ -212,7 +213,9 @@ every sign-off check. Only SIGNOFF PASS counts as signed off.
 | `scripts/formal/run_formal.sh` | The proof that the walker mutant cannot be reached |
 | `make image_final` | Picture of the routed design |
 | `make signoff` | Builds every result from the sources to GDS; then, side by side, `signoff run signoff/barreleye_rc.toml` with the base's own checks (`signoff_base`) and the ECO revision's stage, sign-off and own checks (`signoff_eco`), the base's sign-off on `SIGNOFF_JOBS` cores (7) beside the ECO stage and the revision's on `ECO_SIGNOFF_JOBS` (12) after it, both with `--record`; then the views of both revisions |
-| `make check_final` | Own checks of the layout: TopMetal2 empty, skew over the flops, the SRAMs' clock lead, insertion delay and clock-pin slew at each corner |
+| `make check_antenna [CHECK_SOURCE=build/barreleye_rc_eco]` | Own antenna checks of a revision's final layout: a diode beside every gate at the memories (`scripts/check_memory_diodes.tcl`), and the kit's antenna deck on the GDS with the metal inside the SRAMs and diffusion counted only from the layer that joins it (`scripts/antenna/check_antenna_gds.sh`, about half an hour on four threads); `scripts/antenna/gate_places.tcl` names the instance at each marker |
+| `scripts/antenna/test_check_antenna_gds.sh DIR` | The GDS antenna check on three small layouts: passes, fails, passes with a diode (in CI) |
+| `make check_final` | Own checks of the layout: the antenna checks above, TopMetal2 empty, skew over the flops, the SRAMs' clock lead, insertion delay and clock-pin slew at each corner |
 | `make check_gates` | Own checks of the final netlist: scan-shift flush, four-state reset run, idle against sustained-add power |
 | `signoff run signoff/barreleye_rc.toml --only design,bench --out build/bench` | The testbench alone |
 | `scripts/trace/run_trace.sh` | Compares the workload run's ports with the first RTL release, cycle for cycle |
