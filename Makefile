@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place diodes cts diodes_tree grt route fix fix2 antenna skew fix3 antenna2 hold slew electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place diodes cts diodes_tree grt route fix fix2 antenna skew fix3 antenna2 hold slew antenna4 electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -40,6 +40,7 @@ fix3: $(BUILD)/5_8_fix.odb
 antenna2: $(BUILD)/5_10_antenna.odb
 hold: $(BUILD)/5_12_antenna.odb
 slew: $(BUILD)/5_13_slew.odb
+antenna4: $(BUILD)/5_14_antenna.odb
 electrical: $(BUILD)/5_14_electrical.odb
 antenna3: $(BUILD)/5_16_antenna.odb
 final: $(BUILD)/6_final.odb
@@ -336,11 +337,21 @@ $(BUILD)/5_16_antenna.odb: export ANTENNA_STAGE := 5_16_antenna
 $(BUILD)/5_16_antenna.odb: $(STAMPS)/antenna7
 	$(call run_stage,5_16_antenna,$(FLOW)/route_antenna_fix.tcl)
 
-# Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_13_slew.odb FORCE
-	$(call stamp,$(BUILD)/5_13_slew.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+# An antenna round after the clock-slew stage, whose rerouted nets are not repaired: run 22's stage left one
+# net at ratio 382 on Metal4 (runs/floorplan.rst, run 22)
+$(STAMPS)/antenna8: $(BUILD)/5_13_slew.odb FORCE
+	$(call stamp,$(BUILD)/5_13_slew.odb $(BUILD)/reports/5_13_slew/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
-$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_13_slew
+$(BUILD)/5_14_antenna.odb: export ANTENNA_SOURCE := 5_13_slew
+$(BUILD)/5_14_antenna.odb: export ANTENNA_STAGE := 5_14_antenna
+$(BUILD)/5_14_antenna.odb: $(STAMPS)/antenna8
+	$(call run_stage,5_14_antenna,$(FLOW)/route_antenna_fix.tcl)
+
+# Final database, netlist and parasitics
+$(STAMPS)/final: $(BUILD)/5_14_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_14_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_14_antenna
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)
 
