@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place diodes cts diodes_tree grt route fix fix2 antenna skew fix3 antenna2 hold slew antenna4 electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place diodes cts diodes_tree grt route fix fix2 antenna skew fix3 antenna2 hold slew antenna4 hold2 electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -41,6 +41,7 @@ antenna2: $(BUILD)/5_10_antenna.odb
 hold: $(BUILD)/5_12_antenna.odb
 slew: $(BUILD)/5_13_slew.odb
 antenna4: $(BUILD)/5_14_antenna.odb
+hold2: $(BUILD)/5_16_hold_antenna.odb
 electrical: $(BUILD)/5_14_electrical.odb
 antenna3: $(BUILD)/5_16_antenna.odb
 final: $(BUILD)/6_final.odb
@@ -347,11 +348,37 @@ $(BUILD)/5_14_antenna.odb: export ANTENNA_STAGE := 5_14_antenna
 $(BUILD)/5_14_antenna.odb: $(STAMPS)/antenna8
 	$(call run_stage,5_14_antenna,$(FLOW)/route_antenna_fix.tcl)
 
-# Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_14_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_14_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+# A hold stage and an antenna round after it: run 22's clock-slew stage put 5 registers of egress map 1 behind
+# a new leaf buffer, and sign-off read hold -0.040 ns at fast on 2 of their endpoints after that antenna round
+# (runs/floorplan.rst, run 22)
+$(STAMPS)/hold2_extract: $(BUILD)/5_14_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_14_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(FLOW)/extract_stage.tcl)
 
-$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_14_antenna
+$(BUILD)/5_14_antenna.spef: export EXTRACT_STAGE := 5_14_antenna
+$(BUILD)/5_14_antenna.spef: $(STAMPS)/hold2_extract
+	$(call run_stage,5_14_antenna_extract,$(FLOW)/extract_stage.tcl)
+
+$(STAMPS)/hold2: $(BUILD)/5_14_antenna.spef FORCE
+	$(call stamp,$(BUILD)/5_14_antenna.odb $(BUILD)/5_14_antenna.spef $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_hold.tcl $(FLOW)/reroute.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/5_15_hold.odb: export HOLD_SOURCE := 5_14_antenna
+$(BUILD)/5_15_hold.odb: export HOLD_STAGE := 5_15_hold
+$(BUILD)/5_15_hold.odb: $(STAMPS)/hold2
+	$(call run_stage,5_15_hold,$(FLOW)/route_hold.tcl)
+
+$(STAMPS)/antenna9: $(BUILD)/5_15_hold.odb FORCE
+	$(call stamp,$(BUILD)/5_15_hold.odb $(BUILD)/reports/5_15_hold/drc.rpt $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_fix.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
+
+$(BUILD)/5_16_hold_antenna.odb: export ANTENNA_SOURCE := 5_15_hold
+$(BUILD)/5_16_hold_antenna.odb: export ANTENNA_STAGE := 5_16_hold_antenna
+$(BUILD)/5_16_hold_antenna.odb: $(STAMPS)/antenna9
+	$(call run_stage,5_16_hold_antenna,$(FLOW)/route_antenna_fix.tcl)
+
+# Final database, netlist and parasitics
+$(STAMPS)/final: $(BUILD)/5_16_hold_antenna.odb FORCE
+	$(call stamp,$(BUILD)/5_16_hold_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_16_hold_antenna
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)
 

@@ -7,9 +7,9 @@ source flow/barreleye_rc/parasitics.tcl
 set_thread_count $threads
 
 # Open the routed design
-# The base comes from the antenna round after the clock-slew stage (FINAL_SOURCE=5_14_antenna); the ECO
+# The base comes from the antenna round after the last hold stage (FINAL_SOURCE=5_16_hold_antenna); the ECO
 # revision names its own routed stage (FINAL_SOURCE=5_route).
-set final_source 5_14_antenna
+set final_source 5_16_hold_antenna
 if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
     set final_source $::env(FINAL_SOURCE)
 }
