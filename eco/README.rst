@@ -351,6 +351,21 @@ every clock pin within its slew limit, and the base's 4 slew and 32 capacitance 
 core skew 0.787, 0.647 and 0.534 ns, the four kept intake gates miss at slow (worst -0.284 ns), scan flush,
 four-state run and TopMetal2 pass, idle power 18.7%.
 
+On run 22's base, with a diode beside every gate at the memories (``make eco eco_equivalence`` at
+``2ff3683``, 59 minutes), the patch added 146 cells and reconnected 17 endpoints; the stage placed 160 new
+cells, buffered 17 of their drivers, touched 293 nets and routed them, found 10 nets over an antenna rule
+(4 of them touched) and took them to none in its second round; the routed repair sized or added 17 cells
+and their 37 nets were routed again, with one more antenna net repaired. Every gate at a memory kept its
+diode in each round. ``eco_diff`` counts 196 cells added and none removed, resized or moved (PASS);
+``eco_equivalence`` proves the netlist equal to the patched synthesis (103 s). The flow's timing: setup
+-0.573 ns at slow, TNS -27.78 ns, hold +0.139 ns. Sign-off's timing, clocks, electrical, antenna, frozen
+and routing checks alone (runs/signoff.rst, run 22): setup -0.418 ns at slow on 92 endpoints (TNS -9.61
+ns), hold met, no antenna, frozen items unchanged, routing clean, every clock pin within its slew limit,
+and the base's 8 slew and 35 capacitance misses at slow and 8 at typical. Own checks: core skew 0.692,
+0.571 and 0.462 ns, the progress gates of intake slots 0 and 1 miss at slow (worst -0.164 ns), scan flush
+of 8,365 flops, four-state run and TopMetal2 pass, idle power 19.1%, ``check_memory_diodes`` passes and the
+GDS antenna check finds the base's four gate places (ratios 200.5 and 200.4 on Metal4) and no other.
+
 .. list-table::
    :header-rows: 1
 

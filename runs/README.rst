@@ -442,3 +442,21 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - local, not counted
      - 202
      - 1,198,135
+   * - :doc:`floorplan` 22
+     - 5f2c2ef
+     - ``make cts`` and ``make gds`` from synthesis with the scripts of ``90afa47``: a diode within 50 um of every SRAM input and every load of an SRAM output (2,080 after placement, 598 moved and 16 added after the tree, all held), resumed at ``710fcbf`` (an antenna round after the clock-slew stage, names that read as Verilog) and ``2ff3683`` (the hold stage again and one more antenna round); whole base sign-off at ``2ff3683``: 26 checks passed, no net over an antenna rule, 8 slew and 37 capacitance misses at slow, 7 at typical; GDS antenna check: none at a memory, 2 instances at 200.5 and 200.4 on Metal4; own checks: skew 0.685, 0.567, 0.458 ns, two intake progress gates miss their enables (worst -0.159 ns), idle power 19.0%
+     - -0.319
+     - -5.26
+     - +0.048
+     - 0
+     - 0
+     - 1,205,470
+   * - :doc:`signoff`, run 22's revision
+     - 5f2c2ef
+     - ``make eco eco_equivalence`` at ``2ff3683`` on run 22's base (196 cells added, proved equal); sign-off's timing, clocks, electrical, antenna, frozen and routing checks alone: antenna, frozen, routing and clocks pass, the base's slew and capacitance misses; own checks: skew 0.692, 0.571, 0.462 ns, idle power 19.1%, the GDS antenna check the base's two instances
+     - -0.418
+     - -9.61
+     - +0.047
+     - local, not counted
+     - 0
+     - 1,208,006

@@ -367,3 +367,23 @@ far end (passes)::
     test_check_antenna_gds: ok   diode.gds: check_antenna_gds: PASS
 
 The bad layout's marker reads ``over Ant.b_Metal1 (Metal1), largest cumulative ratio 800.0``.
+
+``scripts/antenna/gate_places.tcl`` names the instance at each marker's gate place, and fails on a place
+that no instance holds (seen to fail on the places (1, 1) and (-50, -50) um).
+
+On run 22's final layout (``make check_antenna`` at ``2ff3683``) ``check_memory_diodes`` passes: 3,200
+SRAM inputs and 704 loads of SRAM outputs, none without a diode or tie cell beside it. The GDS check
+(992 s on 4 threads) finds no gate at a memory over a rule and fails on four gate places on two
+instances, both over Ant.b on Metal4::
+
+    FIGURE antenna_gds_gates_over_rule 4
+    FIGURE antenna_gds_other_markers 0
+    FIGURE antenna_gds_worst_ratio 200.5
+    check_antenna_gds: FAIL 4 gates over a cumulative rule, 0 other markers
+
+``gate_places.tcl`` puts them on ``_54614_`` (``sg13g2_o21ai_1``, ratio 200.5) and on
+``u_map_manager.g_egress[2].tag_b_switch_q[1]`` (``sg13g2_sdfrbpq_1``, ratio 200.4); ``check_antennas``
+and sign-off's antenna check pass both. The revision on that base gives the same four places and ratios
+and passes ``check_memory_diodes`` (1,181 s). Both stay open in ``signoff/pending`` (``antenna_gds``).
+The same check on run 22's first detailed route, before any antenna round, found 1,007 gates over a rule
+(worst ratio 1,398.5), none at an SRAM.
