@@ -89,8 +89,8 @@ layout from it with the same report. Details are in [runs/floorplan.rst](runs/fl
 Run 22 puts a diode beside every gate at the memories. Measured on the GDS with a copy of the kit's antenna
 deck that counts a driver's or a diode's diffusion only from the metal layer that joins it, and with the
 metal inside the SRAMs, two SRAM address nets of the chain's earlier layout were over the rule (ratios 237
-and 228 on Metal4, against 200), which `check_antennas` cannot see: it takes an SRAM pin at its LEF area
-and a net with a diode anywhere as protected. The flow now puts a diode within 50 um of each SRAM input and
+and 228 on Metal4, against 200), which `check_antennas` cannot see, since it takes an SRAM pin at its LEF
+area and does not count the wire inside the macro. The flow now puts a diode within 50 um of each SRAM input and
 of each input that an SRAM output drives, after placement (`make diodes`) and after the tree (`make
 diodes_tree`), holds them there, and the antenna rounds give one to any such gate that a repair leaves
 bare. Sign-off of the first final layout then showed two more faults, each now a stage of the chain: the
