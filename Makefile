@@ -18,7 +18,7 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 LIBRARY := flow/lib/kit.tcl flow/lib/report.tcl
 SDC := constraints/barreleye_rc.sdc
 
-.PHONY: all synth floorplan global_place place diodes cts diodes_tree grt route fix fix2 antenna skew fix3 antenna2 hold slew antenna4 hold2 electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
+.PHONY: all synth floorplan global_place place diodes cts diodes_tree grt route fix fix2 antenna skew fix3 antenna2 hold slew antenna4 hold2 antenna_margin electrical antenna3 final gds check trial_grt check_final check_gates views signoff images image_final ci clean FORCE
 .PHONY: eco_synth eco eco_diff eco_equivalence
 
 all: place
@@ -42,6 +42,7 @@ hold: $(BUILD)/5_12_antenna.odb
 slew: $(BUILD)/5_13_slew.odb
 antenna4: $(BUILD)/5_14_antenna.odb
 hold2: $(BUILD)/5_16_hold_antenna.odb
+antenna_margin: $(BUILD)/5_18_antenna_margin.odb
 electrical: $(BUILD)/5_14_electrical.odb
 antenna3: $(BUILD)/5_16_antenna.odb
 final: $(BUILD)/6_final.odb
@@ -374,11 +375,37 @@ $(BUILD)/5_16_hold_antenna.odb: export ANTENNA_STAGE := 5_16_hold_antenna
 $(BUILD)/5_16_hold_antenna.odb: $(STAMPS)/antenna9
 	$(call run_stage,5_16_hold_antenna,$(FLOW)/route_antenna_fix.tcl)
 
-# Final database, netlist and parasitics
-$(STAMPS)/final: $(BUILD)/5_16_hold_antenna.odb FORCE
-	$(call stamp,$(BUILD)/5_16_hold_antenna.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+# An antenna round that takes a net within a margin of a rule as over it: run 22's GDS check read two nets over
+# Ant.b at 200.5 and 200.4 that check_antennas read at 199.92 and 198.0 (route_antenna_margin.tcl)
+ANTENNA_MARGIN ?= 2.5
+$(STAMPS)/antenna10: $(BUILD)/5_16_hold_antenna.odb FORCE
+	@echo "$(ANTENNA_MARGIN)" > $(STAMPS)/antenna_margin.value.new
+	@cmp -s $(STAMPS)/antenna_margin.value.new $(STAMPS)/antenna_margin.value || mv $(STAMPS)/antenna_margin.value.new $(STAMPS)/antenna_margin.value
+	@rm -f $(STAMPS)/antenna_margin.value.new
+	$(call stamp,$(BUILD)/5_16_hold_antenna.odb $(BUILD)/reports/5_16_hold_antenna/drc.rpt $(STAMPS)/antenna_margin.value $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_margin.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
 
-$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_16_hold_antenna
+$(BUILD)/5_17_antenna_margin.odb: export ANTENNA_SOURCE := 5_16_hold_antenna
+$(BUILD)/5_17_antenna_margin.odb: export ANTENNA_STAGE := 5_17_antenna_margin
+$(BUILD)/5_17_antenna_margin.odb: export ANTENNA_MARGIN := $(ANTENNA_MARGIN)
+$(BUILD)/5_17_antenna_margin.odb: $(STAMPS)/antenna10
+	$(call run_stage,5_17_antenna_margin,$(FLOW)/route_antenna_margin.tcl)
+
+# A second round of that kind: run 22's first left one net over a rule (net28526, 1.16 of its rule), beside the
+# 14 that it routed again
+$(STAMPS)/antenna11: $(BUILD)/5_17_antenna_margin.odb FORCE
+	$(call stamp,$(BUILD)/5_17_antenna_margin.odb $(BUILD)/reports/5_17_antenna_margin/drc.rpt $(STAMPS)/antenna_margin.value $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/route_antenna_margin.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/reroute.tcl)
+
+$(BUILD)/5_18_antenna_margin.odb: export ANTENNA_SOURCE := 5_17_antenna_margin
+$(BUILD)/5_18_antenna_margin.odb: export ANTENNA_STAGE := 5_18_antenna_margin
+$(BUILD)/5_18_antenna_margin.odb: export ANTENNA_MARGIN := $(ANTENNA_MARGIN)
+$(BUILD)/5_18_antenna_margin.odb: $(STAMPS)/antenna11
+	$(call run_stage,5_18_antenna_margin,$(FLOW)/route_antenna_margin.tcl)
+
+# Final database, netlist and parasitics
+$(STAMPS)/final: $(BUILD)/5_18_antenna_margin.odb FORCE
+	$(call stamp,$(BUILD)/5_18_antenna_margin.odb $(FLOW)/setup.tcl $(LIBRARY) $(SDC) $(FLOW)/final.tcl $(FLOW)/parasitics.tcl $(FLOW)/spef_filter.py)
+
+$(BUILD)/6_final.odb: export FINAL_SOURCE := 5_18_antenna_margin
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,$(FLOW)/final.tcl)
 

@@ -174,7 +174,7 @@ cause read from the layout, not by sweeping settings.
 |---|---|---|---|
 | Setup at slow | -0.317 ns on 56 endpoints, TNS -7.27 ns (run 19's final layout); -0.319 ns on 73 endpoints, TNS -5.26 ns (run 22's final layout); -0.235 ns in the third-round trial on run 18's layout | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (run 19: -0.317 ns, 56); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, the request-port paths that now lead (`req_valid` to `u_result.entry_enable[3]`), and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
 | Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19); 8 slew and 37 capacitance at slow, 7 at typical, none at fast (run 22) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow); the electrical stage (run 21: a stronger master for 102 drivers near their limit; every item met, but 107 shorts and 33 spacing violations left by the router, 3 nets over an antenna rule and a hold miss, so out of the chain); its first form with two antenna rounds (trial): every item met, routing clean, no antenna, hold -0.012 ns at fast; with the hold stage after them: hold met, one net over an antenna rule | Nets that the router took round a macro, longer than the Steiner estimate that `repair_design` buffers along; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF; in run 22 `g_lane[2].u_lane.u_bank.read_data[8]`, 367 fF, and the worst slew a `sg13g2_nor3_2` on a long net, 2.834 ns against 2.507). Run 21's stage fixed them; its rerouting of 389 nets did not converge where the read-data nets cross the spine (202 violations after two antenna rounds) |
-| Antennas | none in sign-off (run 22); on the GDS, with the SRAMs' metal and diffusion counted only from the joining layer, none at a memory and two instances over the rule at 200.5 and 200.4 on Metal4 (run 22) | a diode within 50 um of every SRAM input and every load of an SRAM output, held from placement on (run 22: the SRAM address nets at 237 and 228 before it are gone); antenna rounds after each repair round, the clock-slew stage and the hold stage, each a diode beside each gate pin over a rule and its net rerouted; run 19's last three rounds each took their net below the rule and left another over it | The two instances left (`_54614_`, `u_map_manager.g_egress[2].tag_b_switch_q[1]`) pass `check_antennas`, whose measure reads them below 200, so no antenna round puts a diode there; no attempt at them yet |
+| Antennas | none in sign-off (run 22); on the GDS, with the SRAMs' metal and diffusion counted only from the joining layer, none at a memory and two instances over the rule at 200.5 and 200.4 on Metal4 (run 22) | a diode within 50 um of every SRAM input and every load of an SRAM output, held from placement on (run 22: the SRAM address nets at 237 and 228 before it are gone); antenna rounds after each repair round, the clock-slew stage and the hold stage, each a diode beside each gate pin over a rule and its net rerouted; run 19's last three rounds each took their net below the rule and left another over it | The two instances left (`_54614_`, `u_map_manager.g_egress[2].tag_b_switch_q[1]`) pass `check_antennas`, which reads their nets at 199.92 and 198.0 on Metal4, so no antenna round puts a diode there; the GDS measure reads them 0.3% and 1.2% higher. A last round that takes a net within 2.5% of a rule as over it would reach 14 nets; not tried yet |
 | Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19; 0.685 ns at slow, 0.567 ns at typical (met) in run 22 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`, run 20: 0.689, 0.592, 0.494 ns on its final layout, but setup -0.508 ns at slow and idle power 19.6%, so out of the chain) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
 | Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns; in run 22 the progress gates of slots 0 and 1 miss at slow, worst -0.159 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
 | Idle power | 18.6% (run 19's final layout); 19.0% (run 22); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go. The skew stage (not in the flow) would add 44 cells on the register tree, which toggle in the idle window |
@@ -204,8 +204,9 @@ on the global routes, and the clock nets' non-default rules. Every other item of
 antenna checks passes and is not waived: hold, recovery, removal, gating and pulse width in both modes at
 every corner, fanout, every net's antenna ratio, slew at typical and fast, and capacitance at fast.
 
-The next steps: a diode on each gate that the GDS antenna check finds over the rule, as a stage after the
-last antenna round, since `check_antennas` reads them below it; the electrical stage back in the chain in its first form (every net of a resized cell
+The next steps: an antenna round after the last one that takes a net within a margin of a rule as over
+it (14 nets within 2.5% on run 22's final layout), since `check_antennas` reads the two nets that the GDS
+check finds just below the rule; the electrical stage back in the chain in its first form (every net of a resized cell
 routed again, no hold repair on estimates), with two antenna rounds, the hold stage and an antenna round
 after it, as the trial ran them, and the ECO revision rebuilt on that base; the repair rounds in modes `func` and `shift` in
 turn rather than `free`, whose extra paths took the rounds' repair after the skew stage, and the skew stage
@@ -237,7 +238,7 @@ every sign-off check. Only SIGNOFF PASS counts as signed off.
 | `make trial_grt` | Trial global route of the placed design with overflow by layer and the nets across each column and channel edge, failing on any overflow |
 | `make check` | The flow's own checks of the placed design (constraints, macros, supplies, floorplan and scan targets) |
 | `make diodes`, `make diodes_tree` | A diode beside every SRAM input and every input that an SRAM output drives, within 50 um of the pin, legalized after placement and held there (`diodes.tcl`, `macro_diodes.tcl`; the SRAM clock pins wait for the tree); after the tree, the diodes of SRAM inputs that its hold repair put behind delay cells moved to their new nets, and the SRAM clock pins given theirs. Either stage fails if a gate it serves is left without a diode within reach |
-| `make cts`, `make grt`, `make route`, `make fix`, `make fix2`, `make antenna`, `make fix3`, `make antenna2`, `make hold`, `make slew`, `make antenna4`, `make hold2`, `make final`, `make gds` | Clock tree with a driver beside each clock gate, spread leaves split, the SRAMs clocked early and the delay that balances each clock gate moved below it, then setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; two repair rounds on the routed database, each on its own extraction read at sign-off's capacitance for each corner (slew, capacitance, setup by sizing and pin swaps, hold), with the changed nets and the nets left with violations rerouted from a global route with no congestion iterations and the macros closed below Metal5 (`reroute.tcl`); two antenna rounds, each a diode beside each gate pin over a rule and its net rerouted the same way; a third repair round with buffering on every violating endpoint and two more antenna rounds; a last hold stage timed on the extraction read again after each pass, with delay cells before the endpoints it leaves, and one more antenna round (`make hold`); a buffer at the centre of registers whose far leaf leaves their clock pins over 0.17 ns of slew at slow (`make slew`, `route_clock_slew.tcl`); an antenna round after it (`make antenna4`), the hold stage again on that round's extraction and one more antenna round (`make hold2`); the final database, DEF, netlist and parasitics, with every instance or net whose name starts with a digit given a prefix, so that the netlist reads as Verilog; and the GDS |
+| `make cts`, `make grt`, `make route`, `make fix`, `make fix2`, `make antenna`, `make fix3`, `make antenna2`, `make hold`, `make slew`, `make antenna4`, `make hold2`, `make antenna_margin`, `make final`, `make gds` | Clock tree with a driver beside each clock gate, spread leaves split, the SRAMs clocked early and the delay that balances each clock gate moved below it, then setup sizing and hold repair; global routing and fill; detailed routing until clean (at most 24 iterations), then antenna repair and rerouting; two repair rounds on the routed database, each on its own extraction read at sign-off's capacitance for each corner (slew, capacitance, setup by sizing and pin swaps, hold), with the changed nets and the nets left with violations rerouted from a global route with no congestion iterations and the macros closed below Metal5 (`reroute.tcl`); two antenna rounds, each a diode beside each gate pin over a rule and its net rerouted the same way; a third repair round with buffering on every violating endpoint and two more antenna rounds; a last hold stage timed on the extraction read again after each pass, with delay cells before the endpoints it leaves, and one more antenna round (`make hold`); a buffer at the centre of registers whose far leaf leaves their clock pins over 0.17 ns of slew at slow (`make slew`, `route_clock_slew.tcl`); an antenna round after it (`make antenna4`), the hold stage again on that round's extraction and one more antenna round (`make hold2`); two antenna rounds that take each gate pin within `ANTENNA_MARGIN` percent (2.5) of a rule as over it, since the GDS measure reads some nets a little higher than `check_antennas` (`make antenna_margin`, `route_antenna_margin.tcl`); the final database, DEF, netlist and parasitics, with every instance or net whose name starts with a digit given a prefix, so that the netlist reads as Verilog; and the GDS |
 | `make skew` | Trial stage, not in the chain: the skew stage on the second antenna round's layout, which delays the clock branches whose flops arrive more than 0.55 ns before the latest, timed on the extraction and guarded by the registers' launch slack (`route_skew.tcl`, `spef_rename.py`) |
 | `make eco`, `make eco_equivalence` | The protection-reserve revision: the patch applied to a copy of the RTL, synthesized, copied into the routed base database by script (new flops on clock leaves that drive flops alone), routed, antennas repaired on every net over a rule, its cells counted against the base, and its final netlist proved equal to its synthesis |
 | `make views` | Hand-off views from the final database: LEF abstract, SPEF at each corner (the extraction's capacitance times 1.12, 1.0 and 0.88), Liberty at each corner (one session each, on its corner's SPEF), SDC of each mode, netlist, GDS, pin order and scan chains |
