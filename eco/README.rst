@@ -366,6 +366,20 @@ and the base's 8 slew and 35 capacitance misses at slow and 8 at typical. Own ch
 of 8,365 flops, four-state run and TopMetal2 pass, idle power 19.1%, ``check_memory_diodes`` passes and the
 GDS antenna check finds the base's four gate places (ratios 200.5 and 200.4 on Metal4) and no other.
 
+On run 22's final base, with the two antenna rounds that take a net within 2.5% of a rule as over it
+(``make eco eco_equivalence`` at ``3c3ffbf``, 77 minutes beside the base's sign-off), the stage added the
+same 146 patch cells, touched 293 nets, took 10 nets over a rule to none in two rounds, and the routed
+repair sized or added 15 cells whose 35 nets were routed again with no net over a rule. ``eco_diff`` counts
+194 cells added and none removed, resized or moved (PASS); ``eco_equivalence`` proves the netlist equal to
+the patched synthesis (98 s). The flow's timing: setup -0.544 ns at slow, hold +0.018 ns at fast. Sign-off's
+timing, clocks, electrical, antenna, frozen and routing checks alone: setup -0.407 ns at slow on 89
+endpoints (TNS -8.73 ns, ``u_registers.debug_bank[1]`` to ``u_registers.debug_read_held[8]``), hold met, no
+antenna, frozen items unchanged, routing clean, clocks met, and the base's 8 slew and 35 capacitance
+misses at slow and 8 at typical. Own checks: core skew 0.691, 0.571 and 0.461 ns, the progress gates of
+intake slots 0 and 1 miss at slow (worst -0.165 ns), scan flush of 8,365 flops, four-state run and
+TopMetal2 pass, idle power 19.1%, and both antenna checks pass: every gate at a memory with a diode or tie
+cell beside it, and no gate over a rule on the GDS.
+
 .. list-table::
    :header-rows: 1
 

@@ -371,7 +371,7 @@ The bad layout's marker reads ``over Ant.b_Metal1 (Metal1), largest cumulative r
 ``scripts/antenna/gate_places.tcl`` names the instance at each marker's gate place, and fails on a place
 that no instance holds (seen to fail on the places (1, 1) and (-50, -50) um).
 
-On run 22's final layout (``make check_antenna`` at ``2ff3683``) ``check_memory_diodes`` passes: 3,200
+On run 22's layout at ``2ff3683`` (``make check_antenna``) ``check_memory_diodes`` passes: 3,200
 SRAM inputs and 704 loads of SRAM outputs, none without a diode or tie cell beside it. The GDS check
 (992 s on 4 threads) finds no gate at a memory over a rule and fails on four gate places on two
 instances, both over Ant.b on Metal4::
@@ -383,7 +383,21 @@ instances, both over Ant.b on Metal4::
 
 ``gate_places.tcl`` puts them on ``_54614_`` (``sg13g2_o21ai_1``, ratio 200.5) and on
 ``u_map_manager.g_egress[2].tag_b_switch_q[1]`` (``sg13g2_sdfrbpq_1``, ratio 200.4); ``check_antennas``
-and sign-off's antenna check pass both. The revision on that base gives the same four places and ratios
-and passes ``check_memory_diodes`` (1,181 s). Both stay open in ``signoff/pending`` (``antenna_gds``).
+and sign-off's antenna check pass both. ``check_antennas -verbose`` on that database reads the two
+nets just below the rule on Metal4: ``net26480`` at ``_54614_/A2`` 199.92 and
+``g_lane[5].u_lane.u_popcount.group_count[12]`` at the register's ``SCD`` 198.0, so the GDS measure reads
+them 0.3% and 1.2% higher. In its measure 4 nets stand at or over 99% of a rule, 14 at or over 97.5% and
+37 at or over 95%; the other two nets at or over 99% (199.14 and 198.25) are not over the rule on the GDS.
+The revision on that base gave the same four places and ratios and passed ``check_memory_diodes``
+(1,181 s). The two antenna rounds with a margin of 2.5% (``route_antenna_margin.tcl``, ``3c3ffbf``) put
+diodes on the 14 nets at or over 97.5%, and on the one net that the first round left over a rule. On run
+22's final layout both checks pass, as on the revision built on it::
+
+    FIGURE antenna_gds_gates_over_rule 0
+    FIGURE antenna_gds_other_markers 0
+    FIGURE antenna_gds_worst_ratio 0.0
+    check_antenna_gds: PASS
+
+(base 1,120 s, revision 1,027 s on 4 threads; ``check_memory_diodes`` PASS on both).
 The same check on run 22's first detailed route, before any antenna round, found 1,007 gates over a rule
 (worst ratio 1,398.5), none at an SRAM.

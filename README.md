@@ -90,28 +90,29 @@ Run 22 puts a diode beside every gate at the memories. Measured on the GDS with 
 deck that counts a driver's or a diode's diffusion only from the metal layer that joins it, and with the
 metal inside the SRAMs, two SRAM address nets of the chain's earlier layout were over the rule (ratios 237
 and 228 on Metal4, against 200), which `check_antennas` cannot see, since it takes an SRAM pin at its LEF
-area and does not count the wire inside the macro. The flow now puts a diode within 50 um of each SRAM input and
-of each input that an SRAM output drives, after placement (`make diodes`) and after the tree (`make
-diodes_tree`), holds them there, and the antenna rounds give one to any such gate that a repair leaves
-bare. Sign-off of the first final layout then showed two more faults, each now a stage of the chain: the
-diodes' names started with a digit, so the netlist did not read as Verilog (the final stage now renames
+area and does not count the wire inside the macro. The flow now puts a diode within 50 um of each SRAM
+input and of each input that an SRAM output drives, after placement (`make diodes`) and after the tree
+(`make diodes_tree`), holds them there, and the antenna rounds give one to any such gate that a repair
+leaves bare. Sign-off of the first final layout then showed two more faults, each now a stage of the chain:
+the diodes' names started with a digit, so the netlist did not read as Verilog (the final stage now renames
 such instances and nets), and the clock-slew stage, which comes after the last hold stage, left one net
 over a rule and a hold miss of 0.040 ns at fast (an antenna round, the hold stage again and one more
-antenna round now follow it: `make antenna4`, `make hold2`). Run 22 is `make cts` and `make gds` from
-synthesis with the scripts of `90afa47`, resumed after the clock-slew stage at `710fcbf` and `2ff3683`.
-The whole base sign-off at `2ff3683` (34 minutes) passed 26 checks, DRC, LVS, routing, IR, gate simulation and clocks among them, found no net over an antenna rule
-and met hold in both modes at every corner (+0.048 ns); setup at slow is -0.319 ns on 73 endpoints (TNS
--5.26 ns), and 8 slew and 37 capacitance pins at slow and 7 capacitance pins at typical miss (none at
-fast). Its verdict was SIGNOFF FAIL only because three pending rows (the antenna net and the fast corner's
-capacitance) had nothing under them; they are removed. The GDS antenna check (`make check_antenna`) finds
-no gate at a memory over the rule, and four gate places on two instances at ratios 200.5 and 200.4 on
-Metal4, which stay open as a miss (`antenna_gds` in `signoff/pending`); `check_memory_diodes` passes. Own
-checks: core skew 0.685, 0.567 and 0.458 ns (met at typical and fast), the progress gates of intake slots
-0 and 1 miss their enables at slow by up to 0.159 ns, idle power 19.0%, scan flush, four-state run and
-TopMetal2 pass. The protection-reserve revision on it (`make eco eco_equivalence` at `2ff3683`, 196 cells
-added, proved equal) passes sign-off's antenna, frozen, routing and clocks checks, keeps the base's slew
-and capacitance misses, and reads setup -0.418 ns at slow on 92 endpoints; its GDS antenna check shows the
-base's four places and no other. Details are in [runs/floorplan.rst](runs/floorplan.rst) (run 22),
+antenna round now follow it: `make antenna4`, `make hold2`). On that layout (`2ff3683`) the GDS check found
+no gate at a memory over the rule but two other gates at 200.5 and 200.4 on Metal4, whose nets
+`check_antennas` read at 199.92 and 198.0; two antenna rounds that take a net within 2.5% of a rule as over
+it (`make antenna_margin`, `3c3ffbf`: 14 nets, then one net that the first left over a rule) took them
+below it. Run 22 is `make cts` and `make gds` from synthesis with the scripts of `90afa47`, resumed after
+the clock-slew stage at `710fcbf`, `2ff3683` and `3c3ffbf`. The whole base sign-off of its final layout
+(`3c3ffbf`, 50 minutes) ended SIGNOFF OPEN: 27 checks passed, DRC, LVS, routing, antenna, IR, gate
+simulation and clocks among them, hold met in both modes at every corner (+0.048 ns), and only setup at slow
+(-0.318 ns on 73 endpoints, TNS -5.18 ns) and the electrical items (8 slew and 36 capacitance pins at slow,
+7 capacitance pins at typical, none at fast) open. Both antenna checks of `make check_antenna` pass: no
+gate over a rule on the GDS, and every gate at a memory with a diode or tie cell beside it. Own checks: core
+skew 0.688, 0.568 and 0.459 ns (met at typical and fast), the progress gates of intake slots 0 and 1 miss
+their enables at slow by up to 0.161 ns, idle power 19.0%, scan flush, four-state run and TopMetal2 pass.
+The protection-reserve revision on it (`make eco eco_equivalence` at `3c3ffbf`, 194 cells added, proved
+equal) passes sign-off's antenna, frozen, routing and clocks checks and both antenna checks of its own,
+keeps the base's slew and capacitance misses, and reads setup -0.407 ns at slow on 89 endpoints. Details are in [runs/floorplan.rst](runs/floorplan.rst) (run 22),
 [runs/signoff.rst](runs/signoff.rst) and [runs/own_checks.rst](runs/own_checks.rst).
 
 Figures come from release 1.0 (`make signoff` from a clean checkout of `68e1569`; the RTL of `5f2c2ef`,
@@ -120,8 +121,9 @@ stage. Run 19's figures are those of its final layout: sign-off's checks with `-
 folder, and the own checks by their recipe commands on the same files, each corner at sign-off's
 capacitance; run 20's likewise, its sign-off checks from a scratch checkout of `beebebe` whose build folder
 links run 20's files. Run 21's and the revision's on run 19's base likewise, in own output folders, at
-`9f437fb`. Run 22's come from the whole base sign-off at `2ff3683` and the revision's checks alone, each in
-its own output folder, and the own checks by their recipe commands on the same files. The documents are
+`9f437fb`. Run 22's come from the whole base sign-off of its final layout (`make gds` at `3c3ffbf`) and the
+revision's checks alone, each in its own output folder, and the own checks by their recipe commands on the
+same files; figures of its layout at `2ff3683` say so. The documents are
 at the commit that lands them. A CI dry run of `beebebe` on a clean
 clone with an empty HOME passed all five steps (986 s in its steps); one of `1f2e528` passed them in 11 minutes. [runs/README.rst](runs/README.rst) lists
 every run.
@@ -146,23 +148,23 @@ every run.
 | Setup after the tree, slow | not negative | -0.400 ns, TNS -16.08 ns (hold met at every corner) | run 19: -0.193 ns, TNS -7.34 ns (hold met) | `make cts` |
 | Global route overflow after the tree | 0 | 0 | run 22: 0 | `make grt` |
 | Detailed route violations | 0 | 0 after every routing stage | run 22 and run 19: 0 after every routing stage | logs of `make gds` |
-| Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` | run 22: -0.319 ns at slow (73 endpoints, TNS -5.26 ns), met elsewhere; run 19: -0.317 ns at slow (56 endpoints, TNS -7.27 ns), met elsewhere; run 21 (electrical stage, not in the flow): -0.265 ns (45 endpoints, TNS -5.31 ns); run 18: -0.469 ns (33 endpoints); run 20 (skew stage, not in the flow): -0.508 ns (79 endpoints, TNS -8.03 ns) | sign-off `slack` |
+| Setup after extraction, slow, typical, fast | not negative | -0.615 ns at slow (402 endpoints, TNS -71.8 ns), met at typical and fast and in mode `shift` | run 22: -0.318 ns at slow (73 endpoints, TNS -5.18 ns), met elsewhere (-0.319 ns, TNS -5.26 ns at `2ff3683`); run 19: -0.317 ns at slow (56 endpoints, TNS -7.27 ns), met elsewhere; run 21 (electrical stage, not in the flow): -0.265 ns (45 endpoints, TNS -5.31 ns); run 18: -0.469 ns (33 endpoints); run 20 (skew stage, not in the flow): -0.508 ns (79 endpoints, TNS -8.03 ns) | sign-off `slack` |
 | Hold after extraction, every corner | not negative | met in both modes, worst +0.046 ns | run 22: met in both modes at every corner, worst +0.048 ns; run 19: met in both modes at every corner, worst +0.044 ns; run 18: -0.022 ns at fast on one endpoint; run 21 (not in the flow): -0.031 ns at fast on 3 scan inputs | sign-off `slack` |
-| Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 22: 0.685, 0.567, 0.458 ns (met at typical and fast); run 19: 0.802, 0.662, 0.546 ns at sign-off's capacitance (run 18: 0.734, 0.573, 0.446 ns); run 20 (skew stage, not in the flow): 0.689, 0.592, 0.494 ns on its final layout | scripts/check_clock_tree.tcl |
-| Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 22: the progress gates of intake slots 0 and 1 (R14) miss at slow, -0.159 and -0.108 ns, every other enable met; run 19: the four kept intake gates (R14) miss at slow, worst -0.282 ns (progress gate of slot 0), met on its second round's layout; every registered enable met; run 18: the progress gate of slot 0 -0.146 ns; run 20: three kept intake gates miss at slow, worst -0.168 ns | scripts/check_clock_tree.tcl |
+| Core skew over the flops after routing | at most 0.6 ns | 0.646, 0.573, 0.503 ns at nominal capacitance | run 22: 0.688, 0.568, 0.459 ns (met at typical and fast); run 19: 0.802, 0.662, 0.546 ns at sign-off's capacitance (run 18: 0.734, 0.573, 0.446 ns); run 20 (skew stage, not in the flow): 0.689, 0.592, 0.494 ns on its final layout | scripts/check_clock_tree.tcl |
+| Clock-gate enables after routing, every corner | not negative | met, worst +0.056 ns at slow (nominal capacitance) | run 22: the progress gates of intake slots 0 and 1 (R14) miss at slow, -0.161 and -0.109 ns, every other enable met; run 19: the four kept intake gates (R14) miss at slow, worst -0.282 ns (progress gate of slot 0), met on its second round's layout; every registered enable met; run 18: the progress gate of slot 0 -0.146 ns; run 20: three kept intake gates miss at slow, worst -0.168 ns | scripts/check_clock_tree.tcl |
 | Clock-pin slew at typical | at most 150 ps | 230 ps on 10 of 8,357 pins, one leaf whose buffer stands 800 um from its registers | run 22: every pin within its limit (sign-off `clocks` passes); run 19 with the clock-slew stage (`make gds` at `dca0c44`): every pin within its limit, worst 133 ps; run 19 without it: 245.9 ps on 19 pins | sign-off `clocks` |
-| Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 22: 8 slew and 37 capacitance at slow (38 in mode `shift`), 7 at typical, none at fast; fanout met; run 19: 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (30 at slow rebuilt at `f666394`); run 18: 6 and 30, 10, none; run 21 (electrical stage, not in the flow): none over, but 107 shorts and 33 spacing violations left by the router | sign-off `electrical`, `routing` |
-| Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 22: none in sign-off; on the GDS, counting the SRAMs' metal and diffusion only from the joining layer (`make check_antenna`), none at a memory and 2 instances at 200.5 and 200.4 on Metal4; run 19: one net, ratio 264 against 200 on Metal3; run 18: none; run 20: none; run 21: 3 nets | sign-off `antenna` |
-| DRC, LVS | clean | clean (the kit's deck; density not checked), LVS equal with the SRAMs as black boxes | run 22 (whole sign-off at `2ff3683`): clean, LVS equal; run 19 (whole sign-off at `9f437fb`): clean, LVS equal | sign-off |
+| Electrical limits | none over | 10 slew and 33 capacitance at slow, 15 capacitance at typical, 2 at fast; fanout met | run 22: 8 slew and 36 capacitance at slow (37 in mode `shift`), 7 at typical, none at fast; fanout met; run 19: 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (30 at slow rebuilt at `f666394`); run 18: 6 and 30, 10, none; run 21 (electrical stage, not in the flow): none over, but 107 shorts and 33 spacing violations left by the router | sign-off `electrical`, `routing` |
+| Antennas | none over | one net, ratio 403 against 200 on Metal3 | run 22: none in sign-off, and none on the GDS counting the SRAMs' metal and diffusion only from the joining layer (`make check_antenna`; at `2ff3683`, before the margin rounds, 2 instances at 200.5 and 200.4 on Metal4); run 19: one net, ratio 264 against 200 on Metal3; run 18: none; run 20: none; run 21: 3 nets | sign-off `antenna` |
+| DRC, LVS | clean | clean (the kit's deck; density not checked), LVS equal with the SRAMs as black boxes | run 22 (whole sign-off of its final layout): clean, LVS equal; run 19 (whole sign-off at `9f437fb`): clean, LVS equal | sign-off |
 | Idle standard-cell power | at most 15% of sustained-add power | 25.3% (12.58 of 49.74 mW) | run 22: 19.0% (8.94 of 47.04 mW); run 19: 18.6% (8.72 of 46.80 mW); run 20: 19.6% (9.31 of 47.43 mW) | scripts/power/idle_power.py |
-| Static IR drop, each rail | at most 3% | 0.123% (1.48 mV) | run 22: pass (whole sign-off at `2ff3683`); run 19: pass (whole sign-off at `9f437fb`) | sign-off `ir` |
+| Static IR drop, each rail | at most 3% | 0.123% (1.48 mV) | run 22: pass (whole sign-off of its final layout); run 19: pass (whole sign-off at `9f437fb`) | sign-off `ir` |
 | Scan-shift flush, four-state reset run, TopMetal2 empty | pass | pass (8 chains, 8,357 flops), pass, pass | run 22: pass (8 chains, 8,357 flops), pass, pass; run 19: pass (8 chains, 8,357 flops), pass, pass | `make check_gates`, `make check_final` |
 | Hand-off views of the base | build and read back | PASS: LEF, SPEF, Liberty at three corners each in its own session, SDC of both modes, netlist with 8,357 scan flops and the chains alike, GDS | run 18: per-corner SPEF built and checked on run 17's layout (scratch) | `make views` |
-| Protection-reserve ECO: cells added and moved | at most 250 | 191 added, none removed, resized or moved; netlist proved equal to the patched synthesis | run 22's base: 196 added, none moved, proved equal; run 19's base: 193 added, none moved; proved equal (run 18: 188) | `make eco eco_equivalence` |
-| ECO revision: setup and hold | not negative | setup -1.931 ns at slow (481 endpoints) through a fanout buffer that the ECO's repair put before a base net's loads, recovery -0.048 ns on 12 reset pins; met at typical and fast; hold met | run 22's base: setup -0.418 ns at slow (92 endpoints, TNS -9.61 ns), hold met; run 19's base: setup -0.397 ns at slow (68 endpoints, TNS -9.34 ns), hold met; run 18: setup -0.496 ns at slow (45 endpoints), recovery +0.147 ns, hold -0.023 ns at fast on the base's endpoint | sign-off `slack` |
-| ECO revision: skew, enables after routing | at most 0.6 ns, not negative | 0.646, 0.573, 0.503 ns at nominal capacitance, as the base; every enable met, worst +0.057 ns | run 22's base: 0.692, 0.571, 0.462 ns, the progress gates of intake slots 0 and 1 miss at slow (worst -0.164 ns); run 19's base: 0.787, 0.647, 0.534 ns, the four kept intake gates miss at slow (worst -0.284 ns); run 18: 0.732, 0.572, 0.445 ns at sign-off's capacitance; the kept intake progress gate -0.148 ns at slow | scripts/check_clock_tree.tcl |
+| Protection-reserve ECO: cells added and moved | at most 250 | 191 added, none removed, resized or moved; netlist proved equal to the patched synthesis | run 22's base: 194 added, none moved, proved equal (196 at `2ff3683`); run 19's base: 193 added, none moved; proved equal (run 18: 188) | `make eco eco_equivalence` |
+| ECO revision: setup and hold | not negative | setup -1.931 ns at slow (481 endpoints) through a fanout buffer that the ECO's repair put before a base net's loads, recovery -0.048 ns on 12 reset pins; met at typical and fast; hold met | run 22's base: setup -0.407 ns at slow (89 endpoints, TNS -8.73 ns), hold met (-0.418 ns at `2ff3683`); run 19's base: setup -0.397 ns at slow (68 endpoints, TNS -9.34 ns), hold met; run 18: setup -0.496 ns at slow (45 endpoints), recovery +0.147 ns, hold -0.023 ns at fast on the base's endpoint | sign-off `slack` |
+| ECO revision: skew, enables after routing | at most 0.6 ns, not negative | 0.646, 0.573, 0.503 ns at nominal capacitance, as the base; every enable met, worst +0.057 ns | run 22's base: 0.691, 0.571, 0.461 ns, the progress gates of intake slots 0 and 1 miss at slow (worst -0.165 ns); run 19's base: 0.787, 0.647, 0.534 ns, the four kept intake gates miss at slow (worst -0.284 ns); run 18: 0.732, 0.572, 0.445 ns at sign-off's capacitance; the kept intake progress gate -0.148 ns at slow | scripts/check_clock_tree.tcl |
 | ECO revision: scan flush, four-state run, TopMetal2, idle power | pass, pass, pass, at most 15% | pass (8,365 flops), pass, pass, 25.4% | run 22's base: pass (8,365 flops), pass, pass, 19.1%; run 19's base: pass (8,365 flops), pass, pass, 18.7% | `make signoff_eco` |
-| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks (323 ps on 14 pins) and electrical (12 slew, 34 capacitance at slow) open | run 22's base: timing, clocks, electrical, antenna, frozen and routing checks alone: antenna, frozen, routing and clocks pass, slack (setup) and electrical (8 slew, 35 and 8 capacitance) open; run 19's base: timing, clocks, electrical, antenna and frozen checks alone: antenna, frozen and clocks pass; slack (setup) and electrical (4 slew, 32, 6 and 1 capacitance) open; run 18: antenna and frozen pass, slack, clocks and electrical open | runs/signoff.rst |
+| ECO revision: sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks (323 ps on 14 pins) and electrical (12 slew, 34 capacitance at slow) open | run 22's base: timing, clocks, electrical, antenna, frozen and routing checks alone: antenna, frozen, routing and clocks pass, slack (setup) and electrical (8 slew, 35 and 8 capacitance) open; both own antenna checks pass; run 19's base: timing, clocks, electrical, antenna and frozen checks alone: antenna, frozen and clocks pass; slack (setup) and electrical (4 slew, 32, 6 and 1 capacitance) open; run 18: antenna and frozen pass, slack, clocks and electrical open | runs/signoff.rst |
 | Hand-off views of the ECO revision | build and read back | PASS: as the base's, 8,365 scan flops | | `make views VIEW_SOURCE=build/barreleye_rc_eco` |
 
 ### Open items and the attempts at each
@@ -174,11 +176,10 @@ cause read from the layout, not by sweeping settings.
 |---|---|---|---|
 | Setup at slow | -0.317 ns on 56 endpoints, TNS -7.27 ns (run 19's final layout); -0.319 ns on 73 endpoints, TNS -5.26 ns (run 22's final layout); -0.235 ns in the third-round trial on run 18's layout | run 16: two repair rounds rerouted from a whole global route (-2.912 ns, 688 endpoints); run 17: rerouting with no congestion iterations and the macros closed, so that rerouted nets keep their length (-0.615 ns, 402); run 18: repair at sign-off's corner capacitance (-0.469 ns, 33); a third round with buffering on every violating endpoint (run 19: -0.317 ns, 56); a fourth such round (trial, -0.772 ns in the flow's timing, rejected) | Deep logic on long routed nets, the request-port paths that now lead (`req_valid` to `u_result.entry_enable[3]`), and the rerouting of what each round changes: a probe on the third round's layout read -0.179 ns after the fourth round's repair in its own session and +0.001 ns with the extraction read again, while the fourth round's final layout read -0.772 ns. A round that checks its result on the extraction before routing and repairs with a margin for the rerouted nets is not tried yet |
 | Electrical limits at slow and typical | 4 slew and 31 capacitance at slow, 6 at typical, 1 at fast (run 19); 8 slew and 37 capacitance at slow, 7 at typical, none at fast (run 22) | runs 16, 17, 18 and 19, as above (67 and 56; 10 and 33; 6 and 30; 4 and 31 at slow); the electrical stage (run 21: a stronger master for 102 drivers near their limit; every item met, but 107 shorts and 33 spacing violations left by the router, 3 nets over an antenna rule and a hold miss, so out of the chain); its first form with two antenna rounds (trial): every item met, routing clean, no antenna, hold -0.012 ns at fast; with the hold stage after them: hold met, one net over an antenna rule | Nets that the router took round a macro, longer than the Steiner estimate that `repair_design` buffers along; the worst are the SRAM read-data registers' outputs (`g_lane[3].u_lane.u_bank.read_data[56]`, 395 fF; in run 22 `g_lane[2].u_lane.u_bank.read_data[8]`, 367 fF, and the worst slew a `sg13g2_nor3_2` on a long net, 2.834 ns against 2.507). Run 21's stage fixed them; its rerouting of 389 nets did not converge where the read-data nets cross the spine (202 violations after two antenna rounds) |
-| Antennas | none in sign-off (run 22); on the GDS, with the SRAMs' metal and diffusion counted only from the joining layer, none at a memory and two instances over the rule at 200.5 and 200.4 on Metal4 (run 22) | a diode within 50 um of every SRAM input and every load of an SRAM output, held from placement on (run 22: the SRAM address nets at 237 and 228 before it are gone); antenna rounds after each repair round, the clock-slew stage and the hold stage, each a diode beside each gate pin over a rule and its net rerouted; run 19's last three rounds each took their net below the rule and left another over it | The two instances left (`_54614_`, `u_map_manager.g_egress[2].tag_b_switch_q[1]`) pass `check_antennas`, which reads their nets at 199.92 and 198.0 on Metal4, so no antenna round puts a diode there; the GDS measure reads them 0.3% and 1.2% higher. A last round that takes a net within 2.5% of a rule as over it would reach 14 nets; not tried yet |
 | Core skew at slow and typical | 0.646 ns at nominal capacitance (release 1.0); 0.734, 0.573 ns at sign-off's (run 18); 0.802, 0.662 ns in run 19; 0.685 ns at slow, 0.567 ns at typical (met) in run 22 | the four in the row `clock_tree` of `signoff/pending`; the skew stage (`route_skew.tcl`, run 20: 0.689, 0.592, 0.494 ns on its final layout, but setup -0.508 ns at slow and idle power 19.6%, so out of the chain) | The clk port's 1,100 um unbuffered net to the gated tree's root buffer, whose routed length sets the gated tree against the register tree (0.19 ns between runs 18 and 19); a root driver beside the pin moves both alike. The skew stage's floor is the registers whose launch paths have no slack to give (the reset synchronizer, `u_engine.timer[0]`) |
 | Clock-gate enables of the kept intake gates (R14) | met on run 19's second round (worst +0.011 ns at slow); on its final layout the four kept intake gates miss at slow, worst -0.282 ns; in run 22 the progress gates of slots 0 and 1 miss at slow, worst -0.159 ns | R14 keeps them beside the `req_` pins; runs 16 and 17 repaired their enable logic | Their enables follow `req_valid` in the same cycle, the input that also leads the setup misses; the third round's repair and rerouting lost what the second round had |
 | Idle power | 18.6% (run 19's final layout); 19.0% (run 22); 25.3% (release 1.0) | registered enables, gates split by region and the SRAM clocks gated (runs 14 to 16: 31.9% to 25.3%); the tree's delay buffers that drove nothing removed and those that delayed only clock gates moved below them (run 19: 18.6%); smaller tree buffers (trial at the tree: 25.5% to 25.1%, with more clock pins over 150 ps) | The ungated tree: its other 3,385 buffers take 5.01 of the 8.72 mW idle in run 19, the 70 delay buffers left above the gates and the 145 below them 2.03 mW; about 1.7 mW more must go. The skew stage (not in the flow) would add 44 cells on the register tree, which toggle in the idle window |
-| ECO revision | setup -0.397 ns at slow on 68 endpoints, hold met (run 19's base); -0.418 ns on 92, hold met (run 22's base) | run 16: new flops on the nearest leaf; run 17: only on leaves that drive flops alone (skew back to the base's); run 18: a new flop's input taken from the base, and a base net's patch loads moved to a buffer of their own above the fanout limit | The base's own misses, which the revision inherits, and its own paths on the debug read (`u_registers.debug_write` to `bridge_rdata`) |
+| ECO revision | setup -0.397 ns at slow on 68 endpoints, hold met (run 19's base); -0.407 ns on 89, hold met (run 22's base) | run 16: new flops on the nearest leaf; run 17: only on leaves that drive flops alone (skew back to the base's); run 18: a new flop's input taken from the base, and a base net's patch loads moved to a buffer of their own above the fanout limit | The base's own misses, which the revision inherits, and its own paths on the debug read (`u_registers.debug_write` to `bridge_rdata`) |
 
 Closed: the specification and review table with R1 to R14, the reference model, the RTL at full size with the
 spine moves and registered gate enables, the testbench and its port trace, the formal proof that the walker
@@ -189,7 +190,7 @@ clean, rerouting in the repair rounds that keeps nets at their length, the fanou
 spread from their mean arrival, core skew after routing at fast and typical (run 22; typical not met in run
 19), hold in both modes at every corner (runs 19 and 22), clock-pin slew at typical (run 19 with the
 clock-slew stage, run 22, and the ECO revision on each), sign-off's antenna check and every gate at a memory
-with a diode beside it, in both revisions (run 22), the protection-reserve revision's specification, RTL patch, model
+with a diode beside it, and no gate over a rule on the GDS (run 22), the protection-reserve revision's specification, RTL patch, model
 switch and bench (14 of 14 runs, 19 of 19 mutants of the changed logic caught), its sign-off configuration and
 its frozen items, the ECO stage on the routed base with its cell count and equivalence proof, the hand-off
 views of both revisions (built and read back by `make signoff`), release 1.0, and CI, which stops after global
@@ -198,15 +199,13 @@ placement.
 Open, each in `signoff/pending` under the sign-off items that miss (run 22 and the revision on it): the
 base's setup in mode `func` at slow, its slew at slow and capacitance at slow and typical in both modes; the
 revision's setup in `func` at slow, slew at slow and capacitance at slow and typical in both modes; and as
-own rows the two instances over an antenna rule on the GDS (`antenna_gds`), core skew at slow, the kept
+own rows core skew at slow, the kept
 intake gates' enables, idle power, the ECO revision, setup repair after the tree (held to sizing), no repair
 on the global routes, and the clock nets' non-default rules. Every other item of the slack, electrical and
 antenna checks passes and is not waived: hold, recovery, removal, gating and pulse width in both modes at
 every corner, fanout, every net's antenna ratio, slew at typical and fast, and capacitance at fast.
 
-The next steps: an antenna round after the last one that takes a net within a margin of a rule as over
-it (14 nets within 2.5% on run 22's final layout), since `check_antennas` reads the two nets that the GDS
-check finds just below the rule; the electrical stage back in the chain in its first form (every net of a resized cell
+The next steps: the electrical stage back in the chain in its first form (every net of a resized cell
 routed again, no hold repair on estimates), with two antenna rounds, the hold stage and an antenna round
 after it, as the trial ran them, and the ECO revision rebuilt on that base; the repair rounds in modes `func` and `shift` in
 turn rather than `free`, whose extra paths took the rounds' repair after the skew stage, and the skew stage
