@@ -125,7 +125,9 @@ links run 20's files. Run 21's and the revision's on run 19's base likewise, in 
 revision's checks alone, each in its own output folder, and the own checks by their recipe commands on the
 same files; figures of its layout at `2ff3683` say so. The documents are
 at the commit that lands them. A CI dry run of `beebebe` on a clean
-clone with an empty HOME passed all five steps (986 s in its steps); one of `1f2e528` passed them in 11 minutes. [runs/README.rst](runs/README.rst) lists
+clone with an empty HOME passed all five steps (986 s in its steps); one of `1f2e528` passed them in 11
+minutes, and one of `b969aba` passed all seven steps, the GDS antenna check's test cases among them, in 12
+minutes. [runs/README.rst](runs/README.rst) lists
 every run.
 
 | Target | Specification | Release 1.0 | After the release (run named) | Source |
