@@ -367,7 +367,7 @@ of 8,365 flops, four-state run and TopMetal2 pass, idle power 19.1%, ``check_mem
 GDS antenna check finds the base's four gate places (ratios 200.5 and 200.4 on Metal4) and no other.
 
 On run 22's final base, with the two antenna rounds that take a net within 2.5% of a rule as over it
-(``make eco eco_equivalence`` at ``3c3ffbf``, 77 minutes beside the base's sign-off), the stage added the
+(``make eco eco_equivalence`` at ``42b949e``, 77 minutes beside the base's sign-off), the stage added the
 same 146 patch cells, touched 293 nets, took 10 nets over a rule to none in two rounds, and the routed
 repair sized or added 15 cells whose 35 nets were routed again with no net over a rule. ``eco_diff`` counts
 194 cells added and none removed, resized or moved (PASS); ``eco_equivalence`` proves the netlist equal to

@@ -462,7 +462,7 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 1,208,006
    * - :doc:`floorplan` 22, margin antenna rounds
      - 5f2c2ef
-     - ``make gds`` at ``3c3ffbf`` from run 22's ``5_16_hold_antenna``: two antenna rounds that take a net within 2.5% of a rule as over it (14 diodes, then 2 on the one net the first left over a rule), the final stage and the GDS; whole base sign-off: ``SIGNOFF OPEN``, 27 checks passed, slack and electrical open (8 slew and 36 capacitance misses at slow, 7 at typical); both own antenna checks pass; own checks: skew 0.688, 0.568, 0.459 ns, two intake progress gates miss their enables (worst -0.161 ns), idle power 19.0%
+     - ``make gds`` at ``42b949e`` from run 22's ``5_16_hold_antenna``: two antenna rounds that take a net within 2.5% of a rule as over it (14 diodes, then 2 on the one net the first left over a rule), the final stage and the GDS; whole base sign-off: ``SIGNOFF OPEN``, 27 checks passed, slack and electrical open (8 slew and 36 capacitance misses at slow, 7 at typical); both own antenna checks pass; own checks: skew 0.688, 0.568, 0.459 ns, two intake progress gates miss their enables (worst -0.161 ns), idle power 19.0%
      - -0.318
      - -5.18
      - +0.048
@@ -471,7 +471,7 @@ round. The figures of runs 5 and 7 after routing are sign-off's, with extracted 
      - 1,205,600
    * - :doc:`signoff`, revision on run 22's final base
      - 5f2c2ef
-     - ``make eco eco_equivalence`` at ``3c3ffbf`` (194 cells added, proved equal); sign-off's timing, clocks, electrical, antenna, frozen and routing checks alone: antenna, frozen, routing and clocks pass, the base's slew and capacitance misses; own checks: skew 0.691, 0.571, 0.461 ns, idle power 19.1%, both antenna checks pass
+     - ``make eco eco_equivalence`` at ``42b949e`` (194 cells added, proved equal); sign-off's timing, clocks, electrical, antenna, frozen and routing checks alone: antenna, frozen, routing and clocks pass, the base's slew and capacitance misses; own checks: skew 0.691, 0.571, 0.461 ns, idle power 19.1%, both antenna checks pass
      - -0.407
      - -8.73
      - +0.047

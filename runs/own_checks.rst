@@ -389,7 +389,7 @@ nets just below the rule on Metal4: ``net26480`` at ``_54614_/A2`` 199.92 and
 them 0.3% and 1.2% higher. In its measure 4 nets stand at or over 99% of a rule, 14 at or over 97.5% and
 37 at or over 95%; the other two nets at or over 99% (199.14 and 198.25) are not over the rule on the GDS.
 The revision on that base gave the same four places and ratios and passed ``check_memory_diodes``
-(1,181 s). The two antenna rounds with a margin of 2.5% (``route_antenna_margin.tcl``, ``3c3ffbf``) put
+(1,181 s). The two antenna rounds with a margin of 2.5% (``route_antenna_margin.tcl``, ``42b949e``) put
 diodes on the 14 nets at or over 97.5%, and on the one net that the first round left over a rule. On run
 22's final layout both checks pass, as on the revision built on it::
 

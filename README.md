@@ -100,17 +100,17 @@ over a rule and a hold miss of 0.040 ns at fast (an antenna round, the hold stag
 antenna round now follow it: `make antenna4`, `make hold2`). On that layout (`2ff3683`) the GDS check found
 no gate at a memory over the rule but two other gates at 200.5 and 200.4 on Metal4, whose nets
 `check_antennas` read at 199.92 and 198.0; two antenna rounds that take a net within 2.5% of a rule as over
-it (`make antenna_margin`, `3c3ffbf`: 14 nets, then one net that the first left over a rule) took them
+it (`make antenna_margin`, `42b949e`: 14 nets, then one net that the first left over a rule) took them
 below it. Run 22 is `make cts` and `make gds` from synthesis with the scripts of `90afa47`, resumed after
-the clock-slew stage at `710fcbf`, `2ff3683` and `3c3ffbf`. The whole base sign-off of its final layout
-(`3c3ffbf`, 50 minutes) ended SIGNOFF OPEN: 27 checks passed, DRC, LVS, routing, antenna, IR, gate
+the clock-slew stage at `710fcbf`, `2ff3683` and `42b949e`. The whole base sign-off of its final layout
+(`42b949e`, 50 minutes) ended SIGNOFF OPEN: 27 checks passed, DRC, LVS, routing, antenna, IR, gate
 simulation and clocks among them, hold met in both modes at every corner (+0.048 ns), and only setup at slow
 (-0.318 ns on 73 endpoints, TNS -5.18 ns) and the electrical items (8 slew and 36 capacitance pins at slow,
 7 capacitance pins at typical, none at fast) open. Both antenna checks of `make check_antenna` pass: no
 gate over a rule on the GDS, and every gate at a memory with a diode or tie cell beside it. Own checks: core
 skew 0.688, 0.568 and 0.459 ns (met at typical and fast), the progress gates of intake slots 0 and 1 miss
 their enables at slow by up to 0.161 ns, idle power 19.0%, scan flush, four-state run and TopMetal2 pass.
-The protection-reserve revision on it (`make eco eco_equivalence` at `3c3ffbf`, 194 cells added, proved
+The protection-reserve revision on it (`make eco eco_equivalence` at `42b949e`, 194 cells added, proved
 equal) passes sign-off's antenna, frozen, routing and clocks checks and both antenna checks of its own,
 keeps the base's slew and capacitance misses, and reads setup -0.407 ns at slow on 89 endpoints. Details are in [runs/floorplan.rst](runs/floorplan.rst) (run 22),
 [runs/signoff.rst](runs/signoff.rst) and [runs/own_checks.rst](runs/own_checks.rst).
@@ -121,7 +121,7 @@ stage. Run 19's figures are those of its final layout: sign-off's checks with `-
 folder, and the own checks by their recipe commands on the same files, each corner at sign-off's
 capacitance; run 20's likewise, its sign-off checks from a scratch checkout of `beebebe` whose build folder
 links run 20's files. Run 21's and the revision's on run 19's base likewise, in own output folders, at
-`9f437fb`. Run 22's come from the whole base sign-off of its final layout (`make gds` at `3c3ffbf`) and the
+`9f437fb`. Run 22's come from the whole base sign-off of its final layout (`make gds` at `42b949e`) and the
 revision's checks alone, each in its own output folder, and the own checks by their recipe commands on the
 same files; figures of its layout at `2ff3683` say so. The documents are
 at the commit that lands them. A CI dry run of `beebebe` on a clean
